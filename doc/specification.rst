@@ -1,0 +1,466 @@
+Image verifier specification
+============================
+
+The image verifier renders the reference image of a printed label from its vector artwork, band by band, blurs it to the camera's optics and compares it with the camera's scan line, four pixels per clock cycle.
+A block-match tracker measures how the print drifts against the artwork, and the renderer follows that drift from band to band.
+The block is one flat level, ``image_verifier``, in IHP SG13G2 at 128 MHz, with 22 single-port SRAMs.
+
+This document is the specification from which the RTL, the reference model and the testbench are written.
+The ports, the register ring and the rules where requests meet are in the interface specification.
+
+Terms and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - meaning
+   * - line
+     - 2,048 pixels of 8 bits, carried as 512 words of four pixels
+   * - band
+     - 64 lines; a label is ``BAND_COUNT`` bands (1 to 64)
+   * - period
+     - the time in which the renderer deposits one line; at least 512 cycles
+   * - artwork line
+     - a line of the vector artwork, numbered from 0 at the top of the label
+   * - camera line
+     - a line of the camera stream, numbered from 0 at the label start
+   * - reference line
+     - the blurred rendering compared with the camera line of the same number
+   * - tile
+     - 16 x 16 pixels; a line holds 128 tiles, a band four tile rows
+   * - decimated pixel
+     - the mean of four horizontally adjacent pixels, taken on every fourth line
+
+Coverage is carried with 256 as full cover.
+All arithmetic below is two's complement, ``>>>`` is an arithmetic shift right (a floor division by a power of two), and ``floor`` rounds towards minus infinity.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - use
+   * - ``clk``
+     - 7.8125 ns (128 MHz) in ``func`` and ``mbist``, 40 ns in ``shift``
+     - every unit but the ring
+   * - ``ring_clk``
+     - 40 ns in every mode, asynchronous to ``clk``
+     - register ring
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift through 16 chains, both clocks at 25 MHz
+   * - ``mbist``
+     - 0
+     - 0
+     - March C- on every SRAM through its BIST port at 128 MHz, started from the ring
+
+Each reset is asserted asynchronously and released through a two-stage reset synchronizer in its own domain.
+In ``test_mode`` the synchronizers are bypassed, so that the tester owns both resets, and ``scan_en`` forces every clock gate open.
+
+Each reset must be held low for at least 8 ``ring_clk`` periods (320 ns, 41 ``clk`` periods).
+That covers the other domain's two-stage synchronizer of the reset, the synchronous clear that it applies to its side of every crossing, and one period of margin at each end.
+
+Core reset (``rst_n``) alone
+   Clears the core domain.
+   The ring domain sees the reset through a synchronizer and clears its own side of every crossing synchronously, while its register file keeps its contents.
+   After release the core clears the four accumulation banks (256 cycles), asks the ring for every configuration register again, and keeps ``display_ready`` and ``camera_ready`` low and ``defect_valid`` low until the next start command.
+   Records still in the defect FIFO are lost.
+
+Ring reset (``ring_rst_n``) alone
+   Clears the ring domain and returns every configuration register to its reset value.
+   The core sees the reset through a synchronizer, clears its side of every crossing synchronously, and abandons the label in progress: the input ports go not ready, no further record is written, and the pipeline returns to idle.
+   Records already in the defect FIFO are still delivered.
+   After release the ring sends every configuration register (now the reset values) to the core, which waits for a start command.
+
+Both together
+   Both domains clear; the core then behaves as after a core reset, with the reset values of the configuration.
+
+No crossing register is cleared asynchronously by the other domain's reset.
+Data held for a crossing sits in registers without reset, stable from the request until the acknowledge.
+
+A label starts with the ring's start command (``CONTROL.START``).
+The integration notes tie that command to both sources restarting at a label start, because the camera stream has no line marker.
+A start command while a label or a self-test is running is ignored and sets ``STATUS.START_IGNORED``.
+
+Line timing
+-----------
+
+The renderer leads the camera by three periods.
+Period *n* deposits artwork line *a(n)*, sweeps the line deposited in period *n - 1*, blurs, and compares reference line *n - 3* with camera line *n - 3*.
+A label starts with period -2 and ends with period ``64 x BAND_COUNT + 2``.
+
+Period *n* starts when all of these hold:
+
+- at least 512 cycles have passed since period *n - 1* started;
+- the carry walk of period *n - 1* is complete (which waits for a band's edges where it needs them);
+- for *n* >= 3, camera line *n - 3* has been received completely.
+
+With a camera that sends one word every cycle, periods are exactly 512 cycles and ``camera_ready`` never falls once camera line 2 has been accepted.
+
+Camera lines are received into the alignment buffers (see below).
+Camera line *c* word *k* is accepted once the comparison of line *c - 2* has read word *k*.
+Lines 0 and 1 are accepted from the start command.
+
+Artwork line of a period
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The y offset ``Y`` relates the two numberings: camera line = artwork line + ``Y``.
+Normally *a(n) = n - Y*; a label starts with ``Y = 0``, so *a(-2) = -2*.
+Artwork lines below 0 or at and beyond ``64 x BAND_COUNT`` render blank and use no edge store.
+
+``Y`` changes only at a camera band boundary, at period *n0 = 64k*, by a step *d* with ``|d| <= 2``.
+The step multiplier *m(n) = a(n + 1) - a(n)* is 1, except:
+
+- for *d* <= 0, *m(n0 - 1) = 1 - d*, so the renderer skips ``-d`` artwork lines;
+- for *d* > 0, *m(n0) ... m(n0 + d - 1)* are 0, so artwork line *a(n0)* is rendered *d + 1* times.
+
+From period *n0 + max(d, 0)* on, *a(n) = n - Y* holds again with the new ``Y``.
+
+Display list and edge store
+---------------------------
+
+Each band's edges arrive on the display port as 64-bit records, sorted by start line.
+
+.. list-table:: Edge record
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 63
+     - winding
+     - 1 for +1 (the edge starts cover to its right), 0 for -1
+   * - 62:51
+     - ``y_start``
+     - first artwork line of the edge, 0 to 4,095
+   * - 50:39
+     - ``y_end``
+     - first artwork line after the edge
+   * - 38:18
+     - ``x_start``
+     - x on line ``y_start``, 21-bit signed, in 1/256 pixel
+   * - 17:0
+     - ``slope``
+     - x step per line, 18-bit signed, in 1/1,024 pixel
+
+A record with ``y_end <= y_start`` ends the band.
+The records of band *b* have ``y_start`` in 64b to 64b + 63; a record outside that range is a host error, rendered as if it were in range.
+Pixel *p* spans x from *p* to *p + 1*.
+
+The edge store has two sides of 512 records.
+Band *b* is loaded into side *b* mod 2.
+The display port takes band *b* once its side has been released by band *b - 2*; a side is released when the carry walk has admitted or dropped its last record.
+Records past the 512th of a band are accepted and dropped; that is an edge overrun (see Overruns).
+After ``BAND_COUNT`` terminators the port takes nothing more until the next start.
+
+Edge stepper
+------------
+
+The active edge table has two sides of 256 entries.
+In period *n* the table side holding the edges of line *a(n)* is read twice, by two independent walks.
+
+.. list-table:: Table entry
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 63
+     - winding
+     - as in the record
+   * - 62:51
+     - ``y_end``
+     - as in the record
+   * - 50:27
+     - ``x``
+     - x on the entry's line, 24-bit signed, in 1/1,024 pixel
+   * - 26:9
+     - ``slope``
+     - as in the record
+   * - 8:0
+     - zero
+     -
+
+Carry walk
+   Reads every entry in index order.
+   An entry with ``y_end > a(n + 1)`` is written to the other side with ``x + m(n) x slope`` (24-bit, wrapping).
+   It then admits, in store order, every record of the store with ``y_start <= a(n + 1)`` that has not been admitted before: a record with ``y_end > a(n + 1)`` is written with ``x = x_start x 4 + (a(n + 1) - y_start) x slope``; a record that has already ended is skipped.
+   A record that would make the new side hold more than 256 entries is dropped, a table overrun.
+   The new side's entries are the carried entries in their old order, then the admitted ones in store order.
+   Admission moves from band *b*'s store side to band *b + 1*'s when *a(n + 1)* reaches 64(b + 1), after the rest of band *b*'s records; it waits there until band *b + 1* is loaded.
+   At the start of a label both table sides are empty.
+
+Deposit walk
+   Reads every entry in index order and issues its deposits (next section) into the 256 deposit slots of the period.
+   Each entry takes ``max(1, deposits)`` slots, in index order, and its deposits in increasing word order.
+   Deposits that fall beyond slot 256 are dropped, a deposit overrun.
+
+Deposit arithmetic
+~~~~~~~~~~~~~~~~~~
+
+With the x offset ``X`` (signed, in 1/4 pixel) and the horizontal scale ``S`` (unsigned, 1.0 = 32,768) in force for the period, an entry with ``x`` and ``slope`` is placed on the line as
+
+.. code-block:: text
+
+   xt = 2^20 + (((x - 2^20) * S) >>> 15) + X * 256        (1/1,024 pixel)
+   st = (slope * S) >>> 15
+
+so that the scale acts about the line centre, x = 1,024.
+The edge's area is taken on 16 sub-rows of the line:
+
+.. code-block:: text
+
+   for j in 0 .. 15:
+       xj = xt + ((st * (2j + 1)) >>> 5)
+       kj = xj >>> 10                 pixel
+       fj = (xj >>> 6) & 15           sixteenths of a pixel
+       pixel kj     += w * (16 - fj)
+       pixel kj + 1 += w * fj
+
+where *w* is +1 or -1.
+Each edge therefore adds exactly ``256 w`` over the line, and the sweep's running sum turns it into cover.
+The area is exact to a sixteenth of a pixel across and to a sixteenth of a line down; against the exact area of a straight edge the worst error is 8 levels of 256.
+
+Contributions are clamped to the line: one to a pixel below 0 goes to pixel 0, one to a pixel above 2,047 is dropped.
+
+The deposits of an entry cover its pixels in pairs of words.
+With ``lo = clamp(min(k0, k15), 0, 2047)`` and ``hi = clamp(max(k0, k15) + 1, 0, 2047)``, an entry with ``min(k0, k15) > 2047`` makes no deposit; otherwise it makes ``((hi >> 2) - (lo >> 2)) / 2 + 1`` deposits (integer division), deposit *q* covering words ``(lo >> 2) + 2q`` and ``(lo >> 2) + 2q + 1``.
+Each deposit adds the clamped contributions that fall in its eight pixels, 16-bit wrapping, and nothing else.
+A steep edge costs one deposit; a shallow one costs one for each further eight pixels that it crosses.
+
+Accumulation buffer
+-------------------
+
+Pixels are held as 16-bit signed sums, four to a 64-bit word (pixel *4w + i* in bits *16i + 15 : 16i*).
+The buffer has two sides, one deposited while the other is swept, and each side has two banks: even words in bank 0, odd words in bank 1, at address *w >> 1*.
+A deposit therefore reads and writes one word in each bank.
+
+- Deposits read on even cycles of the slot schedule and write three cycles later, on odd cycles, so the single-port banks serve 256 deposits in a 512-cycle period.
+- A deposit to a word that the previous deposit also wrote takes that word's base value from a forwarding path, not from the macro. The address compare and the four 16-bit adds complete in one cycle.
+- Sides swap exactly every 512 cycles of the slot schedule. The one deposit write still in flight at a swap is not written to the macro; it is handed to the sweep, which adds it when it reads that word.
+- Sums wrap at 16 bits.
+
+After a core reset all four banks are cleared in 256 cycles.
+
+Coverage sweep
+--------------
+
+The sweep reads both banks of the swept side in one cycle (pixels 8k to 8k + 7) and writes zero to both in the next, so it ends on cycle 511 and the side is clean for the next period's first deposit.
+It keeps a 16-bit wrapping running sum ``s`` over the line, starting at 0, and outputs ``min(|s|, 255)`` for every pixel, ``|s|`` taken on the signed 16-bit value (``|-32,768|`` is 32,768).
+This is the nonzero winding rule with full cover at 256.
+
+Blur
+----
+
+A 5 x 5 binomial filter (1 4 6 4 1 in each direction, weight 256) models the camera optics.
+Reference line *q* is the blur of the coverage lines of periods *q - 2* to *q + 2*:
+
+.. code-block:: text
+
+   v[p]   = c[q-2][p] + 4 c[q-1][p] + 6 c[q][p] + 4 c[q+1][p] + c[q+2][p]
+   h[p]   = v[p-2] + 4 v[p-1] + 6 v[p] + 4 v[p+1] + v[p+2]
+   ref[p] = (h[p] + 128) >> 8
+
+with ``v`` of pixels below 0 taken as ``v[0]`` and of pixels above 2,047 as ``v[2047]``.
+The output lies in 0 to 255.
+Five 512x32 line buffers hold coverage lines: the sweep fills one while the other four are read, and the sweep's own output is the fifth input.
+
+Comparator and tile records
+---------------------------
+
+Camera words carry pixel *4k + i* of word *k* in bits *8i + 7 : 8i*.
+The two 512x32 alignment buffers hold two camera lines, with even words of both lines in one macro and odd words in the other, so that a camera write and a comparator read fall in different macros in most cycles.
+A write that would meet a read is held in a two-word skid register and written in the next free cycle.
+
+A pixel is flagged when ``|ref - cam| > PIXEL_THRESHOLD``.
+Flags are counted per tile (0 to 256).
+When the last line of a tile row (camera line ``16t + 15``) has passed a tile, the tile's count is compared with ``TILE_THRESHOLD`` and cleared; at or above it, a record is written to the defect FIFO.
+
+.. list-table:: Defect record
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - invalid: the tile row's reference rests on an overrun
+   * - 30:24
+     - zero
+   * - 23:16
+     - tile row *t* (camera lines 16t to 16t + 15)
+   * - 15:9
+     - tile column (pixels 16 x col to 16 x col + 15)
+   * - 8:0
+     - flagged pixels in the tile
+
+Records leave in order of tile row, then column.
+
+Defect FIFO
+-----------
+
+A 256x32 SRAM queue ahead of a two-entry output buffer at the east port.
+A write is never refused: a record that finds the FIFO full is dropped and counted in ``FIFO_OVERFLOW``.
+``defect_ready`` goes straight to the load enable of the output buffer, without a register, so that ``defect_valid`` and ``defect_data`` for the next cycle follow the ready of this one.
+
+Overruns
+--------
+
+Every overrun drops work, marks the affected periods invalid and counts one event in ``OVERRUN.COUNT``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - overrun
+     - cause
+     - periods marked invalid
+   * - edge
+     - a band's 513th and later records
+     - from the first period with *a(n) >= 64b* while *a(n)* is below the largest ``y_end`` of the dropped records
+   * - table
+     - a record admitted into a full table side
+     - from period *n + 1* while *a(n)* is below the record's ``y_end``
+   * - deposit
+     - a period's 257th and later deposit slots
+     - period *n*
+
+Dropped edges are still stepped, carried and counted where they are in the table; only the dropped records and deposits are lost.
+Tile row *t* is invalid when any of the periods ``16t - 2`` to ``16t + 17`` is; its records carry the invalid bit.
+Camera band *k* is invalid when any of its tile rows is; it is left out of the tracker fit, and its number is reported in ``OVERRUN.BAND``.
+
+Tracker
+-------
+
+Decimation
+   On camera line *4m* the comparator's stream gives reference row *m* and scan row *m*: 512 decimated pixels, ``(p[4x] + p[4x+1] + p[4x+2] + p[4x+3] + 2) >> 2``, packed eight to a 64-bit word (pixel *8w + i* in bits *8i + 7 : 8i*).
+   Four 512x64 macros hold the last 32 reference rows and two hold the last 16 scan rows, as circular buffers.
+   The blur and the optics already remove most detail above the decimated pixel pitch, so the three skipped lines add little aliasing.
+
+Blocks
+   Camera band *k* holds scan rows 16k to 16k + 15, and 32 blocks of 64 x 4 decimated pixels: columns *j* = 0 to 7 (pixels 64j to 64j + 63), block rows *i* = 0 to 3 (rows 16k + 4i to 16k + 4i + 3).
+
+Search
+   Each block is searched over 561 positions, ``dh`` from -16 to 16 and ``dv`` from -8 to 8, with position index ``p = (dv + 8) x 33 + (dh + 16)``:
+
+   .. code-block:: text
+
+      SAD(dv, dh) = sum over r in 0..3, x in 0..63 of
+                    | scan[16k+4i+r][64j+x] - ref[16k+4i+r+dv][64j+x+dh] |
+
+   A reference pixel with a column outside 0 to 511, or a row below 0 or beyond the last row of the label, reads as 0.
+   The best position has the least SAD; a tie goes to the least ``|dh| + |dv|``, then to the least ``p``.
+   A lane takes eight absolute differences a cycle, so one position of one block costs 32 lane-cycles.
+   Positions are handed to the ``LANES`` lanes in increasing ``p``, ``LANES`` at a time, so a pass spans at most three values of ``dv`` and the array reads three reference rows a cycle.
+   A block takes ``ceil(561 / LANES)`` passes of 32 cycles.
+
+Schedule
+   Block row *i* of band *k* starts when reference row ``16k + 4i + 11`` has been written (camera line ``64k + 16i + 44`` compared, or the label's last line) and block row *i - 1* is done.
+   Scan row ``16k + 4i + 16`` overwrites row ``16k + 4i`` from camera line ``64k + 16i + 64``, so each block row must be searched within 20 lines.
+   With ``LANES >= 18`` every band is searched.
+   Below 18 only even bands are searched, and the scan rows of each odd band are not written.
+   A band's search takes ``32 x ceil(561 / LANES) x 32`` cycles: 12,288 at 48 lanes.
+
+Validity
+   A block is valid when all of these hold:
+
+   - its texture, the sum over its four rows of ``|s[x] - s[x-1]|`` for x = 1 to 63 within the block, is at least ``TEXTURE_THRESHOLD``;
+   - the sum of its 561 SADs less 561 times the best SAD is at least 561 x ``SAD_MARGIN``;
+   - its best position has ``|dh| < 16`` and ``|dv| < 8``.
+
+Fit
+   With *N* valid blocks of an included band, ``div(a, b) = floor((2a + b) / (2b))`` for *b* > 0, and ``u = 64j - 224`` for each valid block's column:
+
+   .. code-block:: text
+
+      dX = clamp(div(-16 * sum(dh), N), -MAX_X_STEP, MAX_X_STEP)          1/4 pixel
+      dY = clamp(div(-4 * sum(dv), N), -2, 2)                            lines
+      Sxy = N * sum(u * dh) - sum(u) * sum(dh)
+      Sxx = N * sum(u * u) - sum(u) ^ 2
+      dS = clamp(-div(32768 * Sxy, Sxx), -MAX_SCALE_STEP, MAX_SCALE_STEP)
+
+   ``dX`` and ``dY`` apply when *N* >= ``MIN_BLOCKS``; ``dS`` applies when the valid blocks lie in at least two columns and *N* >= ``MIN_BLOCKS``.
+   The fit of band *k* is measured against the values with which band *k* was rendered, those applied at period 64k.
+   Where a correction applies, ``X(k + 2) = X(k) + dX`` and ``S(k + 2) = S(k) + dS``, and the y step at the boundary is limited to two lines, ``Y(k + 2) = Y(k + 1) + clamp(Y(k) + dY - Y(k + 1), -2, 2)``.
+   Where it does not apply, the value of band *k + 1* is kept.
+   An invalid band, or a band not searched, keeps all three values of band *k + 1*.
+   With ``TRACKER_CONTROL.APPLY`` clear, the fit is reported but the values stay at their initial ones.
+   At every lane count from 16 to 56 the fit of band *k* is ready before period ``64(k + 2) - 3``, so it always applies from band *k + 2*.
+   ``X`` is held to 14 bits and ``S`` to 17 bits by saturation.
+
+A label starts with ``X = INITIAL_X_OFFSET``, ``S = INITIAL_SCALE`` and ``Y = 0``.
+
+Register ring
+-------------
+
+The ring domain holds the register file and serves the serial frame protocol of the interface specification.
+Configuration writes reach the core through a toggle handshake with a held address and data word, in order.
+The core publishes its status words to the ring through a second handshake that repeats continuously, so a status read is at most a few microseconds old.
+
+Memory self-test
+----------------
+
+``CONTROL.MBIST`` starts March C- on all 22 macros through their BIST ports, only while no label is running:
+
+.. code-block:: text
+
+   up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
+
+with solid backgrounds of all zeros and all ones.
+The macros run in three groups, one after the other, to hold the test's power under the functional peak: the tracker and alignment macros (8), the edge store, active edge table and accumulation macros (8), and the blur and FIFO macros (6).
+Each macro's clock gate is closed for two cycles around every change of ``A_BIST_EN``, so the macro never sees a clipped clock.
+A read is compared inside the macro's wrapper two cycles later, and a mismatch sets that macro's bit in ``MBIST_FAIL``.
+The whole test takes about 16,000 cycles, and leaves ``STATUS.MBIST_DONE`` set and ``STATUS.MBIST_PASS`` set when no bit failed.
+The SRAM contents are undefined after the test.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - index
+     - instance
+     - macro
+   * - 0, 1
+     - ``u_edge_store.u_side0``, ``u_side1``
+     - 512x64
+   * - 2, 3
+     - ``u_edge_stepper.u_table0``, ``u_table1``
+     - 256x64
+   * - 4 to 7
+     - ``u_accumulation_buffer.u_bank0`` to ``u_bank3`` (side 0 banks 0 and 1, then side 1)
+     - 256x64
+   * - 8 to 12
+     - ``u_blur.u_line0`` to ``u_line4``
+     - 512x32
+   * - 13, 14
+     - ``u_alignment_buffer.u_line0``, ``u_line1``
+     - 512x32
+   * - 15
+     - ``u_defect_fifo.u_queue``
+     - 256x32
+   * - 16 to 19
+     - ``u_tracker.u_reference0`` to ``u_reference3``
+     - 512x64
+   * - 20, 21
+     - ``u_tracker.u_scan0``, ``u_scan1``
+     - 512x64
+
+Every macro sits in a wrapper that ties ``A_DLY`` high, gates its clock, registers its read data at the pins (a read returns data two cycles after its address) and compares self-test reads.
+``A_CLK`` and ``A_BIST_CLK`` share the gated clock.
