@@ -464,3 +464,91 @@ Macros
 
 Every macro sits in a wrapper that ties ``A_DLY`` high, gates its clock, registers its read data at the pins (a read returns data two cycles after its address) and compares self-test reads.
 ``A_CLK`` and ``A_BIST_CLK`` share the gated clock.
+
+Physical plan
+-------------
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (mm2)
+   * - 512x64
+     - 784.48 x 191.34
+     - 8
+     - 1.201
+   * - 256x64
+     - 784.48 x 118.78
+     - 6
+     - 0.559
+   * - 512x32
+     - 416.64 x 191.34
+     - 7
+     - 0.558
+   * - 256x32
+     - 416.64 x 118.78
+     - 1
+     - 0.049
+   * - all
+     -
+     - 22
+     - 2.367
+
+The outline is a 1.4:1 rectangle, long side east-west, under 7 mm2 including the keep-out.
+The first outline is 3,130 x 2,236 um (6.999 mm2).
+The fuse keep-out is a square of 8% of the outline at the north-east corner, 748 um on a side at that outline (0.560 mm2), and blocks placement and every layer through TopMetal1.
+That leaves about 3.9 mm2 of core for standard cells beside the macros.
+Utilization is the placed standard-cell area (logic, buffers and clock tree, without filler or decap) over the core area less the macros and the keep-out; the target is 62%, and the outline is set from it at RTL freeze.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - contents
+   * - tracker
+     - south, anchored to the east edge
+     - three 512x64 macros on the south edge (mirrored, pins north), three at the region's top (pins south), the lane array between them
+   * - camera
+     - south-west corner
+     - camera port on the south edge, alignment buffers, decimation
+   * - blur and compare
+     - west side above the camera region
+     - blur line buffers in a column with pin channels, blur datapath, comparator, tile counters
+   * - rendering
+     - north band, west of the keep-out
+     - edge store, active edge table and accumulation macros in two columns of four, pins south, logic below each; display port on the west edge near the north
+   * - records
+     - east, under the keep-out
+     - defect FIFO and the defect port on the east edge below the keep-out
+   * - ring
+     - north-west
+     - register ring and self-test controller; ring and test pins on the north edge
+
+Macros are placed R0 or MX only, pins facing their logic, with pin channels at least 60 um deep, at least 10 um between neighbours, 10 um from the keep-out and 30 um from the die edge.
+They block Metal1 to Metal4, so only Metal5 crosses them, and signal routing stops at Metal5.
+
+Clocking
+~~~~~~~~
+
+Each clock has its own tree, with insertion delay at most 3.0 ns and skew at most 0.6 ns over every sink (registers and macro clock pins) at every corner.
+Clock nets from the root through the last buffer level before the leaves are routed at twice minimum width and spacing.
+The macros put read data out 6.42 to 6.56 ns (512 deep) and 5.15 to 5.29 ns (256 deep) after their clock at the slow corner.
+Against 7.8125 ns less 0.23 ns of uncertainty and 5% derate, a 512-deep read into a flip-flop at the pins keeps about 0.3 ns, so each macro's clock is scheduled 0.2 to 0.35 ns ahead of the register tree, which also pays most of the 1.05 ns input hold of ``A_DIN`` at the slow corner.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 follow-pin rails, TopMetal1 straps north-south and Metal5 straps east-west, with Metal5 also crossing every macro to reach its Metal4 supply pins.
+Each rail enters through exactly five TopMetal2 taps: on the south edge at 1/6, 1/2 and 5/6 of the width and on the north edge at 1/4 and 1/2.
+Static IR drop must stay within 2% at 1.25 times peak power, which is 1.6% (19.2 mV at 1.2 V) at peak power, since the drop is linear in the current.
+Peak power is taken over a window of about 1,000 cycles inside a block-row search of the densest band, because the tracker searches in bursts long enough for the grid to see them as steady.
+Supply current density in every wire and via must stay under 0.35 of the technology LEF's DC limit (half for 15 years at 110 C, then 70%) at 1.25 times that current.

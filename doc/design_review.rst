@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it, and again by a second reading of the plan against the requirements.
+Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test=`` plusarg (see the testbench notes); the model's schedule is ``model/schedule.py``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Line r is deposited in period r, swept in r + 1 and leaves the blur in r + 3, while two alignment buffers hold only one camera line, so every line met the wrong camera data.
+     - high
+     - The renderer leads the camera by three periods, paced from the camera; the alignment buffers absorb only the phase within a line. Edges and offsets are in place three periods before a band's first camera line.
+     - ``workload`` (every record against the model, ``camera_ready`` never low once running)
+   * - At 256 deposits a line, deposit reads up to cycle 510 put the last write at 513, and the sweep's last clear at 1,026, so a dense line took at least 514 cycles.
+     - high
+     - Sides swap exactly every 512 cycles; the one write in flight is handed to the sweep; the sweep reads both banks in one cycle and clears both in the next.
+     - ``workload`` and ``dense_bank`` (``cycles_per_line`` at most 512, a last deposit on the first word pair)
+   * - Offset and scale applied once at table entry missed every continuing edge, and a y offset lost edges at band boundaries.
+     - high
+     - The table holds artwork coordinates; x offset and scale are applied at every deposit; the y offset is a whole-line shift with the stepping rule of the specification; store sides swap at artwork band boundaries; deposits are clamped to the line.
+     - ``drift`` (tall edges across bands while X, Y and S step), ``slopes`` (edges beyond both line ends)
+   * - A blank band made every position tie, so first-found ties gave (-16, -8) and pushed the image out of range.
+     - high
+     - Only valid blocks enter the fit; ties go to the position nearest zero; too few valid blocks keep the previous values; the change per band is clamped; the valid count is reported.
+     - ``validity`` (blank band, one textured column, exact ties)
+   * - A core reset alone in mid-traffic left the framing, the accumulation buffer and the configuration inconsistent.
+     - high
+     - After a core reset the banks are cleared, the ring resends the configuration, and both inputs stay not ready until the next start, which the integration notes tie to both sources restarting.
+     - ``reset_core``, ``reset_ring``, ``reset_both``
+   * - A rigid array with one vertical offset per chain needs 17 passes a block at 48 lanes, not 12.
+     - high
+     - Positions go to the lanes in raster order; three reference rows run through three window chains; each lane picks its row and tap.
+     - ``workload`` (search cycles of each band against 32 x ceil(561 / LANES) x 32)
+   * - Peak power taken as the band average understates the tracker's bursts, about 2.9% of drop against 2.0%.
+     - high
+     - Peak power is measured over a window of about 1,000 cycles inside a block-row search of the densest band.
+     - ``workload`` (power window figures); the sign-off power and IR run
+   * - Overruns lost edges silently and produced plausible false records.
+     - medium
+     - Every overrun drops the excess, marks the affected periods invalid, sets the invalid bit of the records, leaves the band out of the fit and reports it.
+     - ``overrun`` (513 records in a band, 257 deposit slots in a line)
+   * - One two-pixel deposit per edge misrendered every edge flatter than about 1:4.
+     - medium
+     - Each deposit writes the area of every pixel that the edge crosses, on 16 sub-rows, eight pixels a deposit, with a further deposit per further eight pixels.
+     - ``slopes`` (1:8, 1:16 and 1:64 against the model)
+   * - Searching every other band did not protect the scan rows at low lane counts.
+     - medium
+     - Every band is searched from 18 lanes up; below that only even bands are searched and the rows of odd bands are not written.
+     - ``model/schedule.py`` at 16, 18 and 48 lanes; the bench at the configured count
+   * - An outline set from 62% utilization could be narrower than the tracker's macro rows placed from the west.
+     - medium
+     - The tracker rows are anchored to the east edge and the west column keeps what is left; if the blur and alignment column no longer fits, the smallest outline is stated.
+     - floorplan run and the floorplan check script
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A y offset step of +2 at a band boundary skips artwork lines 64 and 65: a stepper that admits only edges starting on the current line never admits them and stalls the display port, and a step of -2 needs lines whose edges have left the table.
+     - high
+     - The carry walk admits every record that has started by the next line, at its stepped x, and steps by m(n); a negative step renders the same line again instead of going back.
+     - ``drift`` (y steps of two lines)
+   * - With ``defect_ready`` registered at the pin, the block sees the ready of cycle t only in t + 1, so a record is either taken twice or offered in a way that a consumer raising ready for one cycle never meets.
+     - high
+     - ``defect_ready`` is exempt from the pin-register rule and drives the load enable of a two-entry output buffer directly; the short path is timed against the 3.9 ns input budget.
+     - ``backpressure`` (ready dropped at random and every other cycle); sign-off timing of the defect port
+   * - 256 active edges overrun the 256 deposit slots as soon as one edge needs two deposits, which a 1:4 edge already does.
+     - medium
+     - Not fixed: the budget stays 256 deposit slots a line, each entry taking at least one. Such a line is a deposit overrun, marked invalid and reported. A per-bank deposit queue would remove it.
+     - ``overrun`` (a line with 257 slots); listed as open
+   * - A reset of one domain cleared crossing registers asynchronously while the other domain was sampling them.
+     - high
+     - Each domain synchronizes the other's reset and applies it as a synchronous clear of its own side; crossing data sits in registers without reset, stable until acknowledged.
+     - ``reset_core``, ``reset_ring`` (reset moved through every cycle of a configuration transfer)
+   * - A dropped edge leaves its partner's cover uncancelled in later bands that carry no invalid flag.
+     - high
+     - The invalid marking lasts until the largest end line of the dropped edges has passed; when only deposits are dropped, every edge is still stepped and carried.
+     - ``overrun`` (a dropped edge running into band 2)
