@@ -162,13 +162,13 @@ Each band's edges arrive on the display port as 64-bit records, sorted by start 
      - x step per line, 18-bit signed, in 1/1,024 pixel
 
 A record with ``y_end <= y_start`` ends the band.
-The records of band *b* have ``y_start`` in 64b to 64b + 63; a record outside that range is a host error, rendered as if it were in range.
+The records of band *b* have ``y_start`` in 64b to 64b + 63. A record outside that range is a host error; the carry walk still admits it in store order, at its stepped x, once it reaches it.
 Pixel *p* spans x from *p* to *p + 1*.
 
 The edge store has two sides of 512 records.
 Band *b* is loaded into side *b* mod 2.
 The display port takes band *b* once its side has been released by band *b - 2*; a side is released when the carry walk has admitted or dropped its last record.
-Records past the 512th of a band are accepted and dropped; that is an edge overrun (see Overruns).
+Records past the 512th of a band are accepted and dropped; that is an edge overrun (see Overruns). The terminator is not a record and does not count.
 After ``BAND_COUNT`` terminators the port takes nothing more until the next start.
 
 Edge stepper
@@ -211,7 +211,8 @@ Carry walk
 Deposit walk
    Reads every entry in index order and issues its deposits (next section) into the 256 deposit slots of the period.
    Each entry takes ``max(1, deposits)`` slots, in index order, and its deposits in increasing word order.
-   Deposits that fall beyond slot 256 are dropped, a deposit overrun.
+   Deposits that fall beyond slot 256 are dropped.
+   A period whose entries need more than 256 slots is a deposit overrun, even when the entries past slot 256 make no deposit.
 
 Deposit arithmetic
 ~~~~~~~~~~~~~~~~~~
@@ -237,13 +238,14 @@ The edge's area is taken on 16 sub-rows of the line:
 
 where *w* is +1 or -1.
 Each edge therefore adds exactly ``256 w`` over the line, and the sweep's running sum turns it into cover.
-The area is exact to a sixteenth of a pixel across and to a sixteenth of a line down; against the exact area of a straight edge the worst error is 8 levels of 256.
+The area is taken to a sixteenth of a pixel across, by truncation, and to a sixteenth of a line down; against the exact area of a straight edge the worst error is 16 levels of 256 (a vertical edge at x = 5.3 gives pixel 5 a coverage of 192, where the exact area gives 179).
+``xt`` and ``st`` are computed without overflow (28 and 21 bits hold every case).
 
 Contributions are clamped to the line: one to a pixel below 0 goes to pixel 0, one to a pixel above 2,047 is dropped.
 
 The deposits of an entry cover its pixels in pairs of words.
 With ``lo = clamp(min(k0, k15), 0, 2047)`` and ``hi = clamp(max(k0, k15) + 1, 0, 2047)``, an entry with ``min(k0, k15) > 2047`` makes no deposit; otherwise it makes ``((hi >> 2) - (lo >> 2)) / 2 + 1`` deposits (integer division), deposit *q* covering words ``(lo >> 2) + 2q`` and ``(lo >> 2) + 2q + 1``.
-Each deposit adds the clamped contributions that fall in its eight pixels, 16-bit wrapping, and nothing else.
+Each deposit adds the clamped contributions that fall in its eight pixels, 16-bit wrapping, and nothing else; a word beyond 511 receives nothing and is never written.
 A steep edge costs one deposit; a shallow one costs one for each further eight pixels that it crosses.
 
 Accumulation buffer
@@ -322,7 +324,7 @@ A write is never refused: a record that finds the FIFO full is dropped and count
 Overruns
 --------
 
-Every overrun drops work, marks the affected periods invalid and counts one event in ``OVERRUN.COUNT``.
+Every overrun drops work, marks the affected periods invalid and counts events in ``OVERRUN.COUNT``: one for each band with dropped records, one for each dropped table record, and one for each period with a deposit overrun.
 
 .. list-table::
    :header-rows: 1
@@ -371,7 +373,7 @@ Search
 
 Schedule
    Block row *i* of band *k* starts when reference row ``16k + 4i + 11`` has been written (camera line ``64k + 16i + 44`` compared, or the label's last line) and block row *i - 1* is done.
-   Scan row ``16k + 4i + 16`` overwrites row ``16k + 4i`` from camera line ``64k + 16i + 64``, so each block row must be searched within 20 lines.
+   Scan row ``16k + 4i + 16`` overwrites row ``16k + 4i`` from camera line ``64k + 16i + 64``, so each block row must be searched within 19 periods (9,728 cycles) of its start.
    With ``LANES >= 18`` every band is searched.
    Below 18 only even bands are searched, and the scan rows of each odd band are not written.
    A band's search takes ``32 x ceil(561 / LANES) x 32`` cycles: 12,288 at 48 lanes.
@@ -401,7 +403,11 @@ Fit
    An invalid band, or a band not searched, keeps all three values of band *k + 1*.
    With ``TRACKER_CONTROL.APPLY`` clear, the fit is reported but the values stay at their initial ones.
    At every lane count from 16 to 56 the fit of band *k* is ready before period ``64(k + 2) - 3``, so it always applies from band *k + 2*.
-   ``X`` is held to 14 bits and ``S`` to 17 bits by saturation.
+   ``X`` is held to 14 bits, ``Y`` to 8 bits and ``S`` to 17 bits by saturation.
+   With *N* = 0 no correction applies, whatever ``MIN_BLOCKS`` holds.
+   A fit counts as made (``FIT`` bit 16, and its count and band) for every searched band that is not invalid, whatever *N* is.
+   The fits of the last two bands of a label are reported but never applied.
+   The search of the last band ends up to 37,000 cycles after the label's last period, so ``FIT`` and ``SEARCH_CYCLES`` are final only then; a start command before that ends the search, and its fit is not reported.
 
 A label starts with ``X = INITIAL_X_OFFSET``, ``S = INITIAL_SCALE`` and ``Y = 0``.
 
