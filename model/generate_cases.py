@@ -1,0 +1,260 @@
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import image_verifier_model as model
+from image_verifier_model import BAND_LINES, LINE_PIXELS, Config, Edge
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+@dataclass
+class Case:
+    name: str
+    config: Config
+    edges: list
+    placement: tuple = (0, 0, 32768)    # print against artwork: x (1/4 pixel), y (lines), scale
+    blobs: list = field(default_factory=list)
+    later_placement: dict = field(default_factory=dict)
+
+    def placements(self):
+        current = self.placement
+        result = []
+        for band in range(self.config.bands):
+            current = self.later_placement.get(band, current)
+            result.append(current)
+        return result
+
+
+# ARTWORK HELPERS
+
+# x in pixels, slope in pixels per line
+def edge(winding, y_start, y_end, x, slope=0.0):
+    return Edge(winding, y_start, y_end, int(round(x * 256)), int(round(slope * 1024)))
+
+
+def shape(y_start, y_end, left, right, left_slope=0.0, right_slope=0.0, winding=1):
+    return [edge(winding, y_start, y_end, left, left_slope),
+            edge(1 - winding, y_start, y_end, right, right_slope)]
+
+
+def bands_of(edges, band_count):
+    bands = [[] for _ in range(band_count)]
+    for item in sorted(edges, key=lambda record: record.y_start):
+        bands[min(item.y_start // BAND_LINES, band_count - 1)].append(item)
+    return bands
+
+
+def scattered_blobs(rng, band_count, count):
+    blobs = []
+    for _ in range(count):
+        line = int(rng.integers(8, band_count * BAND_LINES - 8))
+        pixel = int(rng.integers(16, LINE_PIXELS - 16))
+        blobs.append((line, pixel, int(rng.integers(2, 5))))
+    return blobs
+
+
+# Every pixel of a blob moves 150 levels towards the far end of the grey range.
+def add_blobs(image, blobs):
+    rows, columns = np.mgrid[0:image.shape[0], 0:LINE_PIXELS]
+    result = image.astype(np.int64)
+    for line, pixel, radius in blobs:
+        disc = (rows - line) ** 2 + (columns - pixel) ** 2 <= radius * radius
+        result = np.where(disc, np.where(result > 127, result - 150, result + 150), result)
+    return np.clip(result, 0, 255).astype(np.uint8)
+
+
+def random_texture(rng, y_start, y_end, count, left, right, height, width):
+    edges = []
+    for _ in range(count):
+        top = int(rng.integers(y_start, y_end - height[0]))
+        bottom = min(top + int(rng.integers(height[0], height[1] + 1)), y_end)
+        x = float(rng.uniform(left, right - width[1]))
+        size = float(rng.uniform(width[0], width[1]))
+        lean = float(rng.uniform(-0.5, 0.5))
+        edges += shape(top, bottom, x, x + size, lean, lean)
+    return edges
+
+
+# CASES
+
+def workload():
+    rng = np.random.default_rng(1)
+    lines = 3 * BAND_LINES
+    positions = np.sort(rng.choice(np.arange(48, LINE_PIXELS - 48), 256, replace=False))
+    positions = positions + rng.uniform(0.0, 0.9, 256)
+    edges = []
+    for left, right in positions.reshape(128, 2):
+        edges += shape(0, lines, left, right, rng.uniform(-0.2, 0.2), rng.uniform(-0.2, 0.2))
+    config = Config(band_count=3)
+    blobs = [(30, 410, 3), (101, 1500, 2), (150, 700, 3), (155, 1980, 4), (170, 64, 3)]
+    return Case("workload", config, edges, placement=(16, 1, 32768), blobs=blobs)
+
+
+def drift():
+    rng = np.random.default_rng(2)
+    lines = 4 * BAND_LINES
+    edges = []
+    for left in np.sort(rng.choice(np.arange(100, 1900), 40, replace=False)):
+        width = rng.uniform(6, 30)
+        lean = rng.uniform(-0.6, 0.6)
+        edges += shape(0, lines, left, left + width, lean, lean)
+    for band in range(4):
+        edges += random_texture(rng, 64 * band, 64 * band + 64, 60, 0, LINE_PIXELS,
+                                (6, 20), (6, 24))
+    config = Config(band_count=4)
+    # The print moves 8 lines up at band 1, so both y step limits act at band 3.
+    return Case("drift", config, edges, placement=(16, 4, 32899),
+                later_placement={1: (24, -4, 32965)}, blobs=scattered_blobs(rng, 4, 6))
+
+
+def overrun():
+    rng = np.random.default_rng(3)
+    edges = []
+    for top in np.sort(rng.integers(0, 60, 256)):
+        x = float(rng.uniform(0, LINE_PIXELS - 20))
+        edges += shape(int(top), int(top) + 4, x, x + rng.uniform(4, 16))
+    # The 513th record opens cover up to the line end, so it has no partner to drop with it.
+    edges.append(edge(1, 63, 150, 1000.5))
+    shallow = 60
+    for index in list(range(shallow)) + list(range(shallow + 1, 128)) + [shallow]:
+        x = 16.0 * index + 3.25
+        edges += shape(80, 81, x, x + 6.0, 0.0, 8.0 if index == shallow else 0.0)
+    for index in range(128):
+        x = 16.0 * index + 5.5
+        edges += shape(170, 172, x, x + 4.0)
+    edges.append(edge(1, 170, 172, 1500.5))
+    config = Config(band_count=3)
+    blobs = scattered_blobs(rng, 3, 4) + [(184, 300, 3)]
+    return Case("overrun", config, edges, blobs=blobs)
+
+
+def slopes():
+    rng = np.random.default_rng(4)
+    edges = []
+    edges += shape(4, 40, 100.3, 400.7, 8.0, -8.0)
+    edges += shape(10, 50, 1500.2, 1520.9, 16.0, 16.0)
+    edges += shape(44, 58, 300.0, 900.5, 64.0, -16.0)
+    edges += shape(60, 70, 1800.0, 1810.0, -64.0, -64.0, winding=0)
+    edges += shape(70, 100, -180.0, 60.5, 0.125, -1.0)
+    edges += shape(72, 90, -40.7, 30.3, 8.0, 0.0)
+    edges += shape(75, 110, 2010.6, 2120.0, 0.0, 1.0)
+    edges += shape(80, 96, 2060.0, 2200.0, -8.0, 0.0)
+    edges += shape(84, 120, 1200.4, 1600.6, 1.0 / 8, -1.0 / 16, winding=0)
+    edges += shape(90, 124, 1300.5, 1700.5, -1.0 / 64, 1.0 / 64)
+    edges += shape(100, 126, 500.1, 520.2, 16.0, -8.0)
+    edges += shape(4, 120, 700.5, 760.5, 0.25, 0.25)
+    edges += shape(30, 110, 720.5, 800.5, -0.25, 0.0)
+    config = Config(band_count=2)
+    return Case("slopes", config, edges, placement=(4, 0, 32768), blobs=scattered_blobs(rng, 2, 4))
+
+
+def validity():
+    rng = np.random.default_rng(5)
+    edges = []
+    column = 5
+    left = 256 * column
+    edges += random_texture(rng, 96, 128, 24, left + 8, left + 248, (4, 12), (4, 14))
+    edges += random_texture(rng, 128, 192, 100, 0, LINE_PIXELS, (6, 20), (6, 24))
+    config = Config(band_count=3, min_blocks=2)
+    return Case("validity", config, edges, placement=(32, 0, 32899),
+                blobs=scattered_blobs(rng, 3, 3))
+
+
+def dense_bank():
+    rng = np.random.default_rng(6)
+    columns = np.sort(rng.choice(np.arange(1, 256), 127, replace=False))
+    edges = shape(0, 100, 0.5, 3.5)
+    for word_pair in columns:
+        x = 8.0 * word_pair
+        edges += shape(0, 128, x + rng.uniform(0.0, 1.0), x + rng.uniform(2.0, 3.9))
+    # Admitted last from line 100 on, so the last deposit of the line hits word pair 0.
+    edges += shape(100, 128, 0.75, 3.25)
+    config = Config(band_count=2)
+    return Case("dense_bank", config, edges, blobs=scattered_blobs(rng, 2, 3))
+
+
+def small():
+    rng = np.random.default_rng(7)
+    edges = []
+    edges += shape(8, 40, 200.5, 260.25)
+    edges += shape(12, 56, 900.0, 1000.0, 0.5, -0.5)
+    edges += shape(20, 30, 1500.0, 1700.0, 2.0, 2.0)
+    config = Config(band_count=1)
+    return Case("small", config, edges, blobs=[(24, 600, 3), (50, 1210, 2), (16, 230, 3)])
+
+
+BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small]
+
+
+# FILES
+
+def write_hex(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def write_case(case, lanes, folder):
+    band_count = case.config.bands
+    bands = bands_of(case.edges, band_count)
+    words = model.display_words(bands)
+    image = model.print_image(case.edges, band_count, case.placements())
+    image = add_blobs(image, case.blobs)
+    camera = model.camera_words(image)
+    result = model.run_label(case.config, words, image, lanes)
+
+    config = [address << 32 | data for address, data in case.config.register_writes()]
+    status = [address << 32 | value for address, value in sorted(result.status.items())]
+    folder.mkdir(parents=True, exist_ok=True)
+    write_hex(folder / "config.hex", config, 10)
+    write_hex(folder / "display.hex", words, 16)
+    write_hex(folder / "camera.hex", camera, 8)
+    write_hex(folder / "records.hex", result.records, 8)
+    write_hex(folder / "status.hex", status, 10)
+    sizes = [len(config), len(words), len(camera), len(result.records), len(status)]
+    write_hex(folder / "sizes.hex", sizes, 8)
+    return result, sizes
+
+
+def describe(case, result, sizes):
+    print(f"{case.name}: {case.config.bands} bands, print placement {case.placements()}")
+    print(f"  sizes {sizes}, invalid records {sum(r >> 31 for r in result.records)}")
+    for trace in result.bands:
+        valid = sum(block.valid for block in trace.blocks)
+        fit = trace.fit
+        text = "not searched" if not trace.searched else f"valid blocks {valid}"
+        if trace.invalid:
+            text += ", invalid"
+        if fit is not None:
+            text += f", fit dx {fit.dx} dy {fit.dy} ds {fit.ds}"
+        print(f"  band {trace.band}: X {trace.x_offset} Y {trace.y_offset} "
+              f"S {trace.scale}, {text}")
+    status = " ".join(f"{address:02x}={value:08x}" for address, value in sorted(result.status.items()))
+    print(f"  status {status}")
+    if result.overrun_events:
+        print(f"  overruns {result.overrun_events}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    parser.add_argument("--lanes", type=int, default=None)
+    parser.add_argument("--output", type=Path, default=CASES)
+    arguments = parser.parse_args()
+    lanes = arguments.lanes or model.package_lanes()
+    known = {builder.__name__: builder for builder in BUILDERS}
+    names = arguments.names or list(known)
+    unknown = [name for name in names if name not in known]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+    for name in names:
+        case = known[name]()
+        result, sizes = write_case(case, lanes, arguments.output / name)
+        describe(case, result, sizes)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
