@@ -314,6 +314,8 @@ Where requests meet
      - the core uses the new value from the cycle it arrives; a tile row in progress may see both values, so hosts change thresholds between labels
    * - ring write while the core is in reset
      - held in the ring register file and sent with the configuration that follows the reset
+   * - start or self-test command while the core is in reset
+     - lost; the host writes it again once the core is out of reset
    * - two writes to one register
      - reach the core in frame order; the last one holds
    * - status read while the core updates that status
