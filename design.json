@@ -25,23 +25,57 @@
     "rtl/defect_fifo.sv",
     "rtl/image_region.sv",
     "rtl/sad_lane.sv",
+    "rtl/sad_array.sv",
+    "rtl/tracker_decimator.sv",
+    "rtl/tracker_write_buffer.sv",
+    "rtl/tracker_sequencer.sv",
+    "rtl/tracker_window.sv",
+    "rtl/tracker_texture.sv",
+    "rtl/tracker_reduction.sv",
+    "rtl/tracker_divider.sv",
+    "rtl/tracker_fit.sv",
     "rtl/tracker.sv",
     "rtl/image_verifier.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.8125, "target_ns": 7.8125},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "image_verifier_tb",
-    "files": ["tb/models/sg13g2_slgcp_1.v", "tb/image_verifier_tb.sv"],
+    "files": [
+      "tb/models/sg13g2_slgcp_1.v",
+      "tb/image_verifier_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/image_verifier_model.py",
@@ -52,7 +86,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cycles_per_line", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cycles_per_line",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
