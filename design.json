@@ -15,6 +15,7 @@
     "rtl/line_sequencer.sv",
     "rtl/display_port.sv",
     "rtl/edge_store.sv",
+    "rtl/deposit_walk.sv",
     "rtl/edge_stepper.sv",
     "rtl/accumulation_buffer.sv",
     "rtl/coverage_sweep.sv",

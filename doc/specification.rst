@@ -212,7 +212,7 @@ Deposit walk
    Reads every entry in index order and issues its deposits (next section) into the 256 deposit slots of the period.
    Each entry takes ``max(1, deposits)`` slots, in index order, and its deposits in increasing word order.
    Deposits that fall beyond slot 256 are dropped.
-   A period whose entries need more than 256 slots is a deposit overrun, even when the entries past slot 256 make no deposit.
+   A period in which a deposit is dropped is a deposit overrun; entries past slot 256 that make no deposit drop nothing.
 
 Deposit arithmetic
 ~~~~~~~~~~~~~~~~~~

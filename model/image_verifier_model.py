@@ -507,7 +507,7 @@ class Label:
         result = deposit_line(x, slope, winding, self.x_offset[band], self.scale[band])
         self.slot_counts[period] = result.slots
         self.deposit_words[period] = result.words
-        if result.slots > DEPOSIT_SLOTS:
+        if result.dropped_deposits > 0:
             self.invalid[period] = True
             self.events.append(("deposit", period, result.slots))
         return sweep(result.sums)
