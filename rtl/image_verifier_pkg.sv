@@ -2,7 +2,7 @@
 package image_verifier_pkg;
 
   // SAD lanes of the tracker, 16 to 56
-  localparam int LANES = 48;
+  localparam int LANES = 41;
 
   localparam int LINE_PIXELS = 2048;
   localparam int LINE_WORDS = 512;
