@@ -75,7 +75,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=drift",
+      "+test=overrun",
+      "+test=slopes",
+      "+test=validity",
+      "+test=dense_bank",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both",
+      "+test=ring",
+      "+test=mbist",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/specification.rst",
