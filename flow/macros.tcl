@@ -1,0 +1,106 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+set keepout_side [expr {sqrt(0.08 * $die_width * $die_height)}]
+
+# The kit's SRAM pins lie on the south edge in R0, so MX turns them north
+set edge_margin 30.0
+set keepout_margin 10.0
+set gap 20.0
+set channel 60.0
+# Over a macro only Metal5 is free, and it runs east-west, so north-south wires need wide gaps
+set crossing_gap 60.0
+# Taller than the planned 780 um, which crowded the lane array's wires at the pins of the north row
+set tracker_height 980.0
+
+proc macros_like {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { lappend found $inst }
+  }
+  if {![llength $found]} { error "no macro matches $pattern" }
+  lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $found
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+proc put_macro {inst x y orientation} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu / 10) * 10}] [expr {round($y * $dbu / 10) * 10}]
+  $inst setPlacementStatus FIRM
+  puts [format "%-45s %8.2f %8.2f %s" [$inst getName] $x $y $orientation]
+}
+
+# TRACKER
+# Two rows of three anchored to the east edge, pins facing the lane array between them.
+
+set tracker [macros_like u_tracker.*]
+lassign [macro_size [lindex $tracker 0]] width height
+set tracker_west [expr {$die_width - $edge_margin - 3 * $width - 2 * $crossing_gap}]
+foreach inst $tracker index {0 1 2 3 4 5} {
+  set x [expr {$tracker_west + ($index % 3) * ($width + $crossing_gap)}]
+  if {$index < 3} {
+    put_macro $inst $x $edge_margin MX
+  } else {
+    put_macro $inst $x [expr {$edge_margin + $tracker_height - $height}] R0
+  }
+}
+
+# WEST COLUMN
+# Alignment buffers in the south-west corner, then the blur lines. The two macros of a pair face one channel,
+# which is twice as deep as a single one.
+
+set alignment [macros_like u_image.u_alignment_buffer.*]
+set blur [macros_like u_image.u_blur.*]
+set groups [list $alignment [lrange $blur 0 1] [lrange $blur 2 3] [lrange $blur 4 end]]
+set y $edge_margin
+foreach group $groups {
+  lassign $group lower upper
+  lassign [macro_size $lower] width height
+  put_macro $lower $edge_margin $y MX
+  if {$upper eq ""} {
+    set y [expr {$y + $height + $channel}]
+  } else {
+    set y [expr {$y + $height + 2 * $channel}]
+    put_macro $upper $edge_margin $y R0
+    set y [expr {$y + $height + $gap}]
+  }
+}
+set column_top $y
+set beside [expr {$tracker_west - $edge_margin - $width}]
+puts [format "West column: %.2f um wide beside the tracker for logic, top at %.2f um" $beside $column_top]
+if {$beside < $channel} {
+  puts [format "WARNING: the west column leaves %.2f um between its %.2f um macros and the tracker" $beside $width]
+}
+
+# RENDERING
+# Two columns of four in the north band west of the keep-out, pins south, each with its logic below.
+
+set stores [concat [macros_like u_rendering.u_edge_store.*] [macros_like u_rendering.u_edge_stepper.*]]
+set banks [macros_like u_rendering.u_accumulation_buffer.*]
+lassign [macro_size [lindex $banks 0]] width height
+set banks_west [expr {$die_width - $keepout_side - $keepout_margin - $width}]
+set stores_west [expr {$banks_west - $crossing_gap - $width}]
+foreach column [list $stores $banks] x [list $stores_west $banks_west] {
+  set top [expr {$die_height - $edge_margin}]
+  foreach inst $column {
+    lassign [macro_size $inst] width height
+    put_macro $inst $x [expr {$top - $height}] R0
+    set top [expr {$top - $height - $channel}]
+  }
+}
+
+# DEFECT FIFO
+# East edge just under the keep-out, pins south towards its output buffer and the east pins.
+
+set queue [macros_like u_image.u_defect_fifo.*]
+lassign [macro_size $queue] width height
+put_macro $queue [expr {$die_width - $edge_margin - $width}] [expr {$die_height - $keepout_side - $keepout_margin - $height}] R0

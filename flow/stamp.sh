@@ -1,0 +1,23 @@
+#!/bin/bash
+set -euo pipefail
+
+action=$1
+stage=$2
+shift 2
+stamps=build/stamps
+
+digest=$(sha256sum "$@" | sha256sum | cut -d' ' -f1)
+
+case $action in
+  check)
+    [[ -f $stamps/$stage && $(cat "$stamps/$stage") == "$digest" ]]
+    ;;
+  save)
+    mkdir -p "$stamps"
+    echo "$digest" > "$stamps/$stage"
+    ;;
+  *)
+    echo "usage: stamp.sh check|save STAGE FILE..." >&2
+    exit 2
+    ;;
+esac
