@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/image_verifier.v"
-def = "build/layout/final.def"
+def = "build/layout/placed.def"
 gds = "build/layout/final.gds"
 
 # MODES
@@ -19,6 +19,25 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+
+# PORTS
+
+# Scan ports carry no function outside shift; they still get a budget in the functional modes
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched into 16 chains during placement"
 
 # MACROS
 
