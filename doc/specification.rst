@@ -110,7 +110,7 @@ A label starts with period -2 and ends with period ``64 x BAND_COUNT + 2``.
 Period *n* starts when all of these hold:
 
 - at least 512 cycles have passed since period *n - 1* started;
-- the carry walk of period *n - 1* is complete (which waits for a band's edges where it needs them);
+- the carry walk of period *n - 1* has read every entry and admitted every record it needs (which waits for a band's edges where it needs them); its last writes and the deposit walk's last reads may fall in the first cycles of period *n*, because the next walks read an entry only once it has been written;
 - for *n* >= 3, camera line *n - 3* has been received completely.
 
 With a camera that sends one word every cycle, periods are exactly 512 cycles and ``camera_ready`` never falls once camera line 2 has been accepted.

@@ -8,6 +8,9 @@ module accumulation_buffer (
   input  logic         period_start,
   output logic         window_active,
   output logic [9:0]   window_cycle,
+  output logic         slot_issue,
+  output logic         schedule_start,
+  output logic         schedule_end,
   output logic         ready,
   input  logic         deposit_request,
   input  logic [1:0]   deposit_enable,
@@ -35,24 +38,25 @@ module accumulation_buffer (
 
   // SLOT SCHEDULE
 
-  logic [6:0] start_delay;
-  logic       window_running;
-  logic       deposit_side;
+  logic [11:0] start_delay;
+  logic        window_running;
+  logic        deposit_side;
 
-  // The window opens eight cycles into the period, once the first entry has crossed the walk pipeline
+  // The window opens 13 cycles into the period, so that the walk of the period can fill its pipeline
+  // behind the last entries of the previous walk. It may run on into the next period.
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      start_delay <= 7'd0;
+      start_delay <= 12'd0;
       window_running <= 1'b0;
       window_cycle <= 10'd0;
       deposit_side <= 1'b0;
     end else if (!label_active) begin
-      start_delay <= 7'd0;
+      start_delay <= 12'd0;
       window_running <= 1'b0;
       window_cycle <= 10'd0;
     end else begin
-      start_delay <= {start_delay[5:0], period_start};
-      if (start_delay[6]) begin
+      start_delay <= {start_delay[10:0], period_start};
+      if (start_delay[11]) begin
         window_running <= 1'b1;
         window_cycle <= 10'd0;
         deposit_side <= ~deposit_side;
@@ -66,6 +70,11 @@ module accumulation_buffer (
   end
 
   assign window_active = window_running & label_active;
+
+  // Slot s is decided one cycle ahead of its bank read in window cycle 2s
+  assign schedule_start = start_delay[11] & label_active;
+  assign schedule_end = window_active & (window_cycle == 10'd509);
+  assign slot_issue = schedule_start | (window_active & window_cycle[0] & (window_cycle <= 10'd509));
 
   // CLEAR
 

@@ -199,6 +199,22 @@ module comparator (
 
   // INVALID PERIODS
 
+  // The flag of the ended period is valid 24 cycles after period_start, so it is taken then
+  logic [4:0] invalid_wait;
+  logic       invalid_sample;
+
+  assign invalid_sample = (invalid_wait == 5'd23);
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      invalid_wait <= 5'd24;
+    end else if (period_start) begin
+      invalid_wait <= 5'd0;
+    end else if (invalid_wait != 5'd24) begin
+      invalid_wait <= invalid_wait + 5'd1;
+    end
+  end
+
   // Tile row t spans periods 16t-2 to 16t+17 and band k periods 64k-2 to
   // 64k+65, so two accumulators each cover the overlap of neighbours.
   logic [6:0]  period_offset;  // ended period plus two
@@ -211,7 +227,7 @@ module comparator (
     if (!core_reset_n) begin
       row_invalid <= 2'b0;
       band_invalid <= 2'b0;
-    end else if (period_start) begin
+    end else if (invalid_sample) begin
       for (int i = 0; i < 2; i++) begin
         if (period_offset[4] == i[0]) begin
           row_invalid[i] <= ((period_offset[3:0] != 4'd0) & row_invalid[i]) | previous_period_invalid;
@@ -243,10 +259,10 @@ module comparator (
 
   // BAND FLAGS
 
-  // Band k is final once period 64k+65 has ended, at the start of period 64k+66
+  // Band k is final once the flag of period 64k+65 is taken in period 64k+66
   logic band_due;
 
-  assign band_due = period_start & label_active & ~period_index[13] & (period_index[5:0] == 6'd2)
+  assign band_due = invalid_sample & label_active & ~period_index[13] & (period_index[5:0] == 6'd2)
                   & (period_index[12:6] != 7'd0) & (period_index[12:6] <= label_lines[12:6]);
 
   always_ff @(posedge clk or negedge core_reset_n) begin

@@ -4,15 +4,23 @@ module deposit_walk (
   input  logic        core_reset_n,
   input  logic        label_active,
   input  logic        period_start,
-  input  logic [8:0]  entry_total,
-  input  logic        odd_cycle,
+  input  logic        walk_start,
+  input  logic        line_blank,
+  input  logic [8:0]  entry_count,     // entries written to the side of the walk
+  input  logic        entry_final,
+  input  logic        read_grant,
   input  logic [13:0] x_offset,
   input  logic [16:0] scale,
+  input  logic        slot_issue,
+  input  logic        schedule_start,
+  input  logic        schedule_end,
   output logic        table_read,
   output logic [7:0]  table_index,
   input  logic [42:0] table_entry,     // winding, x and slope of the entry read
-  output logic        walk_done,
+  output logic        reads_done,
   output logic        deposit_overrun,
+  output logic        previous_overrun,
+  input  logic        overrun_taken,
   output logic        deposit_request,
   output logic [1:0]  deposit_enable,
   output logic [7:0]  deposit_address_even,
@@ -22,123 +30,144 @@ module deposit_walk (
 );
 
   localparam int SUBROWS = 16;
+  localparam int BUFFER_DEPTH = 4;
 
-  // WALK STATE
+  // WALK OF THE PERIOD
 
-  logic       walk_active;
-  logic [8:0] read_index;
-  logic [1:0] read_delay;
-  logic [9:0] schedule_cycle;      // cycles since period_start, saturating
-  logic       issue_cycle;
-  logic       slots_over;
-  logic       overrun_seen;
-  logic       m1_valid;
-  logic       m2_valid;
-  logic       m3_valid;
-  logic       current_valid;
-  logic [2:0] in_flight;
-  logic       issue_deposit;
-  logic       consume;
-  logic       current_load;
-  logic       m3_free;
-  logic       m2_move;
-  logic       m2_free;
-  logic       m1_move;
-  logic       arrival;
-
-  // CURRENT ENTRY
-
-  logic [8:0] current_high [SUBROWS];
-  logic [2:0] current_low [SUBROWS];
-  logic [3:0] current_fraction [SUBROWS];
-  logic       current_negative;
-  logic       current_parity;
-  logic [8:0] current_count;       // 0 for an entry that makes no deposit
-  logic [7:0] current_deposit;     // q of the next deposit
-  logic [8:0] current_address_even;
-  logic [7:0] current_address_odd;
-  logic       current_last;
-
-  // TABLE READS
-
-  always_comb begin
-    in_flight = {2'b0, read_delay[0]} + {2'b0, read_delay[1]} + {2'b0, m1_valid}
-              + {2'b0, m2_valid} + {2'b0, m3_valid};
-  end
-
-  // Reads stop while three entries are under way, so a stalled pipeline still has room for every read issued
-  assign table_read = walk_active & odd_cycle & (read_index < entry_total) & (in_flight < 3'd3);
-  assign table_index = read_index[7:0];
-  assign arrival = read_delay[1];
-
-  assign walk_done = ~walk_active | ((read_index == entry_total) & (read_delay == 2'b00)
-                   & ~m1_valid & ~m2_valid & ~m3_valid & ~current_valid);
-
-  // PIPELINE FLOW
-
-  // Slot s is decided in period cycle 2s + 7, one cycle ahead of its bank read in window cycle 2s
-  assign issue_cycle = walk_active & ~period_start & schedule_cycle[0] & (schedule_cycle >= 10'd7)
-                     & (schedule_cycle <= 10'd517);
-  assign slots_over = walk_active & ~period_start & (schedule_cycle > 10'd517);
-  assign current_last = (current_count == 9'd0) | ({1'b0, current_deposit} + 9'd1 == current_count);
-  assign consume = current_valid & ((issue_cycle & current_last) | slots_over);
-  assign issue_deposit = issue_cycle & current_valid & (current_count != 9'd0);
-  assign current_load = m3_valid & (~current_valid | consume);
-  assign m3_free = ~m3_valid | current_load;
-  assign m2_move = m2_valid & m3_free;
-  assign m2_free = ~m2_valid | m2_move;
-  assign m1_move = m1_valid & m2_free;
+  // Tags count periods modulo 4, so the walks of two periods can share the pipeline.
+  logic [1:0]  walk_tag;
+  logic        walk_blank;
+  logic        next_blank;
+  logic [1:0]  values_tag;         // walk that x_offset and scale belong to
+  logic [8:0]  read_index;
+  logic [1:0]  overrun;            // by tag bit 0
+  logic [13:0] x_offset_before;
+  logic [16:0] scale_before;
+  logic [1:0]  read_delay;
+  logic [1:0]  read_tag [2];
+  logic [1:0]  read_first;         // first entry of its walk
+  logic [3:0]  in_flight;
+  logic        read_wanted;
+  logic [8:0]  reads_left;
+  logic        arrival;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      walk_active <= 1'b0;
+      walk_tag <= 2'd0;
+      walk_blank <= 1'b1;
+      next_blank <= 1'b1;
+      values_tag <= 2'd0;
       read_index <= 9'd0;
       read_delay <= 2'b00;
-      schedule_cycle <= 10'd0;
-      overrun_seen <= 1'b0;
-      m1_valid <= 1'b0;
-      m2_valid <= 1'b0;
-      m3_valid <= 1'b0;
-      current_valid <= 1'b0;
     end else if (!label_active) begin
-      walk_active <= 1'b0;
+      walk_tag <= 2'd0;
+      walk_blank <= 1'b1;
+      next_blank <= 1'b1;
+      values_tag <= 2'd0;
       read_index <= 9'd0;
       read_delay <= 2'b00;
-      schedule_cycle <= 10'd0;
-      overrun_seen <= 1'b0;
-      m1_valid <= 1'b0;
-      m2_valid <= 1'b0;
-      m3_valid <= 1'b0;
-      current_valid <= 1'b0;
     end else begin
       read_delay <= {read_delay[0], table_read};
       if (period_start) begin
-        walk_active <= 1'b1;
-        read_index <= 9'd0;
-        schedule_cycle <= 10'd1;
-        overrun_seen <= 1'b0;
-      end else begin
-        if (table_read) begin
-          read_index <= read_index + 9'd1;
-        end
-        if (schedule_cycle != 10'd1023) begin
-          schedule_cycle <= schedule_cycle + 10'd1;
-        end
-        if (slots_over & current_valid & (current_count != 9'd0)) begin
-          overrun_seen <= 1'b1;
-        end
+        next_blank <= line_blank;
+        values_tag <= walk_tag + 2'd1;
       end
-      m1_valid <= arrival | (m1_valid & ~m1_move);
-      m2_valid <= m1_move | (m2_valid & ~m2_move);
-      m3_valid <= m2_move | (m3_valid & ~current_load);
-      current_valid <= current_load | (current_valid & ~consume);
+      if (walk_start) begin
+        walk_tag <= walk_tag + 2'd1;
+        walk_blank <= next_blank;
+        read_index <= 9'd0;
+      end else if (table_read) begin
+        read_index <= read_index + 9'd1;
+      end
     end
   end
 
-  assign deposit_overrun = label_active & slots_over & current_valid & (current_count != 9'd0) & ~overrun_seen;
+  // The previous walk may still have entries in the pipeline, and they keep its X and S
+  always_ff @(posedge clk) begin
+    read_tag[0] <= walk_tag;
+    read_tag[1] <= read_tag[0];
+    read_first <= {read_first[0], read_index == 9'd0};
+    if (period_start) begin
+      x_offset_before <= x_offset;
+      scale_before <= scale;
+    end
+  end
+
+  // Reads stop once every buffer place is spoken for, so that a stalled pipeline has room for every read issued
+  assign read_wanted = label_active & ~walk_start & ~walk_blank & ~overrun[walk_tag[0]]
+                     & (read_index < entry_count) & (in_flight < 4'(BUFFER_DEPTH + 3));
+  assign table_read = read_wanted & read_grant;
+  assign table_index = read_index[7:0];
+  assign arrival = read_delay[1];
+
+  // The walk runs on for two cycles after period_start, while its side is not yet written by the next carry walk,
+  // so its last two reads may be left to those cycles.
+  assign reads_left = entry_count - read_index - {8'd0, table_read};
+  assign reads_done = walk_blank | overrun[walk_tag[0]]
+                    | (entry_final & ((reads_left == 9'd0) | ((reads_left <= 9'd2) & (in_flight <= 4'(BUFFER_DEPTH)))));
+
+  // ENTRY BUFFER
+
+  logic [45:0] buffer [BUFFER_DEPTH];
+  logic [1:0]  buffer_head;
+  logic [1:0]  buffer_tail;
+  logic [2:0]  buffer_count;
+  logic        buffer_push;
+  logic        buffer_pop;
+  logic        stage_valid;
+  logic [45:0] stage_entry;        // first, tag, winding, x and slope
+  logic        m1_valid;
+  logic        m2_valid;
+  logic        m3_valid;
+  logic        m1_free;
+  logic        m1_load;
+  logic        m1_move;
+  logic        m2_free;
+  logic        m2_move;
+  logic        m3_free;
+  logic        m3_move;
+
+  assign stage_valid = (buffer_count != 3'd0) | arrival;
+  assign stage_entry = (buffer_count != 3'd0) ? buffer[buffer_head] : {read_first[1], read_tag[1], table_entry};
+  assign m1_load = stage_valid & m1_free;
+  assign buffer_pop = (buffer_count != 3'd0) & m1_free;
+  assign buffer_push = arrival & ((buffer_count != 3'd0) | ~m1_free);
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      buffer_head <= 2'd0;
+      buffer_tail <= 2'd0;
+      buffer_count <= 3'd0;
+    end else if (!label_active) begin
+      buffer_head <= 2'd0;
+      buffer_tail <= 2'd0;
+      buffer_count <= 3'd0;
+    end else begin
+      if (buffer_push) begin
+        buffer_tail <= buffer_tail + 2'd1;
+      end
+      if (buffer_pop) begin
+        buffer_head <= buffer_head + 2'd1;
+      end
+      buffer_count <= buffer_count + {2'b0, buffer_push} - {2'b0, buffer_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_push) begin
+      buffer[buffer_tail] <= {read_first[1], read_tag[1], table_entry};
+    end
+  end
+
+  always_comb begin
+    in_flight = {3'b0, read_delay[0]} + {3'b0, read_delay[1]} + {1'b0, buffer_count}
+              + {3'b0, m1_valid} + {3'b0, m2_valid} + {3'b0, m3_valid};
+  end
 
   // STAGE 1: PARTIAL PRODUCTS
 
+  logic               stage_current;
+  logic [16:0]        stage_scale;
   logic signed [24:0] x_relative;
   logic signed [17:0] slope;
   logic signed [34:0] m1_x_low;
@@ -146,17 +175,25 @@ module deposit_walk (
   logic signed [27:0] m1_slope_low;
   logic signed [26:0] m1_slope_high;
   logic               m1_negative;
+  logic [1:0]         m1_tag;
+  logic               m1_first;
+  logic [13:0]        m1_x_offset;
 
-  assign x_relative = $signed({table_entry[41], table_entry[41:18]}) - 25'sh100000;
-  assign slope = $signed(table_entry[17:0]);
+  assign stage_current = (stage_entry[44:43] == values_tag);
+  assign stage_scale = stage_current ? scale : scale_before;
+  assign x_relative = $signed({stage_entry[41], stage_entry[41:18]}) - 25'sh100000;
+  assign slope = $signed(stage_entry[17:0]);
 
   always_ff @(posedge clk) begin
-    if (arrival) begin
-      m1_x_low <= x_relative * $signed({1'b0, scale[8:0]});
-      m1_x_high <= x_relative * $signed({1'b0, scale[16:9]});
-      m1_slope_low <= slope * $signed({1'b0, scale[8:0]});
-      m1_slope_high <= slope * $signed({1'b0, scale[16:9]});
-      m1_negative <= ~table_entry[42];
+    if (m1_load) begin
+      m1_x_low <= x_relative * $signed({1'b0, stage_scale[8:0]});
+      m1_x_high <= x_relative * $signed({1'b0, stage_scale[16:9]});
+      m1_slope_low <= slope * $signed({1'b0, stage_scale[8:0]});
+      m1_slope_high <= slope * $signed({1'b0, stage_scale[16:9]});
+      m1_negative <= ~stage_entry[42];
+      m1_tag <= stage_entry[44:43];
+      m1_first <= stage_entry[45];
+      m1_x_offset <= stage_current ? x_offset : x_offset_before;
     end
   end
 
@@ -167,15 +204,19 @@ module deposit_walk (
   logic signed [29:0] m2_position;
   logic signed [20:0] m2_slope;
   logic               m2_negative;
+  logic [1:0]         m2_tag;
+  logic               m2_first;
 
   assign x_product = ($signed({m1_x_high, 9'b0})) + 43'(m1_x_low);
   assign slope_product = ($signed({m1_slope_high, 9'b0})) + 36'(m1_slope_low);
 
   always_ff @(posedge clk) begin
     if (m1_move) begin
-      m2_position <= 30'sh100000 + 30'(x_product >>> 15) + $signed({{8{x_offset[13]}}, x_offset, 8'b0});
+      m2_position <= 30'sh100000 + 30'(x_product >>> 15) + $signed({{8{m1_x_offset[13]}}, m1_x_offset, 8'b0});
       m2_slope <= 21'(slope_product >>> 15);
       m2_negative <= m1_negative;
+      m2_tag <= m1_tag;
+      m2_first <= m1_first;
     end
   end
 
@@ -184,6 +225,8 @@ module deposit_walk (
   logic [11:0]        m3_pixel [SUBROWS];       // kj clamped to 0 and saturated at 4095
   logic [3:0]         m3_fraction [SUBROWS];
   logic               m3_negative;
+  logic [1:0]         m3_tag;
+  logic               m3_first;
   logic signed [24:0] position;
   logic signed [29:0] subrow_base;
   logic signed [29:0] subrow_step [4];
@@ -208,6 +251,8 @@ module deposit_walk (
   always_ff @(posedge clk) begin
     if (m2_move) begin
       m3_negative <= m2_negative;
+      m3_tag <= m2_tag;
+      m3_first <= m2_first;
       for (int j = 0; j < SUBROWS; j++) begin
         logic signed [29:0] sum;
         logic signed [18:0] sixteenth;
@@ -249,6 +294,130 @@ module deposit_walk (
     base_pixel = {1'b0, word_low, 2'b00};
   end
 
+  // SLOT SCHEDULE
+
+  logic [1:0] schedule_tag;
+  logic       schedule_open;
+  logic [1:0] issue_tag;
+  logic       issue_open;
+
+  assign issue_tag = schedule_start ? schedule_tag + 2'd1 : schedule_tag;
+  assign issue_open = schedule_start | schedule_open;
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      schedule_tag <= 2'd0;
+      schedule_open <= 1'b0;
+    end else if (!label_active) begin
+      schedule_tag <= 2'd0;
+      schedule_open <= 1'b0;
+    end else begin
+      if (schedule_start) begin
+        schedule_tag <= schedule_tag + 2'd1;
+      end
+      if (schedule_end) begin
+        schedule_open <= 1'b0;
+      end else if (schedule_start) begin
+        schedule_open <= 1'b1;
+      end
+    end
+  end
+
+  // CURRENT ENTRY
+
+  // Slots are counted per walk as entries enter, so an entry knows at once how many of its deposits fit.
+  // An entry that deposits nothing, or whose deposits all fall past slot 256, leaves without waiting for a slot.
+  logic       current_valid;
+  logic [1:0] current_tag;
+  logic [8:0] current_start;       // first slot, 256 when past the end
+  logic [8:0] current_count;       // 0 for an entry that makes no deposit
+  logic [7:0] current_deposit;     // q of the next deposit
+  logic [8:0] current_high [SUBROWS];
+  logic [2:0] current_low [SUBROWS];
+  logic [3:0] current_fraction [SUBROWS];
+  logic       current_negative;
+  logic       current_parity;
+  logic [8:0] current_address_even;
+  logic [7:0] current_address_odd;
+  logic [8:0] slots_left;
+  logic [8:0] current_limit;
+  logic [9:0] next_start;
+  logic [8:0] load_start;
+  logic       current_late;
+  logic       current_issue;
+  logic       consume;
+  logic       issue_deposit;
+  logic       current_load;
+  logic       current_dropped;
+
+  always_comb begin
+    slots_left = 9'd256 - current_start;
+    current_limit = (current_count > slots_left) ? slots_left : current_count;
+    next_start = {1'b0, current_start} + ((current_count == 9'd0) ? 10'd1 : {1'b0, current_count});
+    if (m3_first) begin
+      load_start = 9'd0;
+    end else begin
+      load_start = next_start[9:8] != 2'b00 ? 9'd256 : next_start[8:0];
+    end
+  end
+
+  assign current_late = (current_tag == schedule_tag) & ~issue_open;
+  assign current_issue = slot_issue & issue_open & (current_tag == issue_tag);
+  assign issue_deposit = current_valid & (current_limit != 9'd0) & ~current_late & current_issue;
+  assign consume = current_valid & ((current_limit == 9'd0) | current_late
+                 | (issue_deposit & ({1'b0, current_deposit} + 9'd1 == current_limit)));
+  assign current_dropped = (current_count > current_limit) | (current_late & (current_limit != 9'd0));
+  assign current_load = m3_valid & (~current_valid | consume);
+
+  assign m3_move = current_load;
+  assign m3_free = ~m3_valid | m3_move;
+  assign m2_move = m2_valid & m3_free;
+  assign m2_free = ~m2_valid | m2_move;
+  assign m1_move = m1_valid & m2_free;
+  assign m1_free = ~m1_valid | m1_move;
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      m1_valid <= 1'b0;
+      m2_valid <= 1'b0;
+      m3_valid <= 1'b0;
+      current_valid <= 1'b0;
+      current_tag <= 2'd0;
+      current_start <= 9'd0;
+      current_count <= 9'd0;
+      overrun <= 2'b00;
+    end else if (!label_active) begin
+      m1_valid <= 1'b0;
+      m2_valid <= 1'b0;
+      m3_valid <= 1'b0;
+      current_valid <= 1'b0;
+      current_tag <= 2'd0;
+      current_start <= 9'd0;
+      current_count <= 9'd0;
+      overrun <= 2'b00;
+    end else begin
+      m1_valid <= m1_load | (m1_valid & ~m1_move);
+      m2_valid <= m1_move | (m2_valid & ~m2_move);
+      m3_valid <= m2_move | (m3_valid & ~m3_move);
+      current_valid <= current_load | (current_valid & ~consume);
+      if (current_load) begin
+        current_tag <= m3_tag;
+        current_start <= load_start;
+        current_count <= deposit_count;
+      end
+      if (overrun_taken) begin
+        overrun[~walk_tag[0]] <= 1'b0;
+      end
+      if (consume & current_dropped) begin
+        overrun[current_tag[0]] <= 1'b1;
+      end
+    end
+  end
+
+  assign deposit_overrun = label_active & consume & current_dropped & ~overrun[current_tag[0]];
+  assign previous_overrun = overrun[~walk_tag[0]];
+
+
   always_ff @(posedge clk) begin
     if (current_load) begin
       for (int j = 0; j < SUBROWS; j++) begin
@@ -260,7 +429,6 @@ module deposit_walk (
       end
       current_negative <= m3_negative;
       current_parity <= word_low[0];
-      current_count <= deposit_count;
       current_deposit <= 8'd0;
       current_address_odd <= word_low[8:1];
       current_address_even <= {1'b0, word_low[8:1]} + {8'b0, word_low[0]};

@@ -7,7 +7,6 @@ module edge_stepper (
   input  logic        label_active,
   input  logic        period_start,
   input  logic [13:0] period_index,
-  input  logic        period_advance,
   input  logic [6:0]  config_band_count,
   input  logic [13:0] config_initial_x_offset,
   input  logic [16:0] config_initial_scale,
@@ -25,6 +24,9 @@ module edge_stepper (
   input  logic [11:0] side_drop_end1,
   output logic [1:0]  side_release,
   input  logic        edge_overrun,
+  input  logic        slot_issue,
+  input  logic        schedule_start,
+  input  logic        schedule_end,
   output logic        deposit_request,
   output logic [1:0]  deposit_enable,
   output logic [7:0]  deposit_address_even,
@@ -55,15 +57,11 @@ module edge_stepper (
   logic [1:0]  step;                 // m(n)
   logic [1:0]  step_next;
   logic [2:0]  boundary_step;        // d of the coming band boundary
-  logic        odd_cycle;
   logic        table_side;           // side holding line a(n)
-  logic [8:0]  read_count;
-  logic [8:0]  write_count;
-  logic [8:0]  deposit_total;
   logic [11:0] invalid_until;
   logic        drop_invalid;
-  logic        deposit_overrun_seen;
   logic        period_begun;
+  logic        walk_start;           // two cycles after period_start
   logic [13:0] x_offset;
   logic [16:0] scale;
 
@@ -102,11 +100,9 @@ module edge_stepper (
       target_line <= 14'd0;
       step <= 2'd1;
       boundary_step <= 3'd0;
-      odd_cycle <= 1'b0;
       table_side <= 1'b0;
-      read_count <= 9'd0;
-      deposit_total <= 9'd0;
       period_begun <= 1'b0;
+      walk_start <= 1'b0;
       x_offset <= 14'd0;
       scale <= 17'd0;
       status_y_offset <= 8'd0;
@@ -114,22 +110,19 @@ module edge_stepper (
       target_line <= -14'sd2;
       boundary_step <= 3'd0;
       table_side <= 1'b1;
-      read_count <= 9'd0;
-      deposit_total <= 9'd0;
       x_offset <= config_initial_x_offset;
       scale <= config_initial_scale;
       status_y_offset <= 8'd0;
       period_begun <= 1'b0;
+      walk_start <= 1'b0;
     end else begin
-      odd_cycle <= period_start | ~odd_cycle;
       period_begun <= period_start;
+      walk_start <= period_begun;
       if (period_start) begin
         art_line <= new_line;
         step <= step_next;
         target_line <= new_line + {12'd0, step_next};
         table_side <= ~table_side;
-        read_count <= write_count;
-        deposit_total <= new_line_blank ? 9'd0 : write_count;
         status_y_offset <= 8'(period_index - new_line);
         if (before_boundary) begin
           boundary_step <= next_y_step;
@@ -145,36 +138,79 @@ module edge_stepper (
   assign status_x_offset = x_offset;
   assign status_scale = scale;
 
+  // TABLE SIDE COUNTS
+
+  // Each side counts the entries given an index and the entries written. Readers follow the written count,
+  // so the walks of a period can start while the previous carry walk still writes its last entries.
+  logic [8:0]  allocated [2];
+  logic [8:0]  written [2];
+  logic [1:0]  side_final;
+  logic [1:0]  side_closing;
+  logic        fill_side;            // side written by this period's carry walk
+  logic [8:0]  read_available;
+  logic        read_final;
+
+  assign read_available = written[table_side];
+  assign read_final = side_final[table_side];
+
   // ACTIVE EDGE TABLE PORTS
 
   logic        carry_read;
   logic [7:0]  carry_index;
   logic        deposit_read;
   logic [7:0]  deposit_index;
-  logic        table_write;
-  logic [7:0]  table_write_index;
-  logic [63:0] table_write_data;
+  logic        deposit_grant;
+  logic        deposit_side;         // side read by the deposit walk, which changes at walk_start
+  logic        write_valid;
+  logic        write_side;
+  logic [7:0]  write_index;
+  logic [63:0] write_data;
+  logic        write_go;
   logic [1:0]  table_access;
   logic [1:0]  table_write_enable;
   logic [7:0]  table_address [2];
   logic [63:0] table_read_data [2];
-  logic [63:0] table_data;
+  logic [63:0] table_data;            // carry walk
+  logic [42:0] deposit_entry;         // winding, x and slope
+  logic [1:0]  read_side_delay;
+  logic [1:0]  deposit_side_delay;
+
+  // Per side, a carry read goes first, then a write, then a deposit read.
+  // A write waits one cycle behind a carry read of its side; carry reads come at most every other cycle.
+  assign write_go = write_valid & ~(carry_read & (write_side == table_side));
+  assign deposit_grant = ~(carry_read & (deposit_side == table_side)) & ~(write_go & (write_side == deposit_side));
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      if (table_side == s[0]) begin
-        table_access[s] = carry_read | deposit_read;
-        table_write_enable[s] = 1'b0;
-        table_address[s] = carry_read ? carry_index : deposit_index;
-      end else begin
-        table_access[s] = table_write;
-        table_write_enable[s] = table_write;
-        table_address[s] = table_write_index;
+      table_access[s] = write_go & (write_side == s[0]);
+      table_write_enable[s] = write_go & (write_side == s[0]);
+      table_address[s] = write_index;
+      if (carry_read && table_side == s[0]) begin
+        table_access[s] = 1'b1;
+        table_address[s] = carry_index;
+      end else if (deposit_read && deposit_side == s[0]) begin
+        table_access[s] = 1'b1;
+        table_address[s] = deposit_index;
       end
     end
   end
 
-  assign table_data = table_side ? table_read_data[1] : table_read_data[0];
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      deposit_side <= 1'b0;
+    end else if (walk_start) begin
+      deposit_side <= table_side;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_side_delay <= {read_side_delay[0], table_side};
+    deposit_side_delay <= {deposit_side_delay[0], deposit_side};
+  end
+
+  assign table_data = read_side_delay[1] ? table_read_data[1] : table_read_data[0];
+  assign deposit_entry = deposit_side_delay[1] ? {table_read_data[1][63], table_read_data[1][50:9]}
+                                               : {table_read_data[0][63], table_read_data[0][50:9]};
 
   sram_256x64 u_table0 (
     .clk               (clk),
@@ -182,7 +218,7 @@ module edge_stepper (
     .access            (table_access[0]),
     .write             (table_write_enable[0]),
     .address           (table_address[0]),
-    .write_data        (table_write_data),
+    .write_data        (write_data),
     .read_data         (table_read_data[0]),
     .bist_select       (bist_select[0]),
     .bist_access       (bist_access[0]),
@@ -200,7 +236,7 @@ module edge_stepper (
     .access            (table_access[1]),
     .write             (table_write_enable[1]),
     .address           (table_address[1]),
-    .write_data        (table_write_data),
+    .write_data        (write_data),
     .read_data         (table_read_data[1]),
     .bist_select       (bist_select[1]),
     .bist_access       (bist_access[1]),
@@ -212,23 +248,69 @@ module edge_stepper (
     .bist_mismatch     (bist_mismatch[1])
   );
 
-  // CARRY WALK CONTROL
+  // CARRY READS
 
-  typedef enum logic [2:0] {
-    WALK_IDLE,
-    WALK_CARRY,
-    WALK_CARRY_DRAIN,
-    WALK_ADMIT,
-    WALK_STREAM,
-    WALK_DONE
-  } walk_state_t;
-
-  walk_state_t walk_state;
+  // Carry reads take the odd cycles of the period, from the first cycle after period_start
+  logic        carry_active;
+  logic        carry_phase;
   logic [8:0]  carry_next;
   logic [1:0]  carry_delay;
-  logic        carry_write_valid;
-  logic [63:0] carry_write_data;
-  logic [7:0]  carry_write_index;
+  logic        carry_busy;
+  logic        carry_reads_done;
+  logic [13:0] carry_target;         // a(n + 1) of the entries in flight
+  logic [1:0]  carry_step;
+
+  assign carry_read = label_active & carry_active & carry_phase & (carry_next < read_available);
+  assign carry_index = carry_next[7:0];
+  assign carry_reads_done = ~carry_active | (read_final & (carry_next == read_available))
+                          | (carry_read & read_final & (carry_next + 9'd1 == read_available));
+  assign carry_busy = carry_active | (carry_delay != 2'b00);
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      carry_active <= 1'b0;
+      carry_phase <= 1'b0;
+      carry_next <= 9'd0;
+      carry_delay <= 2'b00;
+    end else if (!label_active || label_start) begin
+      carry_active <= 1'b0;
+      carry_phase <= 1'b0;
+      carry_next <= 9'd0;
+      carry_delay <= 2'b00;
+    end else begin
+      carry_phase <= period_start | ~carry_phase;
+      carry_delay <= {carry_delay[0], carry_read};
+      if (period_start) begin
+        carry_active <= 1'b1;
+        carry_next <= 9'd0;
+      end else begin
+        if (carry_read) begin
+          carry_next <= carry_next + 9'd1;
+        end
+        if (carry_active && read_final && carry_next == read_available) begin
+          carry_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // The last reads of a walk return after the next period_start, so they keep the line and step of their own period
+  always_ff @(posedge clk) begin
+    if (period_begun) begin
+      carry_target <= target_line;
+      carry_step <= step;
+    end
+  end
+
+  // ADMISSION CONTROL
+
+  typedef enum logic [1:0] {
+    ADMIT_DONE,
+    ADMIT_CHECK,
+    ADMIT_STREAM
+  } admit_state_t;
+
+  admit_state_t admit_state;
   logic [6:0]  admit_band;
   logic        band_entered;
   logic        band_finished;
@@ -236,6 +318,7 @@ module edge_stepper (
   logic [9:0]  issue_pointer;
   logic [1:0]  admit_delay;
   logic        admit_stop;
+  logic        head_due;             // the next record is due but the carry walk still runs
   logic        band_side;
   logic [9:0]  band_records;
   logic [11:0] band_drop_end;
@@ -247,8 +330,8 @@ module edge_stepper (
   logic        record_accept;
   logic        record_keep;
   logic        record_drop;
-  logic        admit_write_pending;
-  logic        table_drop;
+  logic        table_full;
+  logic        a1_valid;
 
   assign band_side = admit_band[0];
   assign band_records = band_side ? side_count1 : side_count0;
@@ -257,90 +340,64 @@ module edge_stepper (
                      & (target_line >= {1'b0, admit_band, 6'b0});
   assign band_passed = ~target_line[13] & (target_line >= {1'b0, admit_band + 7'd1, 6'b0});
 
-  assign carry_read = (walk_state == WALK_CARRY) & ~odd_cycle & (carry_next != read_count);
-  assign carry_index = carry_next[7:0];
-
-  assign store_read = (walk_state == WALK_STREAM) & ~admit_stop & (issue_pointer < band_records);
+  assign store_read = (admit_state == ADMIT_STREAM) & ~admit_stop & (issue_pointer < band_records);
   assign store_read_side = band_side;
   assign store_read_address = issue_pointer[8:0];
 
+  // Records are only taken once every carried entry has its index, because they follow the carried entries
+  assign table_full = (allocated[fill_side] == 9'd256);
   assign record_arrival = admit_delay[1] & ~admit_stop;
   assign record_in_line = ($signed({2'b0, store_read_data[62:51]}) <= $signed(target_line));
   assign record_open = ($signed({2'b0, store_read_data[50:39]}) > $signed(target_line));
-  assign record_accept = record_arrival & record_in_line;
-  assign record_keep = record_accept & record_open & (write_count != 9'd256);
-  assign record_drop = record_accept & record_open & (write_count == 9'd256);
-  assign table_drop = record_drop;
+  assign record_accept = record_arrival & record_in_line & ~carry_busy;
+  assign record_keep = record_accept & record_open & ~table_full;
+  assign record_drop = record_accept & record_open & table_full;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      walk_state <= WALK_IDLE;
-      carry_next <= 9'd0;
-      carry_delay <= 2'b00;
+      admit_state <= ADMIT_DONE;
       admit_delay <= 2'b00;
       admit_stop <= 1'b0;
+      head_due <= 1'b0;
       admit_band <= 7'd0;
       band_entered <= 1'b0;
       band_finished <= 1'b0;
       admit_pointer <= 10'd0;
       issue_pointer <= 10'd0;
-      write_count <= 9'd0;
       invalid_until <= 12'd0;
       side_release <= 2'b00;
     end else if (!label_active) begin
-      walk_state <= WALK_IDLE;
-      carry_delay <= 2'b00;
+      admit_state <= ADMIT_DONE;
       admit_delay <= 2'b00;
       admit_stop <= 1'b0;
+      head_due <= 1'b0;
       side_release <= 2'b00;
     end else if (label_start) begin
-      walk_state <= WALK_IDLE;
+      admit_state <= ADMIT_DONE;
       admit_band <= 7'd0;
       band_entered <= 1'b0;
       band_finished <= 1'b0;
       admit_pointer <= 10'd0;
-      write_count <= 9'd0;
       invalid_until <= 12'd0;
       side_release <= 2'b00;
     end else begin
-      carry_delay <= {carry_delay[0], carry_read};
       admit_delay <= {admit_delay[0], store_read};
       side_release <= 2'b00;
 
-      if (carry_delay[1] && $signed({2'b0, table_data[62:51]}) > $signed(target_line)) begin
-        write_count <= write_count + 9'd1;
-      end
-      if (record_keep) begin
-        write_count <= write_count + 9'd1;
-      end
       if (record_drop && store_read_data[50:39] > invalid_until) begin
         invalid_until <= store_read_data[50:39];
       end
 
+      // Checking starts in the cycle after period_start, once a(n + 1) is in place
       if (period_start) begin
-        walk_state <= WALK_CARRY;
-        carry_next <= 9'd0;
-        write_count <= 9'd0;
+        admit_state <= ADMIT_CHECK;
+        head_due <= 1'b0;
       end else begin
-        case (walk_state)
-          WALK_CARRY: begin
-            if (carry_read) begin
-              carry_next <= carry_next + 9'd1;
-            end else if (carry_next == read_count) begin
-              walk_state <= WALK_CARRY_DRAIN;
-            end
-          end
-
-          WALK_CARRY_DRAIN: begin
-            if (carry_delay == 2'b00 && !carry_write_valid) begin
-              walk_state <= WALK_ADMIT;
-            end
-          end
-
+        case (admit_state)
           // Admission moves band by band, waiting for a band that is needed but not loaded yet
-          WALK_ADMIT: begin
+          ADMIT_CHECK: begin
             if (!band_needed) begin
-              walk_state <= WALK_DONE;
+              admit_state <= ADMIT_DONE;
             end else if (!band_entered) begin
               if (side_loaded[band_side]) begin
                 band_entered <= 1'b1;
@@ -349,13 +406,14 @@ module edge_stepper (
                 end
               end
             end else if (!band_finished) begin
-              if (admit_pointer < band_records) begin
-                walk_state <= WALK_STREAM;
-                issue_pointer <= admit_pointer;
-                admit_stop <= 1'b0;
-              end else begin
+              if (admit_pointer >= band_records) begin
                 band_finished <= 1'b1;
                 side_release[band_side] <= 1'b1;
+              end else if (!(head_due && carry_busy)) begin
+                admit_state <= ADMIT_STREAM;
+                issue_pointer <= admit_pointer;
+                admit_stop <= 1'b0;
+                head_due <= 1'b0;
               end
             end else if (band_passed) begin
               admit_band <= admit_band + 7'd1;
@@ -363,11 +421,11 @@ module edge_stepper (
               band_finished <= 1'b0;
               admit_pointer <= 10'd0;
             end else begin
-              walk_state <= WALK_DONE;
+              admit_state <= ADMIT_DONE;
             end
           end
 
-          WALK_STREAM: begin
+          ADMIT_STREAM: begin
             if (store_read) begin
               issue_pointer <= issue_pointer + 10'd1;
             end
@@ -375,9 +433,12 @@ module edge_stepper (
               admit_pointer <= admit_pointer + 10'd1;
             end else if (record_arrival) begin
               admit_stop <= 1'b1;
+              if (record_in_line) begin
+                head_due <= 1'b1;
+              end
             end
             if (!store_read && admit_delay == 2'b00) begin
-              walk_state <= admit_stop ? WALK_DONE : WALK_ADMIT;
+              admit_state <= (admit_stop && !head_due) ? ADMIT_DONE : ADMIT_CHECK;
             end
           end
 
@@ -388,52 +449,38 @@ module edge_stepper (
     end
   end
 
-  // CARRY WRITE
+  // TABLE WRITES
 
+  logic        carry_keep;
+  logic        carry_to;             // side written by the entry returning now
   logic signed [23:0] carry_slope;
-  logic signed [23:0] carry_step;
+  logic signed [23:0] carry_step_x;
 
+  assign carry_to = ~read_side_delay[1];
+  assign carry_keep = carry_delay[1] & ($signed({2'b0, table_data[62:51]}) > $signed(carry_target));
   assign carry_slope = 24'($signed(table_data[26:9]));
-  assign carry_step = (step[1] ? (carry_slope <<< 1) : 24'sd0) + (step[0] ? carry_slope : 24'sd0);
-
-  always_ff @(posedge clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      carry_write_valid <= 1'b0;
-    end else begin
-      carry_write_valid <= label_active & carry_delay[1]
-                         & ($signed({2'b0, table_data[62:51]}) > $signed(target_line));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (carry_delay[1]) begin
-      carry_write_index <= write_count[7:0];
-      carry_write_data <= {table_data[63:51], table_data[50:27] + carry_step, table_data[26:0]};
-    end
-  end
-
-  // ADMISSION WRITE
+  assign carry_step_x = (carry_step[1] ? (carry_slope <<< 1) : 24'sd0) + (carry_step[0] ? carry_slope : 24'sd0);
 
   logic [12:0]        admit_distance;
-  logic               a1_valid;
-  logic               a2_valid;
   logic signed [23:0] a1_low;
   logic signed [23:0] a1_high;
   logic [20:0]        a1_x_start;
   logic [30:0]        a1_record;      // winding, y_end and slope
   logic [7:0]         a1_index;
-  logic [63:0]        a2_data;
-  logic [7:0]         a2_index;
+  logic               a1_side;
 
   assign admit_distance = 13'(target_line - {2'b0, store_read_data[62:51]});
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       a1_valid <= 1'b0;
-      a2_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else if (!label_active) begin
+      a1_valid <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
-      a1_valid <= label_active & record_keep;
-      a2_valid <= label_active & a1_valid;
+      a1_valid <= record_keep;
+      write_valid <= carry_keep | a1_valid | (write_valid & ~write_go);
     end
   end
 
@@ -443,40 +490,106 @@ module edge_stepper (
       a1_high <= 24'($signed({1'b0, admit_distance[12:7]}) * $signed(store_read_data[17:0]));
       a1_x_start <= store_read_data[38:18];
       a1_record <= {store_read_data[63], store_read_data[50:39], store_read_data[17:0]};
-      a1_index <= write_count[7:0];
+      a1_index <= allocated[fill_side][7:0];
+      a1_side <= fill_side;
     end
-    if (a1_valid) begin
-      a2_data <= {a1_record[30:18],
-                  24'($signed({a1_x_start, 2'b0})) + a1_low + (a1_high <<< 7),
-                  a1_record[17:0], 9'd0};
-      a2_index <= a1_index;
+    if (carry_keep) begin
+      write_side <= carry_to;
+      write_index <= allocated[carry_to][7:0];
+      write_data <= {table_data[63:51], table_data[50:27] + carry_step_x, table_data[26:0]};
+    end else if (a1_valid) begin
+      write_side <= a1_side;
+      write_index <= a1_index;
+      write_data <= {a1_record[30:18],
+                     24'($signed({a1_x_start, 2'b0})) + a1_low + (a1_high <<< 7),
+                     a1_record[17:0], 9'd0};
     end
   end
 
-  assign admit_write_pending = a1_valid | a2_valid;
-  assign table_write = carry_write_valid | a2_valid;
-  assign table_write_index = carry_write_valid ? carry_write_index : a2_index;
-  assign table_write_data = carry_write_valid ? carry_write_data : a2_data;
+  logic [1:0] carry_pending;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      carry_pending[s] = (carry_delay[0] & (read_side_delay[0] != s[0]))
+                       | (carry_delay[1] & (read_side_delay[1] != s[0]));
+    end
+  end
+
+  // Counts of both sides; a new carry walk empties the side it fills
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      allocated[0] <= 9'd0;
+      allocated[1] <= 9'd0;
+      written[0] <= 9'd0;
+      written[1] <= 9'd0;
+      side_final <= 2'b11;
+      side_closing <= 2'b00;
+      fill_side <= 1'b0;
+    end else if (!label_active || label_start) begin
+      allocated[0] <= 9'd0;
+      allocated[1] <= 9'd0;
+      written[0] <= 9'd0;
+      written[1] <= 9'd0;
+      side_final <= 2'b11;
+      side_closing <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (walk_start && fill_side == s[0]) begin
+          allocated[s] <= 9'd0;
+          written[s] <= 9'd0;
+          side_final[s] <= 1'b0;
+          side_closing[s] <= 1'b0;
+        end else begin
+          if ((carry_keep && carry_to == s[0]) || (record_keep && fill_side == s[0])) begin
+            allocated[s] <= allocated[s] + 9'd1;
+          end
+          if (write_go && write_side == s[0]) begin
+            written[s] <= written[s] + 9'd1;
+          end
+          if (period_start && fill_side == s[0]) begin
+            side_closing[s] <= 1'b1;
+          end
+          // Closed once the last read of its walk has returned and its last write is done
+          if (side_closing[s] && !carry_pending[s] && !a1_valid && !(write_valid && write_side == s[0])) begin
+            side_final[s] <= 1'b1;
+          end
+        end
+      end
+      if (period_start) begin
+        fill_side <= table_side;
+      end
+    end
+  end
 
   // DEPOSIT WALK
 
-  logic deposit_done;
+  logic deposit_reads_done;
   logic deposit_overrun;
+  logic previous_overrun;
+  logic overrun_taken;
 
   deposit_walk u_deposit_walk (
     .clk                  (clk),
     .core_reset_n         (core_reset_n),
     .label_active         (label_active),
     .period_start         (period_start),
-    .entry_total          (deposit_total),
-    .odd_cycle            (odd_cycle),
+    .walk_start           (walk_start),
+    .line_blank           (new_line_blank),
+    .entry_count          (written[deposit_side]),
+    .entry_final          (side_final[deposit_side]),
+    .read_grant           (deposit_grant),
     .x_offset             (x_offset),
     .scale                (scale),
+    .slot_issue           (slot_issue),
+    .schedule_start       (schedule_start),
+    .schedule_end         (schedule_end),
     .table_read           (deposit_read),
     .table_index          (deposit_index),
-    .table_entry          ({table_data[63], table_data[50:9]}),
-    .walk_done            (deposit_done),
+    .table_entry          (deposit_entry),
+    .reads_done           (deposit_reads_done),
     .deposit_overrun      (deposit_overrun),
+    .previous_overrun     (previous_overrun),
+    .overrun_taken        (overrun_taken),
     .deposit_request      (deposit_request),
     .deposit_enable       (deposit_enable),
     .deposit_address_even (deposit_address_even),
@@ -485,42 +598,54 @@ module edge_stepper (
     .deposit_negative     (deposit_negative)
   );
 
-  assign walks_done = (walk_state == WALK_DONE) & ~admit_write_pending & ~carry_write_valid & deposit_done;
+  // The next period may start while the last carry entries are still being written
+  assign walks_done = carry_reads_done & (admit_state == ADMIT_DONE) & ~a1_valid & deposit_reads_done;
 
   // OVERRUNS
 
   logic [1:0] overrun_events;
+  logic [4:0] report_count;
+  logic       report_due;
+  logic       ended_invalid;
+
+  // The invalid flag of a period is given 24 cycles into the next one, once its last entries have left the
+  // deposit pipeline (at most 20 cycles) and ahead of the first tile record of a line (31 cycles).
+  assign report_due = (report_count == 5'd22);
+  assign overrun_taken = report_due;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       drop_invalid <= 1'b0;
-      deposit_overrun_seen <= 1'b0;
+      ended_invalid <= 1'b0;
+      report_count <= 5'd31;
       previous_period_invalid <= 1'b0;
       overrun_events <= 2'd0;
       status_overrun_count <= 16'd0;
     end else if (label_start) begin
       drop_invalid <= 1'b0;
-      deposit_overrun_seen <= 1'b0;
+      ended_invalid <= 1'b0;
+      report_count <= 5'd31;
       previous_period_invalid <= 1'b0;
       overrun_events <= 2'd0;
       status_overrun_count <= 16'd0;
     end else begin
-      if (period_start) begin
-        deposit_overrun_seen <= 1'b0;
-      end else if (deposit_overrun) begin
-        deposit_overrun_seen <= 1'b1;
-      end
-
       // Limits raised by this period's carry walk only apply from the next period on
       if (period_begun) begin
         drop_invalid <= ~art_line[13] & (art_line < {2'b0, invalid_until});
       end
 
-      if (period_advance) begin
-        previous_period_invalid <= drop_invalid | deposit_overrun_seen;
+      if (period_start) begin
+        ended_invalid <= drop_invalid;
+        report_count <= 5'd0;
+      end else if (report_count != 5'd31) begin
+        report_count <= report_count + 5'd1;
       end
 
-      overrun_events <= {1'b0, edge_overrun} + {1'b0, table_drop} + {1'b0, deposit_overrun};
+      if (report_due) begin
+        previous_period_invalid <= ended_invalid | previous_overrun;
+      end
+
+      overrun_events <= {1'b0, edge_overrun} + {1'b0, record_drop} + {1'b0, deposit_overrun};
       status_overrun_count <= status_overrun_count + {14'd0, overrun_events};
     end
   end

@@ -172,6 +172,7 @@ module image_verifier
     .display_ready           (display_ready),
     .display_data            (display_data),
     .start_request           (start_request),
+    .mbist_request           (mbist_request),
     .mbist_busy              (status_mbist_busy),
     .ring_in_reset           (ring_in_reset),
     .config_band_count       (config_band_count),

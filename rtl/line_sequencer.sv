@@ -3,6 +3,7 @@ module line_sequencer (
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        start_request,
+  input  logic        mbist_request,
   input  logic        mbist_busy,
   input  logic        ring_in_reset,
   input  logic [6:0]  config_band_count,
@@ -13,7 +14,6 @@ module line_sequencer (
   output logic        label_active,
   output logic        period_start,
   output logic [13:0] period_index,
-  output logic        period_advance,
   output logic        status_start_ignored,
   output logic [15:0] status_line_cycles
 );
@@ -27,6 +27,7 @@ module line_sequencer (
   logic        camera_ready_for_next;
   logic        label_done;
   logic        start_accept;
+  logic        period_advance;
 
   // PERIOD START RULE
 
@@ -76,6 +77,10 @@ module line_sequencer (
         end else begin
           start_pending <= 1'b1;
         end
+      end
+
+      if (mbist_request & (label_active | mbist_busy)) begin
+        status_start_ignored <= 1'b1;
       end
     end
   end

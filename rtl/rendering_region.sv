@@ -7,6 +7,7 @@ module rendering_region (
   output logic        display_ready,
   input  logic [63:0] display_data,
   input  logic        start_request,
+  input  logic        mbist_request,
   input  logic        mbist_busy,
   input  logic        ring_in_reset,
   input  logic [6:0]  config_band_count,
@@ -44,12 +45,12 @@ module rendering_region (
 
   logic walks_done;
   logic accumulation_ready;
-  logic period_advance;
 
   line_sequencer u_line_sequencer (
     .clk                   (clk),
     .core_reset_n          (core_reset_n),
     .start_request         (start_request),
+    .mbist_request         (mbist_request),
     .mbist_busy            (mbist_busy),
     .ring_in_reset         (ring_in_reset),
     .config_band_count     (config_band_count),
@@ -60,7 +61,6 @@ module rendering_region (
     .label_active          (label_active),
     .period_start          (period_start),
     .period_index          (period_index),
-    .period_advance        (period_advance),
     .status_start_ignored  (status_start_ignored),
     .status_line_cycles    (status_line_cycles)
   );
@@ -130,6 +130,9 @@ module rendering_region (
 
   logic        window_active;
   logic [9:0]  window_cycle;
+  logic        slot_issue;
+  logic        schedule_start;
+  logic        schedule_end;
   logic        deposit_request;
   logic [1:0]  deposit_enable;
   logic [7:0]  deposit_address_even;
@@ -145,7 +148,6 @@ module rendering_region (
     .label_active            (label_active),
     .period_start            (period_start),
     .period_index            (period_index),
-    .period_advance          (period_advance),
     .config_band_count       (config_band_count),
     .config_initial_x_offset (config_initial_x_offset),
     .config_initial_scale    (config_initial_scale),
@@ -163,6 +165,9 @@ module rendering_region (
     .side_drop_end1          (side_drop_end1),
     .side_release            (side_release),
     .edge_overrun            (edge_overrun),
+    .slot_issue              (slot_issue),
+    .schedule_start          (schedule_start),
+    .schedule_end            (schedule_end),
     .deposit_request         (deposit_request),
     .deposit_enable          (deposit_enable),
     .deposit_address_even    (deposit_address_even),
@@ -205,6 +210,9 @@ module rendering_region (
     .period_start          (period_start),
     .window_active         (window_active),
     .window_cycle          (window_cycle),
+    .slot_issue            (slot_issue),
+    .schedule_start        (schedule_start),
+    .schedule_end          (schedule_end),
     .ready                 (accumulation_ready),
     .deposit_request       (deposit_request),
     .deposit_enable        (deposit_enable),
