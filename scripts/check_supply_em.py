@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+
+import argparse
+import csv
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+from layout_files import LayoutError, default_lefs, read_def, read_lef
+
+SUPPLY_NETS = ("VDD", "VSS")
+CURRENT_FACTOR = 1.25
+LIMIT_SHARE = 0.35  # half for 15 years at 110 C, then 70%
+VIA_MARGIN = 2.5  # um around a via array's footprint
+PIN_MARGIN = 0.5  # um around a wire, for nodes on cell pins at its edge
+BUCKET = 10.0  # um
+COLUMNS = {
+    "layer0": "Node0 Layer",
+    "x0": "Node0 X location",
+    "y0": "Node0 Y location",
+    "layer1": "Node1 Layer",
+    "x1": "Node1 X location",
+    "y1": "Node1 Y location",
+    "current": "Current",
+}
+
+
+class Shapes:
+    """Supply shapes of one net by layer, bucketed on a coarse grid for point look-ups."""
+
+    def __init__(self):
+        self.buckets = defaultdict(list)
+
+    def add(self, layer, rect, payload):
+        for i in range(int(rect[0] // BUCKET), int(rect[2] // BUCKET) + 1):
+            for j in range(int(rect[1] // BUCKET), int(rect[3] // BUCKET) + 1):
+                self.buckets[(layer, i, j)].append((rect, payload))
+
+    def find(self, layer, x, y, margin=0.0):
+        found = []
+        for i in {int((x - margin) // BUCKET), int((x + margin) // BUCKET)}:
+            for j in {int((y - margin) // BUCKET), int((y + margin) // BUCKET)}:
+                for rect, payload in self.buckets.get((layer, i, j), ()):
+                    if rect[0] - margin <= x <= rect[2] + margin and rect[1] - margin <= y <= rect[3] + margin:
+                        found.append((rect, payload))
+        return found
+
+
+def placed_rect(component, macro, rect):
+    x0, y0, x1, y1 = rect
+    if component.orient == "N":
+        return (component.x + x0, component.y + y0, component.x + x1, component.y + y1)
+    if component.orient == "FS":
+        return (component.x + x0, component.y + macro.height - y1, component.x + x1, component.y + macro.height - y0)
+    if component.orient == "FN":
+        return (component.x + macro.width - x1, component.y + y0, component.x + macro.width - x0, component.y + y1)
+    if component.orient == "S":
+        return (component.x + macro.width - x1, component.y + macro.height - y1,
+                component.x + macro.width - x0, component.y + macro.height - y0)
+    raise LayoutError(f"{component.name} is placed {component.orient}, which this check does not map")
+
+
+def build_shapes(layout, lef):
+    wires = {net: Shapes() for net in SUPPLY_NETS}
+    vias = {net: Shapes() for net in SUPPLY_NETS}
+    for net, layer, width, rect in layout.special_wires:
+        if net in wires:
+            wires[net].add(layer, rect, min(rect[2] - rect[0], rect[3] - rect[1]))
+    for shape in layout.pins:
+        if shape.net in wires:
+            wires[shape.net].add(shape.layer, shape.rect, min(shape.rect[2] - shape.rect[0],
+                                                              shape.rect[3] - shape.rect[1]))
+    for component in layout.components.values():
+        macro = lef.macros.get(component.master)
+        if macro is None or not macro.kind.startswith("BLOCK"):
+            continue
+        for pin, layer, rect in macro.supply_shapes:
+            net = "VSS" if pin.upper().startswith("VSS") else "VDD"
+            box = placed_rect(component, macro, rect)
+            wires[net].add(layer, box, min(box[2] - box[0], box[3] - box[1]))
+    for index, (net, name, x, y) in enumerate(layout.special_vias):
+        definition = layout.vias.get(name)
+        if net not in vias or definition is None:
+            continue
+        rect = (x - definition.half_width, y - definition.half_height,
+                x + definition.half_width, y + definition.half_height)
+        vias[net].add((definition.bottom, definition.top), rect, (index, definition))
+        for layer in (definition.bottom, definition.top):
+            wires[net].add(layer, rect, 2 * min(definition.half_width, definition.half_height))
+    return wires, vias
+
+
+def read_rows(path):
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        header = [word.strip() for word in next(reader, [])]
+        missing = [name for name in COLUMNS.values() if name not in header]
+        if missing:
+            raise LayoutError(f"{path}: the header {header} lacks {missing}")
+        positions = {key: header.index(name) for key, name in COLUMNS.items()}
+        for number, row in enumerate(reader, start=2):
+            try:
+                yield (row[positions["layer0"]].strip(), float(row[positions["x0"]]), float(row[positions["y0"]]),
+                       row[positions["layer1"]].strip(), float(row[positions["x1"]]), float(row[positions["y1"]]),
+                       abs(float(row[positions["current"]])))
+            except (IndexError, ValueError):
+                raise LayoutError(f"{path}:{number}: cannot read {row}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("ir_folder", help="folder with NET.current.csv for each supply net")
+    parser.add_argument("def_file", help="the layout the currents were computed on")
+    parser.add_argument("--lef", action="append", help="LEF files (default: the kit's technology, cells and SRAMs)")
+    parser.add_argument("--worst", type=int, default=3, help="items printed per layer")
+    arguments = parser.parse_args()
+
+    try:
+        lef = read_lef(arguments.lef or default_lefs())
+        missing = [net for net in SUPPLY_NETS if not (Path(arguments.ir_folder) / f"{net}.current.csv").is_file()]
+        if missing:
+            raise LayoutError(f"no current file for {', '.join(missing)} in {arguments.ir_folder}: "
+                              "the IR analysis of the sign-off run has not been made on this layout")
+        stale = [net for net in SUPPLY_NETS if (Path(arguments.ir_folder) / f"{net}.current.csv").stat().st_mtime
+                 < Path(arguments.def_file).stat().st_mtime]
+        if stale:
+            raise LayoutError(f"the current files for {', '.join(stale)} are older than {arguments.def_file}")
+        layout = read_def(arguments.def_file, want=("COMPONENTS", "PINS", "VIAS", "SPECIALNETS"))
+        wires, vias = build_shapes(layout, lef)
+    except LayoutError as error:
+        print(f"FAIL {error}")
+        return 1
+
+    print(f"currents scaled by {CURRENT_FACTOR}, limit {LIMIT_SHARE} of the LEF's DC current density")
+    failures = []
+    for net in SUPPLY_NETS:
+        path = Path(arguments.ir_folder) / f"{net}.current.csv"
+        items = defaultdict(list)
+        via_current = defaultdict(float)
+        unmatched = defaultdict(int)
+        examples = {}
+        rows = 0
+        try:
+            for layer0, x0, y0, layer1, x1, y1, current in read_rows(path):
+                rows += 1
+                milliamps = current * 1000.0 * CURRENT_FACTOR
+
+                # Wires: the narrowest supply shape under the segment's midpoint sets the width
+                if layer0 == layer1:
+                    layer = lef.layers.get(layer0)
+                    found = wires[net].find(layer0, (x0 + x1) / 2, (y0 + y1) / 2)
+                    if not found:
+                        found = wires[net].find(layer0, (x0 + x1) / 2, (y0 + y1) / 2, PIN_MARGIN)
+                    if layer is None or not layer.dc_limit or not found:
+                        unmatched[layer0] += 1
+                        examples.setdefault(layer0, f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})")
+                        continue
+                    width = min(payload for _, payload in found)
+                    allowed = LIMIT_SHARE * layer.dc_limit * width
+                    items[layer0].append((milliamps / allowed, milliamps, f"width {width:.2f} um",
+                                          f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})"))
+                    continue
+
+                # Vias: the currents of every resistor that lands in one via array add up, and its cuts are
+                # taken to share them evenly
+                pair = tuple(sorted((layer0, layer1), key=lambda name: list(lef.layers).index(name)
+                                    if name in lef.layers else -1))
+                found = vias[net].find(pair, x1, y1, VIA_MARGIN) or vias[net].find(pair, x0, y0, VIA_MARGIN)
+                if not found:
+                    unmatched[f"{pair[0]}-{pair[1]}"] += 1
+                    examples.setdefault(f"{pair[0]}-{pair[1]}", f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})")
+                    continue
+                via_current[found[0][1][0]] += milliamps
+        except LayoutError as error:
+            failures.append(str(error))
+            continue
+        if not rows:
+            failures.append(f"{path} holds no segment")
+            continue
+
+        for index, milliamps in via_current.items():
+            _, name, x, y = layout.special_vias[index]
+            definition = layout.vias[name]
+            layer = lef.layers.get(definition.cut)
+            if layer is None or not layer.dc_limit:
+                unmatched[definition.cut] += 1
+                continue
+            allowed = LIMIT_SHARE * layer.dc_limit * definition.cuts
+            items[definition.cut].append((milliamps / allowed, milliamps, f"{definition.cuts} cuts",
+                                          f"({x:.2f}, {y:.2f})"))
+
+        print(f"\n{net}: {rows} resistors from {path}")
+        print(f"{'layer':>10} {'items':>7} {'worst':>7} {'mA':>9}  where")
+        order = list(lef.layers)
+        for layer_name in sorted(items, key=lambda name: order.index(name) if name in order else 99):
+            ranked = sorted(items[layer_name], reverse=True)
+            over = sum(1 for item in ranked if item[0] > 1.0)
+            for position, (ratio, milliamps, size, where) in enumerate(ranked[:arguments.worst]):
+                label = layer_name if position == 0 else ""
+                count = str(len(ranked)) if position == 0 else ""
+                print(f"{label:>10} {count:>7} {ratio:7.3f} {milliamps:9.4f}  {size}, {where}")
+            if over:
+                failures.append(f"{net}: {over} items on {layer_name} are over the limit, the worst at "
+                                f"{ranked[0][0]:.2f} times it ({ranked[0][3]})")
+        for place, count in sorted(unmatched.items()):
+            failures.append(f"{net}: {count} resistors on {place} match no supply shape or via of the layout, "
+                            f"for example {examples.get(place, '-')}")
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        return 1
+    print("PASS every supply wire and via is within its limit")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1 @@
+/^ *camera_ready <= 1'b0;$/d
