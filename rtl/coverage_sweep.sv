@@ -44,6 +44,9 @@ module coverage_sweep (
   // PARTIAL SUMS
 
   logic [15:0] pixel [8];
+  logic [15:0] pair [8];             // sum of pixels i - 1 and i
+  logic        pair_valid;
+  logic        pair_first;
   logic [15:0] partial [8];          // sum of pixels i - 3 to i within the word pair
   logic        partial_valid;
   logic        partial_first;
@@ -62,27 +65,36 @@ module coverage_sweep (
     end
   end
 
+  // Two adder levels per stage: three chained adds after the handover mux missed the clock
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      pair_valid <= 1'b0;
+      pair_first <= 1'b0;
       partial_valid <= 1'b0;
       partial_first <= 1'b0;
     end else begin
-      partial_valid <= read_delay[1];
-      partial_first <= first_delay[1];
+      pair_valid <= read_delay[1];
+      pair_first <= first_delay[1];
+      partial_valid <= pair_valid;
+      partial_first <= pair_first;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_delay[1]) begin
-      for (int i = 0; i < 8; i++) begin
-        logic [15:0] sum;
-        sum = pixel[i];
-        for (int t = 1; t < 4; t++) begin
-          if (i >= t) begin
-            sum = sum + pixel[i - t];
-          end
-        end
-        partial[i] <= sum;
+      pair[0] <= pixel[0];
+      for (int i = 1; i < 8; i++) begin
+        pair[i] <= pixel[i] + pixel[i - 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
+      partial[0] <= pair[0];
+      partial[1] <= pair[1];
+      for (int i = 2; i < 8; i++) begin
+        partial[i] <= pair[i] + pair[i - 2];
       end
     end
   end
