@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/image_verifier.v"
-def = "build/layout/placed.def"
+def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
 # MODES
@@ -38,6 +38,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched into 16 chains during placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_ring.config_ack", "u_register_ring.send_toggle", "u_register_ring.status_ack", "u_register_ring.status_toggle"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.hold_address", "u_register_ring.hold_data"]
+reason = "configuration word held from the request toggle until its acknowledge; the core loads it when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_ring.status_snapshot"]
+to = ["u_register_ring.status_copy"]
+reason = "status snapshot held from the status toggle until its acknowledge; the ring copies it when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_register_ring.core_alive", "u_register_ring.ring_alive"]
+modes = ["func", "mbist"]
+reason = "each domain's reset state, synchronized into the other domain, which clears its side of the crossings synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func", "mbist"]
+reason = "core reset, asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.stage1", "u_ring_reset.stage2"]
+modes = ["func", "mbist"]
+reason = "ring reset, asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the tester owns both resets during scan"
 
 # MACROS
 
