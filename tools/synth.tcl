@@ -1,5 +1,5 @@
-# Words: top, netlist out, SDC, file list (one source a line), thread count.
-lassign $argv top netlist sdc file_list threads
+# Words: top, netlist out, SDC, file list (one source a line), thread count, folder for the inner stages.
+lassign $argv top netlist sdc file_list threads stages
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -42,7 +42,8 @@ read_sdc -read_dir /opt/signoff $sdc
 # The wrappers' clock gates stay as placed, also those held open.
 set_dont_touch [get_cells -hierarchical *u_clock_gate.u_cell]
 
-synthesize
+# The inner stages guide the equivalence check of every later netlist
+synthesize -stages $stages
 report_results
 report_cell_usage
 write_netlist $netlist
