@@ -13,19 +13,23 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_DIR := build/sim
+export STAMP_DIR ?= build/stamps
 
 include tools/tools.mk
+-include tools/checks.mk
 
-# Re-runs a stage only when the content of its inputs changed: $(call stage,NAME,INPUTS,RECIPE TARGET)
+# Re-runs a stage when the content of its inputs changed or its output is missing:
+# $(call stage,NAME,INPUTS,RECIPE TARGET,OUTPUT)
 define stage
-	@if flow/stamp.sh check $(1) $(2); then \
+	@if [ -f $(4) ] && flow/stamp.sh check $(1) $(2); then \
 	  echo "$(1): inputs unchanged"; \
 	else \
 	  $(MAKE) --no-print-directory $(3) && flow/stamp.sh save $(1) $(2); \
 	fi
 endef
 
-.PHONY: all synth sim floorplan place picture congestion print-tools check-floorplan test-checks early ci versions clean
+.PHONY: all synth sim floorplan place cts route final picture congestion clock-report print-tools check-floorplan check-route \
+        equivalence views test-checks early signoff ci versions clean
 
 all: place
 
@@ -38,12 +42,13 @@ $(SYNTH_DIR)/files.txt: design.json
 	printf '%s\n' $(RTL_FILES) > $@
 
 synth: $(FILE_LIST)
-	$(call stage,synth,$(SYNTH_INPUTS) $(FILE_LIST),synth-run)
+	$(call stage,synth,$(SYNTH_INPUTS) $(FILE_LIST),synth-run,$(NETLIST))
 
 .PHONY: synth-run
 synth-run:
 	mkdir -p $(SYNTH_DIR)
-	$(call synth_command,$(NETLIST),constraints/flow.sdc,$(FILE_LIST)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synth_command,$(NETLIST),constraints/flow.sdc,$(FILE_LIST),$(SYNTH_DIR)/stages) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -A3 "^cells" $(SYNTH_DIR)/synth.log
 
 # SIMULATION
@@ -71,7 +76,7 @@ FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_COMMON) flow/tracks.tcl flow/fastroute.tcl 
 PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/place_report.tcl
 
 floorplan: synth
-	$(call stage,floorplan,$(FLOORPLAN_INPUTS),floorplan-run)
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),floorplan-run,$(LAYOUT_DIR)/floorplan.odb)
 
 .PHONY: floorplan-run
 floorplan-run:
@@ -83,15 +88,67 @@ floorplan-run:
 	$(call def_command,$(LAYOUT_DIR)/floorplan.odb,$(LAYOUT_DIR)/floorplan.def)
 
 place: floorplan
-	$(call stage,place,$(PLACE_INPUTS),place-run)
+	$(call stage,place,$(PLACE_INPUTS),place-run,$(LAYOUT_DIR)/placed.odb)
 
 .PHONY: place-run
 place-run:
 	$(FLOW_MAKE) do-place do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	cp $(RESULTS)/3_6_place_repair_timing.odb $(LAYOUT_DIR)/placed.odb
 	$(call def_command,$(LAYOUT_DIR)/placed.odb,$(LAYOUT_DIR)/placed.def)
 
+CTS_INPUTS = $(LAYOUT_DIR)/placed.odb $(FLOW_COMMON) flow/clock_tree.tcl flow/clock_nets.tcl flow/sram_clock.tcl
+ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/clock_nets.tcl
+FINAL_INPUTS = $(LAYOUT_DIR)/routed.odb $(FLOW_COMMON)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),cts-run,$(LAYOUT_DIR)/cts.odb)
+
+.PHONY: cts-run
+cts-run:
+	$(FLOW_MAKE) do-cts
+	cp $(RESULTS)/4_cts.odb $(LAYOUT_DIR)/cts.odb
+	$(call def_command,$(LAYOUT_DIR)/cts.odb,$(LAYOUT_DIR)/cts.def)
+	$(call clock_report_command,$(LAYOUT_DIR)/cts.odb,$(LAYOUT_DIR)/clock_report.txt)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),route-run,$(LAYOUT_DIR)/routed.odb)
+
+.PHONY: route-run
+route-run:
+	$(FLOW_MAKE) do-route
+	cp $(RESULTS)/5_route.odb $(LAYOUT_DIR)/routed.odb
+	$(call def_command,$(LAYOUT_DIR)/routed.odb,$(LAYOUT_DIR)/routed.def)
+	$(call netlist_command,$(LAYOUT_DIR)/routed.odb,$(LAYOUT_DIR)/routed.v)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),final-run,$(LAYOUT_DIR)/final.gds)
+
+.PHONY: final-run
+final-run:
+	$(FLOW_MAKE) do-finish do-gds
+	cp $(RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
+	cp $(RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp $(RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+	cp $(RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+
+# HAND-OFF VIEWS
+
+VIEWS_DIR := build/views
+
+views: final
+	mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/
+	for mode in func shift mbist; do cp constraints/$$mode.sdc $(VIEWS_DIR)/image_verifier_$$mode.sdc; done
+	cp constraints/image_verifier.sdc $(VIEWS_DIR)/
+	for corner in slow typ fast; do \
+	  $(call view_command,$(LAYOUT_DIR)/final.odb,$$corner,$(VIEWS_DIR),$(VIEWS_DIR)/$$corner.log) || exit 1; \
+	done
+	ls -l $(VIEWS_DIR)
+
 # LAYOUT CHECKS
+
+REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/$(TOP)/base
 
 picture: $(LAYOUT_DIR)/placed.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(LAYOUT_DIR)/placed.png openroad -exit -no_init flow/picture.tcl
@@ -99,8 +156,22 @@ picture: $(LAYOUT_DIR)/placed.def
 congestion: $(LAYOUT_DIR)/placed.odb
 	$(call congestion_command,$<,$(LAYOUT_DIR)/placed_congestion.rpt,$(LAYOUT_DIR)/placed_congestion.log)
 
+clock-report: $(LAYOUT_DIR)/cts.odb
+	$(call clock_report_command,$<,$(LAYOUT_DIR)/clock_report.txt)
+	grep -A7 "^CORNER" $(LAYOUT_DIR)/clock_report.txt | grep "CORNER\|^Clock\|latency$$\|skew$$"
+
 check-floorplan:
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/placed.def
+
+# Macros, supplies, wires, router violations, constraints and slack of the routed layout
+check-route: route
+	$(call route_check_command,$(LAYOUT_DIR)/routed.odb,$(LAYOUT_DIR)/route_check.txt,$(LAYOUT_DIR)/route_setup.txt,$(LAYOUT_DIR)/route_check.log)
+	python3 flow/check_route.py --summary $(LAYOUT_DIR)/route_check.txt --setup $(LAYOUT_DIR)/route_setup.txt \
+	  --log $(LAYOUT_DIR)/route_check.log --drc $(REPORTS)/5_route_drc.rpt
+
+# The routed netlist against the RTL, scan held off
+equivalence: route
+	$(call equiv_command,$(LAYOUT_DIR)/routed.v,$(SYNTH_DIR)/stages,build/equivalence,$(FILE_LIST))
 
 # The reference layout must pass, and each broken copy must fail with its own finding
 test-checks:
@@ -118,11 +189,21 @@ test-checks:
 early: $(LAYOUT_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
+# SIGN-OFF
+# Every stage is rebuilt from the sources, so the layout cannot be older than the RTL.
+
+signoff:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR)
+	$(MAKE) --no-print-directory final
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory own-checks
+
 # CONTINUOUS INTEGRATION
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-route
+	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory test-checks
@@ -134,4 +215,4 @@ print-tools:
 	@echo $(TOOLS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) build/stamps
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR)

@@ -40,7 +40,10 @@ switch $sdc_mode {
 
 # DRIVERS AND LOADS
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing views leave the driver out, because their models would count it into every arc
+if {![info exists sdc_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

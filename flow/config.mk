@@ -57,13 +57,30 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.05
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/place_report.tcl
 
 # CLOCK TREE
+# Buffers only, so that the macros' gates can be moved up the tree without a change of polarity. A distance
+# between buffers made the tree 25 to 35 levels deep and 3.2 ns long, so the builder picks its own.
+# The tree is built without rules on its nets, and flow/clock_tree.tcl gives them after repair, because repair
+# on a tree that already carries them can stop the flow.
 
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -apply_ndr none \
+                  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} $(TREE_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export BLOCK_SDC = $(PROJECT_ROOT)/constraints/flow.sdc
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_tree.tcl
+
+# ROUTING
+
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+
+# The kit's SRAM views carry antenna areas, so the router's own repair covers the nets at their pins
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 0
 
 # REPORTS
 

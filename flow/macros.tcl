@@ -13,8 +13,10 @@ set gap 20.0
 set channel 60.0
 # Over a macro only Metal5 is free, and it runs east-west, so north-south wires need wide gaps
 set crossing_gap 60.0
-# Taller than the planned 780 um, which crowded the lane array's wires at the pins of the north row
-set tracker_height 980.0
+# Taller than the planned 780 um, because the lane array spilled across the north row at 980 um
+set tracker_height 1060.0
+# Under the accumulation column: its lowest pin channel and 40 um for the logic below it
+set step_clearance 140.0
 
 proc macros_like {pattern} {
   set found {}
@@ -39,20 +41,85 @@ proc put_macro {inst x y orientation} {
   puts [format "%-45s %8.2f %8.2f %s" [$inst getName] $x $y $orientation]
 }
 
+# Soft blockages keep the placer out of the gaps that carry wires past the macros
+proc keep_clear {x1 y1 x2 y2} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setSoft
+  puts [format "Wire gap %8.2f %8.2f %8.2f %8.2f" $x1 $y1 $x2 $y2]
+}
+
+# RENDERING
+# Two columns of four in the north band west of the keep-out, pins south, each with its logic below.
+# Each macro's wires run along its pin channel to the column's sides and then south, so both columns get
+# gaps at their sides that are wide enough for about 150 wires per macro above the lowest.
+
+set stores [concat [macros_like u_rendering.u_edge_store.*] [macros_like u_rendering.u_edge_stepper.*]]
+set banks [macros_like u_rendering.u_accumulation_buffer.*]
+lassign [macro_size [lindex $banks 0]] width height
+set render_channel 100.0
+set side_gap 110.0
+set middle_gap 130.0
+set banks_west [expr {$die_width - $keepout_side - $side_gap - $width}]
+set stores_west [expr {$banks_west - $middle_gap - $width}]
+set band_top [expr {$die_height - $edge_margin}]
+set band_bottom $band_top
+foreach column [list $stores $banks] x [list $stores_west $banks_west] {
+  set top $band_top
+  foreach inst $column {
+    lassign [macro_size $inst] width height
+    put_macro $inst $x [expr {$top - $height}] R0
+    set top [expr {$top - $height - $render_channel}]
+  }
+  set band_bottom [expr {min($band_bottom, $top + $render_channel)}]
+}
+keep_clear [expr {$stores_west + $width}] $band_bottom $banks_west $band_top
+keep_clear [expr {$banks_west + $width}] $band_bottom [expr {$die_width - $keepout_side}] $band_top
+set stores_east [expr {$stores_west + $width}]
+set banks_bottom [expr {$top + $render_channel}]
+
+# DEFECT FIFO
+# East edge just under the keep-out, pins south towards its output buffer and the east pins.
+
+set queue [macros_like u_image.u_defect_fifo.*]
+lassign [macro_size $queue] width height
+put_macro $queue [expr {$die_width - $edge_margin - $width}] [expr {$die_height - $keepout_side - $keepout_margin - $height}] R0
+set queue_bottom [expr {$die_height - $keepout_side - $keepout_margin - $height}]
+
 # TRACKER
-# Two rows of three anchored to the east edge, pins facing the lane array between them.
+# Two rows of three anchored to the east edge, pins facing the lane array between them. The lane array does
+# not fit between rows of equal height: it spilled across the north row, whose only crossings are the gaps
+# beside its macros, and the detailed router took its nets round the row by up to 4.6 mm. So the north row
+# steps up east of the store column, to a fixed clearance under the accumulation column, which leaves the
+# FIFO its pin channel too.
 
 set tracker [macros_like u_tracker.*]
 lassign [macro_size [lindex $tracker 0]] width height
 set tracker_west [expr {$die_width - $edge_margin - 3 * $width - 2 * $crossing_gap}]
+set step_top [expr {min($banks_bottom - $step_clearance, $queue_bottom - $channel)}]
+set row_tops {}
 foreach inst $tracker index {0 1 2 3 4 5} {
   set x [expr {$tracker_west + ($index % 3) * ($width + $crossing_gap)}]
   if {$index < 3} {
     put_macro $inst $x $edge_margin MX
-  } else {
-    put_macro $inst $x [expr {$edge_margin + $tracker_height - $height}] R0
+    continue
   }
+  set top [expr {$edge_margin + $tracker_height}]
+  if {$x > $stores_east} {
+    set top [expr {max($top, $step_top)}]
+  }
+  put_macro $inst $x [expr {$top - $height}] R0
+  lappend row_tops $top
 }
+foreach column {1 2} {
+  set x [expr {$tracker_west + $column * ($width + $crossing_gap) - $crossing_gap}]
+  set top [lindex $row_tops $column]
+  keep_clear $x $edge_margin [expr {$x + $crossing_gap}] [expr {$edge_margin + $height}]
+  keep_clear $x [expr {$top - $height}] [expr {$x + $crossing_gap}] $top
+}
+puts [format "Tracker: north row tops at %s um, %.2f um under the store column" \
+  [join [lmap top $row_tops { format %.2f $top }] ", "] [expr {$band_bottom - [lindex $row_tops 0]}]]
 
 # WEST COLUMN
 # Alignment buffers in the south-west corner, then the blur lines. The two macros of a pair face one channel,
@@ -81,26 +148,3 @@ if {$beside < $channel} {
   puts [format "WARNING: the west column leaves %.2f um between its %.2f um macros and the tracker" $beside $width]
 }
 
-# RENDERING
-# Two columns of four in the north band west of the keep-out, pins south, each with its logic below.
-
-set stores [concat [macros_like u_rendering.u_edge_store.*] [macros_like u_rendering.u_edge_stepper.*]]
-set banks [macros_like u_rendering.u_accumulation_buffer.*]
-lassign [macro_size [lindex $banks 0]] width height
-set banks_west [expr {$die_width - $keepout_side - $keepout_margin - $width}]
-set stores_west [expr {$banks_west - $crossing_gap - $width}]
-foreach column [list $stores $banks] x [list $stores_west $banks_west] {
-  set top [expr {$die_height - $edge_margin}]
-  foreach inst $column {
-    lassign [macro_size $inst] width height
-    put_macro $inst $x [expr {$top - $height}] R0
-    set top [expr {$top - $height - $channel}]
-  }
-}
-
-# DEFECT FIFO
-# East edge just under the keep-out, pins south towards its output buffer and the east pins.
-
-set queue [macros_like u_image.u_defect_fifo.*]
-lassign [macro_size $queue] width height
-put_macro $queue [expr {$die_width - $edge_margin - $width}] [expr {$die_height - $keepout_side - $keepout_margin - $height}] R0

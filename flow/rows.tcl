@@ -2,7 +2,9 @@
 # Rows stop short of each macro's sides and are removed from the keep-out, and fragments too narrow to
 # reach a TopMetal1 strap are dropped, so every rail segment is fed.
 
-cut_rows -halo_width_x 10 -halo_width_y 2 -row_min_width 70
+# Rows keep 4 um from a macro's top and bottom: at 2 um the cells' NWell left under 1.8 um of PWell to the
+# macro's own NWell (NW.b1 at sign-off)
+cut_rows -halo_width_x 10 -halo_width_y 4 -row_min_width 70
 
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {

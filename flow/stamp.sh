@@ -4,7 +4,7 @@ set -euo pipefail
 action=$1
 stage=$2
 shift 2
-stamps=build/stamps
+stamps=${STAMP_DIR:-build/stamps}
 
 digest=$(sha256sum "$@" | sha256sum | cut -d' ' -f1)
 

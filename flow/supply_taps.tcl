@@ -18,6 +18,8 @@ foreach fraction {0.25 0.5} { lappend north [expr {$fraction * $die_width}] }
 set half_height [expr {$die_height / 2.0}]
 
 set top_metal2 [$tech findLayer TopMetal2]
+# Tap edges at a sixth of the width fall between grid points, which the router flags as off grid
+set grid [expr {max(1, [$tech getManufacturingGrid])}]
 set tapped 0
 
 foreach net_name {VDD VSS} {
@@ -53,8 +55,8 @@ foreach net_name {VDD VSS} {
       set y2 [$sbox yMax]
       set edge [expr {$y1 / double($dbu) < $half_height ? "south" : "north"}]
       foreach window $windows($edge) {
-        set x1 [expr {round([lindex $window 0] * $dbu)}]
-        set x2 [expr {round([lindex $window 1] * $dbu)}]
+        set x1 [expr {round([lindex $window 0] * $dbu / $grid) * $grid}]
+        set x2 [expr {round([lindex $window 1] * $dbu / $grid) * $grid}]
         if {$x1 >= [$sbox xMin] && $x2 <= [$sbox xMax]} { lappend pieces [list $swire $x1 $y1 $x2 $y2] }
       }
       odb::dbSBox_destroy $sbox

@@ -1,0 +1,3 @@
+set sdc_mode func
+set sdc_views 1
+source constraints/image_verifier.sdc
