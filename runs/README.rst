@@ -1,0 +1,111 @@
+Flow runs
+=========
+
+Each run that decided something has a record of its own, failed ones too.
+All runs use the 3,130 x 2,236 um outline with the plan's regions, and the slack figures are at the slow corner (setup) and the fast corner (hold).
+Placement figures are with ideal clocks and estimated wires, routed figures with wires extracted by the platform's rules.
+Overflow is the verdict of global routing, and area is the utilization as the plan defines it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - router violations
+     - area
+     - record
+   * - first synthesis
+     - 2026-12-23
+     - synthesis
+     - 0.24 (estimate)
+     -
+     -
+     -
+     -
+     -
+     - `first-synthesis <first-synthesis.rst>`_
+   * - placement-congestion
+     - 2026-12-23
+     - placement
+     - -0.078
+     -
+     -
+     - 8% of the die, peak 237%
+     -
+     - 55.6%
+     - `placement-congestion <placement-congestion.rst>`_
+   * - placement-channels
+     - 2026-12-23
+     - placement
+     - -0.067
+     - -0.326
+     - 0.022
+     - none (all edges with free tracks)
+     -
+     - 56.5%
+     - `placement-channels <placement-channels.rst>`_
+   * - clock-tree-depth
+     - 2026-12-23
+     - clock tree
+     - -0.119
+     - -1.5
+     - 0.041
+     -
+     -
+     -
+     - `clock-tree-depth <clock-tree-depth.rst>`_
+   * - first-route
+     - 2026-12-23
+     - filler cells
+     - -0.189
+     - -1.73
+     - 0.060
+     - none (13,197 edges over the adjusted capacity)
+     - 16
+     - 58.1%
+     - `first-route <first-route.rst>`_
+   * - setup-margin
+     - 2026-12-23
+     - global routing (stopped)
+     - 0.064 (after the tree)
+     -
+     -
+     - 2% of the die, peak 143%
+     -
+     -
+     - `setup-margin <setup-margin.rst>`_
+   * - tracker-height
+     - 2026-12-23
+     - GDS
+     - -1.005
+     - -12.9
+     - 0.041
+     - 2.5% of the die over 100%, peak 133%
+     - 0
+     -
+     - `tracker-height <tracker-height.rst>`_
+   * - wall-detours (sign-off run)
+     - 2026-12-23
+     - GDS
+     - -2.264
+     - -218
+     - 0.037
+     - 2.4% of the die over 100%, peak 140%
+     - 0
+     - 58.6%
+     - `wall-detours <wall-detours.rst>`_
+   * - stepped-row
+     - 2026-12-23
+     - filler cells
+     - -1.233
+     - -6.7
+     - 0.053
+     - 1.6% of the die over 100%, peak 138%
+     - 0
+     - 58.3%
+     - `stepped-row <stepped-row.rst>`_
