@@ -201,7 +201,7 @@ signoff:
 # CONTINUOUS INTEGRATION
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) --no-print-directory check-route
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
