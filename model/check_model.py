@@ -163,9 +163,9 @@ lanes = model.package_lanes()
 results = {}
 for builder in generate_cases.BUILDERS:
     case = builder()
-    words = model.display_words(generate_cases.bands_of(case.edges, case.config.bands))
-    image = generate_cases.add_blobs(model.print_image(case.edges, case.config.bands, case.placements()),
-                                     case.blobs)
+    words = model.display_words(generate_cases.case_bands(case))
+    image = generate_cases.add_blobs(model.print_image(generate_cases.artwork_edges(case), case.config.bands,
+                                                       case.placements()), case.blobs)
     results[case.name] = (case, model.run_label(case.config, words, image, lanes))
 
 case, result = results["overrun"]
@@ -219,6 +219,20 @@ blank = result.bands[0].blocks
 check("validity: band 0 blocks all tie at (0, 0)",
       all(block.total == 561 * block.best and (block.dh, block.dv) == (0, 0) for block in blank))
 check("validity: band 1 keeps the scale", result.bands[1].fit.offsets_apply and not result.bands[1].fit.scale_applies)
+
+for name in ("small", "threshold"):
+    case, result = results[name]
+    blocks = [block for trace in result.bands for block in trace.blocks]
+    check(f"{name}: a valid block has exactly TEXTURE_THRESHOLD of texture",
+          any(block.valid and block.texture == case.config.texture_threshold for block in blocks))
+
+case, result = results["slopes"]
+words = model.display_words(generate_cases.case_bands(case))
+band_one = [model.decode_record(word) for word in words[words.index(0) + 1:]]
+check("slopes: band 1 opens with records that start in band 0", band_one[0].y_start < 64 and band_one[1].y_start < 64)
+direct = model.render_artwork(generate_cases.artwork_edges(case), 3, 0, 32768)
+check("slopes: the strays render from line 64, not from their own start line",
+      all((result.coverage[line + 2] == direct[line]).all() == (line >= 64) for line in (40, 62, 64, 80)))
 
 case, result = results["dense_bank"]
 check("dense_bank: every line of the label takes 256 slots",

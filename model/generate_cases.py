@@ -19,6 +19,7 @@ class Case:
     placement: tuple = (0, 0, 32768)    # print against artwork: x (1/4 pixel), y (lines), scale
     blobs: list = field(default_factory=list)
     later_placement: dict = field(default_factory=dict)
+    strays: list = field(default_factory=list)    # (band, edge) listed in a band that its lines miss
 
     def placements(self):
         current = self.placement
@@ -46,6 +47,21 @@ def bands_of(edges, band_count):
     for item in sorted(edges, key=lambda record: record.y_start):
         bands[min(item.y_start // BAND_LINES, band_count - 1)].append(item)
     return bands
+
+
+# A stray that starts before its band leads the band's list, any other one ends it.
+def case_bands(case):
+    bands = bands_of(case.edges, case.config.bands)
+    for band, item in case.strays:
+        if item.y_start < BAND_LINES * band:
+            bands[band].insert(0, item)
+        else:
+            bands[band].append(item)
+    return bands
+
+
+def artwork_edges(case):
+    return case.edges + [item for _, item in case.strays]
 
 
 def scattered_blobs(rng, band_count, count):
@@ -77,6 +93,47 @@ def random_texture(rng, y_start, y_end, count, left, right, height, width):
         lean = float(rng.uniform(-0.5, 0.5))
         edges += shape(top, bottom, x, x + size, lean, lean)
     return edges
+
+
+# THRESHOLDS
+
+# Places TEXTURE_THRESHOLD where one block sits exactly at it and another just below, and
+# SAD_MARGIN where one block sits just above it (side "above": a smaller margin of that
+# block flips it) or just below it (side "below": a larger margin flips it). A texture or
+# SAD that is off by a little then changes the valid block count of its band.
+def straddle_thresholds(blocks, side):
+    placeable = [block for block in blocks if abs(block.dh) < model.SEARCH_X and abs(block.dv) < model.SEARCH_Y]
+    margins = {id(block): block.total - model.POSITIONS * block.best for block in placeable}
+    best = None
+    textures = sorted({block.texture for block in placeable})
+    for lower, texture in zip(textures, textures[1:]):
+        textured = [block for block in placeable if block.texture >= texture]
+        pair = [block for block in placeable if block.texture in (lower, texture)]
+        candidates = {margins[id(block)] // model.POSITIONS + step for block in textured for step in (0, 1)}
+        for margin in candidates:
+            floor = model.POSITIONS * margin
+            if margin < 1 or any(margins[id(block)] < floor for block in pair):
+                continue
+            above = [margins[id(block)] - floor for block in textured if margins[id(block)] >= floor]
+            below = [floor - margins[id(block)] for block in textured if margins[id(block)] < floor]
+            if not below or len(above) < 8:
+                continue
+            slack = min(above) if side == "above" else min(below)
+            score = (max(texture - lower, slack), min(above) + min(below))
+            if best is None or score < best[0]:
+                best = (score, texture, margin)
+    if best is None:
+        raise ValueError("no block pair straddles a threshold")
+    return best[1], best[2]
+
+
+def tune_thresholds(case, lanes, bands, side):
+    words = model.display_words(case_bands(case))
+    image = add_blobs(model.print_image(artwork_edges(case), case.config.bands, case.placements()), case.blobs)
+    result = model.run_label(case.config, words, image, lanes)
+    blocks = [block for trace in result.bands[:bands] for block in trace.blocks]
+    case.config.texture_threshold, case.config.sad_margin = straddle_thresholds(blocks, side)
+    return case
 
 
 # CASES
@@ -148,8 +205,14 @@ def slopes():
     edges += shape(100, 126, 500.1, 520.2, 16.0, -8.0)
     edges += shape(4, 120, 700.5, 760.5, 0.25, 0.25)
     edges += shape(30, 110, 720.5, 800.5, -0.25, 0.0)
-    config = Config(band_count=2)
-    return Case("slopes", config, edges, placement=(4, 0, 32768), blobs=scattered_blobs(rng, 2, 4))
+    edges += shape(140, 180, 400.5, 460.5, 2.0, -0.5)
+    edges += shape(150, 190, 1600.2, 1650.7, -1.0 / 16, 8.0)
+    # Band 1 opens with a shape that starts in band 0, so it is admitted at its stepped x
+    # only when admission reaches band 1, at line 64.
+    strays = [(1, edge(1, 40, 100, 1960.5, -0.25)), (1, edge(0, 40, 100, 1968.5, -0.25))]
+    config = Config(band_count=3)
+    return Case("slopes", config, edges, placement=(4, 0, 32768), blobs=scattered_blobs(rng, 3, 4),
+                strays=strays)
 
 
 def validity():
@@ -183,11 +246,24 @@ def small():
     edges += shape(8, 40, 200.5, 260.25)
     edges += shape(12, 56, 900.0, 1000.0, 0.5, -0.5)
     edges += shape(20, 30, 1500.0, 1700.0, 2.0, 2.0)
-    config = Config(band_count=1)
-    return Case("small", config, edges, blobs=[(24, 600, 3), (50, 1210, 2), (16, 230, 3)])
+    edges += random_texture(rng, 0, 64, 90, 0, LINE_PIXELS, (6, 20), (6, 24))
+    config = Config(band_count=1, min_blocks=2)
+    case = Case("small", config, edges,
+                blobs=[(24, 600, 3), (50, 1210, 2), (16, 230, 3)])
+    return tune_thresholds(case, model.package_lanes(), 1, "above")
 
 
-BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small]
+def threshold():
+    rng = np.random.default_rng(8)
+    edges = []
+    for band in range(3):
+        edges += random_texture(rng, 64 * band, 64 * band + 64, 100, 0, LINE_PIXELS, (6, 20), (6, 24))
+    config = Config(band_count=3, min_blocks=2)
+    case = Case("threshold", config, edges, placement=(-12, 1, 32899), blobs=scattered_blobs(rng, 3, 3))
+    return tune_thresholds(case, model.package_lanes(), 2, "below")
+
+
+BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold]
 
 
 # FILES
@@ -198,22 +274,31 @@ def write_hex(path, values, digits):
 
 def write_case(case, lanes, folder):
     band_count = case.config.bands
-    bands = bands_of(case.edges, band_count)
-    words = model.display_words(bands)
-    image = model.print_image(case.edges, band_count, case.placements())
+    words = model.display_words(case_bands(case))
+    image = model.print_image(artwork_edges(case), band_count, case.placements())
     image = add_blobs(image, case.blobs)
     camera = model.camera_words(image)
     result = model.run_label(case.config, words, image, lanes)
 
     config = [address << 32 | data for address, data in case.config.register_writes()]
     status = [address << 32 | value for address, value in sorted(result.status.items())]
+    bands = []
+    for trace in result.bands:
+        fit = 0
+        if trace.fit is not None:
+            fit = 1 << 16 | (trace.band & 0x3F) << 8 | (trace.fit.count & 0x3F)
+        bands += [model.ADDRESS_FIT << 32 | fit,
+                  model.ADDRESS_X_OFFSET << 32 | (trace.x_offset & 0xFFFFFFFF),
+                  model.ADDRESS_Y_OFFSET << 32 | (model.wrap(trace.y_offset, 8) & 0xFFFFFFFF),
+                  model.ADDRESS_SCALE << 32 | trace.scale]
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "config.hex", config, 10)
     write_hex(folder / "display.hex", words, 16)
     write_hex(folder / "camera.hex", camera, 8)
     write_hex(folder / "records.hex", result.records, 8)
     write_hex(folder / "status.hex", status, 10)
-    sizes = [len(config), len(words), len(camera), len(result.records), len(status)]
+    write_hex(folder / "bands.hex", bands, 10)
+    sizes = [len(config), len(words), len(camera), len(result.records), len(status), len(bands)]
     write_hex(folder / "sizes.hex", sizes, 8)
     return result, sizes
 
@@ -221,6 +306,7 @@ def write_case(case, lanes, folder):
 def describe(case, result, sizes):
     print(f"{case.name}: {case.config.bands} bands, print placement {case.placements()}")
     print(f"  sizes {sizes}, invalid records {sum(r >> 31 for r in result.records)}")
+    print(f"  TEXTURE_THRESHOLD {case.config.texture_threshold}, SAD_MARGIN {case.config.sad_margin}")
     for trace in result.bands:
         valid = sum(block.valid for block in trace.blocks)
         fit = trace.fit

@@ -11,6 +11,7 @@ module image_verifier_tb;
   localparam int LINE_DEPTH = 4096;
   localparam int BAND_DEPTH = 64;
   localparam int ERROR_LIMIT = 20;
+  localparam int FIT_SETTLE_CYCLES = 5000;
 
   localparam int CORE = 1;
   localparam int RING = 2;
@@ -27,6 +28,9 @@ module image_verifier_tb;
   localparam logic [7:0] ADDRESS_PIXEL_THRESHOLD = 8'h02;
   localparam logic [7:0] ADDRESS_TILE_THRESHOLD = 8'h03;
   localparam logic [7:0] ADDRESS_STATUS = 8'h10;
+  localparam logic [7:0] ADDRESS_X_OFFSET = 8'h11;
+  localparam logic [7:0] ADDRESS_Y_OFFSET = 8'h12;
+  localparam logic [7:0] ADDRESS_SCALE = 8'h13;
   localparam logic [7:0] ADDRESS_FIT = 8'h14;
   localparam logic [7:0] ADDRESS_OVERRUN = 8'h15;
   localparam logic [7:0] ADDRESS_FIFO_OVERFLOW = 8'h16;
@@ -159,11 +163,13 @@ module image_verifier_tb;
   logic [31:0] case_camera [CAMERA_DEPTH];
   logic [31:0] case_records [RECORD_DEPTH];
   logic [39:0] case_status [STATUS_DEPTH];
+  logic [39:0] case_bands [4 * BAND_DEPTH];
   int config_count;
   int display_count;
   int camera_count;
   int case_record_count;
   int status_count;
+  int bands_count;
   int band_count;
   logic [31:0] case_band_count_value;
 
@@ -206,8 +212,8 @@ module image_verifier_tb;
     folder = {"tests/cases/", name, "/"};
 
     read_hex({folder, "sizes.hex"}, 32);
-    if (hex_values.size() != 5) begin
-      fail($sformatf("%ssizes.hex holds %0d values, not 5", folder, hex_values.size()));
+    if (hex_values.size() != 6) begin
+      fail($sformatf("%ssizes.hex holds %0d values, not 6", folder, hex_values.size()));
       finish_run();
     end
     config_count = int'(hex_values[0]);
@@ -215,6 +221,7 @@ module image_verifier_tb;
     camera_count = int'(hex_values[2]);
     case_record_count = int'(hex_values[3]);
     status_count = int'(hex_values[4]);
+    bands_count = int'(hex_values[5]);
 
     read_hex({folder, "config.hex"}, 40);
     expect_count({folder, "config.hex"}, config_count, CONFIG_DEPTH);
@@ -238,6 +245,10 @@ module image_verifier_tb;
     expect_count({folder, "status.hex"}, status_count, STATUS_DEPTH);
     foreach (hex_values[i]) if (i < STATUS_DEPTH) case_status[i] = hex_values[i][39:0];
 
+    read_hex({folder, "bands.hex"}, 40);
+    expect_count({folder, "bands.hex"}, bands_count, 4 * BAND_DEPTH);
+    foreach (hex_values[i]) if (i < 4 * BAND_DEPTH) case_bands[i] = hex_values[i][39:0];
+
     // Derived sizes
     case_band_count_value = 32'd8;
     for (int i = 0; i < config_count && i < CONFIG_DEPTH; i++) begin
@@ -253,6 +264,14 @@ module image_verifier_tb;
     end
     if (terminators != band_count) begin
       fail($sformatf("case %s: %0d terminators for %0d bands", name, terminators, band_count));
+    end
+    if (bands_count != 4 * band_count) begin
+      fail($sformatf("case %s: %0d lines in bands.hex for %0d bands", name, bands_count, band_count));
+    end
+    for (int i = 0; i < bands_count && i < 4 * BAND_DEPTH; i++) begin
+      if (case_bands[i][39:32] != ((i % 4 == 0) ? ADDRESS_FIT : ADDRESS_X_OFFSET + 8'(i % 4 - 1))) begin
+        fail($sformatf("case %s: bands.hex line %0d has address %h", name, i + 1, case_bands[i][39:32]));
+      end
     end
     if (error_count != 0) finish_run();
     $display("case %s: %0d bands, %0d display records, %0d expected records", name, band_count, display_count, case_record_count);
@@ -411,6 +430,7 @@ module image_verifier_tb;
   longint unsigned display_last_cycle;
 
   bit camera_enable;
+  bit camera_blank;
   bit camera_junk;
   bit camera_full_rate_check;
   int camera_index;
@@ -483,7 +503,7 @@ module image_verifier_tb;
       camera_data = $urandom;
     end else if (camera_enable && camera_index < camera_count) begin
       camera_valid = 1'b1;
-      camera_data = case_camera[camera_index];
+      camera_data = camera_blank ? 32'h0 : case_camera[camera_index];
       if (camera_ready) begin
         if (camera_index % LINE_WORDS == 0 && camera_index / LINE_WORDS < LINE_DEPTH) begin
           camera_line_cycle[camera_index / LINE_WORDS] = cycle + 1;
@@ -653,31 +673,98 @@ module image_verifier_tb;
 
   // LABELS
 
+  // TRACKER MONITOR
+
   bit poll_search;
+  bit band_checks;
+  bit quick_finish;
+  longint unsigned label_start_cycle;
   bit search_seen [BAND_DEPTH];
   logic [31:0] search_cycles [BAND_DEPTH];
   logic [31:0] middle_line_cycles;
   bit middle_line_read;
+  bit fit_seen [BAND_DEPTH];
+  logic [31:0] fit_values [BAND_DEPTH];
+  bit offsets_seen [BAND_DEPTH];
+  logic [31:0] offset_values [BAND_DEPTH][3];
 
-  task automatic poll_search_once();
+  task automatic clear_tracker_monitor();
+    for (int band = 0; band < BAND_DEPTH; band++) begin
+      search_seen[band] = 0;
+      fit_seen[band] = 0;
+      offsets_seen[band] = 0;
+    end
+    middle_line_read = 0;
+    label_start_cycle = cycle;
+  endtask
+
+  // FIT is read continuously so that the fit of every band is seen, and the offsets
+  // once in mid-band, where camera line c falls in period c + 1 to c + 3.
+  task automatic poll_tracker_once();
     logic [31:0] fit;
     logic [31:0] value;
     int band;
+    int line;
     ring_read(ADDRESS_FIT, fit);
     band = int'(fit[13:8]);
-    if (fit[16] && band < BAND_DEPTH && !search_seen[band]) begin
-      ring_read(ADDRESS_SEARCH_CYCLES, value);
-      search_seen[band] = 1;
-      search_cycles[band] = value;
+    // A status copy taken before the start may still arrive just after it
+    if (fit[16] && cycle > label_start_cycle + longint'(FIT_SETTLE_CYCLES)) begin
+      if (!fit_seen[band]) begin
+        fit_seen[band] = 1;
+        fit_values[band] = fit;
+      end else if (fit_values[band] !== fit) begin
+        fail($sformatf("FIT of band %0d changed from %h to %h", band, fit_values[band], fit));
+        fit_values[band] = fit;
+      end
+      if (poll_search && !search_seen[band]) begin
+        ring_read(ADDRESS_SEARCH_CYCLES, value);
+        search_seen[band] = 1;
+        search_cycles[band] = value;
+      end
     end
-    if (!middle_line_read && camera_index > camera_count / 2) begin
+    if (poll_search && !middle_line_read && camera_index > camera_count / 2) begin
       ring_read(ADDRESS_LINE_CYCLES, middle_line_cycles);
       middle_line_read = 1;
+    end
+    line = camera_index / LINE_WORDS;
+    band = line / 64;
+    if (band < band_count && line % 64 >= 8 && line % 64 < 56 && !offsets_seen[band]) begin
+      ring_read(ADDRESS_X_OFFSET, offset_values[band][0]);
+      ring_read(ADDRESS_Y_OFFSET, offset_values[band][1]);
+      ring_read(ADDRESS_SCALE, offset_values[band][2]);
+      offsets_seen[band] = 1;
+    end
+  endtask
+
+  task automatic check_band_results();
+    logic [31:0] expected;
+    for (int band = 0; band < band_count; band++) begin
+      expected = case_bands[4 * band][31:0];
+      if (quick_finish && band == band_count - 1) begin
+        // The next start ends this search, so its fit may or may not be reported
+      end else if (expected[16] && !fit_seen[band]) begin
+        fail($sformatf("no fit reported for band %0d, expected FIT %h", band, expected));
+      end else if (expected[16] && fit_values[band] !== expected) begin
+        fail($sformatf("FIT of band %0d reads %h, expected %h", band, fit_values[band], expected));
+      end else if (!expected[16] && fit_seen[band]) begin
+        fail($sformatf("FIT %h reported for band %0d, which makes no fit", fit_values[band], band));
+      end
+      if (!offsets_seen[band]) begin
+        fail($sformatf("offsets of band %0d not read in mid-band", band));
+        continue;
+      end
+      for (int i = 0; i < 3; i++) begin
+        expected = case_bands[4 * band + 1 + i][31:0];
+        if (offset_values[band][i] !== expected) begin
+          fail($sformatf("status register %h reads %h in band %0d, expected %h",
+                         case_bands[4 * band + 1 + i][39:32], offset_values[band][i], band, expected));
+        end
+      end
     end
   endtask
 
   task automatic idle_step();
-    if (poll_search) poll_search_once();
+    if (band_checks || poll_search) poll_tracker_once();
     else @(negedge clk);
   endtask
 
@@ -696,6 +783,8 @@ module image_verifier_tb;
       ring_write(ADDRESS_CONTROL, control);
       begin
         @(ring_frame_fall);
+        clear_tracker_monitor();
+        band_checks = 0;
         received_count = 0;
         expected_pointer = 0;
         ports_closed = 0;
@@ -714,7 +803,7 @@ module image_verifier_tb;
     deadline = cycle + timeout;
     do begin
       read_status(status);
-      if (poll_search) poll_search_once();
+      if (band_checks || poll_search) poll_tracker_once();
     end while (status[STATUS_BUSY] && cycle < deadline);
     if (status[STATUS_BUSY]) fail("STATUS.BUSY still set at the end of the label");
   endtask
@@ -733,12 +822,14 @@ module image_verifier_tb;
     do begin
       matched = 1;
       for (int i = 0; i < status_count; i++) begin
+        if (quick_finish && case_status[i][39:32] == ADDRESS_FIT) continue;
         ring_read(case_status[i][39:32], value[i]);
         if (value[i] !== expected[i]) matched = 0;
       end
-      if (poll_search) poll_search_once();
+      if (band_checks || poll_search) poll_tracker_once();
     end while (!matched && cycle < deadline);
     for (int i = 0; i < status_count; i++) begin
+      if (quick_finish && case_status[i][39:32] == ADDRESS_FIT) continue;
       if (value[i] !== expected[i]) begin
         fail($sformatf("status register %h reads %h, expected %h", case_status[i][39:32], value[i], expected[i]));
       end
@@ -749,6 +840,7 @@ module image_verifier_tb;
     write_case_config();
     prepare_streams();
     start_label(control);
+    band_checks = 1;
   endtask
 
   task automatic finish_label(input bit override_overflow, input logic [31:0] overflow);
@@ -766,11 +858,12 @@ module image_verifier_tb;
       fail($sformatf("only %0d of %0d display records taken by the end of the label", display_index, display_count));
     end
     check_case_status(override_overflow, overflow);
+    if (band_checks) check_band_results();
 
     // Drain
     deadline = cycle + 20000;
     while (!subsequence_mode && received_count < expected_count && cycle < deadline) @(negedge clk);
-    wait_cycles(1000);
+    if (!quick_finish) wait_cycles(1000);
     if (!subsequence_mode && received_count != expected_count) begin
       fail($sformatf("%0d records received, expected %0d", received_count, expected_count));
     end
@@ -837,6 +930,24 @@ module image_verifier_tb;
     end
   endtask
 
+  // The threshold label is started as soon as the validity label ends, while the
+  // last band of the validity label is still being searched.
+  task automatic test_validity();
+    load_case("validity");
+    watchdog_cycles = longint'((64 * band_count + 8) * LINE_WORDS * 4 + 300000);
+    power_on(0);
+    expect_case_records();
+    run_label(CONTROL_START);
+    quick_finish = 1;
+    finish_label(0, 0);
+    quick_finish = 0;
+
+    load_case("threshold");
+    expect_case_records();
+    run_label(CONTROL_START);
+    finish_label(0, 0);
+  endtask
+
   task automatic test_case_label(input string name, input bit workload);
     load_case(name);
     watchdog_cycles = longint'((64 * band_count + 8) * LINE_WORDS * 2 + 200000);
@@ -847,7 +958,7 @@ module image_verifier_tb;
     run_label(CONTROL_START);
     finish_label(0, 0);
     if (workload) begin
-      poll_search_once();
+      poll_tracker_once();
       report_workload_figures();
     end
   endtask
@@ -870,16 +981,24 @@ module image_verifier_tb;
     read_config_back(1);
   endtask
 
-  task automatic reset_in_label(input int kind, input int camera_word);
+  // With flood set, every tile gives a record and the consumer stalls, so the FIFO and
+  // both output entries are full when a core reset meets them.
+  task automatic reset_in_label(input int kind, input int camera_word, input bit flood);
     longint unsigned deadline;
     write_case_config();
+    if (flood) begin
+      ring_write(ADDRESS_TILE_THRESHOLD, 32'd0);
+      ready_policy = READY_STALL;
+    end
     prepare_streams();
     start_label(CONTROL_START);
     deadline = cycle + longint'(camera_word) * 4 + 20000;
     while (camera_index < camera_word && cycle < deadline) @(negedge clk);
     if (camera_index < camera_word) fail($sformatf("label stalled before camera word %0d", camera_word));
+    if (flood && !defect_valid) fail("no defect record waiting before the reset");
     wait_cycles($urandom % 8);
     pulse_reset(kind, 0);
+    ready_policy = READY_ALWAYS;
     recover_from_reset(kind, (kind == CORE) ? case_band_count_value : 32'd3);
   endtask
 
@@ -938,9 +1057,10 @@ module image_verifier_tb;
     run_label(CONTROL_START);
     finish_label(0, 0);
 
-    // Mid-line and mid-band
-    reset_in_label(kind, 5 * LINE_WORDS + int'($urandom % LINE_WORDS));
-    reset_in_label(kind, (29 + int'($urandom % 6)) * LINE_WORDS + int'($urandom % LINE_WORDS));
+    // Mid-line, mid-band and mid-search
+    reset_in_label(kind, 5 * LINE_WORDS + int'($urandom % LINE_WORDS), 0);
+    reset_in_label(kind, (29 + int'($urandom % 6)) * LINE_WORDS + int'($urandom % LINE_WORDS), 0);
+    reset_in_label(kind, (48 + int'($urandom % 5)) * LINE_WORDS + int'($urandom % LINE_WORDS), (kind & CORE) != 0);
 
     // Across a configuration transfer
     for (int offset = 0; offset < 8; offset++) transfer_sweep(kind, offset);
@@ -949,6 +1069,14 @@ module image_verifier_tb;
     wait_cycles(100 + $urandom % 2000);
     pulse_reset(kind, 0);
     recover_from_reset(kind, (kind == CORE) ? case_band_count_value : 32'd3);
+    run_label(CONTROL_START);
+    finish_label(0, 0);
+
+    // Two more labels, the second started as soon as the first ends
+    quick_finish = 1;
+    run_label(CONTROL_START);
+    finish_label(0, 0);
+    quick_finish = 0;
     run_label(CONTROL_START);
     finish_label(0, 0);
   endtask
@@ -1035,6 +1163,49 @@ module image_verifier_tb;
     end
     expect_status(value, STATUS_BUSY, 1, "after a start with a self-test request");
     finish_label(0, 0);
+
+    test_band_count_label();
+  endtask
+
+  // A label of 32 empty bands on a blank camera takes exactly 32 terminators. Then
+  // BAND_COUNT 0 must take more than one band at once.
+  task automatic test_band_count_label();
+    longint unsigned deadline;
+    ring_write(ADDRESS_BAND_COUNT, 32'd32);
+    read_config_back(0);
+    expected_count = 0;
+    subsequence_mode = 0;
+    prepare_streams();
+    display_terminators = 1;
+    display_terminator_count = 0;
+    camera_blank = 1;
+    camera_count = 32 * 64 * LINE_WORDS;
+    watchdog_cycles = cycle + longint'(camera_count) * 2 + 200000;
+    start_label(CONTROL_START);
+    deadline = cycle + longint'(camera_count) * 2;
+    while (camera_index < camera_count && cycle < deadline) @(negedge clk);
+    if (camera_index < camera_count) begin
+      fail($sformatf("label of 32 bands stalled at camera word %0d with %0d terminators taken",
+                     camera_index, display_terminator_count));
+    end
+    wait_idle(100000);
+    wait_cycles(2000);
+    if (display_terminator_count != 32) begin
+      fail($sformatf("%0d terminators taken in a label of 32 bands", display_terminator_count));
+    end
+
+    ring_write(ADDRESS_BAND_COUNT, 32'd0);
+    read_config_back(0);
+    camera_enable = 0;
+    camera_junk = 0;
+    display_terminator_count = 0;
+    start_label(CONTROL_START);
+    wait_cycles(800);
+    if (display_terminator_count < 2) begin
+      fail($sformatf("%0d terminators taken at the start with BAND_COUNT 0", display_terminator_count));
+    end
+    display_enable = 0;
+    camera_blank = 0;
   endtask
 
   // SELF-TEST RUN
@@ -1151,6 +1322,9 @@ module image_verifier_tb;
     ports_closed = 0;
     defect_closed = 0;
     poll_search = 0;
+    band_checks = 0;
+    quick_finish = 0;
+    camera_blank = 0;
     subsequence_mode = 0;
     expected_count = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1166,7 +1340,7 @@ module image_verifier_tb;
       "drift":        test_case_label("drift", 0);
       "overrun":      test_case_label("overrun", 0);
       "slopes":       test_case_label("slopes", 0);
-      "validity":     test_case_label("validity", 0);
+      "validity":     test_validity();
       "dense_bank":   test_case_label("dense_bank", 0);
       "reset_core":   test_reset(CORE);
       "reset_ring":   test_reset(RING);
