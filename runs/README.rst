@@ -109,3 +109,13 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - 58.3%
      - `stepped-row <stepped-row.rst>`_
+   * - stepped-row, rows 4 um from macros (current layout)
+     - 2026-12-23
+     - GDS
+     - 0.030
+     - 0
+     - 0.062
+     - 0.5% of the die over 100%, peak 138%
+     - 0
+     - 58.3%
+     - `stepped-row <stepped-row.rst>`_

@@ -55,3 +55,12 @@ What stays open
 Twelve of the 15 failing endpoints are ``u_rendering.u_coverage_sweep.partial[*]``.
 The worst of them runs through about 30 levels of logic from ``handover_match[0]``, and one net on it (``sg13g2_nand2b_1`` driving 0.19 pF) takes 1.54 ns.
 The other three are lane registers of ``group[0]`` at -0.68 ns and less.
+
+Current layout
+--------------
+
+The same floorplan with the step derived by the macro script, and with rows 4 um from macro tops and bottoms (for NW.b1, see wall-detours), routed in 6 min 1 s on eight threads.
+Global routing left 4,631 gcell edges over the adjusted capacity and 0.5% of the die over 100% (tightest 138% near (1426, 1066) um).
+Detailed routing ended with 0 violations and 0 antenna violations, at 58.3% utilization.
+With the flow's own extraction, setup is 0.030 ns at the slow corner and hold 0.062 ns at the fast corner, and the routed netlist was proved equal to the RTL.
+The whole sign-off has not been run on this layout. The run before it (derived step, 2 um rows) ended at -0.749 ns, so run-to-run spread is still several tenths of a nanosecond.
