@@ -136,7 +136,7 @@ Ports
      - 16
      - north
      - ``clk``, bit 15 ``ring_clk``
-     - scan chain outputs, low until scan insertion
+     - scan chain outputs, each the chain's last register gated by ``scan_en``, so low whenever ``scan_en`` is low (tied low in the RTL)
 
 Port timing at the slow corner, against the mean clock arrival at the port registers: display 3.5 ns in and out, camera 3.1 ns, defect 3.9 ns, ring 16 ns on ``ring_clk``.
 In ``shift`` every port has 8 ns.

@@ -52,6 +52,7 @@ set chains(ring_clk) {15}
 set band_height 50.0
 
 set scan_enable [$block findNet scan_en]
+set and_master [[ord::get_db] findMaster sg13g2_and2_2]
 foreach domain {clk ring_clk} {
   set ranked {}
   foreach inst $flops($domain) {
@@ -99,7 +100,8 @@ foreach domain {clk ring_clk} {
       set previous [net_of $block [$inst findITerm Q] "[$inst getName]_scan_q"]
     }
 
-    # The scan output was tied low until now
+    # The scan output was tied low until now. It is gated by scan_en, so that it stays low in function
+    # mode, as in the RTL, and does not toggle with the chain's last register.
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
@@ -107,7 +109,14 @@ foreach domain {clk ring_clk} {
       odb::dbInst_destroy [[lindex [$tied getITerms] 0] getInst]
       odb::dbNet_destroy $tied
     }
-    $scan_out connect $previous
+    set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_enable
+    set port_name "scan_out\[$chain\]"
+    if {[$block findNet $port_name] ne "NULL"} { set port_name "scan_out_gated_$chain" }
+    set port_net [odb::dbNet_create $block $port_name]
+    $scan_out connect $port_net
+    [$gate findITerm X] connect $port_net
     incr index
     puts [format "Scan chain %2d on %-8s %5d flops, ends at %s" $chain $domain [llength $members] [[lindex $members end] getName]]
   }
@@ -123,3 +132,4 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { odb::dbNet_destroy $net }
   }
 }
+global_connect
