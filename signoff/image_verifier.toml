@@ -1,10 +1,14 @@
 include = "signoff/image_verifier.limits.toml"
 design = "design.json"
 
+# A trial layout can be judged in place of the built one with -D layout=FOLDER
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/image_verifier.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 
