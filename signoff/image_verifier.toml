@@ -105,3 +105,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [sim]
 models = ["tb/models/sg13g2_slgcp_1.v"]
+
+# POWER
+# Peak power over about 1,000 cycles inside a block-row search of the densest band; the bench prints the window.
+# The grid is fed only at its TopMetal2 taps, which are the block's supply pins.
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
