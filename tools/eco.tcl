@@ -1,0 +1,52 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# LIBRARIES AND DATABASE
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach size {512x64 256x64 512x32 256x32} {
+  read_liberty -corner slow $sram/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram/RM_IHPSG13_1P_${size}_c2_bm_bist_fast_1p32V_m55C.lib
+}
+read_db $::env(ODB_FILE)
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $::env(ECO_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PROJECT_ROOT)/flow/fastroute.tcl
+
+# STARTING POINT
+
+set rules $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
+foreach corner {slow fast} {
+  puts [format "before: %s setup %.3f hold %.3f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_PREFIX)_before.rpt
+
+# REPAIR ON EXTRACTED WIRES
+# Fillers come out first so that new and resized cells find room, and go back once the routes are final.
+
+remove_fillers
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $rules] \
+  -design_args [list -slew_margin 15 -cap_margin 15] -route_args [list -droute_end_iter 64]
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+# RESULT
+
+extract_parasitics -for_timing -ext_model_file $rules
+foreach corner {slow fast} {
+  puts [format "after: %s setup %.3f hold %.3f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_PREFIX)_after.rpt
+write_db $::env(OUT_ODB)
