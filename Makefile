@@ -16,6 +16,7 @@ SIM_DIR := build/sim
 export STAMP_DIR ?= build/stamps
 
 include tools/tools.mk
+include flow/eco.mk
 -include tools/checks.mk
 
 # Re-runs a stage when the content of its inputs changed or its output is missing:
@@ -28,7 +29,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth sim floorplan place cts route final picture congestion clock-report print-tools check-floorplan check-route \
+.PHONY: all synth sim floorplan place cts route eco final picture congestion clock-report print-tools check-floorplan check-route \
         equivalence views test-checks early signoff ci versions clean
 
 all: place
@@ -99,7 +100,8 @@ place-run:
 
 CTS_INPUTS = $(LAYOUT_DIR)/placed.odb $(FLOW_COMMON) flow/clock_tree.tcl flow/clock_nets.tcl flow/sram_clock.tcl
 ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/clock_nets.tcl
-FINAL_INPUTS = $(LAYOUT_DIR)/routed.odb $(FLOW_COMMON)
+ECO_INPUTS = $(LAYOUT_DIR)/routed.odb $(FLOW_COMMON) flow/eco.mk tools/eco.tcl flow/fastroute.tcl
+FINAL_INPUTS = $(LAYOUT_DIR)/eco.odb $(FLOW_COMMON)
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),cts-run,$(LAYOUT_DIR)/cts.odb)
@@ -121,7 +123,18 @@ route-run:
 	$(call def_command,$(LAYOUT_DIR)/routed.odb,$(LAYOUT_DIR)/routed.def)
 	$(call netlist_command,$(LAYOUT_DIR)/routed.odb,$(LAYOUT_DIR)/routed.v)
 
-final: route
+# Last repairs of slack and limits on extracted wires; the result replaces the routed database for the last stage
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),eco-run,$(LAYOUT_DIR)/eco.odb)
+
+.PHONY: eco-run
+eco-run:
+	$(call eco_command,$(LAYOUT_DIR)/routed.odb,$(LAYOUT_DIR)/eco.odb,$(LAYOUT_DIR)/eco)
+	grep "^before:\|^after:" $(LAYOUT_DIR)/eco.log
+	cp $(LAYOUT_DIR)/eco.odb $(RESULTS)/5_route.odb
+	$(call netlist_command,$(LAYOUT_DIR)/eco.odb,$(LAYOUT_DIR)/eco.v)
+
+final: eco
 	$(call stage,final,$(FINAL_INPUTS),final-run,$(LAYOUT_DIR)/final.gds)
 
 .PHONY: final-run
@@ -164,14 +177,14 @@ check-floorplan:
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/placed.def
 
 # Macros, supplies, wires, router violations, constraints and slack of the routed layout
-check-route: route
-	$(call route_check_command,$(LAYOUT_DIR)/routed.odb,$(LAYOUT_DIR)/route_check.txt,$(LAYOUT_DIR)/route_setup.txt,$(LAYOUT_DIR)/route_check.log)
+check-route: eco
+	$(call route_check_command,$(LAYOUT_DIR)/eco.odb,$(LAYOUT_DIR)/route_check.txt,$(LAYOUT_DIR)/route_setup.txt,$(LAYOUT_DIR)/route_check.log)
 	python3 flow/check_route.py --summary $(LAYOUT_DIR)/route_check.txt --setup $(LAYOUT_DIR)/route_setup.txt \
 	  --log $(LAYOUT_DIR)/route_check.log --drc $(REPORTS)/5_route_drc.rpt
 
 # The routed netlist against the RTL, scan held off
-equivalence: route
-	$(call equiv_command,$(LAYOUT_DIR)/routed.v,$(SYNTH_DIR)/stages,build/equivalence,$(FILE_LIST))
+equivalence: eco
+	$(call equiv_command,$(LAYOUT_DIR)/eco.v,$(SYNTH_DIR)/stages,build/equivalence,$(FILE_LIST))
 
 # The reference layout must pass, and each broken copy must fail with its own finding
 test-checks:
