@@ -17,6 +17,8 @@ export STAMP_DIR ?= build/stamps
 
 include tools/tools.mk
 include flow/eco.mk
+include flow/grid.mk
+.DEFAULT_GOAL := all
 -include tools/checks.mk
 
 # Re-runs a stage when the content of its inputs changed or its output is missing:

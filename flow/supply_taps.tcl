@@ -7,9 +7,10 @@ set die_height [expr {[$die dy] / double($dbu)}]
 
 # TAP WINDOWS
 # Five taps per supply: the south edge at 1/6, 1/2 and 5/6 of the width, the north edge at 1/4 and 1/2.
-# VDD lies west of each centre and VSS east, each longer than a TopMetal1 pitch so that it lands on a strap.
+# VDD lies west of each centre and VSS east, each four TopMetal1 pitches long, so that it lands on four straps
+# of its net and no single strap or via array takes a whole tap's current.
 
-set tap_length 70.0
+set tap_length 240.0
 set tap_gap 4.0
 set south {}
 set north {}
