@@ -25,7 +25,7 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_PREFIX)
 
 remove_fillers
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
-repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds \
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds -all_gains \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] \
   -design_args [list -slew_margin 15 -cap_margin 15] -route_args [list -droute_end_iter 64]
