@@ -263,7 +263,40 @@ def threshold():
     return tune_thresholds(case, model.package_lanes(), 2, "below")
 
 
-BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold]
+# Each half band repeats one pattern every 16 lines, so block rows 0 and 1 of a band hold the
+# same decimated rows, and so do block rows 2 and 3. Every block then finds a second position
+# with a SAD of 0 at dv = 4 or -4 and keeps dv = 0 only by the tie rule. One wrong reference
+# pixel in a block's own rows moves that block to its partner, and the fit then moves Y by a
+# line two bands later. Block column 7 is left blank so that no band has 32 valid blocks.
+def ties():
+    rng = np.random.default_rng(9)
+    band_count = 5
+    edges = []
+    for half in range(2 * band_count):
+        pattern = []
+        for _ in range(56):
+            top = int(rng.integers(2, 12))
+            bottom = int(rng.integers(top + 2, 15))
+            x = float(rng.uniform(16, 1760))
+            pattern.append((top, bottom, x, x + rng.uniform(4, 24), float(rng.uniform(-0.5, 0.5))))
+        for period in range(2):
+            first = 32 * half + 16 * period
+            for top, bottom, left, right, lean in pattern:
+                edges += shape(first + top, first + bottom, left, right, lean, lean)
+    config = Config(band_count=band_count, min_blocks=2)
+    case = Case("ties", config, edges)
+
+    image = model.print_image(artwork_edges(case), band_count, case.placements())
+    rows = model.decimate(image[0::4])
+    for band in range(band_count):
+        for pair in (0, 8):
+            first = 16 * band + pair
+            if not np.array_equal(rows[first:first + 4], rows[first + 4:first + 8]):
+                raise ValueError(f"ties: rows {first} to {first + 7} do not repeat")
+    return case
+
+
+BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties]
 
 
 # FILES

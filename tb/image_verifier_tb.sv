@@ -53,7 +53,7 @@ module image_verifier_tb;
   real period_ns;
   logic clk;
   logic ring_clk;
-  longint unsigned cycle;
+  longint unsigned cycle = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -70,7 +70,6 @@ module image_verifier_tb;
     forever #20 ring_clk = ~ring_clk;
   end
 
-  initial cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
   // DESIGN
@@ -119,7 +118,7 @@ module image_verifier_tb;
 
   // FAILURES
 
-  int error_count;
+  int error_count = 0;
   string test_name;
 
   task automatic fail(input string message);
@@ -421,37 +420,63 @@ module image_verifier_tb;
 
   // STREAM DRIVERS
 
-  bit display_enable;
-  bit display_terminators;
-  bit display_junk;
-  int display_index;
-  int display_terminator_count;
-  int display_gap;
-  longint unsigned display_last_cycle;
+  // The netlist runs fill uninitialised bench variables at random, so every flag starts here
+  bit display_enable = 0;
+  bit display_terminators = 0;
+  bit display_junk = 0;
+  int display_index = 0;
+  int display_terminator_count = 0;
+  int display_gap = 0;
+  longint unsigned display_last_cycle = 0;
 
-  bit camera_enable;
-  bit camera_blank;
-  bit camera_junk;
-  bit camera_full_rate_check;
-  int camera_index;
+  bit camera_enable = 0;
+  bit camera_blank = 0;
+  bit camera_junk = 0;
+  bit camera_full_rate_check = 0;
+  int camera_index = 0;
   longint unsigned camera_line_cycle [LINE_DEPTH];
   realtime camera_line_time [LINE_DEPTH];
 
-  bit ports_closed;
-  bit defect_closed;
-  bit closed_reported;
-  bit defect_closed_reported;
-  bit full_rate_reported;
-  bit random_traffic;
+  bit ports_closed = 0;
+  bit defect_closed = 0;
+  bit closed_reported = 0;
+  bit defect_closed_reported = 0;
+  bit full_rate_reported = 0;
+  bit random_traffic = 0;
+
+  // RESET TRACKING
+
+  // Outputs are judged only once both resets have been low for RESET_ACTED_CYCLES
+  // rising edges of their own clocks. Before that a netlist run may show the random
+  // start state of flip-flops that the reset has not reached yet.
+  localparam int RESET_ACTED_CYCLES = 4;
+
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+  bit reset_acted = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b0) core_reset_edges <= 0;
+    else if (core_reset_edges < RESET_ACTED_CYCLES) core_reset_edges <= core_reset_edges + 1;
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b0) ring_reset_edges <= 0;
+    else if (ring_reset_edges < RESET_ACTED_CYCLES) ring_reset_edges <= ring_reset_edges + 1;
+  end
+
+  always @(core_reset_edges or ring_reset_edges) begin
+    if (core_reset_edges >= RESET_ACTED_CYCLES && ring_reset_edges >= RESET_ACTED_CYCLES) reset_acted = 1;
+  end
 
   // Inputs are driven on the falling edge, where ready is already stable for the
   // next rising edge. A handshake is therefore counted when valid is set.
   always @(negedge clk) begin
-    if (ports_closed && (display_ready || camera_ready) && !closed_reported) begin
+    if (reset_acted && ports_closed && (display_ready || camera_ready) && !closed_reported) begin
       closed_reported = 1;
       fail($sformatf("port ready while it must be closed (display_ready %b, camera_ready %b)", display_ready, camera_ready));
     end
-    if (defect_closed && defect_valid && !defect_closed_reported) begin
+    if (reset_acted && defect_closed && defect_valid && !defect_closed_reported) begin
       defect_closed_reported = 1;
       fail("defect_valid high while it must be low");
     end
@@ -523,12 +548,12 @@ module image_verifier_tb;
   // DEFECT CONSUMER
 
   logic [31:0] expected_records [RECORD_DEPTH];
-  int expected_count;
-  int received_count;
-  int expected_pointer;
-  bit subsequence_mode;
-  int ready_policy;
-  bit defect_hold_pending;
+  int expected_count = 0;
+  int received_count = 0;
+  int expected_pointer = 0;
+  bit subsequence_mode = 0;
+  int ready_policy = READY_ALWAYS;
+  bit defect_hold_pending = 0;
   logic [31:0] defect_hold_data;
 
   always @(negedge clk) begin
@@ -555,9 +580,9 @@ module image_verifier_tb;
       endcase
     end
 
-    defect_hold_pending = !random_traffic && defect_valid && !defect_ready;
+    defect_hold_pending = reset_acted && !random_traffic && defect_valid && !defect_ready;
     defect_hold_data = defect_data;
-    if (!random_traffic && defect_valid && defect_ready) receive_record(defect_data);
+    if (reset_acted && !random_traffic && defect_valid && defect_ready) receive_record(defect_data);
   end
 
   task automatic receive_record(input logic [31:0] record);
@@ -625,11 +650,18 @@ module image_verifier_tb;
   endtask
 
   always @(negedge ring_clk) begin
-    if (!ring_rst_n && ring_out) fail("ring_out high while ring_rst_n is low");
+    if (reset_acted && !ring_rst_n && ring_out) fail("ring_out high while ring_rst_n is low");
   end
 
+  // Every chain end is gated by scan_en, so scan_out is 0 whenever scan_en is.
+  // Only the first violation is reported, so that later checks still print.
+  bit scan_reported = 0;
+
   always @(negedge clk) begin
-    if (scan_out !== 16'h0) fail($sformatf("scan_out is %h before scan insertion", scan_out));
+    if (reset_acted && scan_en === 1'b0 && scan_out !== 16'h0 && !scan_reported) begin
+      scan_reported = 1;
+      fail($sformatf("scan_out is %h while scan_en is low", scan_out));
+    end
   end
 
   task automatic power_on(input bit random_state);
@@ -660,7 +692,8 @@ module image_verifier_tb;
       ring_rst_n = 1'b0;
       display_valid = 1'b0;
       camera_valid = 1'b0;
-      ports_closed = 0;
+      ports_closed = 1;
+      defect_closed = 1;
       #320;
       rst_n = 1'b1;
       ring_rst_n = 1'b1;
@@ -675,10 +708,10 @@ module image_verifier_tb;
 
   // TRACKER MONITOR
 
-  bit poll_search;
-  bit band_checks;
-  bit quick_finish;
-  longint unsigned label_start_cycle;
+  bit poll_search = 0;
+  bit band_checks = 0;
+  bit quick_finish = 0;
+  longint unsigned label_start_cycle = 0;
   bit search_seen [BAND_DEPTH];
   logic [31:0] search_cycles [BAND_DEPTH];
   logic [31:0] middle_line_cycles;
@@ -943,6 +976,12 @@ module image_verifier_tb;
     quick_finish = 0;
 
     load_case("threshold");
+    expect_case_records();
+    run_label(CONTROL_START);
+    finish_label(0, 0);
+
+    load_case("ties");
+    watchdog_cycles = cycle + longint'((64 * band_count + 8) * LINE_WORDS * 3 + 100000);
     expect_case_records();
     run_label(CONTROL_START);
     finish_label(0, 0);
