@@ -162,7 +162,8 @@ Each band's edges arrive on the display port as 64-bit records, sorted by start 
      - x step per line, 18-bit signed, in 1/1,024 pixel
 
 A record with ``y_end <= y_start`` ends the band.
-The records of band *b* have ``y_start`` in 64b to 64b + 63. A record outside that range is a host error; the carry walk still admits it in store order, at its stepped x, once it reaches it.
+The records of band *b* have ``y_start`` in 64b to 64b + 63.
+A record that starts after its band is a host error. The carry walk still admits it in store order at its own start line, and the records behind it, band *b + 1*'s included, wait until then, so those of them that started earlier are admitted late at their stepped x.
 Pixel *p* spans x from *p* to *p + 1*.
 
 The edge store has two sides of 512 records.
@@ -205,7 +206,8 @@ Carry walk
    It then admits, in store order, every record of the store with ``y_start <= a(n + 1)`` that has not been admitted before: a record with ``y_end > a(n + 1)`` is written with ``x = x_start x 4 + (a(n + 1) - y_start) x slope``; a record that has already ended is skipped.
    A record that would make the new side hold more than 256 entries is dropped, a table overrun.
    The new side's entries are the carried entries in their old order, then the admitted ones in store order.
-   Admission moves from band *b*'s store side to band *b + 1*'s when *a(n + 1)* reaches 64(b + 1), after the rest of band *b*'s records; it waits there until band *b + 1* is loaded.
+   Admission stops at the first record in store order with ``y_start > a(n + 1)`` and goes on from it in a later period.
+   It moves from band *b*'s store side to band *b + 1*'s once every record of band *b* has been admitted or skipped and *a(n + 1)* has reached 64(b + 1); it waits there until band *b + 1* is loaded.
    At the start of a label both table sides are empty.
 
 Deposit walk

@@ -210,6 +210,9 @@ def slopes():
     # Band 1 opens with a shape that starts in band 0, so it is admitted at its stepped x
     # only when admission reaches band 1, at line 64.
     strays = [(1, edge(1, 40, 100, 1960.5, -0.25)), (1, edge(0, 40, 100, 1968.5, -0.25))]
+    # Band 0 ends with a shape that starts in band 1. It holds admission until line 70, and band 1's
+    # records behind it are admitted late.
+    strays += [(0, edge(1, 70, 100, 1900.5, 0.5)), (0, edge(0, 70, 100, 1908.5, 0.5))]
     config = Config(band_count=3)
     return Case("slopes", config, edges, placement=(4, 0, 32768), blobs=scattered_blobs(rng, 3, 4),
                 strays=strays)

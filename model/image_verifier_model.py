@@ -543,15 +543,14 @@ class Label:
             while self.store_next < len(records) and records[self.store_next].y_start <= next_line:
                 self.insert(period, next_line, records[self.store_next], table)
                 self.store_next += 1
+            # A record that starts beyond its band, a host error, holds admission until its own
+            # start line, and the next band's records wait behind it
+            if self.store_next < len(records):
+                return
             moving = (next_line >= 64 * (self.store_band + 1)
                       and self.store_band + 1 < self.band_count)
             if not moving:
                 return
-            # Records still left start beyond their band, a host error. They are admitted now at
-            # the extrapolated x so that admission can move on to the next side.
-            while self.store_next < len(records):
-                self.insert(period, next_line, records[self.store_next], table)
-                self.store_next += 1
             self.store_band += 1
             self.store_next = 0
 
