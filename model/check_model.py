@@ -231,8 +231,8 @@ words = model.display_words(generate_cases.case_bands(case))
 band_one = [model.decode_record(word) for word in words[words.index(0) + 1:]]
 check("slopes: band 1 opens with records that start in band 0", band_one[0].y_start < 64 and band_one[1].y_start < 64)
 direct = model.render_artwork(generate_cases.artwork_edges(case), 3, 0, 32768)
-check("slopes: the strays render from line 64, not from their own start line",
-      all((result.coverage[line + 2] == direct[line]).all() == (line >= 64) for line in (40, 62, 64, 80)))
+check("slopes: the early strays render only from line 70, held behind band 0's late stray",
+      all((result.coverage[line + 2] == direct[line]).all() == (line >= 70) for line in (40, 62, 64, 69, 70, 80)))
 
 case, result = results["dense_bank"]
 check("dense_bank: every line of the label takes 256 slots",
