@@ -66,26 +66,54 @@ foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 Top
 }
 
 # INSTANCE POWER
-# Pin activities move little here, since clocked internal power dominates, so the block-row search is
-# modelled by doubling the power of every tracker instance, SRAMs included. The powers are then scaled to
-# the stated total.
+# A power file from the sign-off run (instance, cell, ..., total in W) gives each instance its own power.
+# Without one, pin activities stand in for the workload. They move little here, since clocked internal power
+# dominates, so the block-row search is modelled by doubling the power of every tracker instance, SRAMs
+# included. Either way the powers are then scaled to the stated total.
 
+set power_file [expr {[info exists ::env(GRID_POWER_FILE)] ? $::env(GRID_POWER_FILE) : ""}]
 set tracker_weight [expr {[info exists ::env(GRID_TRACKER_WEIGHT)] ? double($::env(GRID_TRACKER_WEIGHT)) : 2.0}]
-create_clock -name clk -period 7.8125 [get_ports clk]
-create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
-set_power_activity -global -activity 0.1
+if {$power_file ne ""} {
+  set handle [open $power_file]
+  set header [split [gets $handle] "\t"]
+  set total_column [lsearch -exact $header total_w]
+  if {[lindex $header 0] ne "instance" || $total_column < 0} { error "$power_file: no instance and total_w columns" }
+  while {[gets $handle line] >= 0} {
+    set fields [split $line "\t"]
+    set value [lindex $fields $total_column]
+    if {![string is double -strict $value]} { error "$power_file: cannot read $line" }
+    set file_power([lindex $fields 0]) $value
+  }
+  close $handle
+  set file_total [tcl::mathop::+ {*}[lmap {name value} [array get file_power] { expr {max(0.0, $value)} }]]
+} else {
+  create_clock -name clk -period 7.8125 [get_ports clk]
+  create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+  set_power_activity -global -activity 0.1
+}
 
 set raw_total 0.0
 set powers {}
+set missing 0
 foreach group {tracker sram other} { set group_power($group) 0.0 }
 foreach inst [get_cells *] {
-  set power [lindex [sta::instance_power $inst] 3]
+  set db_inst [sta::sta_to_db_inst $inst]
+  set name [$db_inst getName]
+  if {$power_file ne ""} {
+    set key [string map {\\ {}} $name]
+    if {![info exists file_power($key)]} {
+      incr missing
+      continue
+    }
+    set power $file_power($key)
+  } else {
+    set power [lindex [sta::instance_power $inst] 3]
+  }
   if {$power <= 0.0} continue
-  set name [get_full_name $inst]
-  set master [[$block findInst $name] getMaster]
+  set master [$db_inst getMaster]
   if {[string match u_tracker* $name]} {
     set group tracker
-    set power [expr {$power * $tracker_weight}]
+    if {$power_file eq ""} { set power [expr {$power * $tracker_weight}] }
   } elseif {[$master isBlock]} {
     set group sram
   } else {
@@ -95,50 +123,39 @@ foreach inst [get_cells *] {
   set raw_total [expr {$raw_total + $power}]
   lappend powers $name $power
 }
-if {$raw_total <= 0.0} { error "the timing tool gives no power for $database" }
+if {$raw_total <= 0.0} { error "no instance of $database has any power" }
 
 set scale [expr {$total_mw / 1000.0 / $raw_total}]
 foreach {name power} $powers {
   set_pdnsim_inst_power -inst $name -power [expr {$power * $scale}]
 }
-say [format "power: %.1f mW from the activities and weights, scaled by %.4f to %.1f mW" [expr {$raw_total * 1000}] $scale $total_mw]
+if {$power_file ne ""} {
+  say [format "power: %.1f mW of %.1f mW in %s on the layout's instances, %d without an entry, scaled by %.4f to %.1f mW" \
+    [expr {$raw_total * 1000}] [expr {$file_total * 1000}] [file tail $power_file] $missing $scale $total_mw]
+} else {
+  say [format "power: %.1f mW from the activities and weights, scaled by %.4f to %.1f mW" [expr {$raw_total * 1000}] $scale $total_mw]
+}
 foreach group {tracker sram other} {
   say [format "  %-8s %7.1f mW %5.1f%%" $group [expr {$group_power($group) * $scale * 1000}] \
     [expr {100.0 * $group_power($group) / $raw_total}]]
 }
 
 # SOURCES
-# Squares as tall as each tap, laid along it, so that every net is fed over its block pins and nowhere else.
+# Each net is fed over its block pins, which are the TopMetal2 taps, as in the sign-off analysis. Squares
+# laid along the taps as a source file spread the current evenly over the five taps instead, and put the
+# worst drop in the wrong place.
 
 set tap_layer [$tech findLayer TopMetal2]
 foreach net_name {VDD VSS} {
-  set handle [open $out_dir/$net_name.sources w]
   set taps 0
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} { error "$net_name has no block pin" }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box getTechLayer] ne $tap_layer} continue
-      set x1 [expr {[$box xMin] / $dbu}]
-      set y1 [expr {[$box yMin] / $dbu}]
-      set x2 [expr {[$box xMax] / $dbu}]
-      set y2 [expr {[$box yMax] / $dbu}]
-      set side [expr {min($x2 - $x1, $y2 - $y1)}]
-      set count [expr {max(1, int(floor(max($x2 - $x1, $y2 - $y1) / $side)))}]
-      for {set i 0} {$i < $count} {incr i} {
-        if {$x2 - $x1 >= $y2 - $y1} {
-          set x [expr {$x1 + ($i + 0.5) * ($x2 - $x1) / $count}]
-          set y [expr {($y1 + $y2) / 2}]
-        } else {
-          set x [expr {($x1 + $x2) / 2}]
-          set y [expr {$y1 + ($i + 0.5) * ($y2 - $y1) / $count}]
-        }
-        puts $handle [format "%.3f, %.3f, %.3f, %.3f" $x $y $side [expr {$net_name eq "VDD" ? $supply : 0.0}]]
-      }
+      if {[$box getTechLayer] ne $tap_layer} { error "$net_name has a block pin off TopMetal2" }
       incr taps
     }
   }
-  close $handle
   if {!$taps} { error "$net_name has no tap on TopMetal2" }
   set tap_count($net_name) $taps
 }
@@ -227,7 +244,7 @@ set tile 100.0
 set failures {}
 foreach net_name {VDD VSS} {
   set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $supply : 0.0}]
-  analyze_power_grid -net $net_name -vsrc $out_dir/$net_name.sources -enable_em \
+  analyze_power_grid -net $net_name -enable_em \
     -em_outfile $out_dir/$net_name.current.csv -voltage_file $out_dir/$net_name.voltage.csv \
     -error_file $out_dir/$net_name.errors.txt
 

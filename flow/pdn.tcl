@@ -54,9 +54,11 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
-# The SRAMs' supply pins run north-south on Metal4, so Metal5 straps cross every macro.
+# The SRAMs' supply pins run north-south on Metal4, so Metal5 straps cross every macro. The straps are wide
+# because they are the only east-west metal of either net over the west column and along the tap edges, and
+# they cost little routing there.
 
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid sram -layer Metal5 -width 6.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

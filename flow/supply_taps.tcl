@@ -7,10 +7,11 @@ set die_height [expr {[$die dy] / double($dbu)}]
 
 # TAP WINDOWS
 # Five taps per supply: the south edge at 1/6, 1/2 and 5/6 of the width, the north edge at 1/4 and 1/2.
-# VDD lies west of each centre and VSS east, each four TopMetal1 pitches long, so that it lands on four straps
-# of its net and no single strap or via array takes a whole tap's current.
+# VDD lies west of each centre and VSS east, except at 1/6 on the south edge, where VSS lies west over the
+# SRAM column and VDD reaches that column from its north tap. Each tap is 470 um long and lands on about
+# eight straps of its net, which spreads its current before it has to turn east-west.
 
-set tap_length 240.0
+set tap_length 470.0
 set tap_gap 4.0
 set south {}
 set north {}
@@ -25,10 +26,11 @@ set tapped 0
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set side [expr {$net_name eq "VDD" ? -1 : 1}]
   foreach edge {south north} {
     set windows($edge) {}
     foreach centre [set $edge] {
+      set side [expr {$net_name eq "VDD" ? -1 : 1}]
+      if {$edge eq "south" && $centre < $die_width / 3} { set side [expr {-$side}] }
       set near [expr {$centre + $side * $tap_gap / 2}]
       set far [expr {$centre + $side * ($tap_gap / 2 + $tap_length)}]
       lappend windows($edge) [list [expr {min($near, $far)}] [expr {max($near, $far)}]]

@@ -62,6 +62,7 @@ def placed_rect(component, macro, rect):
 
 def build_shapes(layout, lef):
     wires = {net: Shapes() for net in SUPPLY_NETS}
+    pads = {net: Shapes() for net in SUPPLY_NETS}
     vias = {net: Shapes() for net in SUPPLY_NETS}
     for net, layer, width, rect in layout.special_wires:
         if net in wires:
@@ -70,9 +71,10 @@ def build_shapes(layout, lef):
         if shape.net in wires:
             wires[shape.net].add(shape.layer, shape.rect, min(shape.rect[2] - shape.rect[0],
                                                               shape.rect[3] - shape.rect[1]))
+    # The analysis also meshes the cells' own supply pins, rails and fingers, so they count as wires
     for component in layout.components.values():
         macro = lef.macros.get(component.master)
-        if macro is None or not macro.kind.startswith("BLOCK"):
+        if macro is None or not macro.supply_shapes:
             continue
         for pin, layer, rect in macro.supply_shapes:
             net = "VSS" if pin.upper().startswith("VSS") else "VDD"
@@ -86,8 +88,25 @@ def build_shapes(layout, lef):
                 x + definition.half_width, y + definition.half_height)
         vias[net].add((definition.bottom, definition.top), rect, (index, definition))
         for layer in (definition.bottom, definition.top):
-            wires[net].add(layer, rect, 2 * min(definition.half_width, definition.half_height))
-    return wires, vias
+            pads[net].add(layer, rect, 2 * min(definition.half_width, definition.half_height))
+    return wires, pads, vias
+
+
+def wire_width(found, x0, y0, x1, y1):
+    """Width of the conductor that carries a segment, from the wire shapes under its midpoint.
+
+    Shapes that run along the segment merge into one cross-section, so that a strap drawn in overlapping
+    pieces keeps its full width. A segment that runs across a shape, or has no direction, takes the
+    narrowest side of every shape under it.
+    """
+    along = []
+    if y0 == y1 and x0 != x1:
+        along = [(rect[1], rect[3]) for rect, _ in found if rect[2] - rect[0] >= rect[3] - rect[1]]
+    elif x0 == x1 and y0 != y1:
+        along = [(rect[0], rect[2]) for rect, _ in found if rect[3] - rect[1] >= rect[2] - rect[0]]
+    if along:
+        return max(high for _, high in along) - min(low for low, _ in along)
+    return min(payload for _, payload in found)
 
 
 def read_rows(path):
@@ -126,7 +145,7 @@ def main():
         if stale:
             raise LayoutError(f"the current files for {', '.join(stale)} are older than {arguments.def_file}")
         layout = read_def(arguments.def_file, want=("COMPONENTS", "PINS", "VIAS", "SPECIALNETS"))
-        wires, vias = build_shapes(layout, lef)
+        wires, pads, vias = build_shapes(layout, lef)
     except LayoutError as error:
         print(f"FAIL {error}")
         return 1
@@ -145,17 +164,18 @@ def main():
                 rows += 1
                 milliamps = current * 1000.0 * CURRENT_FACTOR
 
-                # Wires: the narrowest supply shape under the segment's midpoint sets the width
+                # Wires: the wire under the segment's midpoint sets the width. A via's own metal counts only
+                # where no wire lies, since a strap over a via array is not narrowed by it.
                 if layer0 == layer1:
                     layer = lef.layers.get(layer0)
-                    found = wires[net].find(layer0, (x0 + x1) / 2, (y0 + y1) / 2)
-                    if not found:
-                        found = wires[net].find(layer0, (x0 + x1) / 2, (y0 + y1) / 2, PIN_MARGIN)
+                    x, y = (x0 + x1) / 2, (y0 + y1) / 2
+                    found = (wires[net].find(layer0, x, y) or pads[net].find(layer0, x, y)
+                             or wires[net].find(layer0, x, y, PIN_MARGIN))
                     if layer is None or not layer.dc_limit or not found:
                         unmatched[layer0] += 1
                         examples.setdefault(layer0, f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})")
                         continue
-                    width = min(payload for _, payload in found)
+                    width = wire_width(found, x0, y0, x1, y1)
                     allowed = LIMIT_SHARE * layer.dc_limit * width
                     items[layer0].append((milliamps / allowed, milliamps, f"width {width:.2f} um",
                                           f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})"))
