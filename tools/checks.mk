@@ -52,6 +52,7 @@ $(CHECK_DIR)/case.v: $(CASE_DEF)
 	$(call netlist_from_def,$<,$@)
 
 $(CHECK_DIR)/$(basename $(notdir $(FINAL_DEF))).spef: $(FINAL_DEF)
+	mkdir -p $(CHECK_DIR)
 	DEF_FILE=$< SPEF_FILE=$@ $(CHECK_TIMEOUT) openroad -exit -no_init -threads 2 scripts/extract_spef.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 
@@ -163,5 +164,6 @@ test-own-checks: $(CHECK_DIR)/case.v $(CHECK_DIR)/cells.v
 	@$(call expect_failure,clock_trunk_without_rule,python3 scripts/check_clock_trunks.py tests/cases/clock_trunk_without_rule.def,1 trunk nets: no rule)
 	@$(call expect_pass,em_reference,python3 scripts/check_supply_em.py tests/cases/em_reference tests/cases/em_grid.def)
 	@$(call expect_failure,em_over_limit,python3 scripts/check_supply_em.py tests/cases/em_over_limit tests/cases/em_grid.def,items on Metal5 are over the limit)
+	@$(call expect_pass,em_strap_over_via,python3 scripts/check_supply_em.py tests/cases/em_strap_over_via tests/cases/em_grid.def)
 	@$(call expect_pass,taps_reference,python3 scripts/check_taps.py tests/cases/taps_reference.def)
 	@$(call expect_failure,taps_vdd_north_moved,python3 scripts/check_taps.py tests/cases/taps_vdd_north_moved.def,north pair at 0.500 of the width is centred at 1585.00)
