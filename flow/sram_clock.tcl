@@ -1,6 +1,8 @@
 set block [ord::get_db_block]
-set early_min 0.2
-set early_max 0.35
+# The read paths bind setup after routing, so the schedule aims at the upper part of the range. Routing moves
+# each advance by about 0.02 ns, so the top stays clear of 0.35.
+set early_min 0.27
+set early_max 0.33
 set fanout_limit 8
 
 proc late_arrival {pin} {
