@@ -24,7 +24,8 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_PREFIX)
 # Fillers come out first so that new and resized cells find room, and go back once the routes are final.
 
 remove_fillers
-set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD)
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD) -close_reachable 1
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds -all_gains \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] \
