@@ -28,8 +28,9 @@ export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1
 # FLOORPLAN
 # The outline sets every other position: macros, keep-out, pins and taps scale with it.
 
-export DIE_WIDTH = 3130
-export DIE_HEIGHT = 2236
+# Set at RTL freeze from 62% utilization on the routed layout (outline-62 run)
+export DIE_WIDTH = 3068
+export DIE_HEIGHT = 2191
 export CORE_INSET = 10.08
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
