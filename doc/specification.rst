@@ -8,6 +8,9 @@ The block is one flat level, ``image_verifier``, in IHP SG13G2 at 128 MHz, with 
 This document is the specification from which the RTL, the reference model and the testbench are written.
 The ports, the register ring and the rules where requests meet are in the interface specification.
 
+The RTL is frozen at 41 SAD lanes.
+A later change to the RTL or to this document needs a reason from a sign-off report, a review finding or a failing test.
+
 Terms and sizes
 ---------------
 
@@ -508,10 +511,11 @@ Sizes
      - 2.367
 
 The outline is a 1.4:1 rectangle, long side east-west, under 7 mm2 including the keep-out.
-The first outline is 3,130 x 2,236 um (6.999 mm2).
-The fuse keep-out is a square of 8% of the outline at the north-east corner, 748 um on a side at that outline (0.560 mm2), and blocks placement and every layer through TopMetal1.
-That leaves about 3.9 mm2 of core for standard cells beside the macros.
 Utilization is the placed standard-cell area (logic, buffers and clock tree, without filler or decap) over the core area less the macros and the keep-out; the target is 62%, and the outline is set from it at RTL freeze.
+The first outline was 3,130 x 2,236 um (6.999 mm2), at which the routed layout reached 58.3%.
+With 2.32 mm2 of standard cells after routing, the outline that gives 62% is 3,068 x 2,191 um (6.722 mm2, 1.4003:1), which routed at 62.5% with the first supply grid.
+With the supply grid's 6 um Metal5 straps over the SRAMs, global routing overflows at that outline, so the layout keeps the first outline until the grid leaves room for routing there.
+The fuse keep-out is a square of 8% of the outline at the north-east corner, 748 um on a side at the first outline (0.560 mm2), and blocks placement and every layer through TopMetal1.
 
 Floorplan
 ~~~~~~~~~
