@@ -44,11 +44,12 @@ Physical interface
    * - signal layers
      - Metal1 to Metal5
    * - supply pins
-     - five TopMetal2 taps each for VDD and VSS, side by side: south edge at 1/6, 1/2 and 5/6 of the width, north edge at 1/4 and 1/2
+     - five TopMetal2 taps each for VDD and VSS, 470 x 20 um, side by side 4 um apart with each pair centred on its position: south edge at 1/6, 1/2 and 5/6 of the width, north edge at 1/4 and 1/2; at the south 1/6 position VSS is west, elsewhere VDD is west
    * - port timing
      - display 3.5 ns, camera 3.1 ns, defects 3.9 ns in and out at 128 MHz; ring 16 ns at 25 MHz; 8 ns in scan shift; drivers and loads at least ``sg13g2_buf_4`` and 20 fF
 
 The chip's grid feeds the block only through the ten TopMetal2 taps.
+The block's sign-off treats the whole of each tap as the supply, so the chip's TopMetal2 must cover each tap along its full length.
 The block's own IR drop budget is 2% at 1.25 times its peak power; the chip's grid drop adds to it.
 
 Hand-off views
