@@ -93,6 +93,7 @@ def main():
             failures.append(f"{port} has no tree: no net of it feeds a buffer, inverter or clock gate")
 
     print(f"{'rule':>12} {'layer':>9} {'width':>6} {'min':>6} {'spacing':>7} {'min':>6}")
+    # A rule counts as weak only on the layers that a net of it is routed on
     bad_rules = {}
     for rule_name, rule in sorted(layout.rules.items()):
         for layer_name, (width, spacing) in sorted(rule.items()):
@@ -114,7 +115,7 @@ def main():
             problem = "no rule"
         elif net.rule not in layout.rules:
             problem = "no rule"
-        elif net.rule in bad_rules:
+        elif set(bad_rules.get(net.rule, [])) & set(net.layers):
             problem = "weak rule"
         else:
             missing = {layer for layer in net.layers if layer in lef.layers and lef.layers[layer].kind == "ROUTING"}
