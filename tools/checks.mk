@@ -162,6 +162,7 @@ test-own-checks: $(CHECK_DIR)/case.v $(CHECK_DIR)/cells.v
 	@$(call expect_failure,clock_long_leaf,$(call clock_run,tests/cases/clock_trunk_reference.def,tests/cases/clock_long_leaf.spef,tests/cases/clock_small.sdc,slow,$(CASES)/clock_long_leaf.run,0),clk at slow: skew)
 	@$(call expect_pass,clock_trunk_reference,python3 scripts/check_clock_trunks.py tests/cases/clock_trunk_reference.def)
 	@$(call expect_failure,clock_trunk_without_rule,python3 scripts/check_clock_trunks.py tests/cases/clock_trunk_without_rule.def,1 trunk nets: no rule)
+	@$(call expect_failure,clock_trunk_weak_rule,python3 scripts/check_clock_trunks.py tests/cases/clock_trunk_weak_rule.def,1 trunk nets: weak rule)
 	@$(call expect_pass,em_reference,python3 scripts/check_supply_em.py tests/cases/em_reference tests/cases/em_grid.def)
 	@$(call expect_failure,em_over_limit,python3 scripts/check_supply_em.py tests/cases/em_over_limit tests/cases/em_grid.def,items on Metal5 are over the limit)
 	@$(call expect_pass,em_strap_over_via,python3 scripts/check_supply_em.py tests/cases/em_strap_over_via tests/cases/em_grid.def)
