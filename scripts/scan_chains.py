@@ -83,6 +83,18 @@ def trace_chain(index, cells, drivers, first_stages):
     inversions = 0
     net = f"scan_out[{index}]"
     problems = []
+
+    # Each output is the chain's last flop gated by scan_en, so that it stays low in function mode
+    source, name, steps = trace_back(net, cells, drivers)
+    inversions += steps
+    gate = cells[name] if name is not None else None
+    if gate is None or not gate[0].startswith("sg13g2_and2") or "scan_en" not in (
+            trace_back(gate[1].get("A", ""), cells, drivers)[0], trace_back(gate[1].get("B", ""), cells, drivers)[0]):
+        problems.append(f"chain {index}: scan_out[{index}] is not driven by a gate of the chain's end with scan_en")
+        return members, 0, problems
+    gate_pins = gate[1]
+    enable_on_b = trace_back(gate_pins["B"], cells, drivers)[0] == "scan_en"
+    net = gate_pins["A"] if enable_on_b else gate_pins["B"]
     while True:
         source, name, steps = trace_back(net, cells, drivers)
         inversions += steps
