@@ -109,7 +109,7 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - 58.3%
      - `stepped-row <stepped-row.rst>`_
-   * - stepped-row, rows 4 um from macros (current layout)
+   * - stepped-row, rows 4 um from macros
      - 2026-12-23
      - GDS
      - 0.030
@@ -119,3 +119,43 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - 58.3%
      - `stepped-row <stepped-row.rst>`_
+   * - eco-on-routed (ECO on the stepped-row layout)
+     - 2026-12-23
+     - GDS
+     - +0.102 (sign-off)
+     - 0
+     - +0.020 (sign-off)
+     - none left
+     - 0
+     - 58.3%
+     - `eco-on-routed <eco-on-routed.rst>`_
+   * - f5, first step of the supply grid
+     - 2026-12-23
+     - GDS
+     - -0.063 (sign-off)
+     - -0.119
+     - +0.035 (sign-off)
+     - none left
+     - 0
+     - 58.3%
+     - `supply-grid <supply-grid.rst>`_
+   * - f6, outline 3,068 x 2,191 um
+     - 2026-12-23
+     - GDS
+     - -0.518 (sign-off); -0.168 with the ECO of f6d
+     - -6.2; -2.4
+     - +0.037 (sign-off)
+     - none left
+     - 0
+     - 62.5%
+     - `outline-62 <outline-62.rst>`_
+   * - grid2 and the 62% outline
+     - 2026-12-23
+     - global routing (failed)
+     -
+     -
+     -
+     - 26,307 tracks on 13,831 gcell edges
+     -
+     -
+     - `outline-62 <outline-62.rst>`_
