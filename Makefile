@@ -31,7 +31,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth sim floorplan place cts route eco final picture congestion clock-report print-tools check-floorplan check-route \
+.PHONY: power-reports all synth sim floorplan place cts route eco final picture congestion clock-report print-tools check-floorplan check-route \
         equivalence views test-checks early signoff ci versions clean
 
 all: place
@@ -160,6 +160,16 @@ views: final
 	  $(call view_command,$(LAYOUT_DIR)/final.odb,$$corner,$(VIEWS_DIR),$(VIEWS_DIR)/$$corner.log) || exit 1; \
 	done
 	ls -l $(VIEWS_DIR)
+
+# IR drop and current density reports of the last sign-off run, for the hand-off
+IR_RUN := build/signoff/image_verifier/ir
+
+power-reports:
+	@[ -d $(IR_RUN) ] || { echo "FAIL $(IR_RUN) is missing: run the sign-off first"; exit 1; }
+	mkdir -p $(VIEWS_DIR)/power
+	cp $(IR_RUN)/VDD.log $(IR_RUN)/VSS.log $(VIEWS_DIR)/power/
+	python3 scripts/check_supply_em.py $(IR_RUN) $(LAYOUT_DIR)/final.def > $(VIEWS_DIR)/power/current_density.txt || true
+	tail -6 $(VIEWS_DIR)/power/current_density.txt
 
 # LAYOUT CHECKS
 

@@ -55,4 +55,4 @@ The block's own IR drop budget is 2% at 1.25 times its peak power; the chip's gr
 Hand-off views
 --------------
 
-``make views`` builds the GDS, LEF, Liberty for each corner, the netlist, SPEF and SDC of each mode into ``build/views/``, together with the IR drop and electromigration reports.
+``make views`` builds the GDS, LEF, Liberty for each corner, the netlist, SPEF and SDC of each mode into ``build/views/``, and ``make power-reports`` adds the IR drop logs of the last sign-off run and the current density report of the own check in ``build/views/power/``.
