@@ -159,3 +159,13 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      -
      -
      - `outline-62 <outline-62.rst>`_
+   * - signoff-freeze (whole sign-off)
+     - 2026-12-23
+     - GDS
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - none left
+     - 0
+     - 60.6%
+     - `signoff-freeze <signoff-freeze.rst>`_
