@@ -54,7 +54,7 @@ Every check but one had reported when this record was written; the kit's DRC dec
    * - mutants
      - open: 25 of 30 over all modules (26 needed), 15 of 20 in control
    * - drc
-     - not finished when this record was written; on the stepped-row GDS the same deck found nothing
+     - not finished 2 h 20 min into the run: the front-end, back-end and well decks and five of the six extra-rule decks reported no marker, and one extra-rule deck was still running; on the stepped-row GDS the whole deck found nothing
    * - record
      - written at the end of the run
 
