@@ -81,7 +81,7 @@ load_ff = 20
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000                   # outline with the keep-out under 7 mm2
+max = 6900000                   # outline from 62% utilization at RTL freeze: 2.404 mm2 of cells (signoff-freeze) need 3.877 mm2 of free core
 
 [[goal]]
 figure = "aspect_ratio"
@@ -92,3 +92,7 @@ max = 1.41
 [[goal]]
 figure = "bench_cycles_per_line"
 max = 512                       # one line every 512 cycles on the sustained workload
+
+[[goal]]
+figure = "bench_search_cycles_band_1"
+max = 32768                     # a full search ends inside one band, so the fit applies from the next band
