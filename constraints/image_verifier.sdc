@@ -129,12 +129,19 @@ if {$sdc_mode eq "shift"} {
 }
 
 # RESETS
-# Both resets are asynchronous and enter two-stage reset synchronizers, so only a bound is kept.
+# In function and self-test both resets are asynchronous and enter two-stage reset synchronizers. In shift,
+# test_mode takes the synchronizers out and the ports reach the registers' reset pins directly.
 
 # Asynchronous reset inputs: bound to one core period, ignoring clock latency
 set_max_delay 7.8125 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# Asynchronous reset inputs: the synchronizers make hold meaningless
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+if {$sdc_mode eq "shift"} {
+  # Reset inputs in shift: the tester holds both high while it shifts and pulses them only with both clocks
+  # stopped (integration notes, scan test), so no removal check can fail
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+} else {
+  # Asynchronous reset inputs: the synchronizers release the reset on their own clock, so the port has no hold
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
 
 # CROSSINGS BETWEEN CLK AND RING_CLK
 # Crossing data is held stable from request to acknowledge and sampled through synchronizers.

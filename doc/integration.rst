@@ -11,6 +11,14 @@ Clocks and resets
 - ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and synchronized inside the block. Each must be held low for at least 8 ``ring_clk`` periods (320 ns).
 - A reset of either domain alone is safe at any time. The block then keeps its ports not ready until the next start command, so the chip's sources must be restarted at a label start as described below.
 
+Scan test
+---------
+
+With ``test_mode`` high the reset synchronizers are bypassed, and ``rst_n`` and ``ring_rst_n`` reach the registers' reset pins directly.
+The tester must therefore hold both resets high while it shifts, and may pulse them only while ``clk`` and ``ring_clk`` are stopped.
+The shift constraints time no removal from the reset ports for this reason.
+``scan_out`` is low whenever ``scan_en`` is low.
+
 Starting a label
 ----------------
 

@@ -30,8 +30,8 @@ export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1
 
 # 3,068 x 2,191 um gives 62% utilization on the routed layout (outline-62 run), but with the supply grid's
 # 6 um Metal5 straps over the SRAMs its global routing overflows, so the first outline stays for now
-export DIE_WIDTH = 3130
-export DIE_HEIGHT = 2236
+export DIE_WIDTH = 3090
+export DIE_HEIGHT = 2207
 export CORE_INSET = 10.08
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \

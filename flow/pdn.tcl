@@ -43,9 +43,11 @@ add_pdn_stripe -grid core -layer Metal5 -width $inner_width -spacing [expr {6 * 
 
 set tap_width 20.0
 set tap_spacing 4.0
-add_pdn_stripe -grid core -layer TopMetal2 -width $tap_width -spacing $tap_spacing -pitch 100.0 -offset 5.0 -number_of_straps 1
+# The straps reach the core edge, so that a tap whose window runs past the last TopMetal1 strap is still cut whole
+add_pdn_stripe -grid core -layer TopMetal2 -width $tap_width -spacing $tap_spacing -pitch 100.0 -offset 5.0 -number_of_straps 1 \
+  -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal2 -width $tap_width -spacing $tap_spacing -pitch 100.0 \
-  -offset [expr {$core_height - 5.0 - 2 * $tap_width - $tap_spacing}] -number_of_straps 1
+  -offset [expr {$core_height - 5.0 - 2 * $tap_width - $tap_spacing}] -number_of_straps 1 -extend_to_boundary
 
 # Rail stacks keep four cuts a level: rails beside the taps otherwise carry the taps' sideways current over
 # their limit, and the stacks block fewer Metal2 to Metal4 tracks
@@ -54,11 +56,11 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
-# The SRAMs' supply pins run north-south on Metal4, so Metal5 straps cross every macro. The straps are wide
-# because they are the only east-west metal of either net over the west column and along the tap edges, and
-# they cost little routing there.
+# The SRAMs' supply pins run north-south on Metal4, so Metal5 straps cross every macro. Metal5 is also the
+# only signal layer over the macros, so the straps take 15% of it: 6 um straps left the lane array's nets
+# too few tracks at the outline from 62% utilization.
 
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer Metal5 -width 6.0 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
