@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/flow.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source $::env(PROJECT_ROOT)/flow/via_resistance.tcl
 set_dont_use $::env(ECO_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PROJECT_ROOT)/flow/fastroute.tcl
@@ -19,6 +20,21 @@ foreach corner {slow fast} {
   puts [format "before: %s setup %.3f hold %.3f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_PREFIX)_before.rpt
+
+# CLOCK NETWORK
+# Moving the clocks of late registers spends the skew budget and shifts the SRAMs' advance after their
+# schedule, so the repair keeps off every clock net and tree cell and mends data paths only.
+
+source $::env(PROJECT_ROOT)/flow/clock_nets.tcl
+set clock_nets [clock_network_nets [ord::get_db_block]]
+set clock_cells {}
+foreach net $clock_nets {
+  set_dont_touch [get_nets [$net getName]]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} { lappend clock_cells [[$driver getInst] getName] }
+}
+set_dont_touch [get_cells $clock_cells]
+puts "Clock network kept: [llength $clock_nets] nets, [llength $clock_cells] cells"
 
 # REPAIR ON EXTRACTED WIRES
 # Fillers come out first so that new and resized cells find room, and go back once the routes are final.
