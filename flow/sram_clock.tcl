@@ -1,23 +1,11 @@
 set block [ord::get_db_block]
 # The read paths bind setup after routing, so the schedule aims at the upper part of the range. Routing moves
-# each advance by about 0.02 ns, so the top stays clear of 0.35.
+# single advances by up to 0.13 ns, which the ECO corrects on routed wires (flow/sram_clock_routed.tcl).
 set early_min 0.27
 set early_max 0.33
 set fanout_limit 8
 
-proc late_arrival {pin} {
-  get_property [get_pins $pin] arrival_max_rise
-}
-
-proc register_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  expr {$total / $count}
-}
+source $::env(PROJECT_ROOT)/flow/clock_arrivals.tcl
 
 # MACRO GATES
 # The macros are judged against the mean late arrival of the core clock at its registers, at the slow corner.
