@@ -21,6 +21,26 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_PREFIX)_before.rpt
 
+# SRAM CLOCKS
+# Fillers come out first so that new and resized cells find room, and go back once the routes are final.
+
+remove_fillers
+global_route -start_incremental
+source $::env(PROJECT_ROOT)/flow/sram_clock_routed.tcl
+if {[llength $::sram_clock_touched]} {
+  detailed_placement
+  foreach name $::sram_clock_touched {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64
+  extract_parasitics -for_timing -ext_model_file $rules
+  source $::env(PROJECT_ROOT)/flow/sram_clock_report.tcl
+} else {
+  global_route -end_incremental
+}
+
 # CLOCK NETWORK
 # Moving the clocks of late registers spends the skew budget and shifts the SRAMs' advance after their
 # schedule, so the repair keeps off every clock net and tree cell and mends data paths only.
@@ -37,9 +57,7 @@ set_dont_touch [get_cells $clock_cells]
 puts "Clock network kept: [llength $clock_nets] nets, [llength $clock_cells] cells"
 
 # REPAIR ON EXTRACTED WIRES
-# Fillers come out first so that new and resized cells find room, and go back once the routes are final.
 
-remove_fillers
 set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD) -close_reachable 1
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds -all_gains \
