@@ -159,6 +159,52 @@ Defect records
    One 32-bit record a word, format in the specification.
    ``defect_valid`` stays high, with the same data, until the record is taken.
 
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain.
+Cycles after a release are counted in rising edges of the domain's clock.
+``clk`` edge *k* is the *k*-th rising edge of ``clk`` after ``rst_n`` rises, and ring edge *k* the *k*-th rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+A release that falls inside the synchronizer's setup and hold window may count from either neighbouring edge, so a host that needs an exact cycle releases the reset away from the clock edges.
+
+.. list-table:: After ``rst_n`` rises
+   :header-rows: 1
+
+   * - item
+     - first cycle
+   * - core registers
+     - held in reset through ``clk`` edge 2, running from edge 3
+   * - ``display_ready``, ``camera_ready``
+     - low until a start command is taken
+   * - ``defect_valid``
+     - low until a record of the next label
+   * - ``START`` and ``MBIST`` commands
+     - counting ring edges from the first rising edge of ``ring_clk`` after ``clk`` edge 3 as ring edge 1, a command whose frame ends at ring edge 2 or earlier is lost, and one that ends at ring edge 3 or later is taken
+   * - configuration writes
+     - held in the ring at any time, and sent to the core again after the release
+   * - status registers
+     - read 0 until the next start or self-test, because the core's copy after the reset holds its reset values, which are all 0
+
+A frame ends at the rising edge of ``ring_clk`` at which ``ring_frame`` is first sampled low.
+
+.. list-table:: After ``ring_rst_n`` rises, alone or with ``rst_n``
+   :header-rows: 1
+
+   * - item
+     - first cycle
+   * - ring registers
+     - held in reset through ring edge 2, running from ring edge 3
+   * - ``ring_out``
+     - low through ring edge 2, repeats ``ring_in`` from ring edge 3
+   * - frames
+     - received when the first bit is sampled at ring edge 3 or later, while a 41-bit frame that is already high at ring edge 2 loses its first bit and is ignored
+   * - commands and configuration writes
+     - taken from the first frame received
+   * - status registers
+     - the first copy arrives at ring edge 6, so every frame received reads the status that the core kept after a ring reset alone, or 0 after both resets
+   * - ``display_ready``, ``camera_ready``
+     - low until a start command is taken
+
 Register ring
 -------------
 
@@ -315,7 +361,7 @@ Where requests meet
    * - ring write while the core is in reset
      - held in the ring register file and sent with the configuration that follows the reset
    * - start or self-test command while the core is in reset
-     - lost; the host writes it again once the core is out of reset
+     - lost up to the ring edge given under Resets, and the host writes it again once the core is out of reset
    * - two writes to one register
      - reach the core in frame order; the last one holds
    * - status read while the core updates that status

@@ -78,6 +78,10 @@ Clocks, resets and modes
 Each reset is asserted asynchronously and released through a two-stage reset synchronizer in its own domain.
 In ``test_mode`` the synchronizers are bypassed, so that the tester owns both resets, and ``scan_en`` forces every clock gate open.
 
+Every SRAM wrapper gates its macro's clock, and the gate is enabled only in a cycle in which the macro is accessed through its functional or its self-test port.
+The comparator's tile counts sit on a gated clock that is enabled only in the cycle in which a tile is finished.
+Every gated clock is therefore stopped while its unit idles, for example between a reset and the first start command once the accumulation banks are clear.
+
 Each reset must be held low for at least 8 ``ring_clk`` periods (320 ns, 41 ``clk`` periods).
 That covers the other domain's two-stage synchronizer of the reset, the synchronous clear that it applies to its side of every crossing, and one period of margin at each end.
 
@@ -95,6 +99,8 @@ Ring reset (``ring_rst_n``) alone
 
 Both together
    Both domains clear; the core then behaves as after a core reset, with the reset values of the configuration.
+
+The interface specification gives, under Resets, the first cycle after each release at which a port, a command and a status read respond.
 
 No crossing register is cleared asynchronously by the other domain's reset.
 Data held for a crossing sits in registers without reset, stable from the request until the acknowledge.
@@ -171,7 +177,8 @@ Pixel *p* spans x from *p* to *p + 1*.
 
 The edge store has two sides of 512 records.
 Band *b* is loaded into side *b* mod 2.
-The display port takes band *b* once its side has been released by band *b - 2*; a side is released when the carry walk has admitted or dropped its last record.
+The display port takes band *b* once its side has been released by band *b - 2*; a side is released when the carry walk has admitted, skipped or dropped its last record.
+A side is therefore never released before the period in which *a(n + 1)* reaches both 64(b - 2) and the start line of band *b - 2*'s last record in store order, and a band that was loaded in time releases its side in that period, a few cycles after the carry walk reaches that record.
 Records past the 512th of a band are accepted and dropped; that is an edge overrun (see Overruns). The terminator is not a record and does not count.
 After ``BAND_COUNT`` terminators the port takes nothing more until the next start.
 

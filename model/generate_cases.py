@@ -299,7 +299,40 @@ def ties():
     return case
 
 
-BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties]
+# A full table of 256 steep edges takes the whole period to carry. At line 40 all of them end but
+# the last one in table order, whose carry write is still in flight when the next period starts
+# and which is then the only entry of the side that the next walks read.
+def carry_tail():
+    rng = np.random.default_rng(10)
+    end = 40
+    edges = []
+    for index in range(127):
+        x = 16.0 * index + 2.5
+        edges += shape(0, end, x, x + 4.0)
+    edges.append(edge(0, 0, end, 16.0 * 127 + 2.5))
+    edges.append(edge(1, 0, 100, 1000.5))
+    config = Config(band_count=2)
+    return Case("carry_tail", config, edges, blobs=scattered_blobs(rng, 2, 3))
+
+
+# Band 0 ends with a shape that starts at line 100, so its store side is released only at line 100,
+# and band 2, which the source offers at once, then fills that side. Released any earlier, band 2
+# would overwrite the shape before its admission.
+def late_stray():
+    rng = np.random.default_rng(11)
+    edges = []
+    edges += shape(8, 40, 200.5, 260.25)
+    edges += shape(12, 56, 900.0, 1000.0, 0.5, -0.5)
+    edges += shape(64, 90, 600.5, 700.5)
+    edges += shape(70, 110, 1200.0, 1300.0, 0.5, -0.5)
+    edges += shape(128, 160, 400.5, 460.5)
+    edges += shape(130, 170, 1500.2, 1550.7, -0.25, 0.25)
+    strays = [(0, edge(1, 100, 120, 1900.5, 0.5)), (0, edge(0, 100, 120, 1908.5, 0.5))]
+    config = Config(band_count=3)
+    return Case("late_stray", config, edges, blobs=scattered_blobs(rng, 3, 4), strays=strays)
+
+
+BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray]
 
 
 # FILES

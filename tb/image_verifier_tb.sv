@@ -321,6 +321,7 @@ module image_verifier_tb;
 
   event ring_frame_fall;
   int ring_latency = 1;
+  realtime first_bit_edge = 0;
 
   // Frame bits are driven on the falling edge and ring_out is captured there too,
   // so capture i holds what the block drove after the rising edge before it.
@@ -334,6 +335,7 @@ module image_verifier_tb;
     captured = '0;
     for (int i = 0; i < total; i++) begin
       @(negedge ring_clk);
+      if (i == 0) first_bit_edge = $realtime + 20.0;
       captured[i] = ring_out;
       if (i < length) begin
         ring_frame = 1'b1;
@@ -612,6 +614,20 @@ module image_verifier_tb;
 
   // RESETS
 
+  realtime release_time = 0;
+  realtime clk_rise_time = 0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  // ring_clk rises at 20 + 40k ns
+  function automatic realtime ring_edge_after(input realtime moment);
+    return 20.0 + 40.0 * ($floor((moment - 20.0) / 40.0) + 1.0);
+  endfunction
+
+  function automatic realtime clk_edge_after(input realtime moment);
+    return clk_rise_time + period_ns * ($floor((moment - clk_rise_time) / period_ns) + 1.0);
+  endfunction
+
   task automatic pulse_reset(input int kind, input bit sweep_traffic);
     realtime asserted;
     @(posedge clk);
@@ -647,6 +663,7 @@ module image_verifier_tb;
     #(320.0 - ($realtime - asserted));
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    release_time = $realtime;
   endtask
 
   always @(negedge ring_clk) begin
@@ -987,6 +1004,16 @@ module image_verifier_tb;
     finish_label(0, 0);
   endtask
 
+  // A second case follows in the same run
+  task automatic test_case_pair(input string first, input string second);
+    test_case_label(first, 0);
+    load_case(second);
+    watchdog_cycles = cycle + longint'((64 * band_count + 8) * LINE_WORDS * 2 + 100000);
+    expect_case_records();
+    run_label(CONTROL_START);
+    finish_label(0, 0);
+  endtask
+
   task automatic test_case_label(input string name, input bit workload);
     load_case(name);
     watchdog_cycles = longint'((64 * band_count + 8) * LINE_WORDS * 2 + 200000);
@@ -1004,18 +1031,165 @@ module image_verifier_tb;
 
   // RESET RUNS
 
-  // The first frame after a ring reset starts while the ring's reset synchronizer may
-  // still hold it, so it may or may not be taken. The core must then follow the ring.
+  // After a ring reset a frame is received only if its first bit is sampled at ring edge 3
+  // after the release or later, and the core must then follow what the ring reads back.
   task automatic recover_from_reset(input int kind, input logic [31:0] first_band_count);
     logic [31:0] unused;
     logic [31:0] value;
     logic [63:0] captured;
+    realtime third_edge;
+    realtime first_bit;
+    bit received;
+    string outcome;
     if (kind == CORE) begin
       ring_write(ADDRESS_BAND_COUNT, first_band_count);
     end else begin
+      third_edge = ring_edge_after(release_time) + 80.0;
       ring_transfer({1'b1, ADDRESS_BAND_COUNT, first_band_count}, 41, 1'b0, unused, captured);
+      first_bit = first_bit_edge;
+      received = first_bit > third_edge - 1.0;
+      outcome = received ? "was not received" : "was received before ring edge 3";
+      config_shadow[ADDRESS_BAND_COUNT[3:0]] = received ? first_band_count : config_reset(int'(ADDRESS_BAND_COUNT));
       ring_read(ADDRESS_BAND_COUNT, value);
-      config_shadow[ADDRESS_BAND_COUNT[3:0]] = (value == first_band_count) ? first_band_count : config_reset(int'(ADDRESS_BAND_COUNT));
+      if (value !== config_shadow[ADDRESS_BAND_COUNT[3:0]]) begin
+        fail($sformatf("frame with its first bit %0.1f ns after the ring reset release %s", first_bit - release_time, outcome));
+      end
+    end
+    read_config_back(1);
+  endtask
+
+  // RELEASE PROBES
+
+  task automatic quiet_streams();
+    display_enable = 0;
+    display_junk = 0;
+    camera_enable = 0;
+    camera_junk = 0;
+  endtask
+
+  // The core reset is released so that clk edge 3 after the release falls 15% to 85% of a clk
+  // period after a ring edge, and ring edges are counted from the next one. A core that left
+  // reset one clk cycle early would then take the START of a frame that ends at ring edge 2.
+  task automatic core_release_probe(input int commit_edge, input bit expect_taken);
+    realtime anchor;
+    realtime third;
+    realtime release_at;
+    realtime commit;
+    longint unsigned deadline;
+    bit taken;
+    string outcome;
+    quiet_streams();
+    anchor = ring_edge_after($realtime + 2400.0);
+    third = clk_edge_after(anchor);
+    while (third - anchor < 0.15 * period_ns || third - anchor > 0.85 * period_ns) begin
+      anchor += 40.0;
+      third = clk_edge_after(anchor);
+    end
+    release_at = third - 2.5 * period_ns;
+    commit = anchor + 40.0 * real'(commit_edge);
+
+    fork
+      begin
+        #(commit - 1665.0 - $realtime);
+        ring_write(ADDRESS_CONTROL, CONTROL_START);
+      end
+      begin
+        #(release_at - 320.0 - $realtime);
+        rst_n = 1'b0;
+        defect_hold_pending = 0;
+        #(2.0 * period_ns);
+        ports_closed = 1;
+        closed_reported = 0;
+        defect_closed = 1;
+        defect_closed_reported = 0;
+        #(release_at - $realtime);
+        rst_n = 1'b1;
+        release_time = $realtime;
+      end
+    join
+
+    // The ring sends the whole configuration again before the command
+    ports_closed = !expect_taken;
+    taken = 0;
+    deadline = cycle + 4000;
+    while (cycle < deadline && !taken) begin
+      @(negedge clk);
+      taken = camera_ready;
+    end
+    outcome = taken ? "taken" : "lost";
+    if (taken != expect_taken) begin
+      fail($sformatf("START ending at ring edge %0d after clk edge 3 of the core reset release was %s", commit_edge, outcome));
+    end
+  endtask
+
+  // Resets are asserted just after a falling ring_clk edge and released just after another,
+  // so ring edge 1 comes half a ring_clk cycle after the release.
+  task automatic ring_release_probe(input int kind, input int first_edge);
+    logic [31:0] unused;
+    logic [31:0] value;
+    logic [63:0] captured;
+    logic [31:0] probe_value;
+    bit expect_received;
+    string outcome;
+    quiet_streams();
+    probe_value = 32'(first_edge + 4);
+    expect_received = first_edge >= 3;
+    @(negedge ring_clk);
+    #1;
+    if ((kind & CORE) != 0) begin
+      rst_n = 1'b0;
+      defect_hold_pending = 0;
+    end
+    ring_rst_n = 1'b0;
+    reset_shadow();
+    #120;
+    ports_closed = 1;
+    closed_reported = 0;
+    if ((kind & CORE) != 0) begin
+      defect_closed = 1;
+      defect_closed_reported = 0;
+    end
+    #200;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    release_time = $realtime;
+
+    #(ring_edge_after(release_time) + 40.0 * real'(first_edge - 1) - 25.0 - $realtime);
+    ring_transfer({1'b1, ADDRESS_BAND_COUNT, probe_value}, 41, expect_received, unused, captured);
+    if (first_bit_edge != ring_edge_after(release_time) + 40.0 * real'(first_edge - 1)) begin
+      fail("ring release probe lost its phase");
+    end
+    config_shadow[ADDRESS_BAND_COUNT[3:0]] = expect_received ? probe_value : config_reset(int'(ADDRESS_BAND_COUNT));
+    ring_read(ADDRESS_BAND_COUNT, value);
+    outcome = expect_received ? "not received" : "received";
+    if (value !== config_shadow[ADDRESS_BAND_COUNT[3:0]]) begin
+      fail($sformatf("frame starting at ring edge %0d after the ring reset release was %s", first_edge, outcome));
+    end
+  endtask
+
+  // Every status register reads 0 after a core reset until the next start. After a ring reset
+  // alone the core keeps its status, and the first frames must already read it.
+  task automatic read_status_words(output logic [31:0] words [10]);
+    for (int index = 0; index < 10; index++) ring_read(ADDRESS_STATUS + 8'(index), words[index]);
+  endtask
+
+  task automatic release_probes(input int kind);
+    logic [31:0] previous [10];
+    logic [31:0] current [10];
+    read_status_words(previous);
+    if (kind == CORE) begin
+      core_release_probe(3, 1);
+      core_release_probe(2, 0);
+    end else begin
+      ring_release_probe(kind, 2);
+      ring_release_probe(kind, 3);
+    end
+    read_status_words(current);
+    for (int index = 0; index < 10; index++) begin
+      if (current[index] !== ((kind == RING) ? previous[index] : 32'h0)) begin
+        fail($sformatf("status register %h reads %h after the release, expected %h", ADDRESS_STATUS + 8'(index),
+                       current[index], (kind == RING) ? previous[index] : 32'h0));
+      end
     end
     read_config_back(1);
   endtask
@@ -1095,6 +1269,9 @@ module image_verifier_tb;
     // Clean label first
     run_label(CONTROL_START);
     finish_label(0, 0);
+
+    // First cycles after the release
+    release_probes(kind);
 
     // Mid-line, mid-band and mid-search
     reset_in_label(kind, 5 * LINE_WORDS + int'($urandom % LINE_WORDS), 0);
@@ -1378,9 +1555,9 @@ module image_verifier_tb;
       "workload":     test_case_label("workload", 1);
       "drift":        test_case_label("drift", 0);
       "overrun":      test_case_label("overrun", 0);
-      "slopes":       test_case_label("slopes", 0);
+      "slopes":       test_case_pair("slopes", "late_stray");
       "validity":     test_validity();
-      "dense_bank":   test_case_label("dense_bank", 0);
+      "dense_bank":   test_case_pair("dense_bank", "carry_tail");
       "reset_core":   test_reset(CORE);
       "reset_ring":   test_reset(RING);
       "reset_both":   test_reset(BOTH);
