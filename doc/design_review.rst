@@ -82,7 +82,7 @@ Second review
      - ``backpressure`` (ready dropped at random and every other cycle); sign-off timing of the defect port
    * - 256 active edges overrun the 256 deposit slots as soon as one edge needs two deposits, which a 1:4 edge already does.
      - medium
-     - Not fixed: the budget stays 256 deposit slots a line, each entry taking at least one. Such a line is a deposit overrun, marked invalid and reported. A per-bank deposit queue would remove it.
+     - Not fixed: the budget stays 256 deposit slots a line, each entry taking at least one. Such a line is a deposit overrun, marked invalid and reported. A per-bank queue of word updates (four entries, one joining a slot) was specified and built against the model: it renders the 255-plus-one line unless every vertical edge touches the bank in which the 1:4 edge has two words, but it added about 10,100 synthesized cells (9%), more than the outline from 62% utilization under 6.9 mm2 can hold, and a review of its specification found that lines within 256 updates a bank still overrun when their shallow edges come first or last in table order, so the capacity it stated was not one that a line can count on. It was not adopted.
      - ``overrun`` (a line with 257 slots); listed as open
    * - A reset of one domain cleared crossing registers asynchronously while the other domain was sampling them.
      - high
