@@ -1,12 +1,12 @@
 # ECO ON THE ROUTED LAYOUT
-# With the kit's via resistance and the clock network left alone, the repair's extraction reads setup within
-# about 0.05 ns of sign-off (run outline-lean), so the margins only cover that and the fill still to come.
+# The repair's extraction reads the nominal rules, and sign-off's slow corner about 10% more wire capacitance
+# (run outline-lean: 251 fF against 229 fF on one net), which cost up to 0.27 ns on paths through heavily loaded
+# nets. The setup margin covers that, and the slew limit keeps such nets from slow edges, where delay grows
+# fastest with capacitance.
 
 export ECO_ROUNDS = 3
-
-# Slow edges on long nets make delay grow fastest with capacitance, so the ECO holds every net to 1 ns
-export ECO_MAX_SLEW = 1.0
-export ECO_SETUP_MARGIN = 0.15
+export ECO_MAX_SLEW = 0.7
+export ECO_SETUP_MARGIN = 0.4
 # Sign-off reads hold at the fast corner about 0.1 ns worse than the repair does
 export ECO_HOLD_MARGIN = 0.15
 export ECO_AREA_PER_PERIOD = 20

@@ -5,8 +5,9 @@
 # nets that change are routed again.
 
 set block [ord::get_db_block]
-set advance_low 0.21
-set advance_high 0.34
+# The own check's extraction reads single advances up to 0.015 ns lower than the ECO's (run o2)
+set advance_low 0.22
+set advance_high 0.335
 set advance_aim 0.275
 
 source $::env(PROJECT_ROOT)/flow/clock_arrivals.tcl
