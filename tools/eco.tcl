@@ -21,15 +21,17 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_PREFIX)_before.rpt
 
-# SRAM CLOCKS
+# SRAM CLOCKS AND OUTPUTS
 # Fillers come out first so that new and resized cells find room, and go back once the routes are final.
 
 remove_fillers
 global_route -start_incremental
 source $::env(PROJECT_ROOT)/flow/sram_clock_routed.tcl
-if {[llength $::sram_clock_touched]} {
+source $::env(PROJECT_ROOT)/flow/sram_outputs.tcl
+set touched [concat $::sram_clock_touched $::sram_output_touched]
+if {[llength $touched]} {
   detailed_placement
-  foreach name $::sram_clock_touched {
+  foreach name $touched {
     set net [[ord::get_db_block] findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -63,7 +65,7 @@ set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD) -close_reachable 1
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -more_rounds -all_gains \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] \
-  -design_args [list -slew_margin 15 -cap_margin 15] -route_args [list -droute_end_iter 64]
+  -design_args [list -slew_margin 15 -cap_margin 25] -route_args [list -droute_end_iter 64]
 filler_placement $::env(ECO_FILL_CELLS)
 global_connect
 check_placement
