@@ -2,7 +2,7 @@ Flow runs
 =========
 
 Each run that decided something has a record of its own, failed ones too.
-All runs use the 3,130 x 2,236 um outline with the plan's regions, and the slack figures are at the slow corner (setup) and the fast corner (hold).
+Runs up to signoff-freeze use the 3,130 x 2,236 um outline and later ones the outline of their record, all with the plan's regions, and the slack figures are at the slow corner (setup) and the fast corner (hold).
 Placement figures are with ideal clocks and estimated wires, routed figures with wires extracted by the platform's rules.
 Overflow is the verdict of global routing, and area is the utilization as the plan defines it.
 
@@ -169,3 +169,53 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - 60.6%
      - `signoff-freeze <signoff-freeze.rst>`_
+   * - o1, outline 3,080 x 2,200 um, ECO without clock moves
+     - 2026-12-23
+     - GDS
+     - +0.108 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 28,564 tracks at the end of global routing
+     - 0
+     - 63.1%
+     - `outline-lean <outline-lean.rst>`_
+   * - o2, outline 3,090 x 2,207 um, margins 0.15 / 0.15 ns
+     - 2026-12-23
+     - GDS
+     - -0.074 (sign-off)
+     - -0.133
+     - met (sign-off)
+     -
+     - 0
+     - 61.5%
+     - `outline-lean <outline-lean.rst>`_
+   * - f1, SRAM clock step on routed wires, margins 0.3 / 0.15 ns
+     - 2026-12-23
+     - GDS
+     - -0.183 (sign-off)
+     - -0.823
+     - met (sign-off)
+     -
+     - 0
+     - 61.5%
+     - `outline-lean <outline-lean.rst>`_
+   * - f2, widened Metal5 edge straps and 6 um straps on the edge SRAMs
+     - 2026-12-24
+     - ECO
+     - -0.069 (repair's extraction)
+     -
+     -
+     - 18,088 tracks at the end of global routing
+     -
+     -
+     - `outline-lean <outline-lean.rst>`_
+   * - f3, 6 um straps on the edge SRAMs
+     - 2026-12-24
+     - routing
+     - -2.955 before the ECO
+     -
+     -
+     -
+     -
+     -
+     - `outline-lean <outline-lean.rst>`_
