@@ -6,10 +6,10 @@
 
 export ECO_ROUNDS = 3
 export ECO_MAX_SLEW = 0.7
-export ECO_SETUP_MARGIN = 0.4
+export ECO_SETUP_MARGIN = 0.5
 # Sign-off reads hold at the fast corner about 0.1 ns worse than the repair does
 export ECO_HOLD_MARGIN = 0.15
-export ECO_AREA_PER_PERIOD = 20
+export ECO_AREA_PER_PERIOD = 60
 export ECO_DONT_USE = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 export ECO_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export MIN_ROUTING_LAYER = Metal2
