@@ -93,20 +93,25 @@ def build_shapes(layout, lef):
 
 
 def wire_width(found, x0, y0, x1, y1):
-    """Width of the conductor that carries a segment, from the wire shapes under its midpoint.
+    """Width of the metal that carries a segment, from the supply shapes under its midpoint.
 
-    Shapes that run along the segment merge into one cross-section, so that a strap drawn in overlapping
-    pieces keeps its full width. A segment that runs across a shape, or has no direction, takes the
-    narrowest side of every shape under it.
+    The shapes under the midpoint are merged, and the width is the extent of the merged metal across the
+    segment's direction, through its midpoint. A strap drawn in overlapping pieces keeps its full width, and a
+    cell's supply-pin finger that lies under a rail is judged with the rail. A segment with no direction, or
+    one whose shapes only lie near it, takes the narrowest side of every shape found.
     """
-    along = []
-    if y0 == y1 and x0 != x1:
-        along = [(rect[1], rect[3]) for rect, _ in found if rect[2] - rect[0] >= rect[3] - rect[1]]
-    elif x0 == x1 and y0 != y1:
-        along = [(rect[0], rect[2]) for rect, _ in found if rect[3] - rect[1] >= rect[2] - rect[0]]
-    if along:
-        return max(high for _, high in along) - min(low for low, _ in along)
-    return min(payload for _, payload in found)
+    if x0 == x1 and y0 == y1:
+        return min(payload for _, payload in found)
+    if abs(x1 - x0) >= abs(y1 - y0):
+        centre = (y0 + y1) / 2
+        spans = [(rect[1], rect[3]) for rect, _ in found]
+    else:
+        centre = (x0 + x1) / 2
+        spans = [(rect[0], rect[2]) for rect, _ in found]
+    spans = [span for span in spans if span[0] <= centre <= span[1]]
+    if not spans:
+        return min(payload for _, payload in found)
+    return max(high for _, high in spans) - min(low for low, _ in spans)
 
 
 def read_rows(path):
