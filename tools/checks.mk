@@ -163,8 +163,11 @@ test-own-checks: $(CHECK_DIR)/case.v $(CHECK_DIR)/cells.v
 	@$(call expect_pass,clock_trunk_reference,python3 scripts/check_clock_trunks.py tests/cases/clock_trunk_reference.def)
 	@$(call expect_failure,clock_trunk_without_rule,python3 scripts/check_clock_trunks.py tests/cases/clock_trunk_without_rule.def,1 trunk nets: no rule)
 	@$(call expect_failure,clock_trunk_weak_rule,python3 scripts/check_clock_trunks.py tests/cases/clock_trunk_weak_rule.def,1 trunk nets: weak rule)
+	@touch tests/cases/em_*/*.current.csv
 	@$(call expect_pass,em_reference,python3 scripts/check_supply_em.py tests/cases/em_reference tests/cases/em_grid.def)
 	@$(call expect_failure,em_over_limit,python3 scripts/check_supply_em.py tests/cases/em_over_limit tests/cases/em_grid.def,items on Metal5 are over the limit)
 	@$(call expect_pass,em_strap_over_via,python3 scripts/check_supply_em.py tests/cases/em_strap_over_via tests/cases/em_grid.def)
+	@$(call expect_pass,em_finger_under_rail,python3 scripts/check_supply_em.py tests/cases/em_finger_under_rail tests/cases/em_finger.def)
+	@$(call expect_failure,em_narrow_finger,python3 scripts/check_supply_em.py tests/cases/em_narrow_finger tests/cases/em_finger.def,items on Metal1 are over the limit)
 	@$(call expect_pass,taps_reference,python3 scripts/check_taps.py tests/cases/taps_reference.def)
 	@$(call expect_failure,taps_vdd_north_moved,python3 scripts/check_taps.py tests/cases/taps_vdd_north_moved.def,north pair at 0.500 of the width is centred at 1585.00)
