@@ -219,3 +219,23 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      -
      -
      - `outline-lean <outline-lean.rst>`_
+   * - f4, margins 0.4 / 0.15 ns, slew 0.7 ns, SRAM outputs buffered
+     - 2026-12-24
+     - GDS
+     - -0.092 (sign-off)
+     - -0.467
+     - met (sign-off)
+     - 18,088 tracks at the end of global routing
+     - 0
+     - 62.0%
+     - `outline-lean <outline-lean.rst>`_
+   * - signoff-lean (whole sign-off, f5)
+     - 2026-12-24
+     - GDS
+     - -0.014 (sign-off, one endpoint)
+     - -0.014
+     - met (sign-off)
+     - 18,088 tracks at the end of global routing
+     - 0
+     - 62.0%
+     - `signoff-lean <signoff-lean.rst>`_

@@ -205,6 +205,14 @@ Metal5 over the south macros is the only way across them, and the lane array's n
 The final layout therefore keeps the grid of f1, and current density stays open.
 The rails at the top and bottom rows carry the sideways current between a strap under a tap and its neighbours outside it, which no strap width in this grid removes.
 
+f4 and f5
+---------
+
+f4 took the f1 grid back, the 0.4 ns setup margin, the 0.7 ns slew limit and the SRAM output buffers (five outputs).
+Sign-off read its setup at -0.092 ns over ten endpoints (table read data into the deposit walk's multiplier, the edge stepper), with every capacitance limit met.
+f5 lets the ECO spend up to 60% of area for 1% of the period in place of 20% and aims at 0.5 ns: the repair still ended at +0.009 ns, but sign-off then read -0.014 ns at a single SRAM read register, and utilization rose from 61.98% to 62.02%.
+f5 is the layout of the whole sign-off run (record ``signoff-lean``).
+
 What failed or went unchecked
 -----------------------------
 
