@@ -34,7 +34,8 @@ Sign-off
 --------
 
 Every check of the run passed except ``slack`` (58 of 60 items): lock (with the goals on outline, aspect ratio and the band-1 search), design, bench (12 runs), coverage, mutants (28 of 30, 16 of 20 in control), gatesim (24 items), equivalence, RTL against netlist, structure, crossings, placement, macros, grid, antenna, routing, LVS, electrical, clocks, sdc, exceptions, constrained, parasitics, corners, power (281 mW in the window) and IR (VDD 0.69%, 8.27 mV; VSS 0.68%, 8.10 mV).
-DRC: the front-end, back-end and well decks and three of the six extra-rule decks reported no marker; three extra-rule decks (each on one core) were still running when this record was written, so drc and the run's last line are not in it yet.
+DRC: the front-end, back-end and well decks and five of the six extra-rule decks reported no marker, but the extra-rule deck ``extra0`` had not finished after 180 minutes (13,114 s for the check), on one core of a machine that was also running the flow, so drc ends in an error and is not a pass.
+The run's last line reads ``SIGNOFF FAIL image_verifier (not signed off): 27 passed; failed: drc, slack``, and ``runs/signoff.csv`` comes from it.
 
 Timing misses at one endpoint, on an SRAM read path:
 
