@@ -14,7 +14,8 @@ source $::env(PROJECT_ROOT)/flow/fastroute.tcl
 
 # STARTING POINT
 
-set rules $platform/rcx_patterns.rules
+# Rules scaled to sign-off's capacitance (flow/eco.mk)
+set rules $::env(ECO_RULES)
 extract_parasitics -for_timing -ext_model_file $rules
 foreach corner {slow fast} {
   puts [format "before: %s setup %.3f hold %.3f" $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
