@@ -76,7 +76,7 @@ sim: $(SIM_DIR)/files.f
 FLOW_COMMON = flow/config.mk constraints/image_verifier.sdc constraints/flow.sdc
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_COMMON) flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/pins.tcl \
                    flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_taps.tcl
-PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/place_report.tcl
+PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/sram_read_registers.tcl flow/place_report.tcl
 
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),floorplan-run,$(LAYOUT_DIR)/floorplan.odb)
@@ -102,7 +102,7 @@ place-run:
 
 CTS_INPUTS = $(LAYOUT_DIR)/placed.odb $(FLOW_COMMON) flow/clock_tree.tcl flow/clock_nets.tcl flow/sram_clock.tcl flow/clock_arrivals.tcl
 ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/clock_nets.tcl
-ECO_INPUTS = $(LAYOUT_DIR)/routed.odb $(FLOW_COMMON) flow/eco.mk tools/eco.tcl flow/clock_nets.tcl flow/via_resistance.tcl flow/sram_clock_routed.tcl flow/sram_outputs.tcl flow/sram_clock_report.tcl flow/clock_arrivals.tcl flow/fastroute.tcl flow/corners.tcl
+ECO_INPUTS = $(LAYOUT_DIR)/routed.odb $(FLOW_COMMON) flow/eco.mk tools/eco.tcl scripts/scale_rules.py flow/clock_nets.tcl flow/via_resistance.tcl flow/sram_clock_routed.tcl flow/sram_outputs.tcl flow/sram_clock_report.tcl flow/clock_arrivals.tcl flow/fastroute.tcl flow/corners.tcl
 FINAL_INPUTS = $(LAYOUT_DIR)/eco.odb $(FLOW_COMMON)
 
 cts: place
@@ -131,6 +131,7 @@ eco: route
 
 .PHONY: eco-run
 eco-run:
+	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(ECO_RULES) $(ECO_CAP_SCALE)
 	$(call eco_command,$(LAYOUT_DIR)/routed.odb,$(LAYOUT_DIR)/eco.odb,$(LAYOUT_DIR)/eco)
 	grep "^before:\|^after:" $(LAYOUT_DIR)/eco.log
 	cp $(LAYOUT_DIR)/eco.odb $(RESULTS)/5_route.odb
@@ -217,11 +218,15 @@ early: $(LAYOUT_DIR)/placed.def
 # SIGN-OFF
 # Every stage is rebuilt from the sources, so the layout cannot be older than the RTL.
 
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record -j 8 for a release run.
+SIGNOFF_ARGS ?=
+
 signoff:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR)
 	$(MAKE) --no-print-directory final
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory own-checks
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 

@@ -52,6 +52,7 @@ export POST_PDN_TCL = $(PROJECT_ROOT)/flow/supply_taps.tcl
 # PLACEMENT
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/sram_read_registers.tcl
 export PLACE_DENSITY = 0.60
 # Timing-driven placement keeps each read register at its SRAM, whose access takes 6.8 ns of the 7.8 ns period
 export GPL_TIMING_DRIVEN = 1

@@ -1,9 +1,14 @@
 # ECO ON THE ROUTED LAYOUT
-# The repair's extraction reads the nominal rules, and sign-off's slow corner about 10% more wire capacitance
-# (run outline-lean: 251 fF against 229 fF on one net), which cost up to 0.27 ns on paths through heavily loaded
-# nets. The setup margin covers that, and the slew limit keeps such nets from slow edges, where delay grows
-# fastest with capacitance.
+# Sign-off extracts with the kit's rules and reads the result in units of 1.12 pF; over all nets of the
+# signoff-lean layout that came to 1,796 pF (1,603.5 raw), against 1,652.6 pF from the repair's own
+# extraction with the same rules. The repair therefore extracts with a copy of the rules whose
+# capacitances are scaled by 1.087 (scripts/scale_rules.py): its worst slow-corner setup slack on that
+# layout then read -0.013 ns against sign-off's -0.014 ns, where the nominal rules read +0.009 ns.
+# The setup margin covers what remains path by path, and the slew limit keeps heavily loaded nets from
+# slow edges, where delay grows fastest with capacitance.
 
+export ECO_CAP_SCALE = 1.087
+export ECO_RULES = $(LAYOUT_DIR)/eco_rcx.rules
 export ECO_ROUNDS = 3
 export ECO_MAX_SLEW = 0.7
 export ECO_SETUP_MARGIN = 0.5
