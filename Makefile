@@ -32,7 +32,7 @@ define stage
 endef
 
 .PHONY: power-reports all synth sim floorplan place cts route eco final picture congestion clock-report print-tools check-floorplan check-route \
-        equivalence views test-checks early signoff ci versions clean
+        equivalence views test-checks early signoff ci ci-function ci-layout versions clean
 
 all: place
 
@@ -230,13 +230,22 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 
+# The function checks run beside the layout stages, on the cores that these leave. Each layout step is
+# made with -j 1, since the stock flow's steps must not run side by side.
+CI_FUNCTION_THREADS ?= 6
+
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) --no-print-directory check-route
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory test-checks
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS) --out build/ci/function
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 check-route
+	$(MAKE) --no-print-directory -j 1 equivalence
+	$(MAKE) --no-print-directory -j 1 early
+	$(MAKE) --no-print-directory -j 1 check-floorplan
+	$(MAKE) --no-print-directory -j 1 test-checks
 
 versions:
 	@$(tool_versions)
