@@ -139,7 +139,7 @@ Ports
      - scan chain outputs, each the chain's last register gated by ``scan_en``, so low whenever ``scan_en`` is low (tied low in the RTL)
 
 Port timing at the slow corner, against the mean clock arrival at the port registers: display 3.5 ns in and out, camera 3.1 ns, defect 3.9 ns, ring 16 ns on ``ring_clk``.
-In ``shift`` every port has 8 ns.
+In ``shift`` the core ports and the scan ports have 8 ns, and the ring ports keep their 16 ns.
 Drivers and loads are at least as hard as ``sg13g2_buf_4`` and 20 fF.
 
 Streams

@@ -520,9 +520,9 @@ Sizes
 The outline is a 1.4:1 rectangle, long side east-west, under 7 mm2 including the keep-out.
 Utilization is the placed standard-cell area (logic, buffers and clock tree, without filler or decap) over the core area less the macros and the keep-out; the target is 62%, and the outline is set from it at RTL freeze.
 The first outline was 3,130 x 2,236 um (6.999 mm2), at which the routed layout reached 58.3%.
-With 2.32 mm2 of standard cells after routing, the outline that gives 62% is 3,068 x 2,191 um (6.722 mm2, 1.4003:1), which routed at 62.5% with the first supply grid.
-With the supply grid's 6 um Metal5 straps over the SRAMs, global routing overflows at that outline, so the layout keeps the first outline until the grid leaves room for routing there.
-The fuse keep-out is a square of 8% of the outline at the north-east corner, 748 um on a side at the first outline (0.560 mm2), and blocks placement and every layer through TopMetal1.
+The layout now sits at 3,090 x 2,207 um (6.820 mm2, 1.4001:1), where the routed cells reach 62.0% (run records outline-lean and signoff-lean).
+The supply grid there crosses the SRAMs with 3 um Metal5 straps, because 6 um straps on the edge SRAMs made the lane array's nets detour.
+The fuse keep-out is a square of 8% of the outline at the north-east corner, 738.6 um on a side (0.546 mm2), and blocks placement and every layer through TopMetal1.
 
 Floorplan
 ~~~~~~~~~
