@@ -40,14 +40,15 @@ route_check_command = ODB_FILE=$(1) SUMMARY_FILE=$(2) SETUP_FILE=$(3) SPEF_FILE=
 clock_report_command = ODB_FILE=$(1) PROJECT_ROOT=$(PROJECT_ROOT) \
   $(ROUTER_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/clock_report.tcl > $(2) 2>&1
 
-# Words: final database, corner (slow, typ or fast), views folder, log.
-view_command = ODB_FILE=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(3) PROJECT_ROOT=$(PROJECT_ROOT) \
-  $(ROUTER_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(4) 2>&1
-
 # Words: database in, congestion report out, log. The router's GRT-9012 note sums up the overflow.
 congestion_command = ODB_FILE=$(1) REPORT_FILE=$(2) PROJECT_ROOT=$(PROJECT_ROOT) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
   $(ROUTER_TOOL) -exit -no_init -threads $(FLOW_THREADS) flow/congestion.tcl > $(3) 2>&1 && \
   { grep -h "GRT-9012\|GRT-0115" $(3) || echo "no congestion reported"; }
+
+# HAND-OFF VIEWS
+# Words: settings of the session, script, log. Every view script has a session of its own.
+view_command = $(1) PROJECT_ROOT=$(PROJECT_ROOT) \
+  $(ROUTER_TOOL) -exit -no_init -threads $(FLOW_THREADS) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
 # EQUIVALENCE
 # Words: netlist, folder of the inner stages of synthesis, work folder, file list. Only exit 0 is a proof.
