@@ -151,16 +151,111 @@ final-run:
 # HAND-OFF VIEWS
 
 VIEWS_DIR := build/views
+VIEW_WORK = $(VIEWS_DIR)_work
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift mbist
+VIEW_SESSION = ODB_FILE=$(LAYOUT_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR)
+
+.PHONY: views-only check-views test-view-checks
+
+# Sign-off reads the kit's extraction at 1.12, 1.00 and 0.88 times its capacitance at the slow, typical and
+# fast corners, and the router's own extraction reads 1.031 times the kit's (flow/eco.mk), so each corner's
+# rules are scaled by the sign-off factor over 1.031. The slow SPEF of the signoff-lean layout then holds
+# 1,796.4 pF in all, where sign-off's held 1,796.0 pF.
+VIEW_CAP_SCALE_slow := 1.087
+VIEW_CAP_SCALE_typ := 0.970
+VIEW_CAP_SCALE_fast := 0.854
 
 views: final
-	mkdir -p $(VIEWS_DIR)
-	cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/
-	for mode in func shift mbist; do cp constraints/$$mode.sdc $(VIEWS_DIR)/image_verifier_$$mode.sdc; done
-	cp constraints/image_verifier.sdc $(VIEWS_DIR)/
-	for corner in slow typ fast; do \
-	  $(call view_command,$(LAYOUT_DIR)/final.odb,$$corner,$(VIEWS_DIR),$(VIEWS_DIR)/$$corner.log) || exit 1; \
+	$(MAKE) --no-print-directory views-only
+
+# The views of the layout that LAYOUT_DIR holds, which is not rebuilt, and their read-back
+views-only:
+	@for file in final.odb final.gds final.def; do \
+	  [ -f $(LAYOUT_DIR)/$$file ] || { echo "FAIL $(LAYOUT_DIR)/$$file is missing: the layout has not reached that stage"; exit 1; }; \
 	done
+	rm -rf $(VIEWS_DIR) $(VIEW_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/image_verifier.gds
+	$(call view_command,$(VIEW_SESSION),flow/view_abstract.tcl,$(VIEW_WORK)/abstract.log)
+	@for corner in $(VIEW_CORNERS); do $(MAKE) --no-print-directory view-corner-$$corner || exit 1; done
+	for mode in $(VIEW_MODES); do \
+	  $(call view_command,$(VIEW_SESSION) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
+	    VIEW_SPEF=$(VIEWS_DIR)/image_verifier_slow.spef VIEW_FILE=$(VIEWS_DIR)/image_verifier_$$mode.sdc,flow/views.tcl,$(VIEW_WORK)/$$mode.log); \
+	done
+	cp doc/hand_off.rst $(VIEWS_DIR)/README.rst
 	ls -l $(VIEWS_DIR)
+	$(MAKE) --no-print-directory check-views
+
+# Parasitics of one corner, then a timing model for each mode on them
+view-corner-%:
+	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(VIEW_WORK)/rcx_$*.rules $(VIEW_CAP_SCALE_$*)
+	$(call view_command,$(VIEW_SESSION) VIEW_CORNER=$* VIEW_RULES=$(VIEW_WORK)/rcx_$*.rules \
+	  VIEW_SPEF=$(VIEWS_DIR)/image_verifier_$*.spef,flow/view_parasitics.tcl,$(VIEW_WORK)/parasitics_$*.log)
+	for mode in $(VIEW_MODES); do \
+	  $(call view_command,$(VIEW_SESSION) VIEW_CORNER=$* VIEW_MODE=$$mode VIEW_SDC=constraints/views.sdc \
+	    VIEW_SPEF=$(VIEWS_DIR)/image_verifier_$*.spef VIEW_FILE=$(VIEWS_DIR)/image_verifier_$${mode}_$*.lib,flow/views.tcl,$(VIEW_WORK)/$${mode}_$*.log); \
+	done
+
+# READ-BACK OF THE VIEWS
+# Each view is read by the tool that consumes it. readback.txt keeps what was read and what matched.
+
+# Words: LEF, netlist
+lef_check = LEF_FILE=$(1) NETLIST_FILE=$(2) DEF_FILE=$(LAYOUT_DIR)/final.def openroad -no_init -exit scripts/check_view_lef.tcl
+# Words: Liberty, netlist, SDC, corner
+liberty_check = LIBERTY_FILE=$(1) NETLIST_FILE=$(2) SDC_FILE=$(3) VIEW_CORNER=$(4) sta -no_init -exit scripts/check_view_liberty.tcl
+# Words: SPEF, netlist, corner
+spef_check = SPEF_FILE=$(1) NETLIST_FILE=$(2) VIEW_CORNER=$(3) sta -no_init -exit scripts/check_view_spef.tcl
+
+# Words: name, command. A check passes with a zero exit and its PASS line, and its own lines go to the record.
+view_readback = echo "== $(1)" >> $(VIEWS_DIR)/readback.txt; \
+  { $(2); } > $(VIEW_WORK)/read_$(1).log 2>&1 && grep -q "^PASS" $(VIEW_WORK)/read_$(1).log || failed="$$failed $(1)"; \
+  grep "^\(read\|match\|note\|FAIL\|PASS\)" $(VIEW_WORK)/read_$(1).log >> $(VIEWS_DIR)/readback.txt; \
+  tail -1 $(VIEW_WORK)/read_$(1).log
+
+check-views:
+	@mkdir -p $(VIEW_WORK)
+	@{ echo "Read-back of the views in $(VIEWS_DIR), from $(LAYOUT_DIR)"; openroad -version | sed 's/^/openroad /'; \
+	  sta -version | sed 's/^/sta /'; } > $(VIEWS_DIR)/readback.txt
+	@failed=""; \
+	$(call view_readback,gds,cmp $(VIEWS_DIR)/image_verifier.gds $(LAYOUT_DIR)/final.gds && \
+	  echo "match image_verifier.gds equals $(LAYOUT_DIR)/final.gds (sha256 $$(sha256sum < $(VIEWS_DIR)/image_verifier.gds | cut -d' ' -f1))" && \
+	  echo "PASS GDS $(VIEWS_DIR)/image_verifier.gds"); \
+	$(call view_readback,lef,$(call lef_check,$(VIEWS_DIR)/image_verifier.lef,$(VIEWS_DIR)/image_verifier.v)); \
+	for corner in $(VIEW_CORNERS); do \
+	  for mode in $(VIEW_MODES); do \
+	    $(call view_readback,liberty_$${mode}_$$corner,$(call liberty_check,$(VIEWS_DIR)/image_verifier_$${mode}_$$corner.lib,$(VIEWS_DIR)/image_verifier.v,$(VIEWS_DIR)/image_verifier_$$mode.sdc,$$corner)); \
+	  done; \
+	  $(call view_readback,spef_$$corner,$(call spef_check,$(VIEWS_DIR)/image_verifier_$$corner.spef,$(VIEWS_DIR)/image_verifier.v,$$corner)); \
+	done; \
+	if [ -n "$$failed" ]; then echo "VIEWS FAIL:$$failed" | tee -a $(VIEWS_DIR)/readback.txt; exit 1; fi; \
+	echo "VIEWS PASS" | tee -a $(VIEWS_DIR)/readback.txt
+
+# Every broken copy of a view must fail its read-back with its own finding; check-views passes the views themselves
+VIEW_CASES = $(CASES)/views
+
+# Words: case name, view, copy. The copy must differ from the view.
+view_case = sed -f tests/cases/$(1).sed $(2) > $(3) && ! cmp -s $(2) $(3) || { echo "FAIL $(1): the case does not change $(2)"; exit 1; }
+
+test-view-checks:
+	@mkdir -p $(VIEW_CASES)
+	@for case in view_lef_pin_removed view_lef_direction_flipped view_lef_tap_moved view_lef_metal3_open view_lef_top_metal_blocked; do \
+	  $(call view_case,$$case,$(VIEWS_DIR)/image_verifier.lef,$(VIEW_CASES)/$$case.lef); \
+	done
+	@$(call expect_failure,view_lef_pin_removed,$(call lef_check,$(VIEW_CASES)/view_lef_pin_removed.lef,$(VIEWS_DIR)/image_verifier.v),port camera_data[0] of the netlist has no pin)
+	@$(call expect_failure,view_lef_direction_flipped,$(call lef_check,$(VIEW_CASES)/view_lef_direction_flipped.lef,$(VIEWS_DIR)/image_verifier.v),pin defect_valid is INPUT in the LEF and OUTPUT in the netlist)
+	@$(call expect_failure,view_lef_tap_moved,$(call lef_check,$(VIEW_CASES)/view_lef_tap_moved.lef,$(VIEWS_DIR)/image_verifier.v),VDD has 0 taps of 470 x 20 um)
+	@$(call expect_failure,view_lef_metal3_open,$(call lef_check,$(VIEW_CASES)/view_lef_metal3_open.lef,$(VIEWS_DIR)/image_verifier.v),Metal3 is open over)
+	@$(call expect_failure,view_lef_top_metal_blocked,$(call lef_check,$(VIEW_CASES)/view_lef_top_metal_blocked.lef,$(VIEWS_DIR)/image_verifier.v),10 supply taps lie under a TopMetal2 obstruction)
+	@for case in view_lib_port_renamed view_lib_direction_flipped view_lib_arcs_removed; do \
+	  $(call view_case,$$case,$(VIEWS_DIR)/image_verifier_func_slow.lib,$(VIEW_CASES)/$$case.lib); \
+	done
+	@$(call expect_failure,view_lib_port_renamed,$(call liberty_check,$(VIEW_CASES)/view_lib_port_renamed.lib,$(VIEWS_DIR)/image_verifier.v,$(VIEWS_DIR)/image_verifier_func.sdc,slow),port defect_valid of the netlist is missing from the model)
+	@$(call expect_failure,view_lib_direction_flipped,$(call liberty_check,$(VIEW_CASES)/view_lib_direction_flipped.lib,$(VIEWS_DIR)/image_verifier.v,$(VIEWS_DIR)/image_verifier_func.sdc,slow),port camera_valid is output in the model and input in the netlist)
+	@$(call expect_failure,view_lib_arcs_removed,$(call liberty_check,$(VIEW_CASES)/view_lib_arcs_removed.lib,$(VIEWS_DIR)/image_verifier.v,$(VIEWS_DIR)/image_verifier_func.sdc,slow),port camera_data[0] has no hold or setup arc)
+	@python3 tests/cases/view_spef_net_removed.py $(VIEWS_DIR)/image_verifier_slow.spef $(VIEW_CASES)/view_spef_net_removed.spef
+	@$(call expect_failure,view_spef_net_removed,$(call spef_check,$(VIEW_CASES)/view_spef_net_removed.spef,$(VIEWS_DIR)/image_verifier.v,slow),1 drivers of loaded nets are not annotated)
+	@rm -f $(VIEW_CASES)/view_spef_net_removed.spef
 
 # IR drop and current density reports of the last sign-off run, for the hand-off
 IR_RUN := build/signoff/image_verifier/ir

@@ -451,7 +451,8 @@ The block's drop was analysed with each tap as an ideal source, so the chip's ow
 Hand-off views
 --------------
 
-``make views`` builds the GDS, the LEF, Liberty for the slow, typical and fast corners, the netlist, SPEF and the SDC of each mode into ``build/views/``.
+``make views`` builds the GDS, LEF, netlists, SPEF of each corner, a Liberty model of each mode and corner and the SDC of each mode into ``build/views/``, with the README that ``doc/hand_off.rst`` holds.
+Each view is then read back by the tool that consumes it, and ``build/views/readback.txt`` records what was read and what matched.
+``make views-only LAYOUT_DIR=...`` does the same from a layout that is already built.
 ``make power-reports`` adds the IR drop logs of the last sign-off run and the current density report of the own check in ``build/views/power/``.
 The Liberty views are written without the input driver, because their models would count it into every arc.
-Each mode's SDC reads ``image_verifier.sdc`` and takes the mean clock arrival at the port registers from the sign-off command's SDC helper, so the chip's timing run needs both.

@@ -1,0 +1,1 @@
+/^    pin("camera_valid") {$/,/^    }$/s/direction : input;/direction : output;/

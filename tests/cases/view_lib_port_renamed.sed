@@ -1,0 +1,1 @@
+s/pin("defect_valid")/pin("defect_valid_n")/
