@@ -257,15 +257,22 @@ test-view-checks:
 	@$(call expect_failure,view_spef_net_removed,$(call spef_check,$(VIEW_CASES)/view_spef_net_removed.spef,$(VIEWS_DIR)/image_verifier.v,slow),1 drivers of loaded nets are not annotated)
 	@rm -f $(VIEW_CASES)/view_spef_net_removed.spef
 
-# IR drop and current density reports of the last sign-off run, for the hand-off
-IR_RUN := build/signoff/image_verifier/ir
+# Supply figures of the last sign-off run, the own current density and clock trunk reports, for the hand-off.
+# The own checks judge the last two; here their reports are kept with their verdicts.
+SIGNOFF_RUN := build/signoff/image_verifier
 
 power-reports:
-	@[ -d $(IR_RUN) ] || { echo "FAIL $(IR_RUN) is missing: run the sign-off first"; exit 1; }
+	@[ -f $(SIGNOFF_RUN)/report.json ] || { echo "FAIL $(SIGNOFF_RUN)/report.json is missing: run the sign-off first"; exit 1; }
 	mkdir -p $(VIEWS_DIR)/power
-	cp $(IR_RUN)/VDD.log $(IR_RUN)/VSS.log $(VIEWS_DIR)/power/
-	python3 scripts/check_supply_em.py $(IR_RUN) $(LAYOUT_DIR)/final.def > $(VIEWS_DIR)/power/current_density.txt || true
-	tail -6 $(VIEWS_DIR)/power/current_density.txt
+	python3 scripts/power_summary.py $(SIGNOFF_RUN)/report.json > $(VIEWS_DIR)/power/summary.txt
+	cp $(SIGNOFF_RUN)/ir/VDD.log $(SIGNOFF_RUN)/ir/VSS.log $(VIEWS_DIR)/power/
+	python3 scripts/check_supply_em.py $(SIGNOFF_RUN)/ir $(LAYOUT_DIR)/final.def > $(VIEWS_DIR)/power/current_density.txt 2>&1 \
+	  && echo "current density: pass" >> $(VIEWS_DIR)/power/summary.txt \
+	  || echo "current density: FAIL, see current_density.txt" >> $(VIEWS_DIR)/power/summary.txt
+	python3 scripts/check_clock_trunks.py $(LAYOUT_DIR)/final.def > $(VIEWS_DIR)/power/clock_trunks.txt 2>&1 \
+	  && echo "clock trunk rule: pass" >> $(VIEWS_DIR)/power/summary.txt \
+	  || echo "clock trunk rule: FAIL, see clock_trunks.txt" >> $(VIEWS_DIR)/power/summary.txt
+	cat $(VIEWS_DIR)/power/summary.txt
 
 # LAYOUT CHECKS
 
