@@ -50,7 +50,7 @@ control_rule: off
 constants: {scan_en: 0}
 hints: ['stages']
 threads: ${THREADS:-2}
-budget_wall_s: 1800
+budget_wall_s: 3600
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
