@@ -8,6 +8,9 @@
 # slow edges, where delay grows fastest with capacitance.
 
 export ECO_CAP_SCALE = 1.087
+# Clock edits read OpenROAD's extraction with the capacitance unit that sign-off gives the slow corner
+export CLOCK_CAP_UNIT = 1.12
+export OPENROAD_OPEN ?= $(shell command -v openroad)
 export ECO_RULES = $(LAYOUT_DIR)/eco_rcx.rules
 export ECO_ROUNDS = 3
 export ECO_MAX_SLEW = 0.7
