@@ -102,7 +102,7 @@ place-run:
 
 CTS_INPUTS = $(LAYOUT_DIR)/placed.odb $(FLOW_COMMON) flow/clock_tree.tcl flow/clock_nets.tcl flow/sram_clock.tcl flow/clock_arrivals.tcl
 ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/clock_nets.tcl
-ECO_INPUTS = $(LAYOUT_DIR)/routed.odb $(FLOW_COMMON) flow/eco.mk tools/eco.tcl scripts/scale_rules.py flow/clock_nets.tcl flow/via_resistance.tcl flow/sram_clock_routed.tcl flow/sram_outputs.tcl flow/sram_clock_report.tcl flow/clock_arrivals.tcl flow/fastroute.tcl flow/corners.tcl
+ECO_INPUTS = $(LAYOUT_DIR)/routed.odb $(FLOW_COMMON) flow/eco.mk tools/eco.tcl scripts/scale_rules.py flow/clock_nets.tcl flow/via_resistance.tcl flow/sram_clock_routed.tcl flow/sram_outputs.tcl flow/sram_clock_report.tcl flow/clock_arrivals.tcl flow/fastroute.tcl flow/corners.tcl flow/clock_parasitics.tcl flow/clock_balance_routed.tcl scripts/extract_spef.tcl
 FINAL_INPUTS = $(LAYOUT_DIR)/eco.odb $(FLOW_COMMON)
 
 cts: place
@@ -158,13 +158,13 @@ VIEW_SESSION = ODB_FILE=$(LAYOUT_DIR)/final.odb VIEWS_DIR=$(VIEWS_DIR)
 
 .PHONY: views-only check-views test-view-checks
 
-# Sign-off reads the kit's extraction at 1.12, 1.00 and 0.88 times its capacitance at the slow, typical and
-# fast corners, and the router's own extraction reads 1.031 times the kit's (flow/eco.mk), so each corner's
-# rules are scaled by the sign-off factor over 1.031. The slow SPEF of the signoff-lean layout then holds
-# 1,796.4 pF in all, where sign-off's held 1,796.0 pF.
-VIEW_CAP_SCALE_slow := 1.087
-VIEW_CAP_SCALE_typ := 0.970
-VIEW_CAP_SCALE_fast := 0.854
+# Sign-off extracts the kit's rules in OpenROAD and reads the result at 1.12, 1.00 and 0.88 times its
+# capacitance at the slow, typical and fast corners. The views take the same extraction with the same units.
+# The router's own extraction reads wire and via resistance far lower (flow/clock_parasitics.tcl), so it
+# makes no view.
+VIEW_CAP_UNIT_slow := 1.12
+VIEW_CAP_UNIT_typ := 1
+VIEW_CAP_UNIT_fast := 0.88
 
 views: final
 	$(MAKE) --no-print-directory views-only
@@ -178,6 +178,8 @@ views-only:
 	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
 	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/image_verifier.gds
 	$(call view_command,$(VIEW_SESSION),flow/view_abstract.tcl,$(VIEW_WORK)/abstract.log)
+	DEF_FILE=$(LAYOUT_DIR)/final.def SPEF_FILE=$(VIEW_WORK)/extracted.spef openroad -exit -no_init -threads $(FLOW_THREADS) \
+	  scripts/extract_spef.tcl > $(VIEW_WORK)/extraction.log 2>&1 || { tail -5 $(VIEW_WORK)/extraction.log; exit 1; }
 	@for corner in $(VIEW_CORNERS); do $(MAKE) --no-print-directory view-corner-$$corner || exit 1; done
 	for mode in $(VIEW_MODES); do \
 	  $(call view_command,$(VIEW_SESSION) VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
@@ -189,9 +191,9 @@ views-only:
 
 # Parasitics of one corner, then a timing model for each mode on them
 view-corner-%:
-	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(VIEW_WORK)/rcx_$*.rules $(VIEW_CAP_SCALE_$*)
-	$(call view_command,$(VIEW_SESSION) VIEW_CORNER=$* VIEW_RULES=$(VIEW_WORK)/rcx_$*.rules \
-	  VIEW_SPEF=$(VIEWS_DIR)/image_verifier_$*.spef,flow/view_parasitics.tcl,$(VIEW_WORK)/parasitics_$*.log)
+	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT $(VIEW_CAP_UNIT_$*) PF/' $(VIEW_WORK)/extracted.spef > $(VIEWS_DIR)/image_verifier_$*.spef
+	grep -q '^\*C_UNIT $(VIEW_CAP_UNIT_$*) PF$$' $(VIEWS_DIR)/image_verifier_$*.spef \
+	  || { echo "FAIL image_verifier_$*.spef has no capacitance unit"; exit 1; }
 	for mode in $(VIEW_MODES); do \
 	  $(call view_command,$(VIEW_SESSION) VIEW_CORNER=$* VIEW_MODE=$$mode VIEW_SDC=constraints/views.sdc \
 	    VIEW_SPEF=$(VIEWS_DIR)/image_verifier_$*.spef VIEW_FILE=$(VIEWS_DIR)/image_verifier_$${mode}_$*.lib,flow/views.tcl,$(VIEW_WORK)/$${mode}_$*.log); \

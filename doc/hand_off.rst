@@ -102,6 +102,6 @@ The models leave out the exceptions between ``clk`` and ``ring_clk``, which appl
 Parasitics
 ----------
 
-Each SPEF holds every routed net of the netlist, with the kit's via resistance.
-Capacitance is scaled as sign-off reads each corner, which is 1.12, 1.00 and 0.88 times the kit's extraction rules at the slow, typical and fast corners.
+Each SPEF holds every routed net of the netlist, extracted by OpenROAD with the kit's rules and via resistance, as sign-off extracts the layout.
+The corners differ only in their capacitance unit (``*C_UNIT``), which is the one that sign-off gives each corner: 1.12, 1.00 and 0.88 pF at the slow, typical and fast corners.
 A net with a driver and no load has no wire, so it has no parasitics either, and ``readback.txt`` lists such drivers.
