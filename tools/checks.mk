@@ -56,6 +56,16 @@ $(CHECK_DIR)/$(basename $(notdir $(FINAL_DEF))).spef: $(FINAL_DEF)
 	DEF_FILE=$< SPEF_FILE=$@ $(CHECK_TIMEOUT) openroad -exit -no_init -threads 2 scripts/extract_spef.tcl > $@.log 2>&1 \
 	  || { tail -5 $@.log; exit 1; }
 
+# Each corner reads the extraction with the capacitance unit that sign-off gives it
+CHECK_CAP_UNIT_slow := 1.12
+CHECK_CAP_UNIT_typ := 1
+CHECK_CAP_UNIT_fast := 0.88
+CORNER_SPEF = $(basename $(CLOCK_SPEF))_$(1).spef
+
+$(basename $(CLOCK_SPEF))_%.spef: $(CLOCK_SPEF)
+	sed '0,/^\*C_UNIT /s/^\*C_UNIT .*/*C_UNIT $(CHECK_CAP_UNIT_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(CHECK_CAP_UNIT_$*) PF$$' $@ || { echo "FAIL $@ has no capacitance unit"; rm -f $@; exit 1; }
+
 # Words: file list out, netlist, model of the 256x32 SRAM
 netlist_files = { echo "+define+FUNCTIONAL"; echo $(CHECK_DIR)/cells.v; echo tb/models/sg13g2_slgcp_1.v; \
   for size in 512x64 256x64 512x32; do echo $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_$${size}_c2_bm_bist.v; done; \
@@ -112,10 +122,10 @@ check-mbist: $(FINAL_NETLIST) $(CHECK_DIR)/cells.v
 check-utilization: $(FINAL_DEF)
 	python3 scripts/check_utilization.py $(FINAL_DEF)
 
-check-clock-tree: $(FINAL_DEF) $(CLOCK_SPEF)
+check-clock-tree: $(FINAL_DEF) $(foreach corner,$(CHECK_CORNERS),$(call CORNER_SPEF,$(corner)))
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
-	  $(call clock_run,$(FINAL_DEF),$(CLOCK_SPEF),$(CHECK_SDC),$$corner,$(CHECK_DIR)/clock_$$corner.log,22) \
+	  $(call clock_run,$(FINAL_DEF),$(basename $(CLOCK_SPEF))_$$corner.spef,$(CHECK_SDC),$$corner,$(CHECK_DIR)/clock_$$corner.log,22) \
 	    || failed=1; \
 	done; \
 	exit $$failed

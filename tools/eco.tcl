@@ -22,15 +22,55 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_PREFIX)_before.rpt
 
-# SRAM CLOCKS AND OUTPUTS
+# CLOCK PARASITICS
 # Fillers come out first so that new and resized cells find room, and go back once the routes are final.
 
 remove_fillers
+source $::env(PROJECT_ROOT)/flow/clock_nets.tcl
+source $::env(PROJECT_ROOT)/flow/clock_parasitics.tcl
+read_signoff_parasitics routed
+
+# TREE BALANCE
+
 global_route -start_incremental
-source $::env(PROJECT_ROOT)/flow/sram_clock_routed.tcl
-source $::env(PROJECT_ROOT)/flow/sram_outputs.tcl
-set touched [concat $::sram_clock_touched $::sram_output_touched]
-if {[llength $touched]} {
+source $::env(PROJECT_ROOT)/flow/clock_balance_routed.tcl
+set balance_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clock_balance* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend balance_nets $net }
+  }
+}
+set balance_nets [lsort -unique $balance_nets]
+foreach net $balance_nets { assign_ndr -ndr clock_double -net [$net getName] }
+if {[llength $balance_nets]} {
+  detailed_placement
+  foreach net $balance_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64
+  read_signoff_parasitics balanced
+} else {
+  global_route -end_incremental
+}
+
+# SRAM CLOCKS AND OUTPUTS
+# A second round mends the advances that the first left outside the range once routed
+
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  source $::env(PROJECT_ROOT)/flow/sram_clock_routed.tcl
+  set touched $::sram_clock_touched
+  if {$round == 1} {
+    source $::env(PROJECT_ROOT)/flow/sram_outputs.tcl
+    set touched [concat $touched $::sram_output_touched]
+  }
+  if {![llength $touched]} {
+    global_route -end_incremental
+    break
+  }
   detailed_placement
   foreach name $touched {
     set net [[ord::get_db_block] findNet $name]
@@ -38,17 +78,14 @@ if {[llength $touched]} {
   }
   global_route -end_incremental
   detailed_route -droute_end_iter 64
-  extract_parasitics -for_timing -ext_model_file $rules
+  read_signoff_parasitics sram$round
   source $::env(PROJECT_ROOT)/flow/sram_clock_report.tcl
-} else {
-  global_route -end_incremental
 }
 
 # CLOCK NETWORK
 # Moving the clocks of late registers spends the skew budget and shifts the SRAMs' advance after their
 # schedule, so the repair keeps off every clock net and tree cell and mends data paths only.
 
-source $::env(PROJECT_ROOT)/flow/clock_nets.tcl
 set clock_nets [clock_network_nets [ord::get_db_block]]
 set clock_cells {}
 foreach net $clock_nets {
