@@ -1,5 +1,8 @@
 include = "signoff/image_verifier.limits.toml"
 design = "design.json"
+# The extra-rule DRC deck took up to 147 minutes alone on this layout and passed its 180 minute time-out
+# beside other jobs; twice the time-outs leave room for a shared machine
+patience = 2
 
 # A trial layout can be judged in place of the built one with -D layout=FOLDER
 [vars]
