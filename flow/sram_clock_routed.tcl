@@ -5,18 +5,19 @@
 # nets that change are routed again.
 
 set block [ord::get_db_block]
-# The upper end stays well inside the range, because the skew limit counts from the earliest SRAM clock
-set advance_low 0.215
-set advance_high 0.29
-set advance_aim 0.25
+# The upper end stays inside the range, because the skew limit counts from the earliest SRAM clock. The lower
+# end leaves 0.025 ns for the data repair that follows, which moved one advance by 0.013 ns (run clock-balance).
+set advance_low 0.225
+set advance_high 0.325
+set advance_aim 0.275
 
 source $::env(PROJECT_ROOT)/flow/clock_arrivals.tcl
 
 set reference [register_mean]
 puts [format "Register tree of clk on routed wires: mean late arrival %.3f ns" $reference]
 
-# A trim buffer at the gate's clock pin adds about 0.1 ns on routed wires (run outline-lean)
-set trim_delay 0.1
+# A trim buffer at the gate's clock pin adds 0.115 to 0.164 ns on sign-off's extraction (run clock-balance)
+set trim_delay 0.12
 set edits {}
 set touched {}
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] {}]
