@@ -56,20 +56,10 @@ foreach macro $macros {
     set driver_input [[$driver findITerm A] getNet]
     set step [expr {[late_arrival [$gate getName]/CLK] - [late_arrival $driver_name/A]}]
     if {[string match sram_clock_trim* $driver_name] && $advance + $step > $advance_high} {
-      # A trim put back at the gate cost as much as the one taken out (run outline-lean), so the trim is
-      # made stronger instead, which shortens its drive of the wire to the gate
-      set master [[$driver getMaster] getName]
-      set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
-      if {![dict exists $sizes $master]} {
-        puts [format "%s: advance %.3f ns, taking out %s gains %.3f ns, too much; left as it is" \
-          $clock_pin $advance $driver_name $step]
-        continue
-      }
-      set stronger [dict get $sizes $master]
-      $driver swapMaster [[ord::get_db] findMaster $stronger]
-      lappend touched $net $driver_input
-      lappend edits [format "%s: advance %.3f ns, %s made %s (taking it out gains %.3f ns)" \
-        $clock_pin $advance $driver_name $stronger $step]
+      # A trim put back at the gate cost as much as the one taken out (run outline-lean), so the retap
+      # round takes such a macro
+      puts [format "%s: advance %.3f ns, taking out %s gains %.3f ns, too much; left as it is" \
+        $clock_pin $advance $driver_name $step]
       continue
     }
     lappend touched $net $driver_input
@@ -98,21 +88,4 @@ foreach edit $edits { puts $edit }
 puts "SRAM clock edits on routed wires: [llength $edits]"
 set ::sram_clock_touched [lsort -unique [lmap net $touched { $net getName }]]
 
-# Trims left without a load once their gate moved ahead of them
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match sram_clock_trim* [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
-    set input [[$inst findITerm A] getNet]
-    [$inst findITerm A] disconnect
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
-    if {$input ne "NULL"} { lappend ::sram_clock_touched [$input getName] }
-    set removed 1
-  }
-}
-set ::sram_clock_touched [lsort -unique $::sram_clock_touched]
-puts "SRAM clock trims now: [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] sram_clock_trim*]]"
+source $::env(PROJECT_ROOT)/flow/sram_trim_cleanup.tcl
