@@ -333,10 +333,15 @@ signoff:
 	exit $$status
 
 # CONTINUOUS INTEGRATION
+# The function checks run beside the layout. Once placed, the layout's checks run on two cores beside the
+# routing on eight. Each layout step is made with -j 1, since the stock flow's steps must not run side by side.
+CI_FUNCTION_THREADS ?= 5
+CI_FLOW_THREADS ?= 8
+CI_CHECK_THREADS ?= 2
+CI_ROUTE_STEP = $(MAKE) --no-print-directory -j 1 FLOW_THREADS=$(CI_FLOW_THREADS)
+CI_CHECK_STEP = $(MAKE) --no-print-directory -j 1 FLOW_THREADS=$(CI_CHECK_THREADS)
 
-# The function checks run beside the layout stages, on the cores that these leave. Each layout step is
-# made with -j 1, since the stock flow's steps must not run side by side.
-CI_FUNCTION_THREADS ?= 6
+.PHONY: ci-placed ci-routed ci-early check-routed equivalence-synth equivalence-routed release-checks
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
@@ -345,11 +350,43 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS) --out build/ci/function
 
 ci-layout:
-	$(MAKE) --no-print-directory -j 1 check-route
-	$(MAKE) --no-print-directory -j 1 equivalence
-	$(MAKE) --no-print-directory -j 1 early
-	$(MAKE) --no-print-directory -j 1 check-floorplan
-	$(MAKE) --no-print-directory -j 1 test-checks
+	$(CI_ROUTE_STEP) place
+	$(MAKE) --no-print-directory -j 2 ci-placed ci-routed
+
+ci-placed:
+	$(CI_CHECK_STEP) equivalence-synth
+	$(CI_CHECK_STEP) check-floorplan
+	$(CI_CHECK_STEP) test-checks
+	$(CI_CHECK_STEP) test-own-checks
+	$(CI_CHECK_STEP) ci-early
+
+ci-routed:
+	$(CI_ROUTE_STEP) route
+	$(CI_ROUTE_STEP) check-routed
+	$(CI_ROUTE_STEP) equivalence-routed
+
+# The early run starts a timing session for every mode and corner unless -j bounds it
+ci-early: $(LAYOUT_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(FLOW_THREADS)
+
+# The routed layout before the ECO. Its slack is the ECO's to mend, so a miss counts under routed-slack.
+check-routed: route
+	$(call route_check_command,$(LAYOUT_DIR)/routed.odb,$(LAYOUT_DIR)/routed_check.txt,$(LAYOUT_DIR)/routed_setup.txt,$(LAYOUT_DIR)/routed_check.log)
+	python3 flow/check_route.py --summary $(LAYOUT_DIR)/routed_check.txt --setup $(LAYOUT_DIR)/routed_setup.txt \
+	  --log $(LAYOUT_DIR)/routed_check.log --drc $(REPORTS)/5_route_drc.rpt --slack-key routed-slack
+
+# The synthesized and the routed netlists against the RTL, scan held off
+equivalence-synth: synth
+	$(call equiv_command,$(NETLIST),$(SYNTH_DIR)/stages,build/equivalence_synth,$(FILE_LIST))
+
+equivalence-routed: route
+	$(call equiv_command,$(LAYOUT_DIR)/routed.v,$(SYNTH_DIR)/stages,build/equivalence_routed,$(FILE_LIST))
+
+# The layout after the ECO, checked before a release
+release-checks:
+	$(MAKE) --no-print-directory -j 1 check-route; status=$$?; \
+	$(MAKE) --no-print-directory -j 1 equivalence || status=1; \
+	exit $$status
 
 versions:
 	@$(tool_versions)

@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--log", type=Path, required=True)
     parser.add_argument("--drc", type=Path, required=True)
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--slack-key", help="key of every slack miss, in place of the sign-off check's")
     args = parser.parse_args()
 
     problems = []
@@ -84,7 +85,8 @@ def main():
         for kind in ("setup", "hold"):
             slack = figures.get(f"{kind}_slack_{corner}")
             if slack is not None and slack < 0:
-                problems.append((f"{args.name}:slack:{kind}/func/{library}", f"{kind} slack {slack:.3f} ns"))
+                key = args.slack_key or f"{args.name}:slack:{kind}/func/{library}"
+                problems.append((key, f"{kind} slack {slack:.3f} ns at {corner}"))
 
     for name in expected:
         if name in figures:
