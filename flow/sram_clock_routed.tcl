@@ -5,19 +5,18 @@
 # nets that change are routed again.
 
 set block [ord::get_db_block]
-# The upper end stays inside the range, because the skew limit counts from the earliest SRAM clock. The lower
-# end leaves 0.025 ns for the data repair that follows, which moved one advance by 0.013 ns (run clock-balance).
-set advance_low 0.225
-set advance_high 0.325
-set advance_aim 0.275
+# The upper end stays well inside the range, because the skew limit counts from the earliest SRAM clock
+set advance_low 0.215
+set advance_high 0.29
+set advance_aim 0.25
 
 source $::env(PROJECT_ROOT)/flow/clock_arrivals.tcl
 
 set reference [register_mean]
 puts [format "Register tree of clk on routed wires: mean late arrival %.3f ns" $reference]
 
-# A trim buffer at the gate's clock pin adds 0.115 to 0.164 ns on sign-off's extraction (run clock-balance)
-set trim_delay 0.12
+# A trim buffer at the gate's clock pin adds about 0.1 ns on routed wires (run outline-lean)
+set trim_delay 0.1
 set edits {}
 set touched {}
 set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] {}]
@@ -56,10 +55,20 @@ foreach macro $macros {
     set driver_input [[$driver findITerm A] getNet]
     set step [expr {[late_arrival [$gate getName]/CLK] - [late_arrival $driver_name/A]}]
     if {[string match sram_clock_trim* $driver_name] && $advance + $step > $advance_high} {
-      # A trim put back at the gate cost as much as the one taken out (run outline-lean), so the retap
-      # round takes such a macro
-      puts [format "%s: advance %.3f ns, taking out %s gains %.3f ns, too much; left as it is" \
-        $clock_pin $advance $driver_name $step]
+      # A trim put back at the gate cost as much as the one taken out (run outline-lean), so the trim is
+      # made stronger instead, which shortens its drive of the wire to the gate
+      set master [[$driver getMaster] getName]
+      set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+      if {![dict exists $sizes $master]} {
+        puts [format "%s: advance %.3f ns, taking out %s gains %.3f ns, too much; left as it is" \
+          $clock_pin $advance $driver_name $step]
+        continue
+      }
+      set stronger [dict get $sizes $master]
+      $driver swapMaster [[ord::get_db] findMaster $stronger]
+      lappend touched $net $driver_input
+      lappend edits [format "%s: advance %.3f ns, %s made %s (taking it out gains %.3f ns)" \
+        $clock_pin $advance $driver_name $stronger $step]
       continue
     }
     lappend touched $net $driver_input
