@@ -57,18 +57,15 @@ if {[llength $balance_nets]} {
 }
 
 # SRAM CLOCKS AND OUTPUTS
-# Trims and tree levels set the advances, then a second round retaps the gates that are still outside the
-# window once routed
+# A second round mends the advances that the first left outside the range once routed
 
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
+  source $::env(PROJECT_ROOT)/flow/sram_clock_routed.tcl
+  set touched $::sram_clock_touched
   if {$round == 1} {
-    source $::env(PROJECT_ROOT)/flow/sram_clock_routed.tcl
     source $::env(PROJECT_ROOT)/flow/sram_outputs.tcl
-    set touched [concat $::sram_clock_touched $::sram_output_touched]
-  } else {
-    source $::env(PROJECT_ROOT)/flow/sram_clock_retap.tcl
-    set touched $::sram_clock_touched
+    set touched [concat $touched $::sram_output_touched]
   }
   if {![llength $touched]} {
     global_route -end_incremental
