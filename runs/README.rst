@@ -239,3 +239,33 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - 62.0%
      - `signoff-lean <signoff-lean.rst>`_
+   * - g1, ECO with scaled extraction on signoff-lean's routed layout
+     - 2026-12-24
+     - ECO
+     - +0.052 (ECO's extraction)
+     -
+     - +0.150 (ECO's extraction)
+     -
+     -
+     -
+     - `release-1.0 <release-1.0.rst>`_
+   * - release-1.0 (whole sign-off, read registers at their SRAMs)
+     - 2026-12-24
+     - GDS
+     - +0.085 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - not read
+     - 0
+     - 62.5%
+     - `release-1.0 <release-1.0.rst>`_
+   * - h1, tree balance and SRAM advances on sign-off's extraction
+     - 2026-12-24
+     - ECO
+     - +0.053 (ECO's extraction)
+     -
+     - +0.150 (ECO's extraction)
+     -
+     -
+     -
+     - `clock-balance <clock-balance.rst>`_
