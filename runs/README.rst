@@ -269,3 +269,13 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      -
      -
      - `clock-balance <clock-balance.rst>`_
+   * - release-1.1 (sign-off run not ended: DRC running)
+     - 2026-12-24
+     - GDS
+     - +0.018 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - not read
+     - 0
+     - 62.6%
+     - `release-1.1 <release-1.1.rst>`_
