@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The image verifier is one flat hard block for the inspection chip, 3,090 x 2,207 um in the layout of run ``signoff-lean``.
+The image verifier is one flat hard block for the inspection chip, 3,090 x 2,207 um in the layout of release 1.1.
 The chip provides two clocks and two resets, three streaming ports on the core clock, the register ring on its own clock, the scan and test pins, and VDD and VSS through ten TopMetal2 taps.
 The floorplan, the clock plan and the supply grid are given in the specification (Physical plan), and the ports, streams and registers in the interface specification.
 
@@ -384,7 +384,7 @@ Scan test
 
 The block has 16 scan chains, stitched by location after a first placement.
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``ring_clk`` registers.
-In the layout of run ``signoff-lean`` chains 0 to 14 have 1,273 flops each and chain 15 has 548.
+In the layout of release 1.1 chains 0 to 14 have 1,273 or 1,274 flops each and chain 15 has 548.
 The lengths follow each layout, and ``scripts/scan_chains.py`` prints every chain's length and polarity from the final netlist.
 
 Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz.
@@ -416,8 +416,7 @@ A core reset clears the result.
 Power
 -----
 
-Every figure below comes from the sign-off run and the own checks on the layout of run ``signoff-lean``, which is not signed off (see the README).
-A later release run will replace them.
+Every figure below comes from the sign-off run and the own checks on the layout of release 1.1 (see the README), except the peak power, which the release 1.0 run measured on the same RTL and workload.
 
 .. list-table::
    :header-rows: 1
@@ -432,13 +431,13 @@ A later release run will replace them.
      - not measured
      -
    * - static IR drop at peak power, VDD
-     - 0.69% (8.27 mV)
+     - 0.70% (8.38 mV)
      - 1.6% (2% at 1.25 times peak)
    * - static IR drop at peak power, VSS
-     - 0.68% (8.10 mV)
+     - 0.68% (8.16 mV)
      - 1.6% (2% at 1.25 times peak)
    * - supply current density at 1.25 times the IR currents
-     - fails: Metal1 up to 3.10 times the limit (VDD) and 4.19 (VSS), Metal4 1.40 (VDD), Metal5 1.34 (VDD) and 1.11 (VSS), every via and the top metals within it
+     - fails: Metal1 up to 2.78 times the limit (VDD) and 2.83 (VSS), Metal4 1.40 (VDD), Metal5 1.34 (VDD) and 1.11 (VSS), every via and the top metals within it
      - 0.35 of the LEF's DC limit
 
 The current density check is the project's own check and it fails on this layout.
