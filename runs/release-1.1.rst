@@ -24,15 +24,15 @@ Build and run
 - Its ECO was stopped twice for changed SRAM advance settings (run record clock-balance). The clone was brought to ``f20326c``, whose layout inputs up to routing are those of ``9967982``, and ``make final`` ran the ECO and the last stage from 18:48 to 19:32 (43 minutes for the ECO).
 - ``signoff run signoff/image_verifier.toml --record -j 8`` started at 19:33 on that build. During the run the clone was brought to ``a1f6ea6``, which changes only the pending list (the DRC row removed); ``make own-checks`` followed.
 
-When this record was written (22:55), the run had not ended.
+When this record was last written (23:37), the run had not ended.
 27 checks had passed, among them slack (60 of 60 items), clocks, electrical, LVS, routing, antenna, IR, power, gatesim, mutants and equivalence.
 The worst slack in sign-off's timing reports is setup +0.018 ns at slow in func and mbist, against +0.085 ns in release 1.0, and hold +0.079 ns at fast.
 The balanced tree moved the launch and capture clocks of the paths that the ECO then repaired with less room to spare.
 IR drop read VDD 0.70% (8.38 mV) and VSS 0.68% (8.16 mV).
 
 DRC was still running under the 360 minute time-out that patience 2 gives.
-The front-end, back-end and well decks and the extra-rule decks 1, 2 and 5 had ended, with no marker in their reports.
-``extra0`` (started 20:19), ``extra4`` (20:23) and ``extra3`` (21:58) were still running.
+Every deck but ``extra0`` had ended with no marker in its report: the front-end, back-end and well decks and the extra-rule decks 1 to 5 (``extra4`` after about 175 minutes, ``extra3`` after about 80).
+``extra0``, started at 20:19, was still running at 23:37, after 198 minutes.
 Beside the run, the ECO's last part, CI, the views and the own checks used the machine at the same time.
 The run stops with the session, so release 1.1 has no sign-off verdict and ``runs/signoff.csv`` still holds release 1.0's run.
 
