@@ -33,7 +33,7 @@ IR drop read VDD 0.70% (8.38 mV) and VSS 0.68% (8.16 mV).
 DRC was still running under the 360 minute time-out that patience 2 gives.
 Every deck but ``extra0`` had ended with no marker in its report: the front-end, back-end and well decks and the extra-rule decks 1 to 5 (``extra4`` after about 175 minutes, ``extra3`` after about 80).
 ``extra0``, started at 20:19, was still running at 23:37, after 198 minutes.
-Beside the run, the ECO's last part, CI, the views and the own checks used the machine at the same time.
+Beside the run, CI, the views, the layout picture and the own checks used the machine for part of the time.
 The run stops with the session, so release 1.1 has no sign-off verdict and ``runs/signoff.csv`` still holds release 1.0's run.
 
 .. code-block:: text
