@@ -19,12 +19,13 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The tree builder trades skew for slack unless it is bounded
 TREE_ARGS = -max_skew 0.2
 
-# Words: routed database in, database out, prefix of the log and reports. The run fails if the last
-# detailed routing of the repair rounds left a violation.
+# Words: routed database in, database out, prefix of the log and reports, script. The run fails if the
+# last detailed routing of the script left a violation, or if it neither routed nor said "Nothing to route".
 eco_command = ODB_FILE=$(1) OUT_ODB=$(2) REPORT_PREFIX=$(3) PROJECT_ROOT=$(PROJECT_ROOT) \
-  $(ROUTER_TOOL) -exit -no_init -threads $(FLOW_THREADS) tools/eco.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }; \
+  $(ROUTER_TOOL) -exit -no_init -threads $(FLOW_THREADS) $(4) > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }; \
+  if grep -q "^Nothing to route" $(3).log && ! grep -q "DRT-0199" $(3).log; then :; else \
   last=$$(grep "DRT-0199" $(3).log | tail -1 | sed 's/.*= *\([0-9]*\).*/\1/'); \
-  [ "$$last" = "0" ] || { echo "FAIL the ECO's routing ended with '$$last' violations"; exit 1; }
+  [ "$$last" = "0" ] || { echo "FAIL the ECO's routing ended with '$$last' violations"; exit 1; }; fi
 
 # Words: database in, DEF out. The router's database is read by no other tool, so each stage also leaves a DEF.
 def_command = ODB_FILE=$(1) DEF_FILE=$(2) $(ROUTER_TOOL) -exit -no_init flow/write_def.tcl
