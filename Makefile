@@ -31,7 +31,7 @@ define stage
 	fi
 endef
 
-.PHONY: power-reports all synth sim floorplan place cts route eco final picture congestion clock-report print-tools check-floorplan check-route \
+.PHONY: power-reports all synth sim floorplan place cts route eco advance final picture congestion clock-report print-tools check-floorplan check-route \
         equivalence views test-checks early signoff ci ci-function ci-layout versions clean
 
 all: place
@@ -103,7 +103,10 @@ place-run:
 CTS_INPUTS = $(LAYOUT_DIR)/placed.odb $(FLOW_COMMON) flow/clock_tree.tcl flow/clock_nets.tcl flow/sram_clock.tcl flow/clock_arrivals.tcl
 ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/clock_nets.tcl
 ECO_INPUTS = $(LAYOUT_DIR)/routed.odb $(FLOW_COMMON) flow/eco.mk tools/eco.tcl scripts/scale_rules.py flow/clock_nets.tcl flow/via_resistance.tcl flow/sram_clock_routed.tcl flow/sram_outputs.tcl flow/sram_clock_report.tcl flow/clock_arrivals.tcl flow/fastroute.tcl flow/corners.tcl flow/clock_parasitics.tcl flow/clock_balance_routed.tcl flow/sram_trim_cleanup.tcl scripts/extract_spef.tcl
-FINAL_INPUTS = $(LAYOUT_DIR)/eco.odb $(FLOW_COMMON)
+ADVANCE_INPUTS = $(LAYOUT_DIR)/eco.odb $(FLOW_COMMON) flow/eco.mk flow/sram_advance.tcl flow/corners.tcl flow/via_resistance.tcl \
+                 flow/fastroute.tcl flow/clock_arrivals.tcl flow/clock_parasitics.tcl flow/sram_trim_cleanup.tcl \
+                 flow/sram_clock_report.tcl scripts/extract_spef.tcl
+FINAL_INPUTS = $(LAYOUT_DIR)/advance.odb $(FLOW_COMMON)
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),cts-run,$(LAYOUT_DIR)/cts.odb)
@@ -132,12 +135,21 @@ eco: route
 .PHONY: eco-run
 eco-run:
 	python3 scripts/scale_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules $(ECO_RULES) $(ECO_CAP_SCALE)
-	$(call eco_command,$(LAYOUT_DIR)/routed.odb,$(LAYOUT_DIR)/eco.odb,$(LAYOUT_DIR)/eco)
+	$(call eco_command,$(LAYOUT_DIR)/routed.odb,$(LAYOUT_DIR)/eco.odb,$(LAYOUT_DIR)/eco,tools/eco.tcl)
 	grep "^before:\|^after:" $(LAYOUT_DIR)/eco.log
-	cp $(LAYOUT_DIR)/eco.odb $(RESULTS)/5_route.odb
-	$(call netlist_command,$(LAYOUT_DIR)/eco.odb,$(LAYOUT_DIR)/eco.v)
 
-final: eco
+# SRAM clock advances read again after the ECO's data repair, and mended by one step where they left the range
+advance: eco
+	$(call stage,advance,$(ADVANCE_INPUTS),advance-run,$(LAYOUT_DIR)/advance.odb)
+
+.PHONY: advance-run
+advance-run:
+	$(call eco_command,$(LAYOUT_DIR)/eco.odb,$(LAYOUT_DIR)/advance.odb,$(LAYOUT_DIR)/advance,flow/sram_advance.tcl)
+	grep "^u_.*A_CLK: advance\|^SRAM advance edits\|^Tree of clk" $(LAYOUT_DIR)/advance.log
+	cp $(LAYOUT_DIR)/advance.odb $(RESULTS)/5_route.odb
+	$(call netlist_command,$(LAYOUT_DIR)/advance.odb,$(LAYOUT_DIR)/advance.v)
+
+final: advance
 	$(call stage,final,$(FINAL_INPUTS),final-run,$(LAYOUT_DIR)/final.gds)
 
 .PHONY: final-run
@@ -294,14 +306,14 @@ check-floorplan:
 	python3 scripts/check_floorplan.py $(LAYOUT_DIR)/placed.def
 
 # Macros, supplies, wires, router violations, constraints and slack of the routed layout
-check-route: eco
-	$(call route_check_command,$(LAYOUT_DIR)/eco.odb,$(LAYOUT_DIR)/route_check.txt,$(LAYOUT_DIR)/route_setup.txt,$(LAYOUT_DIR)/route_check.log)
+check-route: advance
+	$(call route_check_command,$(LAYOUT_DIR)/advance.odb,$(LAYOUT_DIR)/route_check.txt,$(LAYOUT_DIR)/route_setup.txt,$(LAYOUT_DIR)/route_check.log)
 	python3 flow/check_route.py --summary $(LAYOUT_DIR)/route_check.txt --setup $(LAYOUT_DIR)/route_setup.txt \
 	  --log $(LAYOUT_DIR)/route_check.log --drc $(REPORTS)/5_route_drc.rpt
 
 # The routed netlist against the RTL, scan held off
-equivalence: eco
-	$(call equiv_command,$(LAYOUT_DIR)/eco.v,$(SYNTH_DIR)/stages,build/equivalence,$(FILE_LIST))
+equivalence: advance
+	$(call equiv_command,$(LAYOUT_DIR)/advance.v,$(SYNTH_DIR)/stages,build/equivalence,$(FILE_LIST))
 
 # The reference layout must pass, and each broken copy must fail with its own finding
 test-checks:
