@@ -6,7 +6,8 @@ stage=$2
 shift 2
 stamps=${STAMP_DIR:-build/stamps}
 
-digest=$(sha256sum "$@" | sha256sum | cut -d' ' -f1)
+# Paths below the project count from its root, so that a stamp holds in any clone of it
+digest=$(sha256sum "$@" | sed "s|  $PWD/|  |" | sha256sum | cut -d' ' -f1)
 
 case $action in
   check)
