@@ -1,11 +1,12 @@
 #!/bin/bash
-# Usage: equivalence.sh NETLIST STAGES WORK FILE_LIST
+# Usage: [SYNTHESIZED=NETLIST] equivalence.sh NETLIST STAGES WORK FILE_LIST
 set -euo pipefail
 
-netlist=$(realpath "$1")
-stages=$(realpath "$2")
+netlist=$(realpath -e "$1")
+stages=$(realpath -e "$2")
 work=$(realpath -m "$3")
 file_list=$4
+synthesized=${SYNTHESIZED:+$(realpath -e "$SYNTHESIZED")}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 cell_lib=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 sram_libs=()
@@ -16,32 +17,35 @@ library_options=()
 for library in "$cell_lib" "${sram_libs[@]}"; do
   library_options+=(--lib "$library")
 done
+library_list=$(printf "'%s', " "$cell_lib" "${sram_libs[@]}" | sed 's/, $//')
 
-# INPUTS
+# The scan outputs carry the chains, which neither the reference nor the synthesized netlist has
+hide_scan_out() {
+  perl -0pe 's/(module\s+image_verifier\s*\([^;]*?)\s*,?\s*\bscan_out\b(\s*[,)])/$1$2/; s/^(\s*)output\s*\[15:0\]\s*scan_out;/$1wire [15:0] scan_out;/m' \
+    "$1" > "$2"
+}
+
+# AGAINST THE RTL
 # eqcheck refuses links and inputs in its own folder, so everything sits one folder below the real work path.
-
-rm -rf "$work"
-mkdir -p "$work/ref" "$work/net"
-cp -r "$stages" "$work/stages"
-
-gatesyn ref --top image_verifier "${library_options[@]}" \
-  --remove-port scan_out --findings "$work/ref/findings.txt" \
-  -o "$work/ref/image_verifier.v" $(cat "$file_list") > "$work/ref.log" 2>&1
-
-# The scan outputs carry the chains, which the reference does not have
-perl -0pe 's/(module\s+image_verifier\s*\([^;]*?)\s*,?\s*\bscan_out\b(\s*[,)])/$1$2/; s/^(\s*)output\s*\[15:0\]\s*scan_out;/$1wire [15:0] scan_out;/m' \
-  "$netlist" > "$work/net/image_verifier.v"
-
-# JOB
 # Two clocks, so the control rule is off, and scan is held off so the chains read as the functional paths.
 
-cat > "$work/job.yaml" <<EOF
+prove_against_rtl() {
+  local folder=$1 candidate=$2
+  mkdir -p "$folder/ref" "$folder/net"
+  cp -r "$stages" "$folder/stages"
+
+  gatesyn ref --top image_verifier "${library_options[@]}" \
+    --remove-port scan_out --findings "$folder/ref/findings.txt" \
+    -o "$folder/ref/image_verifier.v" $(cat "$file_list") > "$folder/ref.log" 2>&1
+  hide_scan_out "$candidate" "$folder/net/image_verifier.v"
+
+  cat > "$folder/job.yaml" <<EOF
 input_paths:
   - ['ref/image_verifier.v', 'ref/image_verifier.v.boxes']
   - ['net/image_verifier.v', 'ref/image_verifier.v.boxes']
 verilog_design1_top: 'image_verifier'
 verilog_design2_top: 'image_verifier'
-liberty_files: ['$cell_lib', $(printf "'%s', " "${sram_libs[@]}" | sed 's/, $//')]
+liberty_files: [$library_list]
 mode: replace
 golden_x: dont_care
 coarse_cells: true
@@ -55,5 +59,43 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
 
-cd "$work"
-eqcheck --config job.yaml
+  (cd "$folder" && eqcheck --config job.yaml)
+}
+
+# AGAINST THE SYNTHESIZED NETLIST
+# The layout keeps every register and clock gate by name, so the two netlists pair register by register.
+
+prove_against_synthesized() {
+  local folder=$1
+  mkdir -p "$folder/synthesized" "$folder/net"
+  hide_scan_out "$synthesized" "$folder/synthesized/image_verifier.v"
+  hide_scan_out "$netlist" "$folder/net/image_verifier.v"
+
+  cat > "$folder/job.yaml" <<EOF
+input_paths:
+  - ['synthesized/image_verifier.v']
+  - ['net/image_verifier.v']
+verilog_design1_top: 'image_verifier'
+verilog_design2_top: 'image_verifier'
+liberty_files: [$library_list]
+registers: paired
+mode: strict
+clock: ['clk', 'ring_clk']
+control_rule: off
+constants: {scan_en: 0}
+threads: ${THREADS:-2}
+budget_wall_s: 3600
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+EOF
+
+  (cd "$folder" && eqcheck --config job.yaml)
+}
+
+rm -rf "$work"
+if [[ -z $synthesized ]]; then
+  prove_against_rtl "$work" "$netlist"
+else
+  prove_against_synthesized "$work/layout"
+  prove_against_rtl "$work/synthesis" "$synthesized"
+fi
