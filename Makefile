@@ -311,9 +311,9 @@ check-route: advance
 	python3 flow/check_route.py --summary $(LAYOUT_DIR)/route_check.txt --setup $(LAYOUT_DIR)/route_setup.txt \
 	  --log $(LAYOUT_DIR)/route_check.log --drc $(REPORTS)/5_route_drc.rpt
 
-# The routed netlist against the RTL, scan held off
+# The last repaired netlist against the synthesized netlist register by register, and that against the RTL
 equivalence: advance
-	$(call equiv_command,$(LAYOUT_DIR)/advance.v,$(SYNTH_DIR)/stages,build/equivalence,$(FILE_LIST))
+	SYNTHESIZED=$(NETLIST) $(call equiv_command,$(LAYOUT_DIR)/advance.v,$(SYNTH_DIR)/stages,build/equivalence,$(FILE_LIST))
 
 # The reference layout must pass, and each broken copy must fail with its own finding
 test-checks:
@@ -387,12 +387,12 @@ check-routed: route
 	python3 flow/check_route.py --summary $(LAYOUT_DIR)/routed_check.txt --setup $(LAYOUT_DIR)/routed_setup.txt \
 	  --log $(LAYOUT_DIR)/routed_check.log --drc $(REPORTS)/5_route_drc.rpt --slack-key routed-slack
 
-# The synthesized and the routed netlists against the RTL, scan held off
+# The synthesized netlist against the RTL, and the routed netlist through it, scan held off
 equivalence-synth: synth
 	$(call equiv_command,$(NETLIST),$(SYNTH_DIR)/stages,build/equivalence_synth,$(FILE_LIST))
 
 equivalence-routed: route
-	$(call equiv_command,$(LAYOUT_DIR)/routed.v,$(SYNTH_DIR)/stages,build/equivalence_routed,$(FILE_LIST))
+	SYNTHESIZED=$(NETLIST) $(call equiv_command,$(LAYOUT_DIR)/routed.v,$(SYNTH_DIR)/stages,build/equivalence_routed,$(FILE_LIST))
 
 # The layout after the ECO, checked before a release
 release-checks:
