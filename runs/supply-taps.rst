@@ -53,8 +53,18 @@ That takes a quarter off the worst VDD figures and leaves VSS as it was.
 Putting VDD west at the south tap at 1/6 lets the south taps grow to 1,000 um, but leaves the west SRAM column without a VSS tap, and VSS then drops 2.16%.
 Longer taps alone cannot clear a limit that is missed by a factor of 2.5.
 
+Wider Metal5 along the tap edges
+--------------------------------
+
+In a fourth estimate on the same placed database, the 1 um Metal5 straps within 500 um of the south and north edges (62 of them) were moved onto a rail of their own net and widened to 5.6 um after the grid was built, with the release 1.2 taps.
+Centred on a rail of its own net, such a strap keeps 0.7 um from the other net's rail stacks, where a strap midway between two rails can grow only to about 2.4 um.
+Drop fell to 1.00% (VDD) and 0.76% (VSS), and the worst figures to 1.11 / 1.36 on VDD and 0.80 / 0.78 on VSS (Metal1 / Metal5).
+The worst VDD Metal5 item is then a 3 um strap of an SRAM's grid beside the south tap at 5/6, and the worst Metal1 item the lowest rail under the south tap at 1/6, which no Metal5 strap covers.
+This too takes only a quarter off: the rails' share of the sideways current falls far less than the conductance ratio alone predicts, and why was not found.
+
 What follows
 ------------
 
-The sideways current must move off the rails into wide metal along the two tap edges: Metal5 straps of about 6 um a net in every 49 um within 500 um of those edges would take the rails' share from two thirds to about a quarter, or the taps must feed every strap.
-Either changes the floorplan stage and needs a full rebuild and sign-off run, which was not made here.
+By the conductance ratio, Metal5 straps of about 6 um a net in every 49 um along the tap edges would take the rails' share from two thirds to about a quarter, but the estimate above gained a quarter, not the factor of 2.5 that the check needs.
+The next step is to read the rail currents of such a grid in a sign-off IR run rather than in the estimate, and to combine it with the longer taps.
+Each step changes the floorplan stage and needs a full rebuild and sign-off run, which were not made here.
