@@ -60,11 +60,12 @@ In a fourth estimate on the same placed database, the 1 um Metal5 straps within 
 Centred on a rail of its own net, such a strap keeps 0.7 um from the other net's rail stacks, where a strap midway between two rails can grow only to about 2.4 um.
 Drop fell to 1.00% (VDD) and 0.76% (VSS), and the worst figures to 1.11 / 1.36 on VDD and 0.80 / 0.78 on VSS (Metal1 / Metal5).
 The worst VDD Metal5 item is then a 3 um strap of an SRAM's grid beside the south tap at 5/6, and the worst Metal1 item the lowest rail under the south tap at 1/6, which no Metal5 strap covers.
-This too takes only a quarter off: the rails' share of the sideways current falls far less than the conductance ratio alone predicts, and why was not found.
+The worst figure falls by only a quarter, but the count of rail segments over the limit in the estimate falls from 44 to 4 on VDD, and the four left are on the two rails below the first Metal5 strap under the south taps (y = 15.12 and 22.68 um), which the band's straps do not reach.
+A pair of 3.2 um Metal5 straps on those outermost rails, added to the grid definition, stops the grid generator with PDN-0179: it reports the whole band from the core edge to the first inner strap (y = 11.1 to 26.7 um at the south, 2,177.1 to 2,196.4 um at the north) as a Metal1 channel that it cannot repair for either net.
 
 What follows
 ------------
 
-By the conductance ratio, Metal5 straps of about 6 um a net in every 49 um along the tap edges would take the rails' share from two thirds to about a quarter, but the estimate above gained a quarter, not the factor of 2.5 that the check needs.
-The next step is to read the rail currents of such a grid in a sign-off IR run rather than in the estimate, and to combine it with the longer taps.
+Wide Metal5 straps on their own net's rails along the tap edges clear most of the rails in the estimate.
+The next steps are to cover the outermost rails as well, placed after the grid generator as the band's straps are, with their own vias to TopMetal1, and to read the rail currents of that grid in a sign-off IR run, whose mesh is finer than the estimate's.
 Each step changes the floorplan stage and needs a full rebuild and sign-off run, which were not made here.
