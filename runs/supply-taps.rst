@@ -67,5 +67,49 @@ What follows
 ------------
 
 Wide Metal5 straps on their own net's rails along the tap edges clear most of the rails in the estimate.
-The next steps are to cover the outermost rails as well, placed after the grid generator as the band's straps are, with their own vias to TopMetal1, and to read the rail currents of that grid in a sign-off IR run, whose mesh is finer than the estimate's.
-Each step changes the floorplan stage and needs a full rebuild and sign-off run, which were not made here.
+
+Trial layout read by sign-off's IR analysis
+-------------------------------------------
+
+We then built a trial layout from synthesis to detailed routing (no ECO) in a scratch clone, with three grid changes drawn after the grid generator:
+
+- the 1 um Metal5 straps within 600 um of the south and north edges (93 of them) moved onto a rail of their own net and widened to 5.6 um;
+- 3.2 um Metal5 straps on the second and third rail from each edge, cut around the macros and their halo, with a via to every TopMetal1 strap of their net;
+- 6 um SRAM grid straps on the macros along the two edges, 3 um on the others.
+
+Global routing ended with overflow warnings like release 1.2's, and detailed routing reached no violation before its last pass, which then reported 1,440 cut shorts on TopVia1: the added vias stand on the rail stacks that already join those rails to TopMetal1, and are not needed.
+``signoff run --only power,ir`` on the routed DEF, then the own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - trial
+   * - power
+     - 281 mW
+     - 277.7 mW
+   * - IR drop, VDD / VSS
+     - 0.70% / 0.68%
+     - 0.50% / 0.57%
+   * - Metal1, VDD
+     - 2.78 (1,232 items)
+     - 2.29 (214 items)
+   * - Metal1, VSS
+     - 2.83 (731 items)
+     - 2.22 (149 items)
+   * - Metal4, worst
+     - 1.40
+     - 0.88
+   * - Metal5, worst
+     - 1.34
+     - 0.94
+   * - TopVia1, worst
+     - under 1
+     - 1.00, on an added via
+
+Metal4 and Metal5 now pass, and the Metal1 items fall to a sixth, but the worst Metal1 figures stay above two.
+The worst VDD items lie 64 um below the north edge around the west end of the north VDD tap at 1/4 (x = 240 to 340 um), and the worst VSS items 250 um below the north edge near x = 560 um, between the VSS taps of the south edge (45 to 511 um) and the north edge (774 to 1,244 um), where no tap feeds the VSS straps.
+The next steps are to drop the added vias, reach the straps that no tap feeds from either edge, and judge the grid again with a sign-off IR run.
+Each step changes the floorplan stage and needs a full rebuild, an ECO and a whole sign-off run, none of which were made for the trial.
+The trial's grid scripts and the estimate variants were scratch files and are not in the repository, so ``make`` does not rebuild the figures of this record.
