@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The image verifier is one flat hard block for the inspection chip, 3,090 x 2,207 um in the layout of release 1.1.
+The image verifier is one flat hard block for the inspection chip, 3,090 x 2,207 um in the layout of release 1.2.
 The chip provides two clocks and two resets, three streaming ports on the core clock, the register ring on its own clock, the scan and test pins, and VDD and VSS through ten TopMetal2 taps.
 The floorplan, the clock plan and the supply grid are given in the specification (Physical plan), and the ports, streams and registers in the interface specification.
 
@@ -384,7 +384,7 @@ Scan test
 
 The block has 16 scan chains, stitched by location after a first placement.
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``ring_clk`` registers.
-In the layout of release 1.1 chains 0 to 14 have 1,273 or 1,274 flops each and chain 15 has 548.
+In the layout of release 1.2 chains 0 to 14 have 1,273 or 1,274 flops each and chain 15 has 548.
 The lengths follow each layout, and ``scripts/scan_chains.py`` prints every chain's length and polarity from the final netlist.
 
 Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz.
@@ -416,7 +416,7 @@ A core reset clears the result.
 Power
 -----
 
-Every figure below comes from the sign-off run and the own checks on the layout of release 1.1 (see the README), except the peak power, which the release 1.0 run measured on the same RTL and workload.
+Every figure below comes from the sign-off run and the own checks on the layout of release 1.2 (see the README), except the peak power, which the release 1.0 run measured on the same RTL and workload.
 
 .. list-table::
    :header-rows: 1
@@ -441,7 +441,7 @@ Every figure below comes from the sign-off run and the own checks on the layout 
      - 0.35 of the LEF's DC limit
 
 The current density check is the project's own check and it fails on this layout.
-The worst items are cell supply-pin fingers and the rails at the top and bottom rows, and the 1 um Metal5 straps beside the strap under the south tap at 1/6.
+The worst items are rails and cell supply-pin fingers within about 500 um of the south and north edges, which carry the sideways current from the straps under the taps to those that no tap covers, and the 1 um Metal5 straps beside the strap under the south tap at 1/6.
 This is open and is kept in the pending list of the sign-off configuration.
 
 At 1.2 V the peak power is a current of about 234 mA in each rail.

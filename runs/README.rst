@@ -269,7 +269,7 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      -
      -
      - `clock-balance <clock-balance.rst>`_
-   * - release-1.1 (sign-off run not ended: DRC running)
+   * - release-1.1 (sign-off run stopped with the session during DRC)
      - 2026-12-24
      - GDS
      - +0.018 (sign-off)
@@ -279,3 +279,23 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - 62.6%
      - `release-1.1 <release-1.1.rst>`_
+   * - supply grid trial: Metal5 band on its own rails, outermost rails, 6 um edge SRAM straps
+     - 2026-12-25
+     - detailed routing
+     - not read
+     -
+     - not read
+     - warnings as release-1.2's
+     - 1,440 cut shorts of added supply vias
+     - not read
+     - `supply-taps <supply-taps.rst>`_
+   * - release-1.2 (advance stage after the ECO)
+     - 2026-12-25
+     - GDS
+     - +0.018 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - not read
+     - 0
+     - 62.6%
+     - `release-1.2 <release-1.2.rst>`_
