@@ -36,7 +36,7 @@ Build and run
 - ``make check-clock-tree`` passed at every corner, and the clone was brought to ``56c5983``, which changes only the pending list (the clock tree and DRC rows removed).
 - ``signoff run signoff/image_verifier.toml --record -j 8`` started at 02:25. During its DRC, CI at nice 19, the own checks, the views, grid estimates and a trial layout with its power and IR analysis (run record supply-taps) at nice 10 shared the machine, with at most about ten cores busy beside the decks.
 
-When this record was written (07:20), the run had not ended.
+When this record was written (07:00), the run had not ended.
 27 checks had passed, among them slack (60 of 60 items), clocks, electrical, LVS, routing, antenna, IR, power, gatesim, mutants, equivalence and the RTL against the netlist.
 The worst slack in sign-off's timing reports is setup +0.018 ns at slow in func and mbist, on an edge store SRAM's read path as in release 1.1, and hold +0.079 ns at fast.
 IR drop read VDD 0.70% (8.38 mV) and VSS 0.68% (8.16 mV).
