@@ -416,7 +416,7 @@ A core reset clears the result.
 Power
 -----
 
-Every figure below comes from the sign-off run and the own checks on the layout of release 1.2 (see the README), except the peak power, which the release 1.0 run measured on the same RTL and workload.
+Every figure below comes from the sign-off run and the own checks on the layout of release 1.2 (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -425,7 +425,7 @@ Every figure below comes from the sign-off run and the own checks on the layout 
      - value
      - limit
    * - peak power, ``func``, in a window of 1,000 cycles inside a block-row search
-     - 281 mW
+     - 282.7 mW
      -
    * - typical power
      - not measured
@@ -444,7 +444,7 @@ The current density check is the project's own check and it fails on this layout
 The worst items are rails and cell supply-pin fingers within about 500 um of the south and north edges, which carry the sideways current from the straps under the taps to those that no tap covers, and the 1 um Metal5 straps beside the strap under the south tap at 1/6.
 This is open and is kept in the pending list of the sign-off configuration.
 
-At 1.2 V the peak power is a current of about 234 mA in each rail.
+At 1.2 V the peak power is a current of about 236 mA in each rail.
 The block's drop was analysed with each tap as an ideal source, so the chip's own drop up to the taps adds to it, and the chip's budget must leave room for the block's 2%.
 
 Hand-off views

@@ -2,7 +2,7 @@ Release 1.2
 ===========
 
 Release 1.2 is release 1.1's layout with one more stage after the ECO, which reads the SRAM clock advances again once the data repair is done and mends any that left their range.
-It is judged by a whole sign-off run with ``--record`` on a machine otherwise quiet during its DRC, and by the own checks.
+It is judged by a whole sign-off run with ``--record``, which reads ``SIGNOFF PASS``, and by the own checks, which pass but for supply current density.
 
 .. image:: release-1.2.png
    :width: 600
@@ -36,13 +36,12 @@ Build and run
 - ``make check-clock-tree`` passed at every corner, and the clone was brought to ``56c5983``, which changes only the pending list (the clock tree and DRC rows removed).
 - ``signoff run signoff/image_verifier.toml --record -j 8`` started at 02:25. During its DRC, CI at nice 19, the own checks, the views, grid estimates and a trial layout with its power and IR analysis (run record supply-taps) at nice 10 shared the machine, with at most about ten cores busy beside the decks.
 
-When this record was written (07:00), the run had not ended.
-27 checks had passed, among them slack (60 of 60 items), clocks, electrical, LVS, routing, antenna, IR, power, gatesim, mutants, equivalence and the RTL against the netlist.
+The run ended at 07:43 with ``SIGNOFF PASS``: 29 checks passed and five had nothing to judge (frozen, rebuilt, levels, faults, and the record, whose 20 figures went to ``runs/signoff.csv``).
 The worst slack in sign-off's timing reports is setup +0.018 ns at slow in func and mbist, on an edge store SRAM's read path as in release 1.1, and hold +0.079 ns at fast.
-IR drop read VDD 0.70% (8.38 mV) and VSS 0.68% (8.16 mV).
+Peak power read 282.7 mW in the workload window (553,685 to 561,497 ns), with IR drop VDD 0.70% (8.38 mV) and VSS 0.68% (8.16 mV).
 
-Every DRC deck but ``extra0`` had ended with no marker in its report: the front-end, back-end and well decks and the extra-rule decks 1 to 5.
-``extra0``, started at 03:12, was still running, alone, under the 360 minute time-out of patience 2.
+Every DRC deck ended with no marker in its report.
+``extra0``, the last, ran from 03:12 to about 07:40, four and a half hours, under the 360 minute time-out of patience 2; the DRC check took 18,812 s of the run.
 
 .. code-block:: text
 
@@ -53,6 +52,9 @@ Every DRC deck but ``extra0`` had ended with no marker in its report: the front-
    PASS  ir           2 of 2 items passed, 4482 s
    PASS  mutants      2 of 2 items passed, 5373 s
    PASS  rtl          7 of 7 items passed, 5394 s
+   PASS  drc          3 of 3 items passed, 18812 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS image_verifier: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Own checks
 ----------
@@ -121,6 +123,7 @@ Its routed-layout check read setup -0.817 ns at slow before the ECO (listed as `
 What failed or went unchecked
 -----------------------------
 
-- Supply current density fails as in release 1.1 (pending list, run record supply-taps).
+- Supply current density fails as in release 1.1 (pending list, run record supply-taps), so the block is not signed off.
+- ``make power-reports`` on this build: peak power 282.7 mW, IR drop pass on both nets, clock trunk rule pass, current density FAIL.
 - Deposit capacity: a line of 256 active edges with one shallow edge still overruns (pending list, design review).
 - The views' timing models were not compared with sign-off's timing, and the LEF was not tried in a chip-level router.
