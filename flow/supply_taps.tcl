@@ -1,3 +1,4 @@
+source $::env(PROJECT_ROOT)/flow/supply_edges.tcl
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -6,18 +7,25 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
 # TAP WINDOWS
-# Five taps per supply: the south edge at 1/6, 1/2 and 5/6 of the width, the north edge at 1/4 and 1/2.
-# VDD lies west of each centre and VSS east, except at 1/6 on the south edge, where VSS lies west over the
-# SRAM column and VDD reaches that column from its north tap. Each tap is 470 um long and lands on about
-# eight straps of its net, which spreads its current before it has to turn east-west.
+# Five taps per supply: the south edge at 1/6, 1/2 and 5/6 of the width, the north edge at 1/4 and 1/2. The
+# two taps of a position sit side by side, one each side of its centre. A tap grows from the centre until it
+# is 510 um long at the south edge and 760 um at the north, or until it comes within 10 um of the next tap of
+# its net on that edge, so that it lands on as many straps of its net as it can: a strap that no tap covers
+# draws its current sideways (run record supply-taps). The net west of each centre is chosen so that each net's
+# taps at the two edges leave the fewest straps uncovered: VSS west at 1/6 (over the west SRAM column) and at
+# 1/2 on the south edge, VDD west at 5/6 and at both north positions. VDD then misses the straps east of the
+# south tap at 5/6, and VSS those between its taps at 1/6 south and 1/4 north and between 1/2 north and 5/6
+# south.
 
-set tap_length 470.0
+array set tap_length {south 510.0 north 760.0}
 set tap_gap 4.0
-set south {}
-set north {}
-foreach fraction {0.1666667 0.5 0.8333333} { lappend south [expr {$fraction * $die_width}] }
-foreach fraction {0.25 0.5} { lappend north [expr {$fraction * $die_width}] }
+set tap_apart 10.0
+array set centres [list south [list 0.1666667 0.5 0.8333333] north [list 0.25 0.5]]
+array set west_net {south {VSS VSS VDD} north {VDD VDD}}
 set half_height [expr {$die_height / 2.0}]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
 
 set top_metal2 [$tech findLayer TopMetal2]
 # Tap edges at a sixth of the width fall between grid points, which the router flags as off grid
@@ -27,14 +35,27 @@ set tapped 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   foreach edge {south north} {
-    set windows($edge) {}
-    foreach centre [set $edge] {
-      set side [expr {$net_name eq "VDD" ? -1 : 1}]
-      if {$edge eq "south" && $centre < $die_width / 3} { set side [expr {-$side}] }
+    set spans {}
+    foreach fraction $centres($edge) west [set west_net($edge)] {
+      set centre [expr {$fraction * $die_width}]
+      set side [expr {$net_name eq $west ? -1 : 1}]
       set near [expr {$centre + $side * $tap_gap / 2}]
-      set far [expr {$centre + $side * ($tap_gap / 2 + $tap_length)}]
-      lappend windows($edge) [list [expr {min($near, $far)}] [expr {max($near, $far)}]]
+      set far [expr {$centre + $side * ($tap_gap / 2 + $tap_length($edge))}]
+      lappend spans [list [expr {max($core_left, min($near, $far))}] [expr {min($core_right, max($near, $far))}]]
     }
+    set spans [lsort -real -index 0 $spans]
+    # Neighbouring taps of one net share the room between them
+    for {set i 1} {$i < [llength $spans]} {incr i} {
+      lassign [lindex $spans [expr {$i - 1}]] left_start left_end
+      lassign [lindex $spans $i] right_start right_end
+      if {$right_start - $left_end < $tap_apart} {
+        set middle [expr {($left_end + $right_start) / 2.0}]
+        lset spans [expr {$i - 1}] 1 [expr {$middle - $tap_apart / 2}]
+        lset spans $i 0 [expr {$middle + $tap_apart / 2}]
+      }
+    }
+    set windows($edge) $spans
+    foreach span $spans { puts [format "Tap %s %s: %.1f to %.1f um" $net_name $edge {*}$span] }
   }
 
   # Cut the TopMetal2 straps down to the windows and drop the vias under the cut parts
