@@ -89,6 +89,7 @@ puts "Vias to TopMetal1 moved inside the widened straps: $shifted"
 # would stand on a stack's cuts.
 
 set outer_width [expr {round(3.2 * $dbu)}]
+set grid [expr {max(1, [$tech getManufacturingGrid])}]
 set halo [expr {round(2.0 * $dbu)}]
 set outer 0
 set all [lsort -integer [concat $rails(VDD) $rails(VSS)]]
@@ -111,13 +112,15 @@ foreach net_name {VDD VSS} {
       if {[$box getTechLayer] ne $metal5 || [$box yMin] - $halo > $high || [$box yMax] + $halo < $low} continue
       lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
     }
+    # Piece ends keep to the manufacturing grid, which the keep-out's edge does not
     set start [$core xMin]
     foreach span [lsort -integer -index 0 $blocked] {
-      if {[lindex $span 0] > $start} {
-        odb::dbSBox_create $swire $metal5 $start $low [lindex $span 0] $high STRIPE
+      set end [expr {[lindex $span 0] / $grid * $grid}]
+      if {$end > $start} {
+        odb::dbSBox_create $swire $metal5 $start $low $end $high STRIPE
         incr outer
       }
-      set start [expr {max($start, [lindex $span 1])}]
+      set start [expr {max($start, ([lindex $span 1] + $grid - 1) / $grid * $grid)}]
     }
     if {$start < [$core xMax]} {
       odb::dbSBox_create $swire $metal5 $start $low [$core xMax] $high STRIPE
