@@ -68,13 +68,15 @@ def main():
             target = x0 + share * width
             pair = {}
             for net in SUPPLY_NETS:
-                near = [rect for rect in taps.get(net, [])
-                        if abs((rect[0] + rect[2]) / 2 - target) < width / 12
-                        and (rect[1] - y0 < EDGE_BAND if edge == "south" else y1 - rect[3] < EDGE_BAND)]
-                if len(near) != 1:
-                    failures.append(f"{net} has {len(near)} taps near {share:.3f} of the width on the {edge} edge")
+                # A pair's taps end beside its centre, however long they run: the tap of each net that comes
+                # nearest the centre, within the pair gap, belongs to the pair
+                near = sorted((max(rect[0] - target, target - rect[2], 0.0), rect) for rect in taps.get(net, [])
+                              if (rect[1] - y0 < EDGE_BAND if edge == "south" else y1 - rect[3] < EDGE_BAND))
+                near = [item for item in near if item[0] <= PAIR_GAP]
+                if not near:
+                    failures.append(f"{net} has no tap within {PAIR_GAP} um of {share:.3f} of the width on the {edge} edge")
                     continue
-                pair[net] = near[0]
+                pair[net] = near[0][1]
             if len(pair) != 2:
                 print(f"{edge:>5} {share:6.3f} {target:9.2f} {'-':>11}")
                 continue
