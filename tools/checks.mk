@@ -181,3 +181,4 @@ test-own-checks: $(CHECK_DIR)/case.v $(CHECK_DIR)/cells.v
 	@$(call expect_failure,em_narrow_finger,python3 scripts/check_supply_em.py tests/cases/em_narrow_finger tests/cases/em_finger.def,items on Metal1 are over the limit)
 	@$(call expect_pass,taps_reference,python3 scripts/check_taps.py tests/cases/taps_reference.def)
 	@$(call expect_failure,taps_vdd_north_moved,python3 scripts/check_taps.py tests/cases/taps_vdd_north_moved.def,north pair at 0.500 of the width is centred at 1585.00)
+	@$(call expect_failure,taps_vdd_north_short,python3 scripts/check_taps.py tests/cases/taps_vdd_north_short.def,VDD has no tap within 20.0 um of 0.250 of the width on the north edge)
