@@ -123,49 +123,53 @@ The scan ports carry nothing in function and self-test, and their 1 ns budget on
 Supply taps
 -----------
 
-Each supply net enters through exactly five TopMetal2 taps, each 470 x 20 um.
-The taps sit in pairs, VDD and VSS side by side 4 um apart with the pair centred on its position: three pairs on the south edge at 1/6, 1/2 and 5/6 of the width and two on the north edge at 1/4 and 1/2.
-VDD is west in every pair except the south pair at 1/6, where VSS is west over the SRAM column.
+Each supply net enters through exactly five TopMetal2 taps, each 20 um tall.
+The taps sit in pairs, VDD and VSS side by side 4 um apart, one each side of the pair's position: three pairs on the south edge at 1/6, 1/2 and 5/6 of the width and two on the north edge at 1/4 and 1/2.
+A tap runs from its pair's centre for 510 um on the south edge and 760 um on the north edge, or until it comes within 10 um of the next tap of its net on that edge or reaches the core edge.
+VSS is west of the centre at 1/6 (over the west SRAM column) and 1/2 on the south edge, VDD at 5/6 on the south edge and at both north positions.
+That choice leaves the fewest TopMetal1 straps that no tap of their net covers at either edge: VDD east of 2,573 um, VSS from 513 to 774 um and from 2,307 to 2,577 um.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - position
-     - centre (um)
+     - pair centre (um)
      - VDD x (um)
      - VSS x (um)
    * - south
      - 1/6
-     - 515.0
-     - 517.0 to 987.0
-     - 43.0 to 513.0
+     - 518.5
+     - 517.0 to 1,027.0
+     - 10.1 to 513.0
    * - south
      - 1/2
-     - 1,545.0
-     - 1,073.0 to 1,543.0
-     - 1,547.0 to 2,017.0
+     - 1,544.0
+     - 1,547.0 to 2,055.0
+     - 1,033.0 to 1,543.0
    * - south
      - 5/6
-     - 2,575.0
-     - 2,103.0 to 2,573.0
-     - 2,577.0 to 3,047.0
+     - 2,572.3
+     - 2,065.0 to 2,573.0
+     - 2,577.0 to 3,079.7
    * - north
      - 1/4
      - 772.5
-     - 300.5 to 770.5
-     - 774.5 to 1,244.5
+     - 10.5 to 770.5
+     - 774.5 to 1,534.5
    * - north
      - 1/2
      - 1,545.0
-     - 1,073.0 to 1,543.0
-     - 1,547.0 to 2,017.0
+     - 783.0 to 1,543.0
+     - 1,547.0 to 2,307.0
+
+The pair at 1/6 on the south edge and the one at 5/6 end at the core edge on their outer side, so their centres lie 3.5 um east and 2.7 um west of their positions.
 
 The taps are cut from two TopMetal2 straps along each edge, 20 um wide and 4 um apart, the outer one 5 um inside the core edge.
 On the south edge they lie between y = 15.08 and 59.08 um, and on the north edge between y = 2,147.92 and 2,191.92 um.
 Which of the two tracks a net takes is left to the grid generator, and the LEF gives each tap's rectangle.
 
-The chip's grid must cover each tap with its own TopMetal2 of the same net along the full 470 um, because the block's sign-off feeds each net over the whole area of its taps.
+The chip's grid must cover each tap with its own TopMetal2 of the same net along its full length, because the block's sign-off feeds each net over the whole area of its taps.
 No other connection to the block's supply exists, and the chip's TopMetal2 of one net must stay clear of the other net's taps.
 
 Clocks and resets
