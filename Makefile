@@ -258,7 +258,7 @@ test-view-checks:
 	done
 	@$(call expect_failure,view_lef_pin_removed,$(call lef_check,$(VIEW_CASES)/view_lef_pin_removed.lef,$(VIEWS_DIR)/image_verifier.v),port camera_data[0] of the netlist has no pin)
 	@$(call expect_failure,view_lef_direction_flipped,$(call lef_check,$(VIEW_CASES)/view_lef_direction_flipped.lef,$(VIEWS_DIR)/image_verifier.v),pin defect_valid is INPUT in the LEF and OUTPUT in the netlist)
-	@$(call expect_failure,view_lef_tap_moved,$(call lef_check,$(VIEW_CASES)/view_lef_tap_moved.lef,$(VIEWS_DIR)/image_verifier.v),VDD has 0 taps of 470 x 20 um)
+	@$(call expect_failure,view_lef_tap_moved,$(call lef_check,$(VIEW_CASES)/view_lef_tap_moved.lef,$(VIEWS_DIR)/image_verifier.v),on TopMetal2 has 0 pin shapes in the LEF)
 	@$(call expect_failure,view_lef_metal3_open,$(call lef_check,$(VIEW_CASES)/view_lef_metal3_open.lef,$(VIEWS_DIR)/image_verifier.v),Metal3 is open over)
 	@$(call expect_failure,view_lef_top_metal_blocked,$(call lef_check,$(VIEW_CASES)/view_lef_top_metal_blocked.lef,$(VIEWS_DIR)/image_verifier.v),10 supply taps lie under a TopMetal2 obstruction)
 	@for case in view_lib_port_renamed view_lib_direction_flipped view_lib_arcs_removed; do \

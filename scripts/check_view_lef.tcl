@@ -125,25 +125,49 @@ puts "match $ports ports of $::env(NETLIST_FILE) against $signal_pins signal pin
       on a layer across it"
 
 # SUPPLY TAPS
-# Five TopMetal2 taps a net, 470 x 20 um, in pairs 4 um apart centred at 1/6, 1/2 and 5/6 of the width on the
-# south edge and at 1/4 and 1/2 on the north edge. VSS is west at the south 1/6 position and VDD elsewhere.
+# The LEF's supply pins are the layout's five TopMetal2 taps a net, shape for shape: the DEF's PINS section
+# gives them. Where the taps lie is the own tap check's part, on the layout itself.
 
-set tap_length [expr {470 * $dbu}]
-set tap_width [expr {20 * $dbu}]
-set tap_gap [expr {4 * $dbu}]
-set edge_band [expr {60 * $dbu}]
 set tolerance [expr {0.01 * $dbu}]
 array set supply_use {VDD POWER VSS GROUND}
 set taps {}
 
+# The layout's taps, from the PINS section of its DEF: a port's layer rectangle about its placed origin
+array set layout_taps {VDD {} VSS {}}
+set def [open $::env(DEF_FILE)]
+set in_pins 0
+set pin_net ""
+set port_rect {}
+while {[gets $def line] >= 0} {
+  if {[regexp {^\s*PINS\s} $line]} { set in_pins 1; continue }
+  if {!$in_pins} continue
+  if {[regexp {^\s*END PINS} $line]} break
+  if {[regexp {^\s*-\s+\S+\s+\+\s+NET\s+(\S+)} $line -> name]} { set pin_net $name; continue }
+  if {[regexp {\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $line -> layer a b c d]} {
+    set port_rect [list $layer $a $b $c $d]
+    continue
+  }
+  if {[regexp {\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $line -> x y orient]} {
+    if {[info exists layout_taps($pin_net)] && [llength $port_rect]} {
+      if {$orient ne "N"} { error "the DEF places a $pin_net port in orientation $orient, which this check does not map" }
+      lassign $port_rect layer a b c d
+      lappend layout_taps($pin_net) [list $layer [expr {$x + $a}] [expr {$y + $b}] [expr {$x + $c}] [expr {$y + $d}]]
+    }
+    set port_rect {}
+  }
+}
+close $def
+
+set placed 0
 foreach net {VDD VSS} {
+  if {[llength $layout_taps($net)] != 5} { fail "the layout's DEF gives $net [llength $layout_taps($net)] ports, not 5" }
   set mterm [$master findMTerm $net]
   if {$mterm eq "NULL"} {
     fail "no supply pin $net"
     continue
   }
   if {[$mterm getSigType] ne $supply_use($net)} { fail "pin $net has use [$mterm getSigType], not $supply_use($net)" }
-  set found($net) {}
+  set found {}
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       set layer [[$box getTechLayer] getName]
@@ -152,40 +176,29 @@ foreach net {VDD VSS} {
         fail "pin $net has a shape on $layer at ([microns [$box xMin]], [microns [$box yMin]])"
         continue
       }
-      lappend found($net) $rect
+      lappend found $rect
       lappend taps $rect
     }
   }
-}
-
-set placed 0
-foreach {edge share west} {south 1/6 VSS south 1/2 VDD south 5/6 VDD north 1/4 VDD north 1/2 VDD} {
-  set centre [expr "double($width) * $share"]
-  set west_x [expr {$centre - $tap_gap / 2.0 - $tap_length}]
-  set east_x [expr {$centre + $tap_gap / 2.0}]
-  foreach net {VDD VSS} {
-    if {![info exists found($net)]} continue
-    set x [expr {$net eq $west ? $west_x : $east_x}]
+  if {[llength $found] != 5} { fail "pin $net has [llength $found] shapes, not 5" }
+  foreach tap $layout_taps($net) {
+    lassign $tap layer x1 y1 x2 y2
     set matches 0
-    foreach rect $found($net) {
-      lassign $rect x1 y1 x2 y2
-      set near_edge [expr {$edge eq "south" ? $y1 < $edge_band : $height - $y2 < $edge_band}]
-      if {abs($x1 - $x) <= $tolerance && abs($x2 - $x - $tap_length) <= $tolerance
-          && abs($y2 - $y1 - $tap_width) <= $tolerance && $near_edge} {
+    foreach rect $found {
+      lassign $rect u1 v1 u2 v2
+      if {abs($u1 - $x1) <= $tolerance && abs($v1 - $y1) <= $tolerance && abs($u2 - $x2) <= $tolerance
+          && abs($v2 - $y2) <= $tolerance} {
         incr matches
       }
     }
-    if {$matches == 1} {
+    if {$layer eq "TopMetal2" && $matches == 1} {
       incr placed
     } else {
-      fail "$net has $matches taps of 470 x 20 um at [microns $x] um on the $edge edge ($share of the width)"
+      fail "$net tap of the layout at ([microns $x1], [microns $y1]) to ([microns $x2], [microns $y2]) on $layer has $matches pin shapes in the LEF"
     }
   }
 }
-foreach net {VDD VSS} {
-  if {[info exists found($net)] && [llength $found($net)] != 5} { fail "pin $net has [llength $found($net)] shapes, not 5" }
-}
-puts "match $placed of 10 supply taps on TopMetal2 at their places, VDD as POWER and VSS as GROUND"
+puts "match $placed of 10 supply taps on TopMetal2 as the layout has them, VDD as POWER and VSS as GROUND"
 
 # OBSTRUCTIONS
 
