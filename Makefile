@@ -75,7 +75,7 @@ sim: $(SIM_DIR)/files.f
 
 FLOW_COMMON = flow/config.mk constraints/image_verifier.sdc constraints/flow.sdc
 FLOORPLAN_INPUTS = $(NETLIST) $(FLOW_COMMON) flow/tracks.tcl flow/fastroute.tcl flow/floorplan.tcl flow/pins.tcl \
-                   flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_taps.tcl
+                   flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/supply_edges.tcl flow/supply_taps.tcl
 PLACE_INPUTS = $(LAYOUT_DIR)/floorplan.odb $(FLOW_COMMON) flow/scan_stitch.tcl flow/sram_read_registers.tcl flow/place_report.tcl
 
 floorplan: synth
