@@ -57,29 +57,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
 # The SRAMs' supply pins run north-south on Metal4, so Metal5 straps cross every macro. Metal5 is also the
-# only signal layer over the macros, so most macros get 3 um straps, 15% of it: 6 um straps on every macro left
-# the lane array's nets too few tracks at the outline from 62% utilization. The macros along the south and north
-# edges keep 6 um, because their straps carry the tap edges' east-west current.
+# only signal layer over the macros, so the straps take 15% of it: 6 um straps, even on the six macros along
+# the tap edges alone, left the lane array's nets detouring at the outline from 62% utilization (run outline-lean).
 
-set edge_macros {}
-set inner_macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box yMin] - [$core yMin] < 30 * $dbu || [$core yMax] - [$box yMax] < 30 * $dbu} {
-    lappend edge_macros [$inst getName]
-  } else {
-    lappend inner_macros [$inst getName]
-  }
-}
-puts "SRAM grids: [llength $edge_macros] macros along the tap edges, [llength $inner_macros] inside"
-
-define_pdn_grid -name sram_edge -macro -instances $edge_macros -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram_edge -layer Metal5 -width 6.0 -pitch 20.0 -offset 5.0
-add_pdn_connect -grid sram_edge -layers {Metal4 Metal5}
-add_pdn_connect -grid sram_edge -layers {Metal5 TopMetal1}
-
-define_pdn_grid -name sram -macro -instances $inner_macros -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
