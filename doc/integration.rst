@@ -18,7 +18,7 @@ It carries a placement blockage and obstructions on Metal1 to Metal5 and TopMeta
 Outside the keep-out the block uses every layer up to TopMetal1:
 
 - signal routing on Metal2 to Metal5, with Metal5 alone over the SRAMs
-- Metal1 supply rails, Metal5 supply straps east-west and TopMetal1 straps north-south over the whole core
+- Metal1 supply rails, Metal5 supply straps east-west and TopMetal1 straps north-south over the whole core, and a TopMetal1 bus of VSS, about 12 um wide, 1 um inside the south and north die edges
 - TopMetal2 only for the ten supply taps
 
 The chip can therefore cross the block only on TopMetal2, clear of the taps.

@@ -521,7 +521,7 @@ The outline is a 1.4:1 rectangle, long side east-west, under 7 mm2 including the
 Utilization is the placed standard-cell area (logic, buffers and clock tree, without filler or decap) over the core area less the macros and the keep-out; the target is 62%, and the outline is set from it at RTL freeze.
 The first outline was 3,130 x 2,236 um (6.999 mm2), at which the routed layout reached 58.3%.
 The layout now sits at 3,090 x 2,207 um (6.820 mm2, 1.4001:1), where the routed cells reach 62.0% (run records outline-lean and signoff-lean).
-The supply grid there crosses the inner SRAMs with 3 um Metal5 straps and the SRAMs along the south and north edges with 6 um straps, which carry the tap edges' east-west current (Power grid); 6 um straps on every SRAM made the lane array's nets detour.
+The supply grid there crosses the SRAMs with 3 um Metal5 straps, because 6 um straps on the edge SRAMs made the lane array's nets detour.
 The fuse keep-out is a square of 8% of the outline at the north-east corner, 738.6 um on a side (0.546 mm2), and blocks placement and every layer through TopMetal1.
 
 Floorplan
@@ -578,6 +578,7 @@ That current flows in the east-west Metal5 straps and the Metal1 rails side by s
 The grid therefore has an east-west distribution along the south and north edges:
 
 - Taps are as long as their places allow (Supply taps in the integration notes), and the net west of each pair's centre is chosen so that the fewest straps of either net are left without a tap.
-- Within 600 um of the south and north edges, each Metal5 strap sits on a rail of its own net and is 5.6 um wide, which keeps it clear of the other net's rail stacks and joins it to its own rail's stacks; elsewhere the Metal5 straps are 1 um wide, midway between two rails, one of each net every 13 rows.
-- The second and third rails from each edge, which lie under the taps below the first Metal5 strap, carry 3.2 um Metal5 straps between the macros and the keep-out.
-- The SRAMs along the two edges carry 6 um Metal5 straps, the others 3 um.
+- Within 150 um of the south edge, each Metal5 strap sits on a rail of its own net and is 5.6 um wide, which keeps it clear of the other net's rail stacks and joins it to its own rail's stacks; elsewhere the Metal5 straps are 1 um wide, midway between two rails, one of each net every 13 rows.
+- The second and third rails from the south edge, which lie under the taps below the first Metal5 strap, carry 3.2 um Metal5 straps between the macros.
+- TopMetal1 carries no signals, and a TopMetal1 bus of VSS, about 12 um wide, runs 1 um inside the die edge along each of the two edges, joined to every VSS strap; the VDD straps end 1.64 um short of it. VDD cannot have one, since the VSS straps must reach the bottom VSS rail and VSS's taps.
+- The north edge keeps its 1 um Metal5 straps, because Metal5 added there lies across the clock's way in from its pin on that edge.
