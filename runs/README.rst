@@ -299,3 +299,43 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - 62.6%
      - `release-1.2 <release-1.2.rst>`_
+   * - supply grid in the flow: longer taps, 600 um Metal5 band, outer straps (trial, no ECO)
+     - 2026-12-25
+     - detailed routing
+     - not read
+     -
+     - not read
+     - 10,085 gcell edges over by 23,629 tracks
+     - 4 off-grid strap ends (then fixed)
+     - not read
+     - `supply-taps <supply-taps.rst>`_
+   * - release-1.3 attempt (same grid, clean ``make signoff``; disk filled during DRC)
+     - 2026-12-25
+     - GDS
+     - -0.096 (sign-off)
+     - -0.187 (sign-off)
+     - met (sign-off)
+     - 10,085 gcell edges over by 23,629 tracks
+     - 0
+     - not read
+     - `release-1.3 <release-1.3.rst>`_
+   * - layout C: VSS TopMetal1 buses, 150 um band at both edges, 6 um north SRAM straps
+     - 2026-12-25
+     - GDS
+     - -0.226 (sign-off)
+     - -0.229 (sign-off)
+     - +0.114 (sign-off)
+     - 6,315 gcell edges over by 15,527 tracks
+     - 0
+     - not read
+     - `supply-taps <supply-taps.rst>`_
+   * - layout D: VSS TopMetal1 buses, Metal5 changes at the south edge only (the flow's grid)
+     - 2026-12-25
+     - GDS
+     - +0.084 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 7,305 gcell edges over by 16,803 tracks
+     - 0
+     - not read
+     - `supply-taps <supply-taps.rst>`_

@@ -113,3 +113,229 @@ The worst VDD items lie 64 um below the north edge around the west end of the no
 The next steps are to drop the added vias, reach the straps that no tap feeds from either edge, and judge the grid again with a sign-off IR run.
 Each step changes the floorplan stage and needs a full rebuild, an ECO and a whole sign-off run, none of which were made for the trial.
 The trial's grid scripts and the estimate variants were scratch files and are not in the repository, so ``make`` does not rebuild the figures of this record.
+
+Grid in the flow: longer taps, Metal5 band and outer straps (2026-12-25)
+------------------------------------------------------------------------
+
+The flow now draws the trial's grid (``flow/supply_edges.tcl``, sourced by the tap script), without the added vias, and with longer taps:
+
+- taps grow from each pair's centre to 510 um on the south edge and 760 um on the north edge, or until 10 um from the next tap of their net;
+- the net west of each centre is chosen so that the fewest TopMetal1 straps of either net lack a tap at both edges: VSS west at 1/6 and 1/2 on the south edge, VDD west at 5/6 and at both north positions;
+- the widened straps' own vias to TopMetal1 move just far enough to lie inside the widened strap (608 vias), and the outer straps end on the manufacturing grid beside the keep-out.
+
+A scratch clone routed this grid from the release 1.2 netlist (no ECO), and ``signoff run --only power,ir`` read it; the own check then read its currents:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial (previous section)
+     - longer taps
+   * - power
+     - 277.7 mW
+     - 276.9 mW
+   * - IR drop, VDD
+     - 0.50%
+     - 0.53%
+   * - Metal1, VDD
+     - 2.29 (214 items)
+     - 1.15 (15 items)
+   * - Metal1, VSS
+     - 2.22 (149 items)
+     - 2.45 (149 items)
+   * - Metal4 / Metal5, worst
+     - 0.88 / 0.94
+     - 0.83 / 0.87
+   * - TopVia1, worst
+     - 1.00
+     - 0.46
+
+The north VDD tap at 1/4, which now reaches the core's west edge, cleared the VDD items at the north-west.
+The VSS items stay where they were: the straps of the north-west (west of 774 um) have no VSS tap at the north edge, so the cells there draw VSS sideways through the rails of the channel between the two edge store SRAMs (x = 446 to 600 um, y = 1,938 to 1,977 um), at up to 0.227 mA on a 0.44 um rail.
+With VSS taps on the south edge at 1/6 and on the north edge at 1/4 and 1/2, a pair cannot give VSS both the west column (west of 513 um) and the north-west (west of 774 um at the north) without leaving VDD the same gap.
+
+Each figure above is the own check on the IR currents of a ``--only power,ir`` run on a routed layout (28 minutes of power and 41 of IR analysis).
+The grid estimate (``make grid-estimate``) meshed 477,741 supply pins on the routed database, fillers included, against 129,258 on the placed one, took 12 minutes there and read Metal1 three to four times higher than on the placed database.
+Run on the two routed databases (converted for OpenROAD) and judged by the own check, the estimate read Metal1 at 3.65 and 2.66 (VDD) and 4.62 and 3.77 (VSS) for the trial and the longer taps: VDD fell as at sign-off, but VSS fell where sign-off's figure rose, so only sign-off's currents decide a grid here.
+
+TopMetal1 buses and a narrower band (2026-12-25)
+------------------------------------------------
+
+TopMetal1 carries no signals, so it can carry the tap edges' sideways current without taking tracks.
+Below the first row at the south edge and above the last row at the north edge, inside the die margin, a horizontal TopMetal1 bus can join every strap of one net; the other net's straps must end 1.64 um short of it.
+VSS's straps reach lower than VDD's at the south edge (its TopMetal2 track is the outer one there), and the straps of both nets end below the die margin at the north edge, so VSS takes a bus at both edges: 11.85 um tall at the south (1.00 to 12.85 um) and 11.33 um at the north (2,194.67 to 2,206.00 um, up to the keep-out), joined to 51 and 39 straps.
+VDD cannot have one: a VDD bus at the south edge would cut the VSS straps that reach VSS's taps and the bottom VSS rail.
+
+Three layouts were routed in scratch clones from the release 1.2 netlist, each with both VSS buses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - TopMetal1 straps
+     - Metal5 band
+     - 6 um SRAM straps
+     - global routing, edges over capacity (tracks)
+     - detailed routing
+   * - A
+     - 18 um
+     - 600 um, both edges
+     - both edges
+     - 9,906 (22,899)
+     - 196 violations left
+   * - B
+     - 18 um
+     - 150 um, both edges
+     - north edge
+     - 8,100 (18,616)
+     - 191 violations left, 189 of them TopVia1 cuts
+   * - C
+     - 12 um
+     - 150 um, both edges
+     - north edge
+     - 6,315 (15,527)
+     - no violation
+
+With 18 um TopMetal1 straps the grid generator's vias from an SRAM grid's Metal5 strap and from a rail stack overlap where a row ends beside a macro (122 cut spacing, 50 cut short and 17 minimum cut markers on TopVia1 in B), so wider straps would need their vias placed by hand; A and B were not analysed further, and their power and IR runs were stopped before they ended.
+
+C was taken through the ECO, the SRAM advance stage and the last stage (``make final``), and sign-off read its routed database (``--only power,ir``) and its final layout (``--only parasitics,slack,electrical,clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - longer taps (previous section)
+     - C
+   * - global routing, edges over capacity (tracks)
+     - 10,085 (23,629)
+     - 6,315 (15,527); release 1.2: 5,953 (15,370)
+   * - power, IR drop VDD
+     - 276.9 mW, 0.53%
+     - 279.2 mW, 0.46%
+   * - Metal1, VDD
+     - 1.15 (15 items)
+     - 1.53 (31 items)
+   * - Metal1, VSS
+     - 2.45 (149 items)
+     - 1.74 (42 items)
+   * - Metal4 / Metal5, worst
+     - 0.83 / 0.87
+     - 0.88 / 0.93
+   * - TopVia1, worst
+     - 0.46
+     - 0.69
+   * - ECO, slow setup before and after (ECO's extraction)
+     - -1.875 / -0.108 ns (release 1.3 attempt)
+     - -0.852 / -0.203 ns
+   * - nets detoured after the ECO
+     - 446 (620 mm)
+     - 164 (148 mm)
+   * - sign-off electrical
+     - fail, 96 slew and 59 capacitance pins (release 1.3 attempt)
+     - pass, 28 of 28
+   * - sign-off setup, slow
+     - -0.096 ns (release 1.3 attempt)
+     - -0.226 ns, ``u_tracker.u_scan1`` read path
+   * - ``clk`` tree after the advance stage: latest, skew
+     - 3.039 ns, 0.578 ns
+     - 3.136 ns, 0.677 ns
+
+The buses took VSS from 2.45 to 1.74, and the narrower band gave back most of Metal5's tracks, but it also gave VDD back some of the rails' share near the south-west (1.53).
+The worst Metal1 items of both nets are now single links from a rail into a cell's 0.26 um pin finger, each carrying 0.14 to 0.16 mA with the factor (0.11 to 0.13 mA in the IR run) where the cells beside it draw under 2 uW; the worst rail segment reads 1.05 (VDD, 0.156 mA on the 0.44 um rail at y = 22.68 um, west of the south VDD tap at 1/6, where no VDD tap feeds the straps at the south edge).
+The tree's latest arrival (3.136 ns) is past the plan's 3.0 ns, and the scan SRAM's clock came 0.134 ns ahead of its registers' where the range is 0.2 to 0.35 ns; the advance stage left it, since its mend would have taken skew to 0.634 ns.
+Release 1.2's tree, on the same netlist, ended at 2.894 ns and 0.538 ns; the Metal5 that C adds at the north edge (band, outer straps, 6 um straps over two SRAMs) lies across the clock's way in from its pin on that edge, which layout D tests.
+
+Layout D: Metal5 changes at the south edge only
+-----------------------------------------------
+
+Layout D keeps C's VSS buses and south band (150 um) but adds no Metal5 at the north edge: no band, no outer straps there, and 3 um straps on every SRAM.
+It is the grid that the flow now draws.
+
+.. image:: supply-taps-d.png
+   :width: 600
+
+A scratch clone built it from the release 1.2 netlist through ``make final`` (routing with no violation, global routing 7,305 gcell edges over their adjusted capacity by 16,803 tracks), and sign-off read the final layout (``--only parasitics,slack,electrical,clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C
+     - D
+     - release 1.2
+   * - ECO, slow setup before and after (ECO's extraction)
+     - -0.852 / -0.203 ns
+     - -0.428 / -0.055 ns
+     - -1.604 / +0.053 ns
+   * - nets detoured after the ECO
+     - 164 (148 mm)
+     - 157 (150 mm)
+     - 120 (115 mm)
+   * - sign-off setup, slow
+     - -0.226 ns
+     - +0.084 ns (``u_tracker.u_scan0`` read path)
+     - +0.018 ns
+   * - sign-off hold, fast
+     - +0.114 ns
+     - +0.082 ns
+     - +0.079 ns
+   * - sign-off electrical
+     - pass
+     - pass
+     - pass
+   * - own clock check, ``clk`` at slow: insertion, skew
+     - not run
+     - 2.573 ns, 0.516 ns (pass at every corner)
+     - 2.894 ns, 0.538 ns
+   * - SRAM advance at slow
+     - 0.134 ns at the least (the advance stage's reading)
+     - 0.206 to 0.323 ns
+     - 0.209 to 0.298 ns
+
+With the north edge's Metal5 as it was, the clock tree's latest arrival fell from 3.136 to 2.573 ns, and setup went from -0.226 to +0.084 ns.
+
+Its routed database read by ``signoff run --only power,ir`` (277.7 mW), then the own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - longer taps (release 1.3 attempt)
+     - D
+   * - IR drop, VDD / VSS
+     - 0.70% / 0.68%
+     - 0.44% / 0.53%
+     - 0.47% / 0.46%
+   * - Metal1, VDD
+     - 2.78 (1,232 items)
+     - 1.14 (17 items)
+     - 1.44 (34 items)
+   * - Metal1, VSS
+     - 2.83 (731 items)
+     - 2.44 (146 items)
+     - 1.74 (56 items)
+   * - Metal4, VDD
+     - 1.40 (3 items)
+     - 0.83
+     - 1.28 (3 items)
+   * - Metal5, VDD / VSS
+     - 1.34 / 1.11
+     - 0.87 / 0.60
+     - 1.22 (5 items) / 0.51
+   * - TopVia1, worst
+     - under 1
+     - 0.93
+     - 0.68
+
+Every figure of D is below release 1.2's, but current density still fails on four counts:
+
+- VSS Metal1 at 1.74, in the channel between the two edge store SRAMs at their west end (x = 548 to 562 um, y = 1,954 to 1,962 um), as in every grid so far; the buses took it from 2.44, not below the limit.
+- VDD Metal1 at 1.44, west of the south VDD tap at 1/6 (x = 514 um, y = 257 um), where no VDD tap reaches the straps at the south edge.
+- VDD Metal4 at 1.28 and Metal5 at 1.22, on the accumulation SRAM beside the north VDD tap at 1/2 (x = 1,485 to 1,496 um), where the SRAM's own grid carries the current to the VDD straps east of 1,543 um that no north tap reaches: the 6 um straps of C kept this under the limit (0.93), and cost the clock tree.
+
+The worst Metal1 items of both nets are single links from a rail into a cell's pin finger, where the sign-off IR run sinks 0.11 to 0.13 mA at one node beside cells that draw under 2 uW; the worst rail segments read about 1.05.
+We have not found which instances' currents the analysis places on those nodes.
+
+Since the VSS buses feed every VSS strap at both edges, VSS no longer needs its taps to cover straps, and the pairs can favour VDD instead: VDD east at 1/6 and 5/6 and west at 1/2 on the south edge, west at 1/4 and east at 1/2 on the north edge leaves VDD without a tap only between 2,307 and 2,577 um.
+That arrangement (layout E) is the next trial.
