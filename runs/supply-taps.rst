@@ -117,7 +117,7 @@ The trial's grid scripts and the estimate variants were scratch files and are no
 Grid in the flow: longer taps, Metal5 band and outer straps (2026-12-25)
 ------------------------------------------------------------------------
 
-The flow now draws the trial's grid (``flow/supply_edges.tcl``, sourced by the tap script), without the added vias, and with longer taps:
+The flow then drew the trial's grid (``flow/supply_edges.tcl``, sourced by the tap script), without the added vias, and with longer taps:
 
 - taps grow from each pair's centre to 510 um on the south edge and 760 um on the north edge, or until 10 um from the next tap of their net;
 - the net west of each centre is chosen so that the fewest TopMetal1 straps of either net lack a tap at both edges: VSS west at 1/6 and 1/2 on the south edge, VDD west at 5/6 and at both north positions;
@@ -293,6 +293,7 @@ A scratch clone built it from the release 1.2 netlist through ``make final`` (ro
      - 0.209 to 0.298 ns
 
 With the north edge's Metal5 as it was, the clock tree's latest arrival fell from 3.136 to 2.573 ns, and setup went from -0.226 to +0.084 ns.
+``make views-only`` on D's final layout ended with ``VIEWS PASS``: the LEF's supply pins are the layout's 10 taps shape for shape, and the six layers through TopMetal1, TopMetal1 buses included, are blocked over the die.
 
 Its routed database read by ``signoff run --only power,ir`` (277.7 mW), then the own check:
 
