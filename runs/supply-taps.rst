@@ -339,4 +339,32 @@ The worst Metal1 items of both nets are single links from a rail into a cell's p
 We have not found which instances' currents the analysis places on those nodes.
 
 Since the VSS buses feed every VSS strap at both edges, VSS no longer needs its taps to cover straps, and the pairs can favour VDD instead: VDD east at 1/6 and 5/6 and west at 1/2 on the south edge, west at 1/4 and east at 1/2 on the north edge leaves VDD without a tap only between 2,307 and 2,577 um.
-That arrangement (layout E) is the next trial.
+That arrangement was tried as layout E, routed from the release 1.2 netlist and read by ``signoff run --only power,ir`` (277.3 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D
+     - E
+   * - IR drop, VDD / VSS
+     - 0.47% / 0.46%
+     - 0.46% / 0.48%
+   * - Metal1, VDD
+     - 1.44 (34 items)
+     - 1.60 (56 items)
+   * - Metal1, VSS
+     - 1.74 (56 items)
+     - 1.83 (73 items)
+   * - Metal4, worst
+     - 1.28 (VDD)
+     - 1.51 (VSS, 3 items)
+   * - Metal5, worst
+     - 1.22 (VDD)
+     - 0.87
+   * - ECO, slow setup before and after (ECO's extraction)
+     - -0.428 / -0.055 ns
+     - -3.339 / -0.076 ns
+
+E cleared VDD's Metal4 and Metal5 beside the north tap at 1/2, but the accumulation SRAM there then carried VSS's sideways current instead (Metal4 1.51), and both nets' worst Metal1 links rose, the VDD one to a point above the tracker's first reference SRAM (x = 1,256 um, y = 242 um) that a VDD tap covers at the south edge.
+D stays the flow's grid.
