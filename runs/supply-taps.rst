@@ -293,6 +293,7 @@ A scratch clone built it from the release 1.2 netlist through ``make final`` (ro
      - 0.209 to 0.298 ns
 
 With the north edge's Metal5 as it was, the clock tree's latest arrival fell from 3.136 to 2.573 ns, and setup went from -0.226 to +0.084 ns.
+``signoff run --only drc -j 4`` on D's final layout started its decks at 14:35; by 15:38 the two latch-up decks had ended with no marker (LU.a, LU.d), and the extra-rule deck 0 and the front-end, back-end and well decks, which judge the new metal, had not ended or not started, so the DRC of D's grid is not known.
 ``make views-only`` on D's final layout ended with ``VIEWS PASS``: the LEF's supply pins are the layout's 10 taps shape for shape, and the six layers through TopMetal1, TopMetal1 buses included, are blocked over the die.
 
 Its routed database read by ``signoff run --only power,ir`` (277.7 mW), then the own check:
