@@ -124,50 +124,40 @@ Supply taps
 -----------
 
 Each supply net enters through exactly five TopMetal2 taps, each 20 um tall.
-The taps sit in pairs, VDD and VSS side by side 4 um apart, one each side of the pair's position: three pairs on the south edge at 1/6, 1/2 and 5/6 of the width and two on the north edge at 1/4 and 1/2.
-A tap runs from its pair's centre for 510 um on the south edge and 760 um on the north edge, or until it comes within 10 um of the next tap of its net on that edge or reaches the core edge.
-VSS is west of the centre at 1/6 (over the west SRAM column) and 1/2 on the south edge, VDD at 5/6 on the south edge and at both north positions.
-That choice leaves the fewest TopMetal1 straps that no tap of their net covers at either edge: VDD east of 2,573 um, VSS from 513 to 774 um and from 2,307 to 2,577 um.
+Each net has a TopMetal2 row of its own along each edge, 4 um from the other net's row.
+At each position, three on the south edge at 1/6, 1/2 and 5/6 of the width and two on the north edge at 1/4 and 1/2, the VDD and VSS taps lie side by side, one in each row, over the same stretch of the edge, which holds the position.
+The pairs run from their positions to the core edge, to 10 um short of the keep-out, or to a 10 um space before the next pair.
+That space lies between the two TopMetal1 straps nearest the midpoint of the two positions, so that every strap of either net lands on one tap at the south edge, and every strap west of the keep-out at the north edge as well.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - position
-     - pair centre (um)
-     - VDD x (um)
-     - VSS x (um)
+     - position x (um)
+     - VDD and VSS taps x (um)
    * - south
      - 1/6
-     - 518.5
-     - 517.0 to 1,027.0
-     - 10.1 to 513.0
+     - 515.0
+     - 10.08 to 1,024.08
    * - south
      - 1/2
-     - 1,544.0
-     - 1,547.0 to 2,055.0
-     - 1,033.0 to 1,543.0
+     - 1,545.0
+     - 1,034.08 to 2,044.08
    * - south
      - 5/6
-     - 2,572.3
-     - 2,065.0 to 2,573.0
-     - 2,577.0 to 3,079.7
+     - 2,575.0
+     - 2,054.08 to 3,079.68
    * - north
      - 1/4
      - 772.5
-     - 10.5 to 770.5
-     - 774.5 to 1,534.5
+     - 10.08 to 1,144.08
    * - north
      - 1/2
      - 1,545.0
-     - 783.0 to 1,543.0
-     - 1,547.0 to 2,307.0
+     - 1,154.08 to 2,341.38
 
-The pair at 1/6 on the south edge and the one at 5/6 end at the core edge on their outer side, so their centres lie 3.5 um east and 2.7 um west of their positions.
-
-The taps are cut from two TopMetal2 straps along each edge, 20 um wide and 4 um apart, the outer one 5 um inside the core edge.
-On the south edge they lie between y = 15.08 and 59.08 um, and on the north edge between y = 2,147.92 and 2,191.92 um.
-Which of the two tracks a net takes is left to the grid generator, and the LEF gives each tap's rectangle.
+The rows lie on the south edge at y = 6.34 to 26.34 um (VSS) and 30.34 to 50.34 um (VDD), and on the north edge at y = 2,137.18 to 2,157.18 um (VSS) and 2,161.18 to 2,181.18 um (VDD), as the floorplan of the flow draws them; which row a net takes is left to the grid generator, and the LEF gives each tap's rectangle.
 
 The chip's grid must cover each tap with its own TopMetal2 of the same net along its full length, because the block's sign-off feeds each net over the whole area of its taps.
 No other connection to the block's supply exists, and the chip's TopMetal2 of one net must stay clear of the other net's taps.

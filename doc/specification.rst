@@ -575,9 +575,14 @@ Supply current density in every wire and via must stay under 0.35 of the technol
 The TopMetal1 straps are 12 um wide, one of each net every 60 um, and each tap lands on the straps of its net that it covers.
 A strap that no tap covers draws its current sideways from its neighbours, and it does so near the tap edges, where the covered straps stand at their lowest drop.
 That current flows in the east-west Metal5 straps and the Metal1 rails side by side, and each takes a share in proportion to its conductance, so the rails stay within their limit only where the Metal5 straps are much wider than the rails.
-The grid therefore has an east-west distribution along the south and north edges:
+The taps therefore leave no strap without one at the south edge:
 
-- Taps are as long as their places allow (Supply taps in the integration notes), and the net west of each pair's centre is chosen so that the fewest straps of either net are left without a tap.
+- Each net has a TopMetal2 row of its own along each edge, and a position's two taps lie side by side, one in each row, over the same stretch of the edge.
+- The pairs run from their positions to the core edge, to 10 um short of the keep-out, or to a 10 um space before the next pair, placed between the two TopMetal1 straps nearest the midpoint of the two positions (Supply taps in the integration notes).
+- Every strap then lands on a tap of its net at the south edge, and every strap west of the keep-out also at the north edge.
+
+Beside the taps, the grid has an east-west distribution along the two edges:
+
 - Within 150 um of the south edge, each Metal5 strap sits on a rail of its own net and is 5.6 um wide, which keeps it clear of the other net's rail stacks and joins it to its own rail's stacks; elsewhere the Metal5 straps are 1 um wide, midway between two rails, one of each net every 13 rows.
 - The second and third rails from the south edge, which lie under the taps below the first Metal5 strap, carry 3.2 um Metal5 straps between the macros.
 - TopMetal1 carries no signals, and a TopMetal1 bus of VSS, about 12 um wide, runs 1 um inside the die edge along each of the two edges, joined to every VSS strap; the VDD straps end 1.64 um short of it. VDD cannot have one, since the VSS straps must reach the bottom VSS rail and VSS's taps.

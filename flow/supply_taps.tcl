@@ -7,57 +7,80 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
 # TAP WINDOWS
-# Five taps per supply: the south edge at 1/6, 1/2 and 5/6 of the width, the north edge at 1/4 and 1/2. The
-# two taps of a position sit side by side, one each side of its centre. A tap grows from the centre until it
-# is 510 um long at the south edge and 760 um at the north, or until it comes within 10 um of the next tap of
-# its net on that edge, so that it lands on as many straps of its net as it can: a strap that no tap covers
-# draws its current sideways (run record supply-taps). The net west of each centre is chosen so that each net's
-# taps at the two edges leave the fewest straps uncovered: VSS west at 1/6 (over the west SRAM column) and at
-# 1/2 on the south edge, VDD west at 5/6 and at both north positions. VDD then misses the straps east of the
-# south tap at 5/6, and VSS those between its taps at 1/6 south and 1/4 north and between 1/2 north and 5/6
-# south.
+# Five taps per supply: the south edge at 1/6, 1/2 and 5/6 of the width, the north edge at 1/4 and 1/2. Each
+# net has a TopMetal2 row of its own along each edge, 4 um from the other net's, and the two taps of a position
+# lie side by side, one in each row, over the same stretch of the edge. A tap lands on every strap of its net
+# that it crosses, and a strap that no tap covers draws its current sideways through the Metal1 rails (run
+# record supply-taps). So a pair runs from its position towards both ends of the edge: to the core edge, to
+# 10 um short of the keep-out, or to a 10 um gap before the next pair. That gap sits in the space between two
+# TopMetal1 straps nearest the midpoint of the two positions, so that no strap is left half on a tap. Every
+# strap is then fed at the south edge, and every strap west of the keep-out at the north edge as well.
 
-array set tap_length {south 510.0 north 760.0}
-set tap_gap 4.0
 set tap_apart 10.0
 array set centres [list south [list 0.1666667 0.5 0.8333333] north [list 0.25 0.5]]
-array set west_net {south {VSS VSS VDD} north {VDD VDD}}
 set half_height [expr {$die_height / 2.0}]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
+set keepout_left [expr {$die_width - sqrt(0.08 * $die_width * $die_height)}]
 
+set top_metal1 [$tech findLayer TopMetal1]
 set top_metal2 [$tech findLayer TopMetal2]
 # Tap edges at a sixth of the width fall between grid points, which the router flags as off grid
 set grid [expr {max(1, [$tech getManufacturingGrid])}]
 set tapped 0
 
+# The x spans of the TopMetal1 straps of both nets, and the free space between them
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $top_metal1 || [$sbox getDY] < [$sbox getDX]} continue
+      lappend straps [list [expr {[$sbox xMin] / double($dbu)}] [expr {[$sbox xMax] / double($dbu)}]]
+    }
+  }
+}
+set free {}
+set reach $core_left
+foreach strap [lsort -real -index 0 $straps] {
+  lassign $strap x1 x2
+  if {$x1 - $reach >= $tap_apart} { lappend free [list $reach $x1] }
+  set reach [expr {max($reach, $x2)}]
+}
+if {[llength $free] == 0} { error "no space of $tap_apart um between TopMetal1 straps for the gaps between taps" }
+
+proc tap_gap {middle free apart} {
+  set best {}
+  foreach space $free {
+    set centre [expr {([lindex $space 0] + [lindex $space 1]) / 2.0}]
+    if {$best eq "" || abs($centre - $middle) < abs($best - $middle)} { set best $centre }
+  }
+  list [expr {$best - $apart / 2}] [expr {$best + $apart / 2}]
+}
+
+foreach edge {south north} {
+  set positions [lmap fraction $centres($edge) { expr {$fraction * $die_width} }]
+  set ends [expr {$edge eq "south" ? $core_right : min($core_right, $keepout_left - $tap_apart)}]
+  set start $core_left
+  set spans {}
+  for {set i 0} {$i < [llength $positions] - 1} {incr i} {
+    set middle [expr {([lindex $positions $i] + [lindex $positions [expr {$i + 1}]]) / 2.0}]
+    lassign [tap_gap $middle $free $tap_apart] gap_start gap_end
+    lappend spans [list $start $gap_start]
+    set start $gap_end
+  }
+  lappend spans [list $start $ends]
+  foreach span $spans position $positions {
+    if {$position <= [lindex $span 0] || $position >= [lindex $span 1]} {
+      error [format "the %s taps at %.1f um would run from %.1f to %.1f um" $edge $position {*}$span]
+    }
+  }
+  set windows($edge) $spans
+  foreach span $spans { puts [format "Taps %s: %.1f to %.1f um" $edge {*}$span] }
+}
+
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  foreach edge {south north} {
-    set spans {}
-    foreach fraction $centres($edge) west [set west_net($edge)] {
-      set centre [expr {$fraction * $die_width}]
-      set side [expr {$net_name eq $west ? -1 : 1}]
-      set near [expr {$centre + $side * $tap_gap / 2}]
-      set far [expr {$centre + $side * ($tap_gap / 2 + $tap_length($edge))}]
-      lappend spans [list [expr {max($core_left, min($near, $far))}] [expr {min($core_right, max($near, $far))}]]
-    }
-    set spans [lsort -real -index 0 $spans]
-    # Neighbouring taps of one net share the room between them
-    for {set i 1} {$i < [llength $spans]} {incr i} {
-      lassign [lindex $spans [expr {$i - 1}]] left_start left_end
-      lassign [lindex $spans $i] right_start right_end
-      if {$right_start - $left_end < $tap_apart} {
-        set middle [expr {($left_end + $right_start) / 2.0}]
-        lset spans [expr {$i - 1}] 1 [expr {$middle - $tap_apart / 2}]
-        lset spans $i 0 [expr {$middle + $tap_apart / 2}]
-      }
-    }
-    set windows($edge) $spans
-    foreach span $spans { puts [format "Tap %s %s: %.1f to %.1f um" $net_name $edge {*}$span] }
-  }
-
   # Cut the TopMetal2 straps down to the windows and drop the vias under the cut parts
   set pieces {}
   foreach swire [$net getSWires] {

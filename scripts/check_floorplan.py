@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from layout_files import TAP_SHARES, tap_pairs
+
 # PLAN TARGETS
 
 ASPECT_RANGE = (1.39, 1.41)
@@ -25,8 +27,6 @@ MACRO_COUNTS = {
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 KEEPOUT_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 SUPPLY_LAYER = "TopMetal2"
-SOUTH_TAPS = (1 / 6, 1 / 2, 5 / 6)
-NORTH_TAPS = (1 / 4, 1 / 2)
 CHAINS = 16
 RING_CHAIN = 15
 ALLOWED_ORIENTATIONS = {"N", "FS"}
@@ -286,40 +286,24 @@ def check_pins(die, keepout, pins):
     note(f"{signal_pins} signal pins on their sides")
 
 
-TAP_PAIR_GAP = 20.0  # um at most between the two taps of a pair
-TAP_PAIR_TOLERANCE = 5.0  # um, pair centre against its share of the width
-
-
 def check_taps(die, pins, special_wires):
-    width, height = die[2] - die[0], die[3] - die[1]
+    taps_per_net = sum(len(shares) for shares in TAP_SHARES.values())
     tap_boxes = []
-    edges = {"VDD": {"south": [], "north": []}, "VSS": {"south": [], "north": []}}
+    taps = {"VDD": [], "VSS": []}
     for net in ("VDD", "VSS"):
         ports = pins.get(net, [])
-        if len(ports) != len(SOUTH_TAPS) + len(NORTH_TAPS):
-            fail(f"{net} has {len(ports)} supply pins, the plan has {len(SOUTH_TAPS) + len(NORTH_TAPS)}")
+        if len(ports) != taps_per_net:
+            fail(f"{net} has {len(ports)} supply pins, the plan has {taps_per_net}")
         for layer, *box in ports:
             tap_boxes.append(box)
             if layer != SUPPLY_LAYER:
                 fail(f"{net} pin on {layer}, not {SUPPLY_LAYER}")
-            edges[net]["south" if (box[1] + box[3]) / 2 < height / 2 else "north"].append(box)
+            taps[net].append(tuple(box))
 
-    # Each VDD tap pairs with the VSS tap beside it, and the pair is centred on its share of the width
-    for edge, fractions in (("south", SOUTH_TAPS), ("north", NORTH_TAPS)):
-        power = sorted(edges["VDD"][edge])
-        ground = sorted(edges["VSS"][edge])
-        if len(power) != len(fractions) or len(ground) != len(fractions):
-            fail(f"{len(power)} VDD and {len(ground)} VSS taps on the {edge} edge, the plan has {len(fractions)} of each")
-            continue
-        for vdd, vss, fraction in zip(power, ground, fractions):
-            target = fraction * width
-            west, east = sorted((vdd, vss))
-            gap = east[0] - west[2]
-            centre = (west[0] + east[2]) / 2
-            if gap < 0 or gap > TAP_PAIR_GAP:
-                fail(f"taps at x {west[0]:.2f} to {east[2]:.2f} on the {edge} edge are not side by side (gap {gap:.2f} um)")
-            elif abs(centre - target) > TAP_PAIR_TOLERANCE:
-                fail(f"tap pair centred at x {centre:.2f} on the {edge} edge misses {fraction:.3f} of the width ({target:.2f})")
+    # At each position the VDD and VSS taps lie side by side over one stretch of the edge
+    _, found = tap_pairs(die, taps)
+    for message in found:
+        fail(message)
     for layer, *box in special_wires:
         if layer == SUPPLY_LAYER and not any(inside(box, tap, 0.5) for tap in tap_boxes):
             fail(f"{SUPPLY_LAYER} supply wire at ({box[0]:.2f}, {box[1]:.2f}) is no tap")

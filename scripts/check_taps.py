@@ -3,15 +3,11 @@
 import argparse
 import sys
 
-from layout_files import LayoutError, keepout_square, overlap, read_def
+from layout_files import TAP_SHARES, LayoutError, keepout_square, overlap, read_def, tap_pairs
 
 SUPPLY_NETS = ("VDD", "VSS")
 TAP_LAYER = "TopMetal2"
-SOUTH_SHARES = (1 / 6, 1 / 2, 5 / 6)
-NORTH_SHARES = (1 / 4, 1 / 2)
-POSITION_TOLERANCE = 5.0  # um, pair centre against its share of the width
-EDGE_BAND = 60.0  # um from the die edge
-PAIR_GAP = 20.0  # um at most between the two taps of a pair
+TAPS_PER_NET = sum(len(shares) for shares in TAP_SHARES.values())
 
 
 def main():
@@ -47,8 +43,8 @@ def main():
     for net in SUPPLY_NETS:
         count = len(taps.get(net, []))
         print(f"{net}: {count} taps on {TAP_LAYER}")
-        if count != len(SOUTH_SHARES) + len(NORTH_SHARES):
-            failures.append(f"{net} has {count} taps, not {len(SOUTH_SHARES) + len(NORTH_SHARES)}")
+        if count != TAPS_PER_NET:
+            failures.append(f"{net} has {count} taps, not {TAPS_PER_NET}")
     extra = sorted(set(taps) - set(SUPPLY_NETS))
     if extra:
         failures.append(f"supply pins on other nets: {extra}")
@@ -62,41 +58,17 @@ def main():
 
     # POSITIONS
 
-    print(f"{'edge':>5} {'share':>6} {'target':>9} {'pair centre':>11} {'offset':>7} {'gap':>6}  sizes (um)")
-    for edge, shares in (("south", SOUTH_SHARES), ("north", NORTH_SHARES)):
-        for share in shares:
-            target = x0 + share * width
-            pair = {}
-            for net in SUPPLY_NETS:
-                # A pair's taps end beside its centre, however long they run: the tap of each net that comes
-                # nearest the centre, within the pair gap, belongs to the pair
-                near = sorted((max(rect[0] - target, target - rect[2], 0.0), rect) for rect in taps.get(net, [])
-                              if (rect[1] - y0 < EDGE_BAND if edge == "south" else y1 - rect[3] < EDGE_BAND))
-                near = [item for item in near if item[0] <= PAIR_GAP]
-                if not near:
-                    failures.append(f"{net} has no tap within {PAIR_GAP} um of {share:.3f} of the width on the {edge} edge")
-                    continue
-                pair[net] = near[0][1]
-            if len(pair) != 2:
-                print(f"{edge:>5} {share:6.3f} {target:9.2f} {'-':>11}")
-                continue
-            left, right = sorted(pair.values())
-            centre = round((left[0] + right[2]) / 2, 3)
-            gap = right[0] - left[2]
-            sizes = ", ".join(f"{net} {rect[2] - rect[0]:.1f} x {rect[3] - rect[1]:.1f}" for net, rect in pair.items())
-            offset = round(centre - target, 2) + 0.0
-            print(f"{edge:>5} {share:6.3f} {target:9.2f} {centre:11.2f} {offset:7.2f} {gap:6.2f}  {sizes}")
-            if abs(centre - target) > POSITION_TOLERANCE:
-                failures.append(f"{edge} pair at {share:.3f} of the width is centred at {centre:.2f} um, "
-                                f"{centre - target:+.2f} um from {target:.2f}")
-            if gap < 0 or gap > PAIR_GAP:
-                failures.append(f"{edge} pair at {share:.3f} of the width is not side by side (gap {gap:.2f} um)")
+    rows, found = tap_pairs(layout.die, {net: taps.get(net, []) for net in SUPPLY_NETS})
+    print(f"{'edge':>5} {'share':>6} {'position':>9} {'from':>9} {'to':>9} {'across':>7}  (um)")
+    for edge, share, target, start, end, across in rows:
+        print(f"{edge:>5} {share:6.3f} {target:9.2f} {start:9.2f} {end:9.2f} {across:7.2f}")
+    failures.extend(found)
 
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print(f"PASS five {TAP_LAYER} taps per supply net, pairs within {POSITION_TOLERANCE} um of their places")
+    print(f"PASS {TAPS_PER_NET} {TAP_LAYER} taps per supply net, side by side in pairs over their positions")
     return 0
 
 

@@ -358,3 +358,75 @@ def keepout_square(die, share=0.08):
     x0, y0, x1, y1 = die
     side = ((x1 - x0) * (y1 - y0) * share) ** 0.5
     return (x1 - side, y1 - side, x1, y1)
+
+
+# SUPPLY TAPS
+
+TAP_SHARES = {"south": (1 / 6, 1 / 2, 5 / 6), "north": (1 / 4, 1 / 2)}
+TAP_ACROSS = 20.0  # um at most across the edge between the two taps of a position
+TAP_SAME_STRETCH = 0.5  # um between the ends of a position's two taps
+TAP_SPACE = 20.0  # um at most between neighbouring pairs of an edge
+TAP_SPLIT = 30.0  # um at most between the space of neighbouring pairs and the midpoint of their positions
+TAP_END = 15.0  # um at most short of the core's reach: the die edge, or the keep-out on the north edge
+
+
+def tap_pairs(die, taps):
+    """Checks the supply taps against the plan's pairs.
+
+    taps maps each supply net to its tap rectangles. At each position the two nets' taps lie side by side
+    across the edge over the same stretch, which holds the position. Neighbouring pairs of an edge leave a
+    space of at most TAP_SPACE between them, centred within TAP_SPLIT of the midpoint of their positions, and
+    the outer pairs reach to within TAP_END of the die edge, or of the keep-out at the north edge's east end.
+    Returns the table rows and the failures.
+    """
+    x0, y0, x1, y1 = die
+    width = x1 - x0
+    middle = (y0 + y1) / 2
+    keepout = keepout_square(die)
+    rows = []
+    failures = []
+    for edge, shares in TAP_SHARES.items():
+        stretches = []
+        for share in shares:
+            target = x0 + share * width
+            pair = {}
+            for net in sorted(taps):
+                on_edge = [rect for rect in taps[net] if ((rect[1] + rect[3]) / 2 < middle) == (edge == "south")]
+                over = [rect for rect in on_edge if rect[0] < target < rect[2]]
+                if not over:
+                    failures.append(f"{net} has no tap over {share:.3f} of the width ({target:.2f} um) on the {edge} edge")
+                    continue
+                pair[net] = over[0]
+            if len(pair) != 2:
+                stretches.append(None)
+                continue
+            first, second = sorted(pair.values(), key=lambda rect: rect[1])
+            across = second[1] - first[3]
+            start, end = min(first[0], second[0]), max(first[2], second[2])
+            rows.append((edge, share, target, start, end, across))
+            stretches.append((share, target, start, end))
+            if abs(first[0] - second[0]) > TAP_SAME_STRETCH or abs(first[2] - second[2]) > TAP_SAME_STRETCH:
+                failures.append(f"{edge} taps at {share:.3f} of the width do not cover the same stretch: "
+                                + ", ".join(f"{net} {rect[0]:.2f} to {rect[2]:.2f} um" for net, rect in sorted(pair.items())))
+            if across < 0 or across > TAP_ACROSS:
+                failures.append(f"{edge} taps at {share:.3f} of the width are not side by side "
+                                f"({across:.2f} um apart across the edge)")
+        if None in stretches:
+            continue
+        for left, right in zip(stretches, stretches[1:]):
+            space = right[2] - left[3]
+            split = (left[3] + right[2]) / 2
+            midpoint = (left[1] + right[1]) / 2
+            if space < 0 or space > TAP_SPACE:
+                failures.append(f"{edge} pairs at {left[0]:.3f} and {right[0]:.3f} of the width leave "
+                                f"{space:.2f} um between them")
+            if abs(split - midpoint) > TAP_SPLIT:
+                failures.append(f"{edge} pairs at {left[0]:.3f} and {right[0]:.3f} of the width part at "
+                                f"{split:.2f} um, {split - midpoint:+.2f} um from the midpoint {midpoint:.2f}")
+        reach_east = x1 if edge == "south" else keepout[0]
+        if stretches[0][2] - x0 > TAP_END:
+            failures.append(f"the {edge} taps start at {stretches[0][2]:.2f} um, short of the west die edge")
+        if reach_east - stretches[-1][3] > TAP_END:
+            failures.append(f"the {edge} taps end at {stretches[-1][3]:.2f} um, "
+                            f"{reach_east - stretches[-1][3]:.2f} um short of {reach_east:.2f}")
+    return rows, failures

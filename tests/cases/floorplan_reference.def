@@ -64,36 +64,36 @@ END COMPONENTS
 PINS 177 ;
     - VDD + NET VDD + DIRECTION INOUT + USE POWER
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 745500 2207640 ) N
+        + LAYER TopMetal2 ( -579375 -10000 ) ( 579375 10000 )
+        + FIXED ( 589375 2205660 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 1528000 2207640 ) N
+        + LAYER TopMetal2 ( -596494 -10000 ) ( 596494 10000 )
+        + FIXED ( 1775244 2205660 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 484667 30340 ) N
+        + LAYER TopMetal2 ( -514166 -10000 ) ( 514166 10000 )
+        + FIXED ( 524166 40340 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 1528000 30340 ) N
+        + LAYER TopMetal2 ( -516667 -10000 ) ( 516667 10000 )
+        + FIXED ( 1565000 40340 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 2571333 30340 ) N ;
+        + LAYER TopMetal2 ( -514166 -10000 ) ( 514166 10000 )
+        + FIXED ( 2605833 40340 ) N ;
     - VSS + NET VSS + DIRECTION INOUT + USE GROUND
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 819500 2193640 ) N
+        + LAYER TopMetal2 ( -579375 -10000 ) ( 579375 10000 )
+        + FIXED ( 589375 2181660 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 1602000 2193640 ) N
+        + LAYER TopMetal2 ( -596494 -10000 ) ( 596494 10000 )
+        + FIXED ( 1775244 2181660 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 558667 16340 ) N
+        + LAYER TopMetal2 ( -514166 -10000 ) ( 514166 10000 )
+        + FIXED ( 524166 16340 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 1602000 16340 ) N
+        + LAYER TopMetal2 ( -516667 -10000 ) ( 516667 10000 )
+        + FIXED ( 1565000 16340 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 2645333 16340 ) N ;
+        + LAYER TopMetal2 ( -514166 -10000 ) ( 514166 10000 )
+        + FIXED ( 2605833 16340 ) N ;
     - camera_data[0] + NET camera_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
@@ -808,17 +808,17 @@ END BLOCKAGES
 
 SPECIALNETS 2 ;
     - VDD ( * VDD ) 
-      + ROUTED TopMetal2 10000 + SHAPE STRIPE ( 710500 2207640 ) ( 780500 2207640 )
-      NEW TopMetal2 10000 + SHAPE STRIPE ( 1493000 2207640 ) ( 1563000 2207640 )
-      NEW TopMetal2 10000 + SHAPE STRIPE ( 449667 30340 ) ( 519667 30340 )
-      NEW TopMetal2 10000 + SHAPE STRIPE ( 1493000 30340 ) ( 1563000 30340 )
-      NEW TopMetal2 10000 + SHAPE STRIPE ( 2536333 30340 ) ( 2606333 30340 ) + USE POWER ;
+      + ROUTED TopMetal2 20000 + SHAPE STRIPE ( 10000 2205660 ) ( 1168750 2205660 )
+      NEW TopMetal2 20000 + SHAPE STRIPE ( 1178750 2205660 ) ( 2371738 2205660 )
+      NEW TopMetal2 20000 + SHAPE STRIPE ( 10000 40340 ) ( 1038332 40340 )
+      NEW TopMetal2 20000 + SHAPE STRIPE ( 1048333 40340 ) ( 2081667 40340 )
+      NEW TopMetal2 20000 + SHAPE STRIPE ( 2091667 40340 ) ( 3119999 40340 ) + USE POWER ;
     - VSS ( * VSS ) 
-      + ROUTED TopMetal2 10000 + SHAPE STRIPE ( 784500 2193640 ) ( 854500 2193640 )
-      NEW TopMetal2 10000 + SHAPE STRIPE ( 1567000 2193640 ) ( 1637000 2193640 )
-      NEW TopMetal2 10000 + SHAPE STRIPE ( 523667 16340 ) ( 593667 16340 )
-      NEW TopMetal2 10000 + SHAPE STRIPE ( 1567000 16340 ) ( 1637000 16340 )
-      NEW TopMetal2 10000 + SHAPE STRIPE ( 2610333 16340 ) ( 2680333 16340 ) + USE GROUND ;
+      + ROUTED TopMetal2 20000 + SHAPE STRIPE ( 10000 2181660 ) ( 1168750 2181660 )
+      NEW TopMetal2 20000 + SHAPE STRIPE ( 1178750 2181660 ) ( 2371738 2181660 )
+      NEW TopMetal2 20000 + SHAPE STRIPE ( 10000 16340 ) ( 1038332 16340 )
+      NEW TopMetal2 20000 + SHAPE STRIPE ( 1048333 16340 ) ( 2081667 16340 )
+      NEW TopMetal2 20000 + SHAPE STRIPE ( 2091667 16340 ) ( 3119999 16340 ) + USE GROUND ;
 END SPECIALNETS
 
 NETS 48 ;

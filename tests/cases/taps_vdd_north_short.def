@@ -7,36 +7,36 @@ DIEAREA ( 0 0 ) ( 3130000 2236000 ) ;
 PINS 2 ;
     - VDD + NET VDD + DIRECTION INOUT + USE POWER
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 685500 2207640 ) N
+        + LAYER TopMetal2 ( -351250 -10000 ) ( 351250 10000 )
+        + FIXED ( 361250 2205660 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 1528000 2207640 ) N
+        + LAYER TopMetal2 ( -596494 -10000 ) ( 596494 10000 )
+        + FIXED ( 1775244 2205660 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 484667 30340 ) N
+        + LAYER TopMetal2 ( -514166 -10000 ) ( 514166 10000 )
+        + FIXED ( 524166 40340 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 1528000 30340 ) N
+        + LAYER TopMetal2 ( -516667 -10000 ) ( 516667 10000 )
+        + FIXED ( 1565000 40340 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 2571333 30340 ) N ;
+        + LAYER TopMetal2 ( -514166 -10000 ) ( 514166 10000 )
+        + FIXED ( 2605833 40340 ) N ;
     - VSS + NET VSS + DIRECTION INOUT + USE GROUND
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 819500 2193640 ) N
+        + LAYER TopMetal2 ( -579375 -10000 ) ( 579375 10000 )
+        + FIXED ( 589375 2181660 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 1602000 2193640 ) N
+        + LAYER TopMetal2 ( -596494 -10000 ) ( 596494 10000 )
+        + FIXED ( 1775244 2181660 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 558667 16340 ) N
+        + LAYER TopMetal2 ( -514166 -10000 ) ( 514166 10000 )
+        + FIXED ( 524166 16340 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 1602000 16340 ) N
+        + LAYER TopMetal2 ( -516667 -10000 ) ( 516667 10000 )
+        + FIXED ( 1565000 16340 ) N
       + PORT
-        + LAYER TopMetal2 ( -35000 -5000 ) ( 35000 5000 )
-        + FIXED ( 2645333 16340 ) N ;
+        + LAYER TopMetal2 ( -514166 -10000 ) ( 514166 10000 )
+        + FIXED ( 2605833 16340 ) N ;
 END PINS
 
 END DESIGN
