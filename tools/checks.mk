@@ -180,5 +180,6 @@ test-own-checks: $(CHECK_DIR)/case.v $(CHECK_DIR)/cells.v
 	@$(call expect_pass,em_finger_under_rail,python3 scripts/check_supply_em.py tests/cases/em_finger_under_rail tests/cases/em_finger.def)
 	@$(call expect_failure,em_narrow_finger,python3 scripts/check_supply_em.py tests/cases/em_narrow_finger tests/cases/em_finger.def,items on Metal1 are over the limit)
 	@$(call expect_pass,taps_reference,python3 scripts/check_taps.py tests/cases/taps_reference.def)
-	@$(call expect_failure,taps_vdd_north_moved,python3 scripts/check_taps.py tests/cases/taps_vdd_north_moved.def,north pair at 0.500 of the width is centred at 1585.00)
-	@$(call expect_failure,taps_vdd_north_short,python3 scripts/check_taps.py tests/cases/taps_vdd_north_short.def,VDD has no tap within 20.0 um of 0.250 of the width on the north edge)
+	@$(call expect_failure,taps_vdd_north_moved,python3 scripts/check_taps.py tests/cases/taps_vdd_north_moved.def,north taps at 0.500 of the width do not cover the same stretch)
+	@$(call expect_failure,taps_vdd_north_short,python3 scripts/check_taps.py tests/cases/taps_vdd_north_short.def,VDD has no tap over 0.250 of the width (782.50 um) on the north edge)
+	@$(call expect_failure,taps_split_moved,python3 scripts/check_taps.py tests/cases/taps_split_moved.def,south pairs at 0.500 and 0.833 of the width part at 2146.67 um)
