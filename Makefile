@@ -280,7 +280,7 @@ power-reports:
 	mkdir -p $(VIEWS_DIR)/power
 	python3 scripts/power_summary.py $(SIGNOFF_RUN)/report.json > $(VIEWS_DIR)/power/summary.txt
 	cp $(SIGNOFF_RUN)/ir/VDD.log $(SIGNOFF_RUN)/ir/VSS.log $(VIEWS_DIR)/power/
-	python3 scripts/check_supply_em.py $(SIGNOFF_RUN)/ir $(LAYOUT_DIR)/final.def > $(VIEWS_DIR)/power/current_density.txt 2>&1 \
+	python3 scripts/check_supply_em.py $(SIGNOFF_RUN)/ir $(LAYOUT_DIR)/final.def --power $(SIGNOFF_RUN)/power/instances.tsv > $(VIEWS_DIR)/power/current_density.txt 2>&1 \
 	  && echo "current density: pass" >> $(VIEWS_DIR)/power/summary.txt \
 	  || echo "current density: FAIL, see current_density.txt" >> $(VIEWS_DIR)/power/summary.txt
 	python3 scripts/check_clock_trunks.py $(LAYOUT_DIR)/final.def > $(VIEWS_DIR)/power/clock_trunks.txt 2>&1 \

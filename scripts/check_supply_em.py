@@ -9,6 +9,7 @@ from pathlib import Path
 from layout_files import LayoutError, default_lefs, read_def, read_lef
 
 SUPPLY_NETS = ("VDD", "VSS")
+SUPPLY_VOLTS = 1.2
 CURRENT_FACTOR = 1.25
 LIMIT_SHARE = 0.35  # half for 15 years at 110 C, then 70%
 VIA_MARGIN = 2.5  # um around a via array's footprint
@@ -64,9 +65,13 @@ def build_shapes(layout, lef):
     wires = {net: Shapes() for net in SUPPLY_NETS}
     pads = {net: Shapes() for net in SUPPLY_NETS}
     vias = {net: Shapes() for net in SUPPLY_NETS}
+    rails = {net: Shapes() for net in SUPPLY_NETS}
+    fingers = {net: Shapes() for net in SUPPLY_NETS}
     for net, layer, width, rect in layout.special_wires:
         if net in wires:
             wires[net].add(layer, rect, min(rect[2] - rect[0], rect[3] - rect[1]))
+            if rect[2] - rect[0] > rect[3] - rect[1]:
+                rails[net].add(layer, rect, rect[3] - rect[1])
     for shape in layout.pins:
         if shape.net in wires:
             wires[shape.net].add(shape.layer, shape.rect, min(shape.rect[2] - shape.rect[0],
@@ -80,6 +85,9 @@ def build_shapes(layout, lef):
             net = "VSS" if pin.upper().startswith("VSS") else "VDD"
             box = placed_rect(component, macro, rect)
             wires[net].add(layer, box, min(box[2] - box[0], box[3] - box[1]))
+            # A finger is a supply-pin shape narrower than its cell; the cell's own rail spans it
+            if rect[2] - rect[0] < macro.width - 0.01:
+                fingers[net].add(layer, box, (box[2] - box[0], component.name))
     for index, (net, name, x, y) in enumerate(layout.special_vias):
         definition = layout.vias.get(name)
         if net not in vias or definition is None:
@@ -89,7 +97,7 @@ def build_shapes(layout, lef):
         vias[net].add((definition.bottom, definition.top), rect, (index, definition))
         for layer in (definition.bottom, definition.top):
             pads[net].add(layer, rect, 2 * min(definition.half_width, definition.half_height))
-    return wires, pads, vias
+    return wires, pads, vias, rails, fingers
 
 
 def wire_width(found, x0, y0, x1, y1):
@@ -112,6 +120,44 @@ def wire_width(found, x0, y0, x1, y1):
     if not spans:
         return min(payload for _, payload in found)
     return max(high for _, high in spans) - min(low for low, _ in spans)
+
+
+def rail_link(rails, fingers, layer, x0, y0, x1, y1):
+    """The rail and finger of a segment that joins a node on a rail to a node in a finger over that rail.
+
+    The analysis meshes a cell's supply pins apart from the rail that they overlap and joins them at a few
+    nodes, so part of the rail's current passes through the node at a finger's centre. In the merged metal
+    that current flows along the rail, and the finger, which ends inside its cell, carries only its cell's
+    current. Returns (rail width, finger width, instance) or None.
+    """
+    for (ax, ay), (bx, by) in (((x0, y0), (x1, y1)), ((x1, y1), (x0, y0))):
+        on_rail = rails.find(layer, ax, ay)
+        if not on_rail or rails.find(layer, bx, by):
+            continue
+        for finger, (finger_width, instance) in fingers.find(layer, bx, by):
+            for rail, rail_width in on_rail:
+                if finger[0] < rail[2] and rail[0] < finger[2] and finger[1] < rail[3] and rail[1] < finger[3]:
+                    return rail_width, finger_width, instance
+    return None
+
+
+def read_power(path):
+    """Watts per instance from the sign-off power run's instance table."""
+    watts = {}
+    if not Path(path).is_file():
+        raise LayoutError(f"no instance power table {path}: the power analysis of the sign-off run has not been made")
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        header = next(reader, [])
+        if "instance" not in header or "total_w" not in header:
+            raise LayoutError(f"{path}: the header {header} lacks instance or total_w")
+        name, total = header.index("instance"), header.index("total_w")
+        for number, row in enumerate(reader, start=2):
+            try:
+                watts[row[name]] = abs(float(row[total]))
+            except (IndexError, ValueError):
+                raise LayoutError(f"{path}:{number}: cannot read {row}")
+    return watts
 
 
 def read_rows(path):
@@ -137,6 +183,8 @@ def main():
     parser.add_argument("def_file", help="the layout the currents were computed on")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's technology, cells and SRAMs)")
     parser.add_argument("--worst", type=int, default=3, help="items printed per layer")
+    parser.add_argument("--power", help="instance power table of the same sign-off run: a segment between a rail "
+                        "and a finger over it is then judged as rail current, less its cell's own current")
     arguments = parser.parse_args()
 
     try:
@@ -149,8 +197,12 @@ def main():
                  < Path(arguments.def_file).stat().st_mtime]
         if stale:
             raise LayoutError(f"the current files for {', '.join(stale)} are older than {arguments.def_file}")
+        if arguments.power and Path(arguments.power).is_file() and \
+                Path(arguments.power).stat().st_mtime < Path(arguments.def_file).stat().st_mtime:
+            raise LayoutError(f"the instance power table {arguments.power} is older than {arguments.def_file}")
         layout = read_def(arguments.def_file, want=("COMPONENTS", "PINS", "VIAS", "SPECIALNETS"))
-        wires, pads, vias = build_shapes(layout, lef)
+        wires, pads, vias, rails, fingers = build_shapes(layout, lef)
+        watts = read_power(arguments.power) if arguments.power else None
     except LayoutError as error:
         print(f"FAIL {error}")
         return 1
@@ -182,6 +234,16 @@ def main():
                         continue
                     width = wire_width(found, x0, y0, x1, y1)
                     allowed = LIMIT_SHARE * layer.dc_limit * width
+                    link = rail_link(rails[net], fingers[net], layer0, x0, y0, x1, y1) if watts is not None else None
+                    if link and link[2] in watts:
+                        # Rail current in the merged metal, and the cell's own current in its finger
+                        rail_width, finger_width, instance = link
+                        own = watts[instance] / SUPPLY_VOLTS * 1000.0 * CURRENT_FACTOR
+                        ratio = max(milliamps / (LIMIT_SHARE * layer.dc_limit * rail_width),
+                                    min(milliamps, own) / (LIMIT_SHARE * layer.dc_limit * finger_width))
+                        items[layer0].append((ratio, milliamps, f"rail {rail_width:.2f} um, finger of {instance} "
+                                              f"{own:.4f} mA", f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})"))
+                        continue
                     items[layer0].append((milliamps / allowed, milliamps, f"width {width:.2f} um",
                                           f"({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f})"))
                     continue
