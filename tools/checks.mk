@@ -134,7 +134,7 @@ check-clock-trunks: $(FINAL_DEF)
 	python3 scripts/check_clock_trunks.py $(FINAL_DEF)
 
 check-supply-em: $(FINAL_DEF)
-	python3 scripts/check_supply_em.py $(IR_DIR) $(FINAL_DEF)
+	python3 scripts/check_supply_em.py $(IR_DIR) $(FINAL_DEF) --power $(IR_DIR)/../power/instances.tsv
 
 check-taps: $(FINAL_DEF)
 	python3 scripts/check_taps.py $(FINAL_DEF)
@@ -173,12 +173,16 @@ test-own-checks: $(CHECK_DIR)/case.v $(CHECK_DIR)/cells.v
 	@$(call expect_pass,clock_trunk_reference,python3 scripts/check_clock_trunks.py tests/cases/clock_trunk_reference.def)
 	@$(call expect_failure,clock_trunk_without_rule,python3 scripts/check_clock_trunks.py tests/cases/clock_trunk_without_rule.def,1 trunk nets: no rule)
 	@$(call expect_failure,clock_trunk_weak_rule,python3 scripts/check_clock_trunks.py tests/cases/clock_trunk_weak_rule.def,1 trunk nets: weak rule)
-	@touch tests/cases/em_*/*.current.csv
+	@touch tests/cases/em_*/*.current.csv tests/cases/em_*/instances.tsv
 	@$(call expect_pass,em_reference,python3 scripts/check_supply_em.py tests/cases/em_reference tests/cases/em_grid.def)
 	@$(call expect_failure,em_over_limit,python3 scripts/check_supply_em.py tests/cases/em_over_limit tests/cases/em_grid.def,items on Metal5 are over the limit)
 	@$(call expect_pass,em_strap_over_via,python3 scripts/check_supply_em.py tests/cases/em_strap_over_via tests/cases/em_grid.def)
 	@$(call expect_pass,em_finger_under_rail,python3 scripts/check_supply_em.py tests/cases/em_finger_under_rail tests/cases/em_finger.def)
 	@$(call expect_failure,em_narrow_finger,python3 scripts/check_supply_em.py tests/cases/em_narrow_finger tests/cases/em_finger.def,items on Metal1 are over the limit)
+	@$(call expect_pass,em_rail_link,python3 scripts/check_supply_em.py tests/cases/em_rail_link tests/cases/em_link.def --power tests/cases/em_rail_link/instances.tsv)
+	@$(call expect_failure,em_rail_link_cell,python3 scripts/check_supply_em.py tests/cases/em_rail_link_cell tests/cases/em_link.def --power tests/cases/em_rail_link_cell/instances.tsv,2 items on Metal1 are over the limit)
+	@$(call expect_failure,em_rail_link_without_power,python3 scripts/check_supply_em.py tests/cases/em_rail_link tests/cases/em_link.def,2 items on Metal1 are over the limit)
+	@$(call expect_failure,em_power_missing,python3 scripts/check_supply_em.py tests/cases/em_rail_link tests/cases/em_link.def --power tests/cases/em_rail_link/missing.tsv,no instance power table)
 	@$(call expect_pass,taps_reference,python3 scripts/check_taps.py tests/cases/taps_reference.def)
 	@$(call expect_failure,taps_vdd_north_moved,python3 scripts/check_taps.py tests/cases/taps_vdd_north_moved.def,north taps at 0.500 of the width do not cover the same stretch)
 	@$(call expect_failure,taps_vdd_north_short,python3 scripts/check_taps.py tests/cases/taps_vdd_north_short.def,VDD has no tap over 0.250 of the width (782.50 um) on the north edge)
