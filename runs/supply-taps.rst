@@ -369,3 +369,49 @@ That arrangement was tried as layout E, routed from the release 1.2 netlist and 
 
 E cleared VDD's Metal4 and Metal5 beside the north tap at 1/2, but the accumulation SRAM there then carried VSS's sideways current instead (Metal4 1.51), and both nets' worst Metal1 links rose, the VDD one to a point above the tracker's first reference SRAM (x = 1,256 um, y = 242 um) that a VDD tap covers at the south edge.
 D stays the flow's grid.
+
+Taps side by side across the edge (layout F)
+--------------------------------------------
+
+Every failing item of D and E lies where a strap of the net has no tap at the near edge: the taps of a pair ran one each side of its position in one line, so along each edge a stretch belonged to VDD or to VSS, and each net was left with straps that no tap reached from either edge.
+Each net already has a TopMetal2 row of its own along each edge, 4 um from the other's, so the two taps of a position can lie side by side across the edge over the same stretch.
+In layout F the pairs run from their positions to the core edge, to 10 um short of the keep-out, or to a 10 um space before the next pair, placed between the two TopMetal1 straps nearest the midpoint of the positions (south 10.08 to 1,024.08, 1,034.08 to 2,044.08 and 2,054.08 to 3,079.68 um; north 10.08 to 1,144.08 and 1,154.08 to 2,341.38 um).
+Every strap of either net is then fed at the south edge, and every strap west of the keep-out at the north edge as well.
+Nothing else changes: the VSS buses, the Metal5 band and the outer straps stay as in D.
+
+F was built with the flow of commit ``2a43fd6`` in a scratch clone (release 1.2's netlist, eight threads) to detailed routing, and its routed database read by ``signoff run --only power,ir``.
+Placement is identical to D's; the clock tree differs (22 more nets), and so does the routing.
+The release 1.4 clean build of the same commit routed to the same database, net for net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - D
+     - F
+   * - peak power
+     - 277.7 mW
+     - 277.7 mW
+   * - IR drop, VDD / VSS
+     - 0.47% / 0.46%
+     - 0.35% / 0.36%
+   * - Metal1, VDD
+     - 1.44 (34 items)
+     - 0.824
+   * - Metal1, VSS
+     - 1.74 (56 items)
+     - 0.781
+   * - Metal4, worst
+     - 1.28 (VDD)
+     - 0.182 (VDD)
+   * - Metal5, worst
+     - 1.22 (VDD)
+     - 0.269 (VDD)
+   * - vias and top metals, worst
+     - 0.68 (TopVia1)
+     - 0.144 (Via1 to Via4, VSS)
+
+The figures of F above are from the check as it stood at D, which judges each segment at the width of the metal under its midpoint.
+With the merged-metal reading of commit ``fc46038`` (a rail's current that the analysis passes through a finger's centre node at the rail's width, the cell's own current at the finger's width) the worst Metal1 items read 0.654 (VDD) and 0.647 (VSS); on D the same reading gives 1.14 and 1.37, on rail segments that carry the sideways current.
+The worst Metal1 items of F are links into cell fingers carrying 0.04 to 0.08 mA, and the worst rail segment 0.098 mA (VDD, 0.633 of the limit) beside the rail stack at x = 2,034 um in the tracker.
+With no strap left without a tap at the south edge, current density passes on every layer of F, and F is the flow's grid.
