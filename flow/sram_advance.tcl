@@ -134,6 +134,8 @@ if {[llength $decisions]} {
   puts "Nothing to route"
 }
 
+source $::env(PROJECT_ROOT)/flow/setup_touchup.tcl
+
 # RESULT
 
 filler_placement $::env(ECO_FILL_CELLS)
