@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The image verifier is one flat hard block for the inspection chip, 3,090 x 2,207 um in the layout of release 1.2.
+The image verifier is one flat hard block for the inspection chip, 3,090 x 2,207 um in the layout of release 1.4.
 The chip provides two clocks and two resets, three streaming ports on the core clock, the register ring on its own clock, the scan and test pins, and VDD and VSS through ten TopMetal2 taps.
 The floorplan, the clock plan and the supply grid are given in the specification (Physical plan), and the ports, streams and registers in the interface specification.
 
@@ -378,7 +378,7 @@ Scan test
 
 The block has 16 scan chains, stitched by location after a first placement.
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``ring_clk`` registers.
-In the layout of release 1.2 chains 0 to 14 have 1,273 or 1,274 flops each and chain 15 has 548.
+In the layout of release 1.4 chains 0 to 14 have 1,273 or 1,274 flops each and chain 15 has 548.
 The lengths follow each layout, and ``scripts/scan_chains.py`` prints every chain's length and polarity from the final netlist.
 
 Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz.
@@ -410,7 +410,7 @@ A core reset clears the result.
 Power
 -----
 
-Every figure below comes from the sign-off run and the own checks on the layout of release 1.2 (see the README).
+Every figure below comes from the sign-off run and the own checks on the layout of release 1.4 (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -419,26 +419,26 @@ Every figure below comes from the sign-off run and the own checks on the layout 
      - value
      - limit
    * - peak power, ``func``, in a window of 1,000 cycles inside a block-row search
-     - 282.7 mW
+     - 279.1 mW, the sum of the power run's instance table
      -
    * - typical power
      - not measured
      -
    * - static IR drop at peak power, VDD
-     - 0.70% (8.38 mV)
+     - 0.34% (4.14 mV)
      - 1.6% (2% at 1.25 times peak)
    * - static IR drop at peak power, VSS
-     - 0.68% (8.16 mV)
+     - 0.36% (4.33 mV)
      - 1.6% (2% at 1.25 times peak)
    * - supply current density at 1.25 times the IR currents
-     - fails: Metal1 up to 2.78 times the limit (VDD) and 2.83 (VSS), Metal4 1.40 (VDD), Metal5 1.34 (VDD) and 1.11 (VSS), every via and the top metals within it
+     - passes: Metal1 0.587 (VDD) and 0.669 (VSS) of the limit, Metal4 0.183, Metal5 0.271, every via 0.133 at most, the top metals 0.062 at most
      - 0.35 of the LEF's DC limit
 
-The current density check is the project's own check and it fails on this layout.
-The worst items are rails and cell supply-pin fingers within about 500 um of the south and north edges, which carry the sideways current from the straps under the taps to those that no tap covers, and the 1 um Metal5 straps beside the strap under the south tap at 1/6.
-This is open and is kept in the pending list of the sign-off configuration.
+The current density check is the project's own check.
+Every TopMetal1 strap is fed from a tap at the south edge, and those west of the keep-out at the north edge as well; straps that no tap reached drew their current sideways through the rails and kept earlier layouts over the limit (run record supply-taps).
+The worst items are now a VSS rail beside a rail stack (x = 544 um, y = 1,667 um) and a VDD cell's supply-pin finger in the tracker (x = 2,633 um, y = 1,300 um).
 
-At 1.2 V the peak power is a current of about 236 mA in each rail.
+At 1.2 V the peak power is a current of about 233 mA in each rail.
 The block's drop was analysed with each tap as an ideal source, so the chip's own drop up to the taps adds to it, and the chip's budget must leave room for the block's 2%.
 
 Hand-off views

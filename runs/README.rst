@@ -339,3 +339,43 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - not read
      - `supply-taps <supply-taps.rst>`_
+   * - release-1.4 first attempt (layout D, clean ``make signoff`` of ``f36919b``; stopped during DRC)
+     - 2026-12-25
+     - GDS
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 7,305 gcell edges over by 16,803 tracks
+     - 0
+     - not read
+     - `release-1.4 <release-1.4.rst>`_
+   * - layout F: pairs of taps side by side across the edge (trial, IR only)
+     - 2026-12-25
+     - detailed routing
+     - not read
+     -
+     - not read
+     - 6,669 gcell edges over by 18,684 tracks
+     - 0
+     - not read
+     - `supply-taps <supply-taps.rst>`_
+   * - release-1.4 second attempt (layout F, clean ``make signoff`` of ``464e764``)
+     - 2026-12-25
+     - GDS
+     - -0.020 (sign-off)
+     - -0.020 (sign-off)
+     - met (sign-off)
+     - 6,669 gcell edges over by 18,684 tracks
+     - 0
+     - not read
+     - `release-1.4 <release-1.4.rst>`_
+   * - release-1.4 (layout F with the setup touch-up, clean ``make signoff`` of ``14036f6``)
+     - 2026-12-25
+     - GDS
+     - +0.027 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 6,669 gcell edges over by 18,684 tracks
+     - 0
+     - 62.0%
+     - `release-1.4 <release-1.4.rst>`_
