@@ -2,7 +2,7 @@ Release 1.4: taps side by side across the edge
 ==============================================
 
 Release 1.4 is the first whole build of the supply grid that feeds every TopMetal1 strap from a tap (run record supply-taps, layout F), from a clean ``make signoff``.
-Its own checks all pass, current density included, and every sign-off check that had ended when this record was written passed; the DRC decks were still running (see Sign-off).
+Its own checks all pass, current density included, and every sign-off check but DRC passed; the DRC decks were still running when this record was written (see Sign-off).
 
 .. image:: release-1.4.png
    :width: 600
@@ -78,7 +78,7 @@ Sign-off
 --------
 
 ``signoff run --record -j 8`` of the third run started at 18:17.
-At the time of writing (19:40) these checks had ended, every one with PASS:
+At 19:55 every check but DRC had ended, each with PASS:
 
 .. code-block:: text
 
@@ -93,11 +93,14 @@ At the time of writing (19:40) these checks had ended, every one with PASS:
    PASS  lvs          13 of 13 items passed, 3542 s
    PASS  routing      6 of 6 items passed, 3637 s
    PASS  macros       19 of 19 items passed, 3838 s
+   PASS  gatesim      24 of 24 items passed, 4291 s
+   PASS  mutants      2 of 2 items passed, 4814 s
 
 with lock, design, size, structure, placement, antenna, crossings, equiv, grid, bench, coverage, sdc, constrained and exceptions passed as well.
 The worst slack in sign-off's timing sessions is setup +0.027 ns at slow in func and mbist (``u_tracker.u_scan1`` read path, ``A_DOUT[2]``), +2.943 ns in shift, and hold +0.073 ns at fast in every mode.
 The IR analysis's logs read a worst drop of 4.14 mV (0.34%) on VDD and 4.33 mV (0.36%) on VSS; the power run's instance table sums to 279.1 mW.
-DRC, gatesim and mutants had not ended: the four DRC decks started between 18:55 and 19:00, and release 1.2's longest deck, ``extra0``, took four and a half hours.
+The mutation check kept the survivors that tb/README.rst lists, among them ``read_kept`` never reset, bit 7 of the reference write buffer's tail entry and ``bands_left`` stuck at 1.
+DRC had not ended: the four DRC decks started between 18:55 and 19:00, and release 1.2's longest deck, ``extra0``, took four and a half hours.
 This record is brought up to date with the run's verdict if it ends within the working day; until then the block has no ``SIGNOFF PASS`` of this layout.
 
 Own checks
@@ -145,8 +148,14 @@ Views
 ``make views-only`` on the same build (18:45 to 18:52): ``VIEWS PASS``, with the GDS equal to the final GDS (sha256 f05b23cc2502...), 175 of 175 ports, 10 of 10 supply taps as the layout has them, the keep-out blocked on 12 of 12 layers, and every Liberty and SPEF view read back.
 Each Liberty view is written in a session with its corner's libraries alone; the clock-to-output of ``defect_valid`` in the func views reads 3.546 ns (slow), 2.265 ns (typical) and 1.527 ns (fast) at the smallest load.
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``14036f6``, with an empty home folder, at nice 19 beside this run's sign-off: exit 0 in 1,145 s (19 minutes).
+Its routed-layout check read setup -1.355 ns at slow before the ECO (listed as ``routed-slack``) and hold +0.001 ns at fast, with no router violation, and every failing case of the floorplan and own checks, the new tap and current density cases among them, reported its finding.
+
 What is open
 ------------
 
-- The sign-off verdict of this layout waits for its DRC, gatesim and mutation checks, which were running when this record was written.
+- The sign-off verdict of this layout waits for its DRC, which was running when this record was written.
 - Deposit capacity: a line of 256 active edges with one shallow edge still overruns (pending list, design review).
