@@ -142,6 +142,21 @@ Own checks
    PASS 5 TopMetal2 taps per supply net, side by side in pairs over their positions
    OWN CHECKS PASS
 
+Release checks
+--------------
+
+``make release-checks`` on the advance stage's database and netlist (20:48 to 20:50):
+
+.. code-block:: text
+
+   setup_slack_slow           0.003
+   hold_slack_fast            0.125
+   PASS: 0 unlisted problems, 0 listed as pending
+   Verdict: EQUIVALENT (exit 0) ... mode strict, register by register
+   Verdict: EQUIVALENT (exit 0) ... mode replace, with registers free
+
+The slacks are on the router's extraction; the two proofs take the routed netlist to the synthesized netlist and that to the RTL.
+
 Views
 -----
 
