@@ -419,7 +419,7 @@ Every figure below comes from the sign-off run and the own checks on the layout 
      - value
      - limit
    * - peak power, ``func``, in a window of 1,000 cycles inside a block-row search
-     - 279.1 mW, the sum of the power run's instance table
+     - 279.1 mW
      -
    * - typical power
      - not measured

@@ -2,7 +2,7 @@ Release 1.4: taps side by side across the edge
 ==============================================
 
 Release 1.4 is the first whole build of the supply grid that feeds every TopMetal1 strap from a tap (run record supply-taps, layout F), from a clean ``make signoff``.
-Its own checks all pass, current density included, and every sign-off check but DRC passed; the DRC decks were still running when this record was written (see Sign-off).
+Its sign-off run reads ``SIGNOFF PASS`` and its own checks all pass, current density included.
 
 .. image:: release-1.4.png
    :width: 600
@@ -77,8 +77,8 @@ On the same ECO database the stage read:
 Sign-off
 --------
 
-``signoff run --record -j 8`` of the third run started at 18:17.
-At 19:55 every check but DRC had ended, each with PASS:
+``signoff run --record -j 8`` of the third run started at 18:17 and ended at 22:10; from the clean checkout to the sign-off verdict the run took 4.5 hours.
+Every check passed; these are the last to end:
 
 .. code-block:: text
 
@@ -95,13 +95,18 @@ At 19:55 every check but DRC had ended, each with PASS:
    PASS  macros       19 of 19 items passed, 3838 s
    PASS  gatesim      24 of 24 items passed, 4291 s
    PASS  mutants      2 of 2 items passed, 4814 s
+   PASS  drc          3 of 3 items passed, 13944 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS image_verifier: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 with lock, design, size, structure, placement, antenna, crossings, equiv, grid, bench, coverage, sdc, constrained and exceptions passed as well.
 The worst slack in sign-off's timing sessions is setup +0.027 ns at slow in func and mbist (``u_tracker.u_scan1`` read path, ``A_DOUT[2]``), +2.943 ns in shift, and hold +0.073 ns at fast in every mode.
 The IR analysis's logs read a worst drop of 4.14 mV (0.34%) on VDD and 4.33 mV (0.36%) on VSS; the power run's instance table sums to 279.1 mW.
 The mutation check kept the survivors that tb/README.rst lists, among them ``read_kept`` never reset, bit 7 of the reference write buffer's tail entry and ``bands_left`` stuck at 1.
-DRC had not ended: the four DRC decks started between 18:55 and 19:00, and release 1.2's longest deck, ``extra0``, took four and a half hours.
-This record is brought up to date with the run's verdict if it ends within the working day; until then the block has no ``SIGNOFF PASS`` of this layout.
+The DRC check passed its items last, its deck ``extra0`` having run from 18:55.
+Its notes say that the kit's four SRAM cells are black boxes, not checked inside, and that density was not checked.
+Frozen, rebuilt, levels, faults and the record had nothing to judge; the record's 20 figures were written, not compared.
+The record's figures went to ``runs/signoff.csv``, peak power among them (279.1 mW by sign-off's own figure).
 
 Own checks
 ----------
@@ -136,6 +141,10 @@ Own checks
 
 .. code-block:: text
 
+   SCAN PASS 16 chains shift
+   RESET PASS no control output was unknown
+   MBIST status 0000000c after 16140 core cycles: busy 0 done 1 pass 1, MBIST_FAIL 00000000 (expected 00000000)
+   MBIST PASS
    slow   clk        19118    2.152    2.586    0.434    2.436
    CLOCK PASS fast
    PASS every supply wire and via is within its limit
@@ -169,8 +178,22 @@ CI
 ``.ci/run`` on a clean clone of ``14036f6``, with an empty home folder, at nice 19 beside this run's sign-off: exit 0 in 1,145 s (19 minutes).
 Its routed-layout check read setup -1.355 ns at slow before the ECO (listed as ``routed-slack``) and hold +0.001 ns at fast, with no router violation, and every failing case of the floorplan and own checks, the new tap and current density cases among them, reported its finding.
 
+Supply reports
+--------------
+
+``make power-reports`` on the same build, after the sign-off run:
+
+.. code-block:: text
+
+   sign-off run: image_verifier, verdict PASS
+   peak power: 279.1 mW in the workload window 553,685 to 561,497 ns (1,000 clk cycles)
+     internal 219.4 mW, switching 59.7 mW, leakage 0.035 mW; clock 37.3 mW, SRAMs 80.0 mW
+   IR drop VDD: pass: 0.34458 % (at most 1.6), 4.13 mV at _132137_ (2618.16, 1035.39)
+   IR drop VSS: pass: 0.36075 % (at most 1.6), 4.33 mV at _152270_ (2615.89, 1039.25)
+   current density: pass
+   clock trunk rule: pass
+
 What is open
 ------------
 
-- The sign-off verdict of this layout waits for its DRC, which was running when this record was written.
 - Deposit capacity: a line of 256 active edges with one shallow edge still overruns (pending list, design review).
