@@ -106,7 +106,7 @@ The mutation check kept the survivors that tb/README.rst lists, among them ``rea
 The DRC check passed its items last, its deck ``extra0`` having run from 18:55.
 Its notes say that the kit's four SRAM cells are black boxes, not checked inside, and that density was not checked.
 Frozen, rebuilt, levels, faults and the record had nothing to judge; the record's 20 figures were written, not compared.
-``make signoff`` then ran the own checks again on the same build, which ended with ``OWN CHECKS PASS`` at 22:32, and the make ended without error.
+``make signoff`` then ran the own checks again on the same build, which ended with ``OWN CHECKS PASS`` at 22:19, and the make printed no error.
 The record's figures went to ``runs/signoff.csv``, peak power among them (279.1 mW by sign-off's own figure).
 
 Own checks
