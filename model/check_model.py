@@ -85,6 +85,11 @@ lost = np.flatnonzero(unlimited.sums != line.sums)
 check("the dropped deposit is the last entry's second word pair",
       lost.size > 0 and lost.min() >= 1008 and lost.max() <= 1015, f"pixels {lost.tolist()}")
 
+past = model.deposit_line(x[:255] + [2100 * 1024, 2100 * 1024], slopes[:255] + [0, 0], [1, 0] * 128 + [1], 0, 32768)
+check("entries past slot 256 that make no deposit drop nothing but overrun the line",
+      past.slots == 257 and past.dropped_deposits == 0 and past.slots > model.DEPOSIT_SLOTS,
+      f"slots {past.slots}, dropped {past.dropped_deposits}")
+
 # LITERAL ARITHMETIC AGAINST THE VECTOR FORM
 
 def literal_line(entries, x_offset, scale):

@@ -488,7 +488,7 @@ class Label:
     # RENDERING
 
     def band_of_period(self, period):
-        return min(max(period, 0) // BAND_LINES, self.band_count)
+        return min(max(period, 0) // BAND_LINES, self.band_count - 1)
 
     def period_invalid(self, period, line):
         for band, largest_end in enumerate(self.dropped_end):
@@ -507,7 +507,7 @@ class Label:
         result = deposit_line(x, slope, winding, self.x_offset[band], self.scale[band])
         self.slot_counts[period] = result.slots
         self.deposit_words[period] = result.words
-        if result.dropped_deposits > 0:
+        if result.slots > DEPOSIT_SLOTS:
             self.invalid[period] = True
             self.events.append(("deposit", period, result.slots))
         return sweep(result.sums)
@@ -515,13 +515,13 @@ class Label:
     def step(self, period):
         if (period + 1) % BAND_LINES == 0:
             boundary = (period + 1) // BAND_LINES
-            if 1 <= boundary <= self.band_count:
+            if 1 <= boundary < self.band_count:
                 d = self.y_offset[boundary] - self.y_offset[boundary - 1]
                 if d <= 0:
                     return 1 - d
         if period > 0 and period % BAND_LINES == 0:
             boundary = period // BAND_LINES
-            if boundary <= self.band_count:
+            if boundary < self.band_count:
                 self.hold = max(0, self.y_offset[boundary] - self.y_offset[boundary - 1])
         if self.hold > 0:
             self.hold -= 1
@@ -618,9 +618,9 @@ class Label:
         line = self.first_period
         for period in range(self.first_period, self.last_period + 1):
             # The fit is taken ahead of the carry walk of period 64K - 1, whose step m(n)
-            # already depends on the new y offset.
+            # already depends on the new y offset. The label's end is no band boundary.
             next_band = (period + 1) // BAND_LINES
-            if period >= 0 and (period + 1) % BAND_LINES == 0 and 2 <= next_band <= self.band_count:
+            if period >= 0 and (period + 1) % BAND_LINES == 0 and 2 <= next_band < self.band_count:
                 self.update_offsets(next_band)
             band = self.band_of_period(period)
             if band not in self.traces:
@@ -643,7 +643,7 @@ class Label:
 
         # The last two bands are still searched for the fit status, but never applied.
         for band in range(self.band_count):
-            if band + 2 > self.band_count:
+            if band + 2 >= self.band_count:
                 self.track(band)
 
         for band, largest_end in enumerate(self.dropped_end):
@@ -676,9 +676,8 @@ class Label:
         if self.fits:
             last = self.fits[max(self.fits)]
             fit_word = 1 << 16 | (last.band & 0x3F) << 8 | (last.count & 0x3F)
-        # The label ends at period 64 BAND_COUNT + 2, past its last band boundary, so the
-        # values applied there are the ones in force at the end.
-        final = self.band_count
+        # Periods past the last band keep its values, and so do the registers after the label
+        final = self.band_count - 1
         status = {
             ADDRESS_X_OFFSET: self.x_offset[final] & 0xFFFFFFFF,
             ADDRESS_Y_OFFSET: wrap(self.y_offset[final], 8) & 0xFFFFFFFF,

@@ -18,7 +18,7 @@ module deposit_walk (
   output logic [7:0]  table_index,
   input  logic [42:0] table_entry,     // winding, x and slope of the entry read
   output logic        reads_done,
-  output logic        deposit_overrun,
+  output logic [1:0]  deposit_overrun, // overrun events found in this cycle
   output logic        previous_overrun,
   input  logic        overrun_taken,
   output logic        deposit_request,
@@ -50,6 +50,14 @@ module deposit_walk (
   logic        read_wanted;
   logic [8:0]  reads_left;
   logic        arrival;
+  logic [8:0]  walk_placed;        // entries of the walk that have left stage 3
+  logic [9:0]  walk_slots;         // first free slot of the walk, 256 and above once its slots are spoken for
+  logic [9:0]  read_bound;         // entries from this index on lie past slot 256
+  logic        bound_reached;
+  logic        reported;           // the previous walk's flag has been given
+  logic        unread_past;
+  logic [1:0]  overrun_found;
+  logic [1:0]  overrun_set;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -93,8 +101,13 @@ module deposit_walk (
     end
   end
 
-  // Reads stop once every buffer place is spoken for, so that a stalled pipeline has room for every read issued
-  assign read_wanted = label_active & ~walk_start & ~walk_blank & ~overrun[walk_tag[0]]
+  // Every entry takes at least one slot, so the entries past the free slots of the walk's entries in flight
+  // are known to lie past slot 256 without being read. Reads stop there, and once every buffer place is
+  // spoken for, so that a stalled pipeline has room for every read issued.
+  assign read_bound = (walk_slots[9:8] != 2'b00) ? {1'b0, walk_placed}
+                                                 : {1'b0, walk_placed} + (10'd256 - walk_slots);
+  assign bound_reached = ({1'b0, read_index} >= read_bound);
+  assign read_wanted = label_active & ~walk_start & ~walk_blank & ~bound_reached
                      & (read_index < entry_count) & (in_flight < 4'(BUFFER_DEPTH + 3));
   assign table_read = read_wanted & read_grant;
   assign table_index = read_index[7:0];
@@ -103,8 +116,9 @@ module deposit_walk (
   // The walk runs on for two cycles after period_start, while its side is not yet written by the next carry walk,
   // so its last two reads may be left to those cycles.
   assign reads_left = entry_count - read_index - {8'd0, table_read};
-  assign reads_done = walk_blank | overrun[walk_tag[0]]
-                    | (entry_final & ((reads_left == 9'd0) | ((reads_left <= 9'd2) & (in_flight <= 4'(BUFFER_DEPTH)))));
+  assign reads_done = walk_blank
+                    | (entry_final & ((reads_left == 9'd0) | ((reads_left <= 9'd2) & (in_flight <= 4'(BUFFER_DEPTH)))
+                                     | bound_reached));
 
   // ENTRY BUFFER
 
@@ -349,6 +363,9 @@ module deposit_walk (
   logic       issue_deposit;
   logic       current_load;
   logic       current_dropped;
+  logic [1:0] window_distance;     // windows opened since the current entry's own
+  logic       m3_past;             // starts past slot 256
+  logic [9:0] m3_next;
 
   always_comb begin
     slots_left = 9'd256 - current_start;
@@ -361,15 +378,21 @@ module deposit_walk (
     end
   end
 
-  assign current_late = (current_tag == schedule_tag) & ~issue_open;
+  // An entry is late once its window has closed or a later one has opened, also in the cycle that opens it
+  assign window_distance = schedule_tag - current_tag;
+  assign current_late = ((window_distance == 2'd0) & (~schedule_open | schedule_start))
+                      | (window_distance == 2'd1) | (window_distance == 2'd2);
   assign current_issue = slot_issue & issue_open & (current_tag == issue_tag);
   assign issue_deposit = current_valid & (current_limit != 9'd0) & ~current_late & current_issue;
   assign consume = current_valid & ((current_limit == 9'd0) | current_late
                  | (issue_deposit & ({1'b0, current_deposit} + 9'd1 == current_limit)));
   assign current_dropped = (current_count > current_limit) | (current_late & (current_limit != 9'd0));
-  assign current_load = m3_valid & (~current_valid | consume);
+  // An entry past slot 256 leaves stage 3 at once, so that it waits neither for the entry ahead nor for a window
+  assign m3_past = m3_valid & ~m3_first & (next_start[9:8] != 2'b00);
+  assign m3_next = {1'b0, load_start} + ((deposit_count == 9'd0) ? 10'd1 : {1'b0, deposit_count});
+  assign current_load = m3_valid & ~m3_past & (~current_valid | consume);
 
-  assign m3_move = current_load;
+  assign m3_move = current_load | m3_past;
   assign m3_free = ~m3_valid | m3_move;
   assign m2_move = m2_valid & m3_free;
   assign m2_free = ~m2_valid | m2_move;
@@ -386,6 +409,9 @@ module deposit_walk (
       current_start <= 9'd0;
       current_count <= 9'd0;
       overrun <= 2'b00;
+      reported <= 1'b0;
+      walk_placed <= 9'd0;
+      walk_slots <= 10'd0;
     end else if (!label_active) begin
       m1_valid <= 1'b0;
       m2_valid <= 1'b0;
@@ -395,6 +421,9 @@ module deposit_walk (
       current_start <= 9'd0;
       current_count <= 9'd0;
       overrun <= 2'b00;
+      reported <= 1'b0;
+      walk_placed <= 9'd0;
+      walk_slots <= 10'd0;
     end else begin
       m1_valid <= m1_load | (m1_valid & ~m1_move);
       m2_valid <= m1_move | (m2_valid & ~m2_move);
@@ -405,16 +434,45 @@ module deposit_walk (
         current_start <= load_start;
         current_count <= deposit_count;
       end
-      if (overrun_taken) begin
-        overrun[~walk_tag[0]] <= 1'b0;
+      if (walk_start) begin
+        walk_placed <= 9'd0;
+        walk_slots <= 10'd0;
+      end else if (m3_move && m3_tag == walk_tag) begin
+        walk_placed <= walk_placed + 9'd1;
+        walk_slots <= m3_past ? 10'd256 : m3_next;
       end
-      if (consume & current_dropped) begin
-        overrun[current_tag[0]] <= 1'b1;
+      if (walk_start) begin
+        reported <= 1'b0;
+      end else if (overrun_taken) begin
+        reported <= 1'b1;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (overrun_set[b]) begin
+          overrun[b] <= 1'b1;
+        end else if (overrun_taken && walk_tag[0] != b[0]) begin
+          overrun[b] <= 1'b0;
+        end
       end
     end
   end
 
-  assign deposit_overrun = label_active & consume & current_dropped & ~overrun[current_tag[0]];
+  // OVERRUN EVENTS
+
+  // A walk overruns when an entry starts past slot 256 or a deposit is dropped. The flag of the previous walk
+  // is reported 24 cycles into the next period and takes nothing after that.
+  assign unread_past = ~walk_blank & entry_final & bound_reached & (read_index < entry_count);
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      overrun_found[b] = (consume & current_dropped & (current_tag[0] == b[0]))
+                       | (m3_past & (m3_tag[0] == b[0]))
+                       | (unread_past & (walk_tag[0] == b[0]));
+      overrun_set[b] = label_active & overrun_found[b] & ~overrun[b]
+                     & ((walk_tag[0] == b[0]) | ~(reported | overrun_taken));
+    end
+  end
+
+  assign deposit_overrun = {1'b0, overrun_set[0]} + {1'b0, overrun_set[1]};
   assign previous_overrun = overrun[~walk_tag[0]];
 
 

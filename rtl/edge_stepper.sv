@@ -74,8 +74,9 @@ module edge_stepper (
 
   assign band_count = (config_band_count == 7'd0) ? 7'd64 : config_band_count;
 
-  assign index_positive = ~period_index[13] & (period_index[12:6] != 7'd0);
-  assign before_boundary = ~period_index[13] & (period_index[5:0] == 6'd63);
+  // The label's end boundary is no band boundary, so the fits of its last two bands are never applied
+  assign index_positive = ~period_index[13] & (period_index[12:6] != 7'd0) & (period_index[12:6] != band_count);
+  assign before_boundary = ~period_index[13] & (period_index[5:0] == 6'd63) & (period_index[12:6] + 7'd1 != band_count);
   assign at_boundary = index_positive & (period_index[5:0] == 6'd0);
   assign after_boundary = index_positive & ~boundary_step[2] & (boundary_step != 3'd0)
                         & ({3'b0, period_index[5:0]} < {6'b0, boundary_step});
@@ -140,15 +141,35 @@ module edge_stepper (
 
   // TABLE SIDE COUNTS
 
-  // Each side counts the entries given an index and the entries written. Readers follow the written count,
-  // so the walks of a period can start while the previous carry walk still writes its last entries.
-  logic [8:0]  allocated [2];
+  // Carried entries take the first indices of a side and admitted ones follow from carried_total, which the
+  // longer counts give at the start of the period, so admission runs beside the carry walk. Readers follow the
+  // written prefix, so the walks of a period can start while the previous walks still write their last entries.
+  logic [8:0]  carried [2];
+  logic [8:0]  admitted [2];
+  logic [8:0]  carried_written [2];
+  logic [8:0]  admitted_written [2];
+  logic [8:0]  longer [2][3];        // entries with y_end beyond the side's line by more than 1, 2 and 3
+  logic [8:0]  carried_base [2];     // carried entries of the side, the index of its first admitted entry
+  logic [8:0]  carried_total;        // entries of the side read now that the carry walk keeps
   logic [8:0]  written [2];
   logic [1:0]  side_final;
   logic [1:0]  side_closing;
   logic        fill_side;            // side written by this period's carry walk
   logic [8:0]  read_available;
   logic        read_final;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      written[s] = (carried_written[s] < carried_base[s]) ? carried_written[s]
+                                                          : carried_base[s] + admitted_written[s];
+    end
+    case (step)
+      2'd0:    carried_total = carried[table_side] + admitted[table_side];
+      2'd1:    carried_total = longer[table_side][0];
+      2'd2:    carried_total = longer[table_side][1];
+      default: carried_total = longer[table_side][2];
+    endcase
+  end
 
   assign read_available = written[table_side];
   assign read_final = side_final[table_side];
@@ -166,6 +187,15 @@ module edge_stepper (
   logic [7:0]  write_index;
   logic [63:0] write_data;
   logic        write_go;
+  logic        entry_valid;          // admitted entry waiting for the write port
+  logic        entry_side;
+  logic [7:0]  entry_index;
+  logic [63:0] entry_data;
+  logic        entry_go;
+  logic        port_write;
+  logic        port_side;
+  logic [7:0]  port_index;
+  logic [63:0] port_data;
   logic [1:0]  table_access;
   logic [1:0]  table_write_enable;
   logic [7:0]  table_address [2];
@@ -175,16 +205,22 @@ module edge_stepper (
   logic [1:0]  read_side_delay;
   logic [1:0]  deposit_side_delay;
 
-  // Per side, a carry read goes first, then a write, then a deposit read.
-  // A write waits one cycle behind a carry read of its side; carry reads come at most every other cycle.
+  // Per side, a carry read goes first, then a carried entry's write, then an admitted entry's write, then a
+  // deposit read. A write waits behind a carry read of its side; carry reads come at most every other cycle,
+  // and so do admissions while the carry walk runs, so neither write waits for more than one cycle.
   assign write_go = write_valid & ~(carry_read & (write_side == table_side));
-  assign deposit_grant = ~(carry_read & (deposit_side == table_side)) & ~(write_go & (write_side == deposit_side));
+  assign entry_go = entry_valid & ~write_go & ~(carry_read & (entry_side == table_side));
+  assign port_write = write_go | entry_go;
+  assign port_side = write_go ? write_side : entry_side;
+  assign port_index = write_go ? write_index : entry_index;
+  assign port_data = write_go ? write_data : entry_data;
+  assign deposit_grant = ~(carry_read & (deposit_side == table_side)) & ~(port_write & (port_side == deposit_side));
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      table_access[s] = write_go & (write_side == s[0]);
-      table_write_enable[s] = write_go & (write_side == s[0]);
-      table_address[s] = write_index;
+      table_access[s] = port_write & (port_side == s[0]);
+      table_write_enable[s] = port_write & (port_side == s[0]);
+      table_address[s] = port_index;
       if (carry_read && table_side == s[0]) begin
         table_access[s] = 1'b1;
         table_address[s] = carry_index;
@@ -218,7 +254,7 @@ module edge_stepper (
     .access            (table_access[0]),
     .write             (table_write_enable[0]),
     .address           (table_address[0]),
-    .write_data        (write_data),
+    .write_data        (port_data),
     .read_data         (table_read_data[0]),
     .bist_select       (bist_select[0]),
     .bist_access       (bist_access[0]),
@@ -236,7 +272,7 @@ module edge_stepper (
     .access            (table_access[1]),
     .write             (table_write_enable[1]),
     .address           (table_address[1]),
-    .write_data        (write_data),
+    .write_data        (port_data),
     .read_data         (table_read_data[1]),
     .bist_select       (bist_select[1]),
     .bist_access       (bist_access[1]),
@@ -318,7 +354,6 @@ module edge_stepper (
   logic [9:0]  issue_pointer;
   logic [1:0]  admit_delay;
   logic        admit_stop;
-  logic        head_due;             // the next record is due but the carry walk still runs
   logic        band_side;
   logic [9:0]  band_records;
   logic [11:0] band_drop_end;
@@ -340,16 +375,16 @@ module edge_stepper (
                      & (target_line >= {1'b0, admit_band, 6'b0});
   assign band_passed = ~target_line[13] & (target_line >= {1'b0, admit_band + 7'd1, 6'b0});
 
-  assign store_read = (admit_state == ADMIT_STREAM) & ~admit_stop & (issue_pointer < band_records);
+  assign store_read = (admit_state == ADMIT_STREAM) & ~admit_stop & (issue_pointer < band_records)
+                    & ~(carry_busy & admit_delay[0]);
   assign store_read_side = band_side;
   assign store_read_address = issue_pointer[8:0];
 
-  // Records are only taken once every carried entry has its index, because they follow the carried entries
-  assign table_full = (allocated[fill_side] == 9'd256);
+  assign table_full = (carried_total + admitted[fill_side] == 9'd256);
   assign record_arrival = admit_delay[1] & ~admit_stop;
   assign record_in_line = ($signed({2'b0, store_read_data[62:51]}) <= $signed(target_line));
   assign record_open = ($signed({2'b0, store_read_data[50:39]}) > $signed(target_line));
-  assign record_accept = record_arrival & record_in_line & ~carry_busy;
+  assign record_accept = record_arrival & record_in_line;
   assign record_keep = record_accept & record_open & ~table_full;
   assign record_drop = record_accept & record_open & table_full;
 
@@ -358,7 +393,6 @@ module edge_stepper (
       admit_state <= ADMIT_DONE;
       admit_delay <= 2'b00;
       admit_stop <= 1'b0;
-      head_due <= 1'b0;
       admit_band <= 7'd0;
       band_entered <= 1'b0;
       band_finished <= 1'b0;
@@ -370,7 +404,6 @@ module edge_stepper (
       admit_state <= ADMIT_DONE;
       admit_delay <= 2'b00;
       admit_stop <= 1'b0;
-      head_due <= 1'b0;
       side_release <= 2'b00;
     end else if (label_start) begin
       admit_state <= ADMIT_DONE;
@@ -391,7 +424,6 @@ module edge_stepper (
       // Checking starts in the cycle after period_start, once a(n + 1) is in place
       if (period_start) begin
         admit_state <= ADMIT_CHECK;
-        head_due <= 1'b0;
       end else begin
         case (admit_state)
           // Admission moves band by band, waiting for a band that is needed but not loaded yet
@@ -409,11 +441,11 @@ module edge_stepper (
               if (admit_pointer >= band_records) begin
                 band_finished <= 1'b1;
                 side_release[band_side] <= 1'b1;
-              end else if (!(head_due && carry_busy)) begin
+              end else if (read_final) begin
+                // carried_total is known once the side read now has its last entry
                 admit_state <= ADMIT_STREAM;
                 issue_pointer <= admit_pointer;
                 admit_stop <= 1'b0;
-                head_due <= 1'b0;
               end
             end else if (band_passed) begin
               admit_band <= admit_band + 7'd1;
@@ -433,12 +465,9 @@ module edge_stepper (
               admit_pointer <= admit_pointer + 10'd1;
             end else if (record_arrival) begin
               admit_stop <= 1'b1;
-              if (record_in_line) begin
-                head_due <= 1'b1;
-              end
             end
             if (!store_read && admit_delay == 2'b00) begin
-              admit_state <= (admit_stop && !head_due) ? ADMIT_DONE : ADMIT_CHECK;
+              admit_state <= admit_stop ? ADMIT_DONE : ADMIT_CHECK;
             end
           end
 
@@ -475,12 +504,15 @@ module edge_stepper (
     if (!core_reset_n) begin
       a1_valid <= 1'b0;
       write_valid <= 1'b0;
+      entry_valid <= 1'b0;
     end else if (!label_active) begin
       a1_valid <= 1'b0;
       write_valid <= 1'b0;
+      entry_valid <= 1'b0;
     end else begin
       a1_valid <= record_keep;
-      write_valid <= carry_keep | a1_valid | (write_valid & ~write_go);
+      write_valid <= carry_keep | (write_valid & ~write_go);
+      entry_valid <= a1_valid | (entry_valid & ~entry_go);
     end
   end
 
@@ -490,17 +522,18 @@ module edge_stepper (
       a1_high <= 24'($signed({1'b0, admit_distance[12:7]}) * $signed(store_read_data[17:0]));
       a1_x_start <= store_read_data[38:18];
       a1_record <= {store_read_data[63], store_read_data[50:39], store_read_data[17:0]};
-      a1_index <= allocated[fill_side][7:0];
+      a1_index <= 8'(carried_total + admitted[fill_side]);
       a1_side <= fill_side;
     end
     if (carry_keep) begin
       write_side <= carry_to;
-      write_index <= allocated[carry_to][7:0];
+      write_index <= carried[carry_to][7:0];
       write_data <= {table_data[63:51], table_data[50:27] + carry_step_x, table_data[26:0]};
-    end else if (a1_valid) begin
-      write_side <= a1_side;
-      write_index <= a1_index;
-      write_data <= {a1_record[30:18],
+    end
+    if (a1_valid) begin
+      entry_side <= a1_side;
+      entry_index <= a1_index;
+      entry_data <= {a1_record[30:18],
                      24'($signed({a1_x_start, 2'b0})) + a1_low + (a1_high <<< 7),
                      a1_record[17:0], 9'd0};
     end
@@ -516,45 +549,93 @@ module edge_stepper (
   end
 
   // Counts of both sides; a new carry walk empties the side it fills
+  logic [11:0]        carry_end;
+  logic [11:0]        record_end;
+  logic signed [14:0] carry_line;
+  logic signed [14:0] record_line;
+
+  assign carry_end = table_data[62:51];
+  assign record_end = store_read_data[50:39];
+  assign carry_line = 15'(carry_target);
+  assign record_line = 15'(target_line);
+
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      allocated[0] <= 9'd0;
-      allocated[1] <= 9'd0;
-      written[0] <= 9'd0;
-      written[1] <= 9'd0;
+      for (int s = 0; s < 2; s++) begin
+        carried[s] <= 9'd0;
+        admitted[s] <= 9'd0;
+        carried_written[s] <= 9'd0;
+        admitted_written[s] <= 9'd0;
+        carried_base[s] <= 9'd0;
+        for (int k = 0; k < 3; k++) begin
+          longer[s][k] <= 9'd0;
+        end
+      end
       side_final <= 2'b11;
       side_closing <= 2'b00;
       fill_side <= 1'b0;
     end else if (!label_active || label_start) begin
-      allocated[0] <= 9'd0;
-      allocated[1] <= 9'd0;
-      written[0] <= 9'd0;
-      written[1] <= 9'd0;
+      for (int s = 0; s < 2; s++) begin
+        carried[s] <= 9'd0;
+        admitted[s] <= 9'd0;
+        carried_written[s] <= 9'd0;
+        admitted_written[s] <= 9'd0;
+        carried_base[s] <= 9'd0;
+        for (int k = 0; k < 3; k++) begin
+          longer[s][k] <= 9'd0;
+        end
+      end
       side_final <= 2'b11;
       side_closing <= 2'b00;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (walk_start && fill_side == s[0]) begin
-          allocated[s] <= 9'd0;
-          written[s] <= 9'd0;
+          carried[s] <= 9'd0;
+          admitted[s] <= 9'd0;
+          carried_written[s] <= 9'd0;
+          admitted_written[s] <= 9'd0;
+          for (int k = 0; k < 3; k++) begin
+            longer[s][k] <= 9'd0;
+          end
           side_final[s] <= 1'b0;
           side_closing[s] <= 1'b0;
         end else begin
-          if ((carry_keep && carry_to == s[0]) || (record_keep && fill_side == s[0])) begin
-            allocated[s] <= allocated[s] + 9'd1;
+          if (carry_keep && carry_to == s[0]) begin
+            carried[s] <= carried[s] + 9'd1;
+          end
+          if (record_keep && fill_side == s[0]) begin
+            admitted[s] <= admitted[s] + 9'd1;
+          end
+          for (int k = 0; k < 3; k++) begin
+            longer[s][k] <= longer[s][k]
+                          + {8'd0, carry_keep && carry_to == s[0]
+                                   && $signed({3'b0, carry_end}) > carry_line + 15'(k + 1)}
+                          + {8'd0, record_keep && fill_side == s[0]
+                                   && $signed({3'b0, record_end}) > record_line + 15'(k + 1)};
           end
           if (write_go && write_side == s[0]) begin
-            written[s] <= written[s] + 9'd1;
+            carried_written[s] <= carried_written[s] + 9'd1;
+          end
+          if (entry_go && entry_side == s[0]) begin
+            admitted_written[s] <= admitted_written[s] + 9'd1;
           end
           if (period_start && fill_side == s[0]) begin
             side_closing[s] <= 1'b1;
           end
           // Closed once the last read of its walk has returned and its last write is done
-          if (side_closing[s] && !carry_pending[s] && !a1_valid && !(write_valid && write_side == s[0])) begin
+          if (side_closing[s] && !carry_pending[s] && !a1_valid && !(write_valid && write_side == s[0])
+              && !(entry_valid && entry_side == s[0])) begin
             side_final[s] <= 1'b1;
           end
         end
       end
+
+      // The side being filled takes its base from the first walk cycle on, after the previous deposit walk's
+      // last reads of that side
+      if (read_final && !period_start && !period_begun) begin
+        carried_base[fill_side] <= carried_total;
+      end
+
       if (period_start) begin
         fill_side <= table_side;
       end
@@ -564,7 +645,7 @@ module edge_stepper (
   // DEPOSIT WALK
 
   logic deposit_reads_done;
-  logic deposit_overrun;
+  logic [1:0] deposit_overrun;
   logic previous_overrun;
   logic overrun_taken;
 
@@ -603,7 +684,7 @@ module edge_stepper (
 
   // OVERRUNS
 
-  logic [1:0] overrun_events;
+  logic [2:0] overrun_events;
   logic [4:0] report_count;
   logic       report_due;
   logic       ended_invalid;
@@ -619,14 +700,14 @@ module edge_stepper (
       ended_invalid <= 1'b0;
       report_count <= 5'd31;
       previous_period_invalid <= 1'b0;
-      overrun_events <= 2'd0;
+      overrun_events <= 3'd0;
       status_overrun_count <= 16'd0;
     end else if (label_start) begin
       drop_invalid <= 1'b0;
       ended_invalid <= 1'b0;
       report_count <= 5'd31;
       previous_period_invalid <= 1'b0;
-      overrun_events <= 2'd0;
+      overrun_events <= 3'd0;
       status_overrun_count <= 16'd0;
     end else begin
       // Limits raised by this period's carry walk only apply from the next period on
@@ -645,8 +726,8 @@ module edge_stepper (
         previous_period_invalid <= ended_invalid | previous_overrun;
       end
 
-      overrun_events <= {1'b0, edge_overrun} + {1'b0, record_drop} + {1'b0, deposit_overrun};
-      status_overrun_count <= status_overrun_count + {14'd0, overrun_events};
+      overrun_events <= {2'b0, edge_overrun} + {2'b0, record_drop} + {1'b0, deposit_overrun};
+      status_overrun_count <= status_overrun_count + {13'd0, overrun_events};
     end
   end
 
