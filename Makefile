@@ -327,6 +327,20 @@ test-checks:
 	    echo "ok   $$case: $$finding"; \
 	  fi; \
 	done < tests/cases/floorplan_cases.txt
+	python3 flow/check_route.py --summary tests/cases/routed_reference.txt --setup tests/cases/routed_quiet.txt \
+	  --log tests/cases/routed_quiet.txt --drc tests/cases/routed_quiet.txt $(ROUTED_CHECK_OPTIONS) \
+	  > build/check_routed_reference.log || { cat build/check_routed_reference.log; exit 1; }
+	@for case in routed_hold_miss routed_setup_beyond; do \
+	  if python3 flow/check_route.py --summary tests/cases/$$case.txt --setup tests/cases/routed_quiet.txt \
+	       --log tests/cases/routed_quiet.txt --drc tests/cases/routed_quiet.txt $(ROUTED_CHECK_OPTIONS) \
+	       > build/check_case.log 2>&1; then \
+	    echo "FAIL $$case: the routed check passed a slack miss that signoff/pending does not list"; exit 1; \
+	  elif ! grep -q "^FAIL image_verifier:slack:" build/check_case.log; then \
+	    echo "FAIL $$case: the routed check did not report the slack miss"; cat build/check_case.log; exit 1; \
+	  else \
+	    echo "ok   $$case: $$(grep '^FAIL image_verifier:slack:' build/check_case.log | head -1)"; \
+	  fi; \
+	done
 
 early: $(LAYOUT_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -381,11 +395,15 @@ ci-routed:
 ci-early: $(LAYOUT_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(FLOW_THREADS)
 
-# The routed layout before the ECO. Its slack is the ECO's to mend, so a miss counts under routed-slack.
+# The routed layout before the ECO. Its setup slack is the ECO's to mend, so a setup miss down to the figure of
+# the pending row routed-slack, less the margin, counts under that row. A hold miss fails.
+ROUTED_SETUP_MARGIN = 0.1
+ROUTED_CHECK_OPTIONS = --setup-pending routed-slack --setup-margin $(ROUTED_SETUP_MARGIN)
+
 check-routed: route
 	$(call route_check_command,$(LAYOUT_DIR)/routed.odb,$(LAYOUT_DIR)/routed_check.txt,$(LAYOUT_DIR)/routed_setup.txt,$(LAYOUT_DIR)/routed_check.log)
 	python3 flow/check_route.py --summary $(LAYOUT_DIR)/routed_check.txt --setup $(LAYOUT_DIR)/routed_setup.txt \
-	  --log $(LAYOUT_DIR)/routed_check.log --drc $(REPORTS)/5_route_drc.rpt --slack-key routed-slack
+	  --log $(LAYOUT_DIR)/routed_check.log --drc $(REPORTS)/5_route_drc.rpt $(ROUTED_CHECK_OPTIONS)
 
 # The synthesized netlist against the RTL, and the routed netlist through it, scan held off
 equivalence-synth: synth

@@ -10,14 +10,14 @@ from pathlib import Path
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
 
-def pending_keys(path):
-    keys = []
+def pending_rows(path):
+    rows = {}
     if path.exists():
         for line in path.read_text().splitlines():
-            words = line.split()
+            words = line.split(maxsplit=1)
             if words and not line.startswith("#"):
-                keys.append(words[0])
-    return keys
+                rows[words[0]] = words[1] if len(words) > 1 else ""
+    return rows
 
 
 def listed(key, rows):
@@ -37,7 +37,10 @@ def main():
     parser.add_argument("--log", type=Path, required=True)
     parser.add_argument("--drc", type=Path, required=True)
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
-    parser.add_argument("--slack-key", help="key of every slack miss, in place of the sign-off check's")
+    parser.add_argument("--setup-pending", metavar="ROW",
+                        help="pending row whose setup figure bounds the setup misses that it covers")
+    parser.add_argument("--setup-margin", type=float, default=0.0,
+                        help="ns by which a setup miss may be worse than the row's figure")
     args = parser.parse_args()
 
     problems = []
@@ -81,17 +84,35 @@ def main():
         if figures.get(name, 0) > 0:
             problems.append((f"{args.name}:{check}", f"{figures[name]:.0f} {text}"))
 
+    rows = pending_rows(args.pending)
+    setup_bound = None
+    if args.setup_pending:
+        reason = rows.get(args.setup_pending)
+        match = re.search(r"\bsetup (-\d+(?:\.\d+)?) ns", reason or "")
+        if match is None:
+            problems.append((f"{args.name}:record",
+                             f"signoff/pending has no setup figure in a row {args.setup_pending}"))
+        else:
+            setup_bound = float(match.group(1)) - args.setup_margin
+            print(f"setup misses down to {setup_bound:.3f} ns count under {args.setup_pending}")
+
+    # A hold miss is never the pending row's, and a setup miss only down to its figure less the margin
     for corner, library in CORNERS.items():
         for kind in ("setup", "hold"):
             slack = figures.get(f"{kind}_slack_{corner}")
             if slack is not None and slack < 0:
-                key = args.slack_key or f"{args.name}:slack:{kind}/func/{library}"
-                problems.append((key, f"{kind} slack {slack:.3f} ns at {corner}"))
+                key = f"{args.name}:slack:{kind}/func/{library}"
+                text = f"{kind} slack {slack:.3f} ns at {corner}"
+                if kind == "setup" and setup_bound is not None:
+                    if slack >= setup_bound:
+                        key = args.setup_pending
+                    else:
+                        text += f", below the {setup_bound:.3f} ns that {args.setup_pending} covers"
+                problems.append((key, text))
 
     for name in expected:
         if name in figures:
             print(f"{name:26} {figures[name]:g}")
-    rows = pending_keys(args.pending)
     failed = 0
     for key, text in problems:
         row = listed(key, rows)

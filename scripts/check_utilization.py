@@ -6,7 +6,7 @@ import sys
 from layout_files import LayoutError, default_lefs, keepout_square, read_def, read_lef
 
 TARGET = 62.0  # percent
-TOLERANCE = 2.0  # percentage points either way
+TOLERANCE = 1.0  # percentage points either way
 LEFT_OUT_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ENDCAP")
 LEFT_OUT_NAMES = ("fill", "decap", "tap")
 
@@ -95,7 +95,7 @@ def main():
     print(f"free core {free_area / 1e6:.4f} mm2")
     print(f"standard cells {counts['cells']} ({counts['antenna']} antenna cells), {cell_area / 1e6:.4f} mm2; "
           f"{counts['left out']} fill, decap and tap cells left out")
-    print(f"utilization {utilization:.2f}% against {TARGET:.0f}% +/- {TOLERANCE:.0f} points")
+    print(f"utilization {utilization:.2f}% against {TARGET - TOLERANCE:.0f}% to {TARGET + TOLERANCE:.0f}%")
     if abs(utilization - TARGET) > TOLERANCE:
         failures.append(f"utilization {utilization:.2f}% is outside {TARGET - TOLERANCE:.0f}% to "
                         f"{TARGET + TOLERANCE:.0f}%; the outline that gives {TARGET:.0f}% has "
