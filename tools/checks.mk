@@ -167,7 +167,9 @@ test-own-checks: $(CHECK_DIR)/case.v $(CHECK_DIR)/cells.v
 	@$(call netlist_files,$(CASES)/mbist_stuck.f,$(CHECK_DIR)/case.v,$(STUCK_256X32))
 	@$(call expect_failure,mbist_stuck_bit_256x32,$(call mbist_run,$(CASES)/mbist_stuck.f,$(CASES)/mbist_stuck.run,0),MBIST_FAIL is 00008000)
 	@$(call expect_pass,utilization_reference,python3 scripts/check_utilization.py tests/cases/utilization_reference.def)
-	@$(call expect_failure,utilization_over_target,python3 scripts/check_utilization.py tests/cases/utilization_over_target.def,is outside 60% to 64%)
+	@$(call expect_failure,utilization_over_target,python3 scripts/check_utilization.py tests/cases/utilization_over_target.def,is outside 61% to 63%)
+	@sed -f tests/cases/utilization_under_target.sed tests/cases/utilization_reference.def > $(CASES)/utilization_under_target.def
+	@$(call expect_failure,utilization_under_target,python3 scripts/check_utilization.py $(CASES)/utilization_under_target.def,utilization 60.75% is outside 61% to 63%)
 	@$(call expect_pass,clock_reference,$(call clock_run,tests/cases/clock_trunk_reference.def,tests/cases/clock_reference.spef,tests/cases/clock_small.sdc,slow,$(CASES)/clock_reference.run,0))
 	@$(call expect_failure,clock_long_leaf,$(call clock_run,tests/cases/clock_trunk_reference.def,tests/cases/clock_long_leaf.spef,tests/cases/clock_small.sdc,slow,$(CASES)/clock_long_leaf.run,0),clk at slow: skew)
 	@$(call expect_pass,clock_trunk_reference,python3 scripts/check_clock_trunks.py tests/cases/clock_trunk_reference.def)
