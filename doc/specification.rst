@@ -135,7 +135,8 @@ The y offset ``Y`` relates the two numberings: camera line = artwork line + ``Y`
 Normally *a(n) = n - Y*; a label starts with ``Y = 0``, so *a(-2) = -2*.
 Artwork lines below 0 or at and beyond ``64 x BAND_COUNT`` render blank and use no edge store.
 
-``Y`` changes only at a camera band boundary, at period *n0 = 64k*, by a step *d* with ``|d| <= 2``.
+``Y`` changes only at a camera band boundary, at period *n0 = 64k* for *k* = 1 to ``BAND_COUNT - 1``, by a step *d* with ``|d| <= 2``.
+The label's end, period ``64 x BAND_COUNT``, is no band boundary, so the periods past the last band keep its ``X``, ``S`` and ``Y``.
 The step multiplier *m(n) = a(n + 1) - a(n)* is 1, except:
 
 - for *d* <= 0, *m(n0 - 1) = 1 - d*, so the renderer skips ``-d`` artwork lines;
@@ -213,9 +214,11 @@ In period *n* the table side holding the edges of line *a(n)* is read twice, by 
 Carry walk
    Reads every entry in index order.
    An entry with ``y_end > a(n + 1)`` is written to the other side with ``x + m(n) x slope`` (24-bit, wrapping).
-   It then admits, in store order, every record of the store with ``y_start <= a(n + 1)`` that has not been admitted before: a record with ``y_end > a(n + 1)`` is written with ``x = x_start x 4 + (a(n + 1) - y_start) x slope``; a record that has already ended is skipped.
+   Beside it, admission takes, in store order, every record of the store with ``y_start <= a(n + 1)`` that has not been admitted before: a record with ``y_end > a(n + 1)`` is written with ``x = x_start x 4 + (a(n + 1) - y_start) x slope``; a record that has already ended is skipped.
    A record that would make the new side hold more than 256 entries is dropped, a table overrun.
    The new side's entries are the carried entries in their old order, then the admitted ones in store order.
+   Each side counts, as it is written, its entries with ``y_end`` more than one, two and three lines past its own line, so the number of carried entries is known once the side read in period *n* has its last entry, and admitted records take the indices after it while the carry walk still runs.
+   The carry walk reads on every other cycle and leaves the others to the deposit walk, and while it runs admission reads the store on every other cycle, so a table of 256 entries is carried and turned over within the 512 cycles.
    Admission stops at the first record in store order with ``y_start > a(n + 1)`` and goes on from it in a later period.
    It moves from band *b*'s store side to band *b + 1*'s once every record of band *b* has been admitted or skipped and *a(n + 1)* has reached 64(b + 1); it waits there until band *b + 1* is loaded.
    At the start of a label both table sides are empty.
@@ -224,7 +227,9 @@ Deposit walk
    Reads every entry in index order and issues its deposits (next section) into the 256 deposit slots of the period.
    Each entry takes ``max(1, deposits)`` slots, in index order, and its deposits in increasing word order.
    Deposits that fall beyond slot 256 are dropped.
-   A period in which a deposit is dropped is a deposit overrun; entries past slot 256 that make no deposit drop nothing.
+   A period whose entries take more than 256 slots is a deposit overrun.
+   Because every entry takes at least one slot, the walk stops reading where its entries in flight fill the free slots, and an entry that starts past slot 256 leaves the walk as soon as it is placed, so an overrun ends its reads within the period.
+   An entry whose own slot window has closed, or a later one opened, is dropped at once.
 
 Deposit arithmetic
 ~~~~~~~~~~~~~~~~~~
