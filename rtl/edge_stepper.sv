@@ -187,10 +187,7 @@ module edge_stepper (
   logic [7:0]  write_index;
   logic [63:0] write_data;
   logic        write_go;
-  logic        entry_valid;          // admitted entry waiting for the write port
-  logic        entry_side;
-  logic [7:0]  entry_index;
-  logic [63:0] entry_data;
+  logic [63:0] entry_data;           // admitted entry, written from the admission stage
   logic        entry_go;
   logic        port_write;
   logic        port_side;
@@ -207,12 +204,13 @@ module edge_stepper (
 
   // Per side, a carry read goes first, then a carried entry's write, then an admitted entry's write, then a
   // deposit read. A write waits behind a carry read of its side; carry reads come at most every other cycle,
-  // and so do admissions while the carry walk runs, so neither write waits for more than one cycle.
+  // and so do admissions while the carry walk runs, so neither write waits for more than one cycle and an
+  // admitted entry is still in its stage when the next one arrives.
   assign write_go = write_valid & ~(carry_read & (write_side == table_side));
-  assign entry_go = entry_valid & ~write_go & ~(carry_read & (entry_side == table_side));
+  assign entry_go = a1_valid & ~write_go & ~(carry_read & (a1_side == table_side));
   assign port_write = write_go | entry_go;
-  assign port_side = write_go ? write_side : entry_side;
-  assign port_index = write_go ? write_index : entry_index;
+  assign port_side = write_go ? write_side : a1_side;
+  assign port_index = write_go ? write_index : a1_index;
   assign port_data = write_go ? write_data : entry_data;
   assign deposit_grant = ~(carry_read & (deposit_side == table_side)) & ~(port_write & (port_side == deposit_side));
 
@@ -504,15 +502,12 @@ module edge_stepper (
     if (!core_reset_n) begin
       a1_valid <= 1'b0;
       write_valid <= 1'b0;
-      entry_valid <= 1'b0;
     end else if (!label_active) begin
       a1_valid <= 1'b0;
       write_valid <= 1'b0;
-      entry_valid <= 1'b0;
     end else begin
-      a1_valid <= record_keep;
+      a1_valid <= record_keep | (a1_valid & ~entry_go);
       write_valid <= carry_keep | (write_valid & ~write_go);
-      entry_valid <= a1_valid | (entry_valid & ~entry_go);
     end
   end
 
@@ -530,14 +525,10 @@ module edge_stepper (
       write_index <= carried[carry_to][7:0];
       write_data <= {table_data[63:51], table_data[50:27] + carry_step_x, table_data[26:0]};
     end
-    if (a1_valid) begin
-      entry_side <= a1_side;
-      entry_index <= a1_index;
-      entry_data <= {a1_record[30:18],
-                     24'($signed({a1_x_start, 2'b0})) + a1_low + (a1_high <<< 7),
-                     a1_record[17:0], 9'd0};
-    end
   end
+
+  assign entry_data = {a1_record[30:18], 24'($signed({a1_x_start, 2'b0})) + a1_low + (a1_high <<< 7),
+                       a1_record[17:0], 9'd0};
 
   logic [1:0] carry_pending;
 
@@ -549,15 +540,11 @@ module edge_stepper (
   end
 
   // Counts of both sides; a new carry walk empties the side it fills
-  logic [11:0]        carry_end;
-  logic [11:0]        record_end;
-  logic signed [14:0] carry_line;
-  logic signed [14:0] record_line;
+  logic signed [14:0] carry_excess;    // y_end past the line of the side written
+  logic signed [14:0] record_excess;
 
-  assign carry_end = table_data[62:51];
-  assign record_end = store_read_data[50:39];
-  assign carry_line = 15'(carry_target);
-  assign record_line = 15'(target_line);
+  assign carry_excess = $signed({3'b0, table_data[62:51]}) - 15'(carry_target);
+  assign record_excess = $signed({3'b0, store_read_data[50:39]}) - 15'(target_line);
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -608,23 +595,20 @@ module edge_stepper (
           end
           for (int k = 0; k < 3; k++) begin
             longer[s][k] <= longer[s][k]
-                          + {8'd0, carry_keep && carry_to == s[0]
-                                   && $signed({3'b0, carry_end}) > carry_line + 15'(k + 1)}
-                          + {8'd0, record_keep && fill_side == s[0]
-                                   && $signed({3'b0, record_end}) > record_line + 15'(k + 1)};
+                          + {8'd0, carry_keep && carry_to == s[0] && carry_excess > 15'(k + 1)}
+                          + {8'd0, record_keep && fill_side == s[0] && record_excess > 15'(k + 1)};
           end
           if (write_go && write_side == s[0]) begin
             carried_written[s] <= carried_written[s] + 9'd1;
           end
-          if (entry_go && entry_side == s[0]) begin
+          if (entry_go && a1_side == s[0]) begin
             admitted_written[s] <= admitted_written[s] + 9'd1;
           end
           if (period_start && fill_side == s[0]) begin
             side_closing[s] <= 1'b1;
           end
           // Closed once the last read of its walk has returned and its last write is done
-          if (side_closing[s] && !carry_pending[s] && !a1_valid && !(write_valid && write_side == s[0])
-              && !(entry_valid && entry_side == s[0])) begin
+          if (side_closing[s] && !carry_pending[s] && !a1_valid && !(write_valid && write_side == s[0])) begin
             side_final[s] <= 1'b1;
           end
         end
