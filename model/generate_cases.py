@@ -95,6 +95,37 @@ def random_texture(rng, y_start, y_end, count, left, right, height, width):
     return edges
 
 
+def line_deposits(edges, line):
+    active = [item for item in edges if item.y_start <= line < item.y_end]
+    x = [item.x_start * 4 + (line - item.y_start) * item.slope for item in active]
+    pixel, _ = model.place_edges(x, [item.slope for item in active], 0, 32768)
+    return model.deposit_counts(pixel)[1]
+
+
+# A shallow edge of 60 pixels a line makes exactly eight deposits on every line
+def eight_deposit_shapes(y_start, y_end, count, first, pitch):
+    edges = []
+    for index in range(count):
+        x = first + pitch * index
+        edges += shape(y_start, y_end, x, x + 12.0, 60.0, 60.0)
+    for line in range(y_start, y_end):
+        if not (line_deposits(edges, line) == 8).all():
+            raise ValueError(f"line {line}: an edge does not make eight deposits")
+    return edges
+
+
+def vertical_shapes(y_start, y_end, count, first, pitch=24.0):
+    edges = []
+    for index in range(count):
+        x = first + pitch * index
+        edges += shape(y_start, y_end, x, x + 6.0)
+    return edges
+
+
+def slots_needed(edges, line):
+    return int(np.maximum(1, line_deposits(edges, line)).sum())
+
+
 # THRESHOLDS
 
 # Places TEXTURE_THRESHOLD where one block sits exactly at it and another just below, and
@@ -144,8 +175,15 @@ def workload():
     positions = np.sort(rng.choice(np.arange(48, LINE_PIXELS - 48), 256, replace=False))
     positions = positions + rng.uniform(0.0, 0.9, 256)
     edges = []
-    for left, right in positions.reshape(128, 2):
-        edges += shape(0, lines, left, right, rng.uniform(-0.2, 0.2), rng.uniform(-0.2, 0.2))
+    # Half the shapes end at line 80 and the other half at line 104, and each is followed by a
+    # shape that starts on the same line, so both lines step a full table and admit 128 records.
+    for index, (left, right) in enumerate(positions.reshape(128, 2)):
+        left_slope, right_slope = rng.uniform(-0.2, 0.2, 2)
+        turn = 80 if index % 2 == 0 else 104
+        edges += shape(0, turn, left, right, left_slope, right_slope)
+        left += turn * left_slope + rng.uniform(-1.5, 1.5)
+        right += turn * right_slope + rng.uniform(-1.5, 1.5)
+        edges += shape(turn, lines, left, right, rng.uniform(-0.2, 0.2), rng.uniform(-0.2, 0.2))
     config = Config(band_count=3)
     blobs = [(30, 410, 3), (101, 1500, 2), (150, 700, 3), (155, 1980, 4), (170, 64, 3)]
     return Case("workload", config, edges, placement=(16, 1, 32768), blobs=blobs)
@@ -332,7 +370,111 @@ def late_stray():
     return Case("late_stray", config, edges, blobs=scattered_blobs(rng, 3, 4), strays=strays)
 
 
-BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray]
+# Every load steps a table of E entries while the carry walk reads D records: 256 and 128 at
+# line 16, 256 and 64 at line 28, 256 and 1 at line 40, 248 and 8 at line 52. Every table
+# holds one-deposit edges, so no line overruns.
+def turnover():
+    rng = np.random.default_rng(18)
+    lines = BAND_LINES
+    edges = []
+    for index in range(128):
+        left = 16.0 * index + 3.25
+        right = left + 6.0
+        if index % 2 == 0:
+            edges += shape(0, 16, left, right) + shape(16, lines, left + 3.0, right + 3.0)
+        elif index % 4 == 1:
+            edges += shape(0, 28, left, right) + shape(28, lines, left + 2.0, right - 2.0)
+        elif index == 3:
+            edges += [edge(1, 0, 40, left), edge(1, 40, lines, left + 2.5), edge(0, 0, lines, right)]
+        elif index in (7, 11, 15, 19):
+            edges += shape(0, 51, left, right) + shape(52, lines, left - 1.0, right + 1.0)
+        else:
+            edges += shape(0, lines, left, right)
+    config = Config(band_count=1)
+    case = Case("turnover", config, edges, blobs=scattered_blobs(rng, 1, 3))
+    for line, entries in ((15, 256), (16, 256), (28, 256), (40, 256), (51, 248), (52, 256)):
+        active = sum(item.y_start <= line < item.y_end for item in edges)
+        if active != entries:
+            raise ValueError(f"turnover: line {line} holds {active} edges, {entries} expected")
+    return case
+
+
+# Each overrun line starts 32 edges of eight deposits, which fill the 256 slots, then further
+# one-deposit edges: 8 at line 12 and 32 at line 44. Line 28 has 7 further edges and line 56
+# an eight-deposit edge that straddles slot 256.
+def overrun_tail():
+    rng = np.random.default_rng(19)
+    edges = []
+    for line, further in ((12, 8), (28, 7), (44, 32)):
+        edges += eight_deposit_shapes(line, line + 1, 16, 40.5, 120.0)
+        edges += vertical_shapes(line, line + 1, further // 2, 60.25)
+        if further % 2:
+            edges.append(edge(1, line, line + 1, 1990.5))
+    edges += vertical_shapes(56, 57, 3, 60.25)
+    edges += eight_deposit_shapes(56, 57, 16, 140.5, 120.0)
+    config = Config(band_count=1)
+    case = Case("overrun_tail", config, edges, blobs=scattered_blobs(rng, 1, 3))
+    for line, slots in ((12, 264), (28, 263), (44, 288), (56, 262)):
+        if slots_needed(edges, line) != slots:
+            raise ValueError(f"overrun_tail: line {line} needs {slots_needed(edges, line)} slots")
+    return case
+
+
+# Lines 20 to 25 each hold 32 eight-deposit edges and then six vertical edges, 262 slots a line
+def overrun_lines():
+    rng = np.random.default_rng(20)
+    edges = eight_deposit_shapes(20, 26, 16, 20.5, 100.0) + vertical_shapes(20, 26, 3, 1700.25)
+    config = Config(band_count=1)
+    case = Case("overrun_lines", config, edges, blobs=scattered_blobs(rng, 1, 3))
+    for line in range(20, 26):
+        if slots_needed(edges, line) != 262:
+            raise ValueError(f"overrun_lines: line {line} needs {slots_needed(edges, line)} slots")
+    return case
+
+
+# Pairs and triples of lines of 30 to 45 shallow edges, 40 to 120 pixels a line, each line
+# beyond the 256 slots
+def overrun_shallow():
+    rng = np.random.default_rng(21)
+    edges = []
+    for first, height in ((10, 2), (24, 3), (40, 2), (52, 3)):
+        pairs = int(rng.integers(15, 23))
+        for _ in range(pairs):
+            slope = float(rng.uniform(40.0, 120.0))
+            x = float(rng.uniform(4.0, LINE_PIXELS - 20.0 - slope * (height + 1)))
+            edges += shape(first, first + height, x, x + rng.uniform(4.0, 16.0), slope, slope)
+        for line in range(first, first + height):
+            if slots_needed(edges, line) <= 256:
+                raise ValueError(f"overrun_shallow: line {line} needs only {slots_needed(edges, line)} slots")
+    config = Config(band_count=1)
+    return Case("overrun_shallow", config, edges, blobs=scattered_blobs(rng, 1, 3))
+
+
+def textured_edges(rng, band_count):
+    edges = []
+    for band in range(band_count):
+        edges += random_texture(rng, 64 * band, 64 * band + 64, 100, 0, LINE_PIXELS, (6, 20), (6, 24))
+    return edges
+
+
+# The print sits 4 lines low and 6 pixels right, and the fit of band 1 would move X and S, so
+# the renderer of periods 192 to 194 and the status after the label show whether it applies.
+def fit_end():
+    rng = np.random.default_rng(12)
+    edges = textured_edges(rng, 3)
+    config = Config(band_count=3, min_blocks=1, pixel_threshold=6, tile_threshold=1)
+    return Case("fit_end", config, edges, placement=(24, 4, 32768))
+
+
+# The print sits 2 lines high and 1 pixel left over the whole label
+def constant_offset():
+    rng = np.random.default_rng(13)
+    edges = textured_edges(rng, 8)
+    return Case("constant_offset", Config(), edges, placement=(-4, -2, 32768))
+
+
+BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray,
+            turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset]
 
 
 # FILES

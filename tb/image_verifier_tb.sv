@@ -208,7 +208,9 @@ module image_verifier_tb;
   task automatic load_case(input string name);
     string folder;
     int terminators;
+    int earlier_errors;
     folder = {"tests/cases/", name, "/"};
+    earlier_errors = error_count;
 
     read_hex({folder, "sizes.hex"}, 32);
     if (hex_values.size() != 6) begin
@@ -272,7 +274,7 @@ module image_verifier_tb;
         fail($sformatf("case %s: bands.hex line %0d has address %h", name, i + 1, case_bands[i][39:32]));
       end
     end
-    if (error_count != 0) finish_run();
+    if (error_count != earlier_errors) finish_run();
     $display("case %s: %0d bands, %0d display records, %0d expected records", name, band_count, display_count, case_record_count);
   endtask
 
@@ -444,6 +446,12 @@ module image_verifier_tb;
   bit closed_reported = 0;
   bit defect_closed_reported = 0;
   bit full_rate_reported = 0;
+  bit period_check = 0;
+  bit stall_reset = 0;
+  int period_misses = 0;
+  int line_cycles_misses = 0;
+  localparam int MISSES_SHOWN = 4;
+  int record_misses = 0;
   bit random_traffic = 0;
 
   // RESET TRACKING
@@ -535,6 +543,7 @@ module image_verifier_tb;
         if (camera_index % LINE_WORDS == 0 && camera_index / LINE_WORDS < LINE_DEPTH) begin
           camera_line_cycle[camera_index / LINE_WORDS] = cycle + 1;
           camera_line_time[camera_index / LINE_WORDS] = $realtime + period_ns / 2.0;
+          if (period_check && camera_index >= 4 * LINE_WORDS) check_line_spacing(camera_index / LINE_WORDS);
         end
         camera_index++;
       end
@@ -546,6 +555,18 @@ module image_verifier_tb;
       camera_valid = 1'b0;
     end
   end
+
+  // At full rate camera line c starts exactly one period after line c - 1
+  task automatic check_line_spacing(input int line);
+    longint unsigned spacing;
+    spacing = camera_line_cycle[line] - camera_line_cycle[line - 1];
+    if (spacing != 64'd512) begin
+      period_misses++;
+      if (period_misses <= MISSES_SHOWN) begin
+        fail($sformatf("camera line %0d starts %0d cycles after line %0d, expected 512", line, spacing, line - 1));
+      end
+    end
+  endtask
 
   // DEFECT CONSUMER
 
@@ -599,9 +620,13 @@ module image_verifier_tb;
         expected_pointer = search + 1;
       end
     end else if (received_count >= expected_count) begin
-      fail($sformatf("extra record %0d: %h", received_count, record));
+      record_misses++;
+      if (record_misses <= MISSES_SHOWN) fail($sformatf("extra record %0d: %h", received_count, record));
     end else if (record !== expected_records[received_count]) begin
-      fail($sformatf("record %0d is %h, expected %h", received_count, record, expected_records[received_count]));
+      record_misses++;
+      if (record_misses <= MISSES_SHOWN) begin
+        fail($sformatf("record %0d is %h, expected %h", received_count, record, expected_records[received_count]));
+      end
     end
     received_count++;
   endtask
@@ -776,6 +801,15 @@ module image_verifier_tb;
       ring_read(ADDRESS_LINE_CYCLES, middle_line_cycles);
       middle_line_read = 1;
     end
+    if (period_check && camera_index >= 4 * LINE_WORDS && camera_index < camera_count) begin
+      ring_read(ADDRESS_LINE_CYCLES, value);
+      if (value != 32'd512 && camera_index < camera_count) begin
+        line_cycles_misses++;
+        if (line_cycles_misses <= MISSES_SHOWN) begin
+          fail($sformatf("LINE_CYCLES reads %0d at camera line %0d, expected 512", value, camera_index / LINE_WORDS));
+        end
+      end
+    end
     line = camera_index / LINE_WORDS;
     band = line / 64;
     if (band < band_count && line % 64 >= 8 && line % 64 < 56 && !offsets_seen[band]) begin
@@ -859,15 +893,21 @@ module image_verifier_tb;
   endtask
 
   // The fit of the last band may be reported after the label, so reads repeat until they match.
+  // No fit of the last two bands applies, so the offsets and scale keep those of the last band.
   task automatic check_case_status(input bit override_overflow, input logic [31:0] overflow);
     logic [31:0] value [STATUS_DEPTH];
     logic [31:0] expected [STATUS_DEPTH];
+    logic [7:0] address;
     bit matched;
     longint unsigned deadline;
     deadline = cycle + 40000;
     for (int i = 0; i < status_count; i++) begin
+      address = case_status[i][39:32];
       expected[i] = case_status[i][31:0];
-      if (override_overflow && case_status[i][39:32] == ADDRESS_FIFO_OVERFLOW) expected[i] = overflow;
+      if (override_overflow && address == ADDRESS_FIFO_OVERFLOW) expected[i] = overflow;
+      if (address >= ADDRESS_X_OFFSET && address <= ADDRESS_SCALE) begin
+        expected[i] = case_bands[4 * (band_count - 1) + 1 + int'(address - ADDRESS_X_OFFSET)][31:0];
+      end
     end
     do begin
       matched = 1;
@@ -886,6 +926,18 @@ module image_verifier_tb;
     end
   endtask
 
+  // Only the first misses of a label are printed, so that a later case of the run still shows
+  task automatic report_misses();
+    if (period_misses > MISSES_SHOWN || line_cycles_misses > MISSES_SHOWN) begin
+      fail($sformatf("%0d camera lines not 512 cycles after the one before, %0d LINE_CYCLES reads not 512",
+                     period_misses, line_cycles_misses));
+    end
+    if (record_misses > MISSES_SHOWN) fail($sformatf("%0d records wrong or extra in this label", record_misses));
+    period_misses = 0;
+    line_cycles_misses = 0;
+    record_misses = 0;
+  endtask
+
   task automatic run_label(input logic [31:0] control);
     write_case_config();
     prepare_streams();
@@ -901,7 +953,12 @@ module image_verifier_tb;
     if (camera_index < camera_count) begin
       fail($sformatf("label stalled: %0d of %0d camera words and %0d of %0d display records taken",
                      camera_index, camera_count, display_index, display_count));
-      finish_run();
+      if (!stall_reset) finish_run();
+      // A core reset ends the label, so that the next case of the run still runs
+      report_misses();
+      pulse_reset(CORE, 0);
+      recover_from_reset(CORE, case_band_count_value);
+      return;
     end
     wait_idle(100000);
     if (display_index != display_count) begin
@@ -917,6 +974,7 @@ module image_verifier_tb;
     if (!subsequence_mode && received_count != expected_count) begin
       fail($sformatf("%0d records received, expected %0d", received_count, expected_count));
     end
+    report_misses();
   endtask
 
   // WORKLOAD
@@ -1007,11 +1065,24 @@ module image_verifier_tb;
   // A second case follows in the same run
   task automatic test_case_pair(input string first, input string second);
     test_case_label(first, 0);
-    load_case(second);
+    follow_case(second, 0);
+  endtask
+
+  // With full_rate set every period must last 512 cycles, and a label that stalls is ended by a
+  // core reset so that the next case still runs.
+  task automatic follow_case(input string name, input bit full_rate);
+    load_case(name);
     watchdog_cycles = cycle + longint'((64 * band_count + 8) * LINE_WORDS * 2 + 100000);
     expect_case_records();
     run_label(CONTROL_START);
+    camera_full_rate_check = full_rate;
+    full_rate_reported = 0;
+    period_check = full_rate;
+    stall_reset = full_rate;
     finish_label(0, 0);
+    camera_full_rate_check = 0;
+    period_check = 0;
+    stall_reset = 0;
   endtask
 
   task automatic test_case_label(input string name, input bit workload);
@@ -1021,12 +1092,47 @@ module image_verifier_tb;
     expect_case_records();
     poll_search = workload;
     camera_full_rate_check = workload;
+    period_check = workload;
     run_label(CONTROL_START);
     finish_label(0, 0);
+    period_check = 0;
     if (workload) begin
       poll_tracker_once();
       report_workload_figures();
     end
+    poll_search = 0;
+    camera_full_rate_check = 0;
+  endtask
+
+  task automatic test_workload();
+    test_case_label("workload", 1);
+    follow_case("turnover", 1);
+  endtask
+
+  // The offsets read in mid-band must hold the print's own from band first_band on
+  task automatic check_settled(input int first_band, input logic [31:0] x_offset, input logic [31:0] y_offset);
+    for (int band = first_band; band < band_count; band++) begin
+      if (!offsets_seen[band]) continue;
+      if (offset_values[band][0] !== x_offset || offset_values[band][1] !== y_offset) begin
+        fail($sformatf("band %0d is rendered at X_OFFSET %0d and Y_OFFSET %0d, the print sits at %0d and %0d",
+                       band, $signed(offset_values[band][0]), $signed(offset_values[band][1]),
+                       $signed(x_offset), $signed(y_offset)));
+      end
+    end
+  endtask
+
+  task automatic test_drift();
+    test_case_label("drift", 0);
+    follow_case("fit_end", 0);
+    follow_case("constant_offset", 0);
+    check_settled(4, -32'sd4, -32'sd2);
+  endtask
+
+  task automatic test_overrun();
+    test_case_label("overrun", 0);
+    follow_case("overrun_tail", 1);
+    follow_case("overrun_lines", 1);
+    follow_case("overrun_shallow", 1);
   endtask
 
   // RESET RUNS
@@ -1552,9 +1658,9 @@ module image_verifier_tb;
     end
 
     case (test_name)
-      "workload":     test_case_label("workload", 1);
-      "drift":        test_case_label("drift", 0);
-      "overrun":      test_case_label("overrun", 0);
+      "workload":     test_workload();
+      "drift":        test_drift();
+      "overrun":      test_overrun();
       "slopes":       test_case_pair("slopes", "late_stray");
       "validity":     test_validity();
       "dense_bank":   test_case_pair("dense_bank", "carry_tail");
