@@ -398,10 +398,13 @@ Memory self-test
 
 The self-test runs March C- on all 22 SRAMs at 128 MHz and is started from the ring:
 
-1. Check that ``STATUS.BUSY`` is clear, because a self-test command during a label is ignored and sets ``STATUS.START_IGNORED``.
+1. Check that ``STATUS.BUSY`` is clear, so that no further defect record is written, and then take the defect records until ``defect_valid`` stays low. A self-test command during a label or while the defect FIFO holds a record is ignored.
 2. Write 0x2 to ``CONTROL`` (``MBIST`` alone), because a write with ``START`` also set takes only the start.
-3. Read ``STATUS`` until ``MBIST_DONE`` is set, which takes about 16,000 ``clk`` cycles (125 us).
+3. Read ``STATUS`` until ``MBIST_DONE`` is set, which takes about 16,000 ``clk`` cycles (125 us). ``MBIST_BUSY`` is set while the test runs.
 4. Read ``MBIST_PASS``, which is set when no macro failed, and ``MBIST_FAIL``, which holds one bit for each failing macro.
+
+A refused command sets ``STATUS.START_IGNORED`` and leaves ``MBIST_BUSY`` clear, while ``MBIST_DONE`` and ``MBIST_PASS`` keep the result of the last test.
+Because a status read can be a few microseconds old, we judge the command from a read that starts a few microseconds after the write, and after a refusal we take the remaining records and write ``MBIST`` again.
 
 ``display_ready`` and ``camera_ready`` stay low during the test, and a start command during it is ignored.
 The SRAM contents are undefined afterwards, and the next label starts as usual with ``CONTROL.START``.

@@ -370,6 +370,8 @@ Where requests meet
      - ignored, ``STATUS.START_IGNORED`` set
    * - self-test start during a label
      - ignored, ``STATUS.START_IGNORED`` set
+   * - self-test start while the defect FIFO holds a record, in its SRAM queue or past it
+     - ignored, ``STATUS.START_IGNORED`` set
    * - start and self-test in the same write
      - the start is taken, the self-test ignored
    * - record written to a full FIFO

@@ -433,7 +433,7 @@ The core publishes its status words to the ring through a second handshake that 
 Memory self-test
 ----------------
 
-``CONTROL.MBIST`` starts March C- on all 22 macros through their BIST ports, only while no label is running:
+``CONTROL.MBIST`` starts March C- on all 22 macros through their BIST ports, only while no label is running and the defect FIFO holds no record:
 
 .. code-block:: text
 

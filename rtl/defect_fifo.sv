@@ -10,6 +10,7 @@ module defect_fifo (
   input  logic        defect_ready,
   output logic [31:0] defect_data,
   output logic [15:0] status_fifo_overflow,
+  output logic        records_queued,
   input  logic        bist_select,
   input  logic        bist_access,
   input  logic        bist_write,
@@ -34,10 +35,6 @@ module defect_fifo (
     if (!core_reset_n) begin
       write_pointer <= 8'd0;
       read_pointer <= 8'd0;
-      queue_count <= 9'd0;
-    end else if (bist_select) begin
-      // The self-test overwrites the queue, so records still in the macro are dropped
-      read_pointer <= write_pointer;
       queue_count <= 9'd0;
     end else begin
       write_pointer <= write_pointer + {7'b0, queue_write};
@@ -97,6 +94,10 @@ module defect_fifo (
   assign records_held = {2'b0, defect_valid} + {2'b0, waiting_valid} + {2'b0, prefetch_valid}
                       + {2'b0, read_data_valid} + {2'b0, read_in_macro};
   assign queue_read = ~queue_write & ~bist_select & (queue_count != 9'd0) & (records_held <= 3'd3);
+
+  // A record written, queued or held past the queue
+  assign records_queued = record_valid | (queue_count != 9'd0) | read_in_macro | read_data_valid
+                        | prefetch_valid | waiting_valid | defect_valid;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin

@@ -127,12 +127,12 @@ module image_verifier
   logic        bist_compare;
   logic        bist_expect_value;
   logic [21:0] bist_mismatch;
+  logic        mbist_start;
 
   mbist_controller u_mbist_controller (
     .clk               (clk),
     .core_reset_n      (core_reset_n),
-    .mbist_request     (mbist_request),
-    .label_active      (status_busy),
+    .mbist_start       (mbist_start),
     .bist_select       (bist_select),
     .bist_access       (bist_access),
     .bist_write        (bist_write),
@@ -161,6 +161,7 @@ module image_verifier
   logic [13:0] next_x_offset;
   logic [16:0] next_scale;
   logic [2:0]  next_y_step;
+  logic        records_queued;
 
   assign status_busy = label_active;
 
@@ -174,6 +175,7 @@ module image_verifier
     .start_request           (start_request),
     .mbist_request           (mbist_request),
     .mbist_busy              (status_mbist_busy),
+    .records_queued          (records_queued),
     .ring_in_reset           (ring_in_reset),
     .config_band_count       (config_band_count),
     .config_initial_x_offset (config_initial_x_offset),
@@ -182,6 +184,7 @@ module image_verifier
     .next_x_offset           (next_x_offset),
     .next_scale              (next_scale),
     .next_y_step             (next_y_step),
+    .mbist_start             (mbist_start),
     .label_start             (label_start),
     .label_active            (label_active),
     .period_start            (period_start),
@@ -250,6 +253,7 @@ module image_verifier
     .status_overrun_band     (status_overrun_band),
     .status_overrun_any      (status_overrun_any),
     .status_fifo_overflow    (status_fifo_overflow),
+    .records_queued          (records_queued),
     .bist_select             (bist_select[15:8]),
     .bist_access             (bist_access[15:8]),
     .bist_write              (bist_write),

@@ -5,11 +5,13 @@ module line_sequencer (
   input  logic        start_request,
   input  logic        mbist_request,
   input  logic        mbist_busy,
+  input  logic        records_queued,
   input  logic        ring_in_reset,
   input  logic [6:0]  config_band_count,
   input  logic [12:0] camera_lines_received,
   input  logic        walks_done,
   input  logic        accumulation_ready,
+  output logic        mbist_start,
   output logic        label_start,
   output logic        label_active,
   output logic        period_start,
@@ -51,9 +53,13 @@ module line_sequencer (
 
   assign label_done = label_active & last_running & (period_cycles == 16'd575);
 
-  // START COMMAND
+  // START AND SELF-TEST COMMANDS
 
   assign start_accept = start_pending & accumulation_ready & ~mbist_busy & ~label_active;
+
+  // A self-test is also refused in the cycle in which a start is taken, and while the defect
+  // FIFO holds a record, because the March overwrites the FIFO's macro and its read register
+  assign mbist_start = mbist_request & ~mbist_busy & ~label_active & ~start_accept & ~records_queued;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -79,7 +85,7 @@ module line_sequencer (
         end
       end
 
-      if (mbist_request & (label_active | mbist_busy)) begin
+      if (mbist_request & ~mbist_start) begin
         status_start_ignored <= 1'b1;
       end
     end

@@ -4,8 +4,7 @@ module mbist_controller
 (
   input  logic              clk,
   input  logic              core_reset_n,
-  input  logic              mbist_request,
-  input  logic              label_active,
+  input  logic              mbist_start,
   output logic [MACROS-1:0] bist_select,
   output logic [MACROS-1:0] bist_access,
   output logic              bist_write,
@@ -73,7 +72,7 @@ module mbist_controller
     active_mask = group_mask(number) & ~(SHALLOW_MACROS & {MACROS{upper}});
   endfunction
 
-  assign start = state == STATE_IDLE && mbist_request && !label_active;
+  assign start = state == STATE_IDLE && mbist_start;
 
   // MARCH ELEMENTS
 
