@@ -78,7 +78,7 @@ Second review
      - ``drift`` (y steps of two lines)
    * - With ``defect_ready`` registered at the pin, the block sees the ready of cycle t only in t + 1, so a record is either taken twice or offered in a way that a consumer raising ready for one cycle never meets.
      - high
-     - ``defect_ready`` is exempt from the pin-register rule and drives the load enable of a two-entry output buffer directly; the short path is timed against the 3.9 ns input budget.
+     - ``defect_ready`` is exempt from the pin-register rule and drives the load enable of the FIFO's output buffer directly; the short path is timed against the 3.9 ns input budget.
      - ``backpressure`` (ready dropped at random and every other cycle); sign-off timing of the defect port
    * - 256 active edges overrun the 256 deposit slots as soon as one edge needs two deposits, which a 1:4 edge already does.
      - medium

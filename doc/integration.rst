@@ -226,7 +226,7 @@ The sequence is:
 
 The block accepts the first two camera lines at once and then holds ``camera_ready`` low until its reference has caught up, about three line times after the start.
 From then on it takes one camera word every cycle.
-Defect records can be read at any rate. When the 256-entry FIFO is full, new records are dropped and counted.
+Defect records can be read at any rate. When the FIFO is full, new records are dropped and counted.
 
 Register ring
 -------------
@@ -245,7 +245,8 @@ A frame is 41 bits on ``ring_in``, most significant bit first, sampled at rising
    * - 31:0
      - write data, ignored in a read
 
-``ring_out`` repeats ``ring_in`` one ``ring_clk`` cycle later, and in a read frame the block puts the register's value in place of the data bits, so the host finds the read data in the same frame.
+``ring_out`` repeats each frame bit one ``ring_clk`` cycle later and is low in all other cycles.
+In a read frame the block puts the register's value in place of the data bits, so the host finds the read data in the same frame.
 A write takes effect when ``ring_frame`` falls after exactly 41 bits, and a frame of any other length is ignored.
 ``ring_frame`` must be low for at least one cycle between frames, so a frame takes 42 ``ring_clk`` cycles (1.68 us).
 Configuration writes reach the core in order, a few ``ring_clk`` cycles after the frame, and commands follow the writes made ahead of them.
@@ -267,7 +268,7 @@ Configuration writes reach the core in order, a few ``ring_clk`` cycles after th
      - ``BAND_COUNT``
      - R/W
      - 8
-     - bits 6:0, bands per label, 1 to 64, with 0 acting as 64
+     - bits 6:0, bands per label, 1 to 64, with 0 acting as 64 and 65 to 127 not allowed
    * - 0x02
      - ``PIXEL_THRESHOLD``
      - R/W
@@ -332,7 +333,7 @@ Configuration writes reach the core in order, a few ``ring_clk`` cycles after th
      - ``Y_OFFSET``
      - R
      - 0
-     - y offset in force, 8-bit signed in lines, sign-extended
+     - *n - a(n)* of the period being deposited, 8-bit signed in lines, sign-extended
    * - 0x13
      - ``SCALE``
      - R
@@ -362,7 +363,7 @@ Configuration writes reach the core in order, a few ``ring_clk`` cycles after th
      - ``LINE_CYCLES``
      - R
      - 0
-     - bits 15:0, length of the last complete period in cycles
+     - bits 15:0, length of the last complete period in cycles, saturating at 65,535
    * - 0x19
      - ``SEARCH_CYCLES``
      - R

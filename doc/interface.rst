@@ -148,7 +148,8 @@ Streams
 Display list
    Records of band 0, its terminator, records of band 1, and so on, ``BAND_COUNT`` bands in all, after each start command.
    The edge record and terminator are given in the specification.
-   ``display_ready`` is high while the side of the next band is free; it is low before the start command, after the last terminator, in either reset and during the self-test.
+   ``display_ready`` is high while the side of the next band is free, and for one more word after each terminator but the last, which the port holds until that side is free.
+   It is low before the start command, after the last terminator, in either reset and during the self-test.
 
 Camera
    512 words a line, ``64 x BAND_COUNT`` lines a label, with no gap needed between lines.
@@ -226,7 +227,7 @@ A frame is 41 bits on ``ring_in``, sampled at rising edges of ``ring_clk`` while
 In a read frame the block replaces the data bits with the register's value, so the host finds the read data in the same frame.
 A write takes effect when ``ring_frame`` falls after exactly 41 bits; a frame of any other length is ignored.
 ``ring_frame`` must be low for at least one cycle between frames.
-``ring_out`` is low outside a frame and while ``ring_rst_n`` is low.
+``ring_out`` is low in every cycle that does not follow a frame bit, and while ``ring_rst_n`` is low.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,7 +252,7 @@ Reads return the value held in the ring domain.
      - ``BAND_COUNT``
      - 6:0
      - 8
-     - bands per label, 1 to 64; 0 reads back as 0 and acts as 64
+     - bands per label, 1 to 64; 0 reads back as 0 and acts as 64, and 65 to 127 are not allowed
    * - 0x02
      - ``PIXEL_THRESHOLD``
      - 7:0
@@ -323,7 +324,7 @@ All read as 0 after a core reset until the first copy arrives.
      - x offset in force, 14-bit signed, 1/4 pixel
    * - 0x12
      - ``Y_OFFSET``
-     - y offset in force, 8-bit signed, lines
+     - *n - a(n)* of the period being deposited, 8-bit signed, lines
    * - 0x13
      - ``SCALE``
      - scale in force, 17 bits
@@ -341,7 +342,7 @@ All read as 0 after a core reset until the first copy arrives.
      - one bit a macro, by the macro index of the specification
    * - 0x18
      - ``LINE_CYCLES``
-     - length of the last complete period, cycles
+     - length of the last complete period, cycles, saturating at 65,535
    * - 0x19
      - ``SEARCH_CYCLES``
      - cycles of the last band's search
@@ -357,7 +358,7 @@ Where requests meet
    * - case
      - outcome
    * - ring write to a configuration register during a label
-     - the core uses the new value from the cycle it arrives; a tile row in progress may see both values, so hosts change thresholds between labels
+     - the core uses the new value from the cycle it arrives; a tile row in progress may see both values, so hosts change thresholds between labels, and ``BAND_COUNT`` is written only while no label runs
    * - ring write while the core is in reset
      - held in the ring register file and sent with the configuration that follows the reset
    * - start or self-test command while the core is in reset
@@ -372,8 +373,10 @@ Where requests meet
      - ignored, ``STATUS.START_IGNORED`` set
    * - self-test start while the defect FIFO holds a record, in its SRAM queue or past it
      - ignored, ``STATUS.START_IGNORED`` set
+   * - self-test start during the self-test
+     - ignored, ``STATUS.START_IGNORED`` set
    * - start and self-test in the same write
-     - the start is taken, the self-test ignored
+     - the start is taken, the self-test ignored, ``START_IGNORED`` stays clear
    * - record written to a full FIFO
      - dropped and counted in ``FIFO_OVERFLOW``; the records already queued are kept
    * - display record past the 512th of a band

@@ -95,6 +95,7 @@ Ring reset (``ring_rst_n``) alone
    Clears the ring domain and returns every configuration register to its reset value.
    The core sees the reset through a synchronizer, clears its side of every crossing synchronously, and abandons the label in progress: the input ports go not ready, no further record is written, and the pipeline returns to idle.
    Records already in the defect FIFO are still delivered.
+   A running self-test goes on to its end and keeps its result.
    After release the ring sends every configuration register (now the reset values) to the core, which waits for a start command.
 
 Both together
@@ -329,7 +330,7 @@ Records leave in order of tile row, then column.
 Defect FIFO
 -----------
 
-A 256x32 SRAM queue ahead of a two-entry output buffer at the east port.
+The FIFO keeps 260 records, 256 in the SRAM queue and four past it.
 A write is never refused: a record that finds the FIFO full is dropped and counted in ``FIFO_OVERFLOW``.
 ``defect_ready`` goes straight to the load enable of the output buffer, without a register, so that ``defect_valid`` and ``defect_data`` for the next cycle follow the ready of this one.
 
@@ -419,7 +420,7 @@ Fit
    With *N* = 0 no correction applies, whatever ``MIN_BLOCKS`` holds.
    A fit counts as made (``FIT`` bit 16, and its count and band) for every searched band that is not invalid, whatever *N* is.
    The fits of the last two bands of a label are reported but never applied.
-   The search of the last band ends up to 37,000 cycles after the label's last period, so ``FIT`` and ``SEARCH_CYCLES`` are final only then; a start command before that ends the search, and its fit is not reported.
+   The search of the last band ends up to 37,000 cycles after the label's last period, so ``FIT`` and ``SEARCH_CYCLES`` are final only then; a start or self-test command before that ends the search, and its fit is not reported.
 
 A label starts with ``X = INITIAL_X_OFFSET``, ``S = INITIAL_SCALE`` and ``Y = 0``.
 
