@@ -120,7 +120,7 @@ A label starts with period -2 and ends with period ``64 x BAND_COUNT + 2``.
 Period *n* starts when all of these hold:
 
 - at least 512 cycles have passed since period *n - 1* started;
-- the carry walk of period *n - 1* has read every entry and admitted every record it needs (which waits for a band's edges where it needs them); its last writes and the deposit walk's last reads may fall in the first cycles of period *n*, because the next walks read an entry only once it has been written;
+- the carry walk of period *n - 1* has read every entry and admitted every record it needs (which waits for a band's edges where it needs them); its last writes and the deposit walk's last two reads may fall in the first cycles of period *n*, ahead of the first write to that side in cycle 4, because the next walks read an entry only once it has been written;
 - for *n* >= 3, camera line *n - 3* has been received completely.
 
 With a camera that sends one word every cycle, periods are exactly 512 cycles and ``camera_ready`` never falls once camera line 2 has been accepted.
@@ -180,7 +180,7 @@ Pixel *p* spans x from *p* to *p + 1*.
 The edge store has two sides of 512 records.
 Band *b* is loaded into side *b* mod 2.
 The display port takes band *b* once its side has been released by band *b - 2*; a side is released when the carry walk has admitted, skipped or dropped its last record.
-A side is therefore never released before the period in which *a(n + 1)* reaches both 64(b - 2) and the start line of band *b - 2*'s last record in store order, and a band that was loaded in time releases its side in that period, a few cycles after the carry walk reaches that record.
+A side is therefore never released before the period in which *a(n + 1)* reaches both 64(b - 2) and the start line of band *b - 2*'s last record in store order, and a band that was loaded in time releases its side in that period, a few cycles after admission reaches that record.
 Records past the 512th of a band are accepted and dropped; that is an edge overrun (see Overruns). The terminator is not a record and does not count.
 After ``BAND_COUNT`` terminators the port takes nothing more until the next start.
 
@@ -218,8 +218,10 @@ Carry walk
    Beside it, admission takes, in store order, every record of the store with ``y_start <= a(n + 1)`` that has not been admitted before: a record with ``y_end > a(n + 1)`` is written with ``x = x_start x 4 + (a(n + 1) - y_start) x slope``; a record that has already ended is skipped.
    A record that would make the new side hold more than 256 entries is dropped, a table overrun.
    The new side's entries are the carried entries in their old order, then the admitted ones in store order.
-   Each side counts, as it is written, its entries with ``y_end`` more than one, two and three lines past its own line, so the number of carried entries is known once the side read in period *n* has its last entry, and admitted records take the indices after it while the carry walk still runs.
-   The carry walk reads on every other cycle and leaves the others to the deposit walk, and while it runs admission reads the store on every other cycle, so a table of 256 entries is carried and turned over within the 512 cycles.
+   Each side counts, as it is written, its entries with ``y_end`` more than one, two and three lines past its own line, so the number of carried entries is known once the side read in period *n* has its last entry, from cycle 3 of the period, and admitted records take the indices after it while the carry walk still runs.
+   The carry walk reads on every other cycle and leaves the others to the deposit walk, so it takes two cycles an entry.
+   Admission reads the store on every cycle. A record to be written waits, in at most two places, until the number of carried entries is known and the side's port has no carried write, which comes at most every other cycle; skipped and dropped records need no write.
+   A table of 256 entries is therefore carried and turned over within the 512 cycles as long as admission reads at most about 500 records in the period, which only a table overrun can exceed.
    Admission stops at the first record in store order with ``y_start > a(n + 1)`` and goes on from it in a later period.
    It moves from band *b*'s store side to band *b + 1*'s once every record of band *b* has been admitted or skipped and *a(n + 1)* has reached 64(b + 1); it waits there until band *b + 1* is loaded.
    At the start of a label both table sides are empty.
@@ -230,7 +232,9 @@ Deposit walk
    Deposits that fall beyond slot 256 are dropped.
    A period whose entries take more than 256 slots is a deposit overrun.
    Because every entry takes at least one slot, the walk stops reading where its entries in flight fill the free slots, and an entry that starts past slot 256 leaves the walk as soon as it is placed, so an overrun ends its reads within the period.
-   An entry whose own slot window has closed, or a later one opened, is dropped at once.
+   The slot window opens in cycle 12 of the period and gives a slot on every other cycle, so slot *s* issues in cycle 12 + 2s at the earliest and the window closes in cycle 522.
+   Deposit reads take the cycles that the carry walk and the writes to that side leave, from cycle 4 of the period, and keep seven entries ahead of the slots, so 256 one-slot entries meet the window.
+   An entry whose own window has closed, or a later one opened, is dropped at once, and that is also a deposit overrun.
 
 Deposit arithmetic
 ~~~~~~~~~~~~~~~~~~
@@ -342,7 +346,7 @@ A write is never refused: a record that finds the FIFO full is dropped and count
 Overruns
 --------
 
-Every overrun drops work, marks the affected periods invalid and counts events in ``OVERRUN.COUNT``: one for each band with dropped records, one for each dropped table record, and one for each period with a deposit overrun.
+Every overrun marks the affected periods invalid and counts events in ``OVERRUN.COUNT``: one for each band with dropped records, one for each dropped table record, and one for each period with a deposit overrun.
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +365,7 @@ Every overrun drops work, marks the affected periods invalid and counts events i
      - period *n*
 
 Dropped edges are still stepped, carried and counted where they are in the table; only the dropped records and deposits are lost.
+Every overrun drops work, except a deposit overrun whose entries past slot 256 make no deposit: they drop nothing, but their period is still marked.
 Tile row *t* is invalid when any of the periods ``16t - 2`` to ``16t + 17`` is; its records carry the invalid bit.
 Camera band *k* is invalid when any of its tile rows is; it is left out of the tracker fit, and its number is reported in ``OVERRUN.BAND``.
 

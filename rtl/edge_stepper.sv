@@ -147,7 +147,6 @@ module edge_stepper (
   logic [8:0]  carried [2];
   logic [8:0]  admitted [2];
   logic [8:0]  carried_written [2];
-  logic [8:0]  admitted_written [2];
   logic [8:0]  longer [2][3];        // entries with y_end beyond the side's line by more than 1, 2 and 3
   logic [8:0]  carried_base [2];     // carried entries of the side, the index of its first admitted entry
   logic [8:0]  carried_total;        // entries of the side read now that the carry walk keeps
@@ -161,7 +160,7 @@ module edge_stepper (
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       written[s] = (carried_written[s] < carried_base[s]) ? carried_written[s]
-                                                          : carried_base[s] + admitted_written[s];
+                                                          : carried_base[s] + admitted[s];
     end
     case (step)
       2'd0:    carried_total = carried[table_side] + admitted[table_side];
@@ -187,7 +186,7 @@ module edge_stepper (
   logic [7:0]  write_index;
   logic [63:0] write_data;
   logic        write_go;
-  logic [63:0] entry_data;           // admitted entry, written from the admission stage
+  logic [63:0] entry_data;           // admitted entry in the admission stage
   logic        entry_go;
   logic        port_write;
   logic        port_side;
@@ -207,11 +206,10 @@ module edge_stepper (
   // and so do admissions while the carry walk runs, so neither write waits for more than one cycle and an
   // admitted entry is still in its stage when the next one arrives.
   assign write_go = write_valid & ~(carry_read & (write_side == table_side));
-  assign entry_go = a1_valid & ~write_go & ~(carry_read & (a1_side == table_side));
   assign port_write = write_go | entry_go;
-  assign port_side = write_go ? write_side : a1_side;
-  assign port_index = write_go ? write_index : a1_index;
-  assign port_data = write_go ? write_data : entry_data;
+  assign port_side = write_go ? write_side : head_side;
+  assign port_index = write_go ? write_index : head_index[7:0];
+  assign port_data = write_go ? write_data : head_data;
   assign deposit_grant = ~(carry_read & (deposit_side == table_side)) & ~(port_write & (port_side == deposit_side));
 
   always_comb begin
@@ -361,30 +359,36 @@ module edge_stepper (
   logic        record_in_line;
   logic        record_open;
   logic        record_accept;
-  logic        record_keep;
+  logic        record_take;
   logic        record_drop;
   logic        table_full;
   logic        a1_valid;
+  logic        held_valid;
+  logic [1:0]  admission_load;       // records waiting for the port after this cycle
+  logic        base_ready;           // carried_base of the side being filled is in place
 
   assign band_side = admit_band[0];
   assign band_records = band_side ? side_count1 : side_count0;
   assign band_drop_end = band_side ? side_drop_end1 : side_drop_end0;
   assign band_needed = (admit_band < band_count) & ~target_line[13]
-                     & (target_line >= {1'b0, admit_band, 6'b0});
+                     & (target_line >= {1'b0, admit_band, 6'b0}) & ~new_line_blank;
   assign band_passed = ~target_line[13] & (target_line >= {1'b0, admit_band + 7'd1, 6'b0});
 
+  // Store reads run at full rate. A record taken waits in the admission stage and one held place until the
+  // side's base is known and the port is free, and the reads stop while those places could fill; carried writes
+  // come at most every other cycle, so one of them leaves within two cycles once the base is known.
   assign store_read = (admit_state == ADMIT_STREAM) & ~admit_stop & (issue_pointer < band_records)
-                    & ~(carry_busy & admit_delay[0]);
+                    & (base_ready ? ({2'b0, admit_delay[0]} + {2'b0, admit_delay[1]} + {1'b0, admission_load} <= 3'd2)
+                                  : ({2'b0, admit_delay[0]} + {2'b0, admit_delay[1]} + {2'b0, a1_valid}
+                                     + {2'b0, held_valid} <= 3'd1));
   assign store_read_side = band_side;
   assign store_read_address = issue_pointer[8:0];
 
-  assign table_full = (carried_total + admitted[fill_side] == 9'd256);
   assign record_arrival = admit_delay[1] & ~admit_stop;
   assign record_in_line = ($signed({2'b0, store_read_data[62:51]}) <= $signed(target_line));
   assign record_open = ($signed({2'b0, store_read_data[50:39]}) > $signed(target_line));
   assign record_accept = record_arrival & record_in_line;
-  assign record_keep = record_accept & record_open & ~table_full;
-  assign record_drop = record_accept & record_open & table_full;
+  assign record_take = record_accept & record_open;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -415,8 +419,8 @@ module edge_stepper (
       admit_delay <= {admit_delay[0], store_read};
       side_release <= 2'b00;
 
-      if (record_drop && store_read_data[50:39] > invalid_until) begin
-        invalid_until <= store_read_data[50:39];
+      if (record_drop && head_data[62:51] > invalid_until) begin
+        invalid_until <= head_data[62:51];
       end
 
       // Checking starts in the cycle after period_start, once a(n + 1) is in place
@@ -439,8 +443,7 @@ module edge_stepper (
               if (admit_pointer >= band_records) begin
                 band_finished <= 1'b1;
                 side_release[band_side] <= 1'b1;
-              end else if (read_final) begin
-                // carried_total is known once the side read now has its last entry
+              end else begin
                 admit_state <= ADMIT_STREAM;
                 issue_pointer <= admit_pointer;
                 admit_stop <= 1'b0;
@@ -464,7 +467,7 @@ module edge_stepper (
             end else if (record_arrival) begin
               admit_stop <= 1'b1;
             end
-            if (!store_read && admit_delay == 2'b00) begin
+            if (!store_read && admit_delay == 2'b00 && (admit_stop || issue_pointer >= band_records)) begin
               admit_state <= admit_stop ? ADMIT_DONE : ADMIT_CHECK;
             end
           end
@@ -493,32 +496,46 @@ module edge_stepper (
   logic signed [23:0] a1_high;
   logic [20:0]        a1_x_start;
   logic [30:0]        a1_record;      // winding, y_end and slope
-  logic [7:0]         a1_index;
   logic               a1_side;
+  logic [63:0]        held_data;
+  logic               held_side;
+  logic               head_side;
+  logic [63:0]        head_data;
+  logic [8:0]         head_index;
+  logic               head_retire;    // written or dropped in this cycle
+  logic               a1_head;
+  logic               a1_leaves;
+  logic               a1_to_held;
 
   assign admit_distance = 13'(target_line - {2'b0, store_read_data[62:51]});
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       a1_valid <= 1'b0;
+      held_valid <= 1'b0;
       write_valid <= 1'b0;
     end else if (!label_active) begin
       a1_valid <= 1'b0;
+      held_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      a1_valid <= record_keep | (a1_valid & ~entry_go);
+      a1_valid <= record_take | (a1_valid & ~a1_leaves);
+      held_valid <= a1_to_held | (held_valid & ~head_retire);
       write_valid <= carry_keep | (write_valid & ~write_go);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_keep) begin
+    if (record_take) begin
       a1_low <= 24'($signed({1'b0, admit_distance[6:0]}) * $signed(store_read_data[17:0]));
       a1_high <= 24'($signed({1'b0, admit_distance[12:7]}) * $signed(store_read_data[17:0]));
       a1_x_start <= store_read_data[38:18];
       a1_record <= {store_read_data[63], store_read_data[50:39], store_read_data[17:0]};
-      a1_index <= 8'(carried_total + admitted[fill_side]);
       a1_side <= fill_side;
+    end
+    if (a1_to_held) begin
+      held_data <= entry_data;
+      held_side <= a1_side;
     end
     if (carry_keep) begin
       write_side <= carry_to;
@@ -529,6 +546,20 @@ module edge_stepper (
 
   assign entry_data = {a1_record[30:18], 24'($signed({a1_x_start, 2'b0})) + a1_low + (a1_high <<< 7),
                        a1_record[17:0], 9'd0};
+
+  // The held place is older than the admission stage, so it goes first
+  assign a1_head = a1_valid & ~held_valid;
+  assign head_side = held_valid ? held_side : a1_side;
+  assign head_data = held_valid ? held_data : entry_data;
+  assign head_index = carried_base[head_side] + admitted[head_side];
+  assign table_full = (head_index == 9'd256);
+  assign head_retire = (held_valid | a1_valid) & base_ready
+                     & (table_full | (~write_go & ~(carry_read & (head_side == table_side))));
+  assign entry_go = head_retire & ~table_full;
+  assign record_drop = head_retire & table_full;
+  assign a1_to_held = a1_valid & ~(a1_head & head_retire) & (~held_valid | head_retire);
+  assign a1_leaves = (a1_head & head_retire) | a1_to_held;
+  assign admission_load = {1'b0, a1_valid} + {1'b0, held_valid} - {1'b0, head_retire};
 
   logic [1:0] carry_pending;
 
@@ -544,7 +575,7 @@ module edge_stepper (
   logic signed [14:0] record_excess;
 
   assign carry_excess = $signed({3'b0, table_data[62:51]}) - 15'(carry_target);
-  assign record_excess = $signed({3'b0, store_read_data[50:39]}) - 15'(target_line);
+  assign record_excess = $signed({3'b0, head_data[62:51]}) - 15'(target_line);
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -552,7 +583,6 @@ module edge_stepper (
         carried[s] <= 9'd0;
         admitted[s] <= 9'd0;
         carried_written[s] <= 9'd0;
-        admitted_written[s] <= 9'd0;
         carried_base[s] <= 9'd0;
         for (int k = 0; k < 3; k++) begin
           longer[s][k] <= 9'd0;
@@ -561,12 +591,12 @@ module edge_stepper (
       side_final <= 2'b11;
       side_closing <= 2'b00;
       fill_side <= 1'b0;
+      base_ready <= 1'b0;
     end else if (!label_active || label_start) begin
       for (int s = 0; s < 2; s++) begin
         carried[s] <= 9'd0;
         admitted[s] <= 9'd0;
         carried_written[s] <= 9'd0;
-        admitted_written[s] <= 9'd0;
         carried_base[s] <= 9'd0;
         for (int k = 0; k < 3; k++) begin
           longer[s][k] <= 9'd0;
@@ -574,14 +604,14 @@ module edge_stepper (
       end
       side_final <= 2'b11;
       side_closing <= 2'b00;
+      base_ready <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (walk_start && fill_side == s[0]) begin
           carried[s] <= 9'd0;
           admitted[s] <= 9'd0;
           carried_written[s] <= 9'd0;
-          admitted_written[s] <= 9'd0;
-          for (int k = 0; k < 3; k++) begin
+            for (int k = 0; k < 3; k++) begin
             longer[s][k] <= 9'd0;
           end
           side_final[s] <= 1'b0;
@@ -590,25 +620,23 @@ module edge_stepper (
           if (carry_keep && carry_to == s[0]) begin
             carried[s] <= carried[s] + 9'd1;
           end
-          if (record_keep && fill_side == s[0]) begin
+          if (entry_go && head_side == s[0]) begin
             admitted[s] <= admitted[s] + 9'd1;
           end
           for (int k = 0; k < 3; k++) begin
             longer[s][k] <= longer[s][k]
                           + {8'd0, carry_keep && carry_to == s[0] && carry_excess > 15'(k + 1)}
-                          + {8'd0, record_keep && fill_side == s[0] && record_excess > 15'(k + 1)};
+                          + {8'd0, entry_go && head_side == s[0] && record_excess > 15'(k + 1)};
           end
           if (write_go && write_side == s[0]) begin
             carried_written[s] <= carried_written[s] + 9'd1;
-          end
-          if (entry_go && a1_side == s[0]) begin
-            admitted_written[s] <= admitted_written[s] + 9'd1;
           end
           if (period_start && fill_side == s[0]) begin
             side_closing[s] <= 1'b1;
           end
           // Closed once the last read of its walk has returned and its last write is done
-          if (side_closing[s] && !carry_pending[s] && !a1_valid && !(write_valid && write_side == s[0])) begin
+          if (side_closing[s] && !carry_pending[s] && !a1_valid && !held_valid
+              && !(write_valid && write_side == s[0])) begin
             side_final[s] <= 1'b1;
           end
         end
@@ -619,6 +647,7 @@ module edge_stepper (
       if (read_final && !period_start && !period_begun) begin
         carried_base[fill_side] <= carried_total;
       end
+      base_ready <= ~period_start & (base_ready | (read_final & ~period_begun));
 
       if (period_start) begin
         fill_side <= table_side;
@@ -664,7 +693,7 @@ module edge_stepper (
   );
 
   // The next period may start while the last carry entries are still being written
-  assign walks_done = carry_reads_done & (admit_state == ADMIT_DONE) & ~a1_valid & deposit_reads_done;
+  assign walks_done = carry_reads_done & (admit_state == ADMIT_DONE) & ~a1_valid & ~held_valid & deposit_reads_done;
 
   // OVERRUNS
 
