@@ -331,6 +331,9 @@ def decimate(lines):
 POSITION_DV = np.repeat(np.arange(-SEARCH_Y, SEARCH_Y + 1), 2 * SEARCH_X + 1)
 POSITION_DH = np.tile(np.arange(-SEARCH_X, SEARCH_X + 1), 2 * SEARCH_Y + 1)
 POSITION_RANK = (np.abs(POSITION_DV) + np.abs(POSITION_DH)) * 1024 + np.arange(POSITIONS)
+CENTRE = SEARCH_Y * (2 * SEARCH_X + 1) + SEARCH_X
+NEIGHBOURS = (CENTRE, CENTRE - 1, CENTRE + 1, CENTRE - (2 * SEARCH_X + 1), CENTRE + 2 * SEARCH_X + 1)
+FINE_ROWS = (1, 2)
 
 
 @dataclass
@@ -343,6 +346,7 @@ class Block:
     total: int
     texture: int
     valid: bool
+    near: tuple = (0, 0, 0, 0, 0)    # SAD at (0, 0), dh -1, dh +1, dv -1, dv +1
 
 
 def search_block_row(scan, reference, first_row):
@@ -385,7 +389,8 @@ def search_band(scan, reference, band, config):
             valid = (int(texture[column]) >= config.texture_threshold
                      and total - POSITIONS * best >= POSITIONS * config.sad_margin
                      and abs(dh) < SEARCH_X and abs(dv) < SEARCH_Y)
-            blocks.append(Block(block_row, column, dh, dv, best, total, int(texture[column]), valid))
+            near = tuple(int(values[position]) for position in NEIGHBOURS)
+            blocks.append(Block(block_row, column, dh, dv, best, total, int(texture[column]), valid, near))
     return blocks
 
 
@@ -408,16 +413,37 @@ def fit_band(blocks, band, config):
         return fit
     sum_dh = sum(block.dh for block in valid)
     sum_dv = sum(block.dv for block in valid)
-    fit.dx = saturate(div(-16 * sum_dh, count), -config.max_x_step, config.max_x_step)
-    fit.dy = saturate(div(-4 * sum_dv, count), -2, 2)
+    fit.dx = div(-16 * sum_dh, count)
+    fit.dy = div(-4 * sum_dv, count)
     fit.offsets_apply = True
     u = [64 * block.column - 224 for block in valid]
     sum_u = sum(u)
     sxy = count * sum(ui * block.dh for ui, block in zip(u, valid)) - sum_u * sum_dh
     sxx = count * sum(ui * ui for ui in u) - sum_u * sum_u
     if len({block.column for block in valid}) >= 2:
-        fit.ds = saturate(-div(32768 * sxy, sxx), -config.max_scale_step, config.max_scale_step)
+        fit.ds = -div(32768 * sxy, sxx)
         fit.scale_applies = True
+
+    # Fine fit within one search step, from the SADs around (0, 0) of block rows 1 and 2
+    inner = [block for block in valid if block.row in FINE_ROWS]
+    halves = []
+    for columns in (range(0, 4), range(4, 8)):
+        half = [block for block in inner if block.column in columns]
+        halves.append([sum(block.near[i] for block in half) for i in range(3)])
+    centre = sum(block.near[0] for block in inner)
+    above = sum(block.near[3] for block in inner)
+    below = sum(block.near[4] for block in inner)
+    if abs(sum_dh) < count and abs(sum_dv) < count and max(above, below) > centre:
+        fit.dy = div(2 * (below - above), max(above, below) - centre)
+    if abs(sum_dh) < count and all(max(left, right) > middle for middle, left, right in halves):
+        shift = [div(64 * (right - left), max(left, right) - middle) for middle, left, right in halves]
+        fit.dx = (shift[0] + shift[1] + 8) >> 4
+        fit.ds = (shift[1] - shift[0] + 4) & ~7 if fit.dy == 0 else 0
+        fit.scale_applies = True
+
+    fit.dx = saturate(fit.dx, -config.max_x_step, config.max_x_step)
+    fit.dy = saturate(fit.dy, -2, 2)
+    fit.ds = saturate(fit.ds, -config.max_scale_step, config.max_scale_step)
     return fit
 
 
