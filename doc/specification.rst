@@ -398,19 +398,39 @@ Validity
    - its best position has ``|dh| < 16`` and ``|dv| < 8``.
 
 Fit
-   With *N* valid blocks of an included band, ``div(a, b) = floor((2a + b) / (2b))`` for *b* > 0, and ``u = 64j - 224`` for each valid block's column:
+   With *N* valid blocks of an included band, ``div(a, b) = floor((2a + b) / (2b))`` for *b* > 0, and ``u = 64j - 224`` for each valid block's column, the step fit reads the best positions:
 
    .. code-block:: text
 
-      dX = clamp(div(-16 * sum(dh), N), -MAX_X_STEP, MAX_X_STEP)          1/4 pixel
-      dY = clamp(div(-4 * sum(dv), N), -2, 2)                            lines
+      dX = div(-16 * sum(dh), N)                                        1/4 pixel
+      dY = div(-4 * sum(dv), N)                                         lines
       Sxy = N * sum(u * dh) - sum(u) * sum(dh)
       Sxx = N * sum(u * u) - sum(u) ^ 2
-      dS = clamp(-div(32768 * Sxy, Sxx), -MAX_SCALE_STEP, MAX_SCALE_STEP)
+      dS = -div(32768 * Sxy, Sxx)
+
+   A best position moves in whole decimated pixels and rows, so the step fit cannot see a residual of one line or one pixel.
+   Within one step of (0, 0) the fine fit replaces it.
+   It sums SADs over the valid blocks of block rows 1 and 2: ``C``, ``L``, ``R``, ``A`` and ``B`` at (dv, dh) = (0, 0), (0, -1), (0, 1), (-1, 0) and (1, 0), and ``C_h``, ``L_h`` and ``R_h`` over the blocks of half *h* of the line (columns 0 to 3, then 4 to 7):
+
+   .. code-block:: text
+
+      when |sum(dh)| < N and max(L_h, R_h) > C_h for both halves:
+         q_h = div(64 * (R_h - L_h), max(L_h, R_h) - C_h)              1/32 pixel
+         dX = (q_0 + q_1 + 8) >>> 4
+         dS = (q_1 - q_0 + 4) & ~7, or 0 when dY is not 0
+      when |sum(dh)| < N, |sum(dv)| < N and max(A, B) > C:
+         dY = div(2 * (B - A), max(A, B) - C)
+
+   ``dX``, ``dY`` and ``dS`` are then clamped to ``MAX_X_STEP``, 2 and ``MAX_SCALE_STEP``.
+   The SAD of a match rises about linearly on both sides, so the steeper side's rise over one step gives the slope, and this equiangular fit is exact for such a SAD within one step.
+   The halves' centres lie 512 pixels either side of the line's centre, so their difference gives the scale. It is rounded to a whole quarter pixel, so that a fit whose halves agree leaves ``S`` alone.
+   A vertical residual moves slanted edges sideways, which the halves would read as scale, so ``dS`` waits for ``dY`` to reach 0.
+   Block rows 1 and 2 are used because within one row of (0, 0) they read only reference rows rendered with the band's own values. Block rows 0 and 3 reach rows 16k and 16k + 16, whose blur spans a band boundary and its y step.
 
    ``dX`` and ``dY`` apply when *N* >= ``MIN_BLOCKS``; ``dS`` applies when the valid blocks lie in at least two columns and *N* >= ``MIN_BLOCKS``.
    The fit of band *k* is measured against the values with which band *k* was rendered, those applied at period 64k.
    Where a correction applies, ``X(k + 2) = X(k) + dX`` and ``S(k + 2) = S(k) + dS``, and the y step at the boundary is limited to two lines, ``Y(k + 2) = Y(k + 1) + clamp(Y(k) + dY - Y(k + 1), -2, 2)``.
+   Even and odd bands form two chains, and a band rendered at the print's values reads no correction, so for a constant print offset both chains end on the print's values.
    Where it does not apply, the value of band *k + 1* is kept.
    An invalid band, or a band not searched, keeps all three values of band *k + 1*.
    With ``TRACKER_CONTROL.APPLY`` clear, the fit is reported but the values stay at their initial ones.
