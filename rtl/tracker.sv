@@ -543,6 +543,7 @@ module tracker #(
   logic [5:0]  record_horizontal;
   logic [4:0]  record_vertical;
   logic [25:0] record_sum;
+  logic [4:0][15:0] record_near;
 
   assign capture = stage_valid[14] & (stage_word[14] == 3'd7) & (stage_row[14] == 2'd3);
 
@@ -569,7 +570,8 @@ module tracker #(
     .record_sad         (record_sad),
     .record_horizontal  (record_horizontal),
     .record_vertical    (record_vertical),
-    .record_sum         (record_sum)
+    .record_sum         (record_sum),
+    .record_near        (record_near)
   );
 
   // FIT
@@ -603,6 +605,7 @@ module tracker #(
     .record_vertical          (record_vertical),
     .record_sum               (record_sum),
     .record_texture           (texture[record_block]),
+    .record_near              (record_near),
     .next_x_offset            (next_x_offset),
     .next_scale               (next_scale),
     .next_y_step              (next_y_step),

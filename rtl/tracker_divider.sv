@@ -4,7 +4,7 @@ module tracker_divider (
   input  logic               core_reset_n,
   input  logic               start,
   input  logic signed [31:0] numerator,
-  input  logic [17:0]        denominator,
+  input  logic [19:0]        denominator,
   output logic               busy,
   output logic signed [31:0] quotient
 );
@@ -15,13 +15,13 @@ module tracker_divider (
   logic               finish;
   logic               result;
   logic signed [31:0] numerator_held;
-  logic [17:0]        denominator_held;
+  logic [19:0]        denominator_held;
   logic               negative;
   logic [32:0]        dividend;
   logic [31:0]        partial;
-  logic [18:0]        divisor;
-  logic [19:0]        remainder;
-  logic [19:0]        trial;
+  logic [20:0]        divisor;
+  logic [21:0]        remainder;
+  logic [21:0]        trial;
 
   // CONTROL
 
@@ -69,19 +69,19 @@ module tracker_divider (
 
   // RESTORING STEPS
 
-  assign trial = {remainder[18:0], dividend[32]} - {1'b0, divisor};
+  assign trial = {remainder[20:0], dividend[32]} - {1'b0, divisor};
 
   always_ff @(posedge clk) begin
     if (prepare) begin
       negative <= rounded[33];
       dividend <= rounded[33] ? 33'(-rounded) : 33'(rounded);
       divisor <= {denominator_held, 1'b0};
-      remainder <= 20'd0;
+      remainder <= 22'd0;
       partial <= 32'd0;
     end else if (busy & ~hold & ~finish & ~result) begin
       dividend <= {dividend[31:0], 1'b0};
-      if (trial[19]) begin
-        remainder <= {remainder[18:0], dividend[32]};
+      if (trial[21]) begin
+        remainder <= {remainder[20:0], dividend[32]};
         partial <= {partial[30:0], 1'b0};
       end else begin
         remainder <= trial;
@@ -94,7 +94,7 @@ module tracker_divider (
 
   always_ff @(posedge clk) begin
     if (finish) begin
-      quotient <= negative ? -(partial + 32'(remainder != 20'd0)) : partial;
+      quotient <= negative ? -(partial + 32'(remainder != 22'd0)) : partial;
     end
   end
 

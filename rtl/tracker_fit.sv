@@ -28,6 +28,7 @@ module tracker_fit #(
   input  logic [4:0]  record_vertical,
   input  logic [25:0] record_sum,
   input  logic [15:0] record_texture,
+  input  logic [4:0][15:0] record_near,
   output logic [13:0] next_x_offset,
   output logic [16:0] next_scale,
   output logic [2:0]  next_y_step,
@@ -38,6 +39,7 @@ module tracker_fit #(
 
   logic        entry_valid;
   logic        entry_last;
+  logic        entry_inner;
   logic [5:0]  entry_band;
   logic [2:0]  entry_block;
   logic        entry_texture;
@@ -57,6 +59,7 @@ module tracker_fit #(
 
   always_ff @(posedge clk) begin
     entry_last <= (record_block_row == 2'd3) & (record_block == 3'd7);
+    entry_inner <= record_block_row[0] ^ record_block_row[1];
     entry_band <= record_band;
     entry_block <= record_block;
     entry_texture <= (record_texture >= config_texture_threshold);
@@ -70,6 +73,7 @@ module tracker_fit #(
   // 561 (best + margin) is the least sum of a valid block
   logic        check_valid;
   logic        check_last;
+  logic        check_inner;
   logic [5:0]  check_band;
   logic [2:0]  check_block;
   logic        check_texture;
@@ -89,6 +93,7 @@ module tracker_fit #(
 
   always_ff @(posedge clk) begin
     check_last <= entry_last;
+    check_inner <= entry_inner;
     check_band <= entry_band;
     check_block <= entry_block;
     check_texture <= entry_texture;
@@ -158,6 +163,40 @@ module tracker_fit #(
     end
   end
 
+  // FINE SUMS
+
+  // The reduction holds its record for at least one block pass, so record_near is still this block's here
+  logic               fine_block;
+  logic               half;
+  logic [1:0][18:0]   fine_centre;
+  logic [1:0][18:0]   fine_left;
+  logic [1:0][18:0]   fine_right;
+  logic [19:0]        fine_above;
+  logic [19:0]        fine_below;
+  logic [1:0][18:0]   fine_centre_next;
+  logic [1:0][18:0]   fine_left_next;
+  logic [1:0][18:0]   fine_right_next;
+  logic [19:0]        fine_above_next;
+  logic [19:0]        fine_below_next;
+
+  assign fine_block = block_valid & check_inner;
+  assign half = check_block[2];
+
+  always_comb begin
+    fine_centre_next = fine_centre;
+    fine_left_next = fine_left;
+    fine_right_next = fine_right;
+    fine_above_next = fine_above;
+    fine_below_next = fine_below;
+    if (fine_block) begin
+      fine_centre_next[half] = fine_centre[half] + 19'(record_near[0]);
+      fine_left_next[half] = fine_left[half] + 19'(record_near[1]);
+      fine_right_next[half] = fine_right[half] + 19'(record_near[2]);
+      fine_above_next = fine_above + 20'(record_near[3]);
+      fine_below_next = fine_below + 20'(record_near[4]);
+    end
+  end
+
   logic               snapshot_valid;
   logic [5:0]         snapshot_band;
   logic [5:0]         snapshot_blocks;
@@ -167,6 +206,11 @@ module tracker_fit #(
   logic signed [9:0]  snapshot_column;
   logic [10:0]        snapshot_column_square;
   logic [7:0]         snapshot_columns;
+  logic [1:0][18:0]   snapshot_centre;
+  logic [1:0][18:0]   snapshot_left;
+  logic [1:0][18:0]   snapshot_right;
+  logic [19:0]        snapshot_above;
+  logic [19:0]        snapshot_below;
   logic               snapshot_taken;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
@@ -178,6 +222,11 @@ module tracker_fit #(
       sum_column <= 10'sd0;
       sum_column_square <= 11'd0;
       columns <= 8'd0;
+      fine_centre <= '0;
+      fine_left <= '0;
+      fine_right <= '0;
+      fine_above <= 20'd0;
+      fine_below <= 20'd0;
       snapshot_valid <= 1'b0;
       snapshot_band <= 6'd0;
     end else if (label_start) begin
@@ -188,6 +237,11 @@ module tracker_fit #(
       sum_column <= 10'sd0;
       sum_column_square <= 11'd0;
       columns <= 8'd0;
+      fine_centre <= '0;
+      fine_left <= '0;
+      fine_right <= '0;
+      fine_above <= 20'd0;
+      fine_below <= 20'd0;
       snapshot_valid <= 1'b0;
     end else begin
       if (snapshot_taken) begin
@@ -201,6 +255,11 @@ module tracker_fit #(
         sum_column <= 10'sd0;
         sum_column_square <= 11'd0;
         columns <= 8'd0;
+        fine_centre <= '0;
+        fine_left <= '0;
+        fine_right <= '0;
+        fine_above <= 20'd0;
+        fine_below <= 20'd0;
         snapshot_valid <= 1'b1;
         snapshot_band <= check_band;
       end else if (check_valid) begin
@@ -211,6 +270,11 @@ module tracker_fit #(
         sum_column <= sum_column_next;
         sum_column_square <= sum_column_square_next;
         columns <= columns_next;
+        fine_centre <= fine_centre_next;
+        fine_left <= fine_left_next;
+        fine_right <= fine_right_next;
+        fine_above <= fine_above_next;
+        fine_below <= fine_below_next;
       end
     end
   end
@@ -224,6 +288,11 @@ module tracker_fit #(
       snapshot_column <= sum_column_next;
       snapshot_column_square <= sum_column_square_next;
       snapshot_columns <= columns_next;
+      snapshot_centre <= fine_centre_next;
+      snapshot_left <= fine_left_next;
+      snapshot_right <= fine_right_next;
+      snapshot_above <= fine_above_next;
+      snapshot_below <= fine_below_next;
     end
   end
 
@@ -284,9 +353,46 @@ module tracker_fit #(
   logic signed [20:0] difference_xy;
   logic [17:0]        difference_xx;
 
+  // Fine fit terms: the rise from (0, 0) to the higher neighbour, and the difference of the neighbours
+  logic [1:0][18:0]   half_high;
+  logic [19:0]        vertical_high;
+  logic [19:0]        vertical_centre;
+  logic               near_x;
+  logic               near_y;
+  logic               fine_x;
+  logic               fine_y;
+  logic [1:0][18:0]   rise_x;
+  logic signed [19:0] lean_x [2];
+  logic [19:0]        rise_y;
+  logic signed [20:0] lean_y;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_high[h] = (snapshot_left[h] > snapshot_right[h]) ? snapshot_left[h] : snapshot_right[h];
+    end
+  end
+
+  assign vertical_high = (snapshot_above > snapshot_below) ? snapshot_above : snapshot_below;
+  assign vertical_centre = 20'(snapshot_centre[0]) + 20'(snapshot_centre[1]);
+  assign near_x = (snapshot_dh < 11'(signed'({1'b0, snapshot_blocks}))) & (snapshot_dh > -11'(signed'({1'b0, snapshot_blocks})));
+  assign near_y = (snapshot_dv < 10'(signed'({1'b0, snapshot_blocks}))) & (snapshot_dv > -10'(signed'({1'b0, snapshot_blocks})));
+
+  always_ff @(posedge clk) begin
+    if (state == PRODUCTS) begin
+      fine_x <= near_x & (half_high[0] > snapshot_centre[0]) & (half_high[1] > snapshot_centre[1]);
+      fine_y <= near_x & near_y & (vertical_high > vertical_centre);
+      for (int h = 0; h < 2; h++) begin
+        rise_x[h] <= half_high[h] - snapshot_centre[h];
+        lean_x[h] <= signed'(20'(snapshot_right[h])) - signed'(20'(snapshot_left[h]));
+      end
+      rise_y <= vertical_high - vertical_centre;
+      lean_y <= signed'(21'(snapshot_below)) - signed'(21'(snapshot_above));
+    end
+  end
+
   logic               divider_start;
   logic signed [31:0] divider_numerator;
-  logic [17:0]        divider_denominator;
+  logic [19:0]        divider_denominator;
   logic               divider_busy;
   logic signed [31:0] divider_quotient;
 
@@ -317,22 +423,37 @@ module tracker_fit #(
   always_comb begin
     divider_start = 1'b0;
     divider_numerator = 32'sd0;
-    divider_denominator = 18'd1;
+    divider_denominator = 20'd1;
     case (state)
       DIVIDE_X: begin
         divider_start = 1'b1;
-        divider_numerator = -(32'(snapshot_dh) * 32'sd16);
-        divider_denominator = 18'(snapshot_blocks);
+        if (fine_x) begin
+          divider_numerator = 32'(lean_x[0]) * 32'sd64;
+          divider_denominator = 20'(rise_x[0]);
+        end else begin
+          divider_numerator = -(32'(snapshot_dh) * 32'sd16);
+          divider_denominator = 20'(snapshot_blocks);
+        end
       end
       DIVIDE_Y: begin
         divider_start = 1'b1;
-        divider_numerator = -(32'(snapshot_dv) * 32'sd4);
-        divider_denominator = 18'(snapshot_blocks);
+        if (fine_y) begin
+          divider_numerator = 32'(lean_y) * 32'sd2;
+          divider_denominator = rise_y;
+        end else begin
+          divider_numerator = -(32'(snapshot_dv) * 32'sd4);
+          divider_denominator = 20'(snapshot_blocks);
+        end
       end
       DIVIDE_S: begin
         divider_start = 1'b1;
-        divider_numerator = 32'(difference_xy) * 32'sd1024;
-        divider_denominator = difference_xx;
+        if (fine_x) begin
+          divider_numerator = 32'(lean_x[1]) * 32'sd64;
+          divider_denominator = 20'(rise_x[1]);
+        end else begin
+          divider_numerator = 32'(difference_xy) * 32'sd1024;
+          divider_denominator = 20'(difference_xx);
+        end
       end
       default: begin
       end
@@ -363,7 +484,7 @@ module tracker_fit #(
       step_y <= divider_quotient;
     end
     if (state == WAIT_S && !divider_busy) begin
-      step_s <= -divider_quotient;
+      step_s <= fine_x ? divider_quotient : -divider_quotient;
     end
     if (state == LIMIT) begin
       limited_x <= clamp_x;
@@ -392,9 +513,17 @@ module tracker_fit #(
 
   assign limit_x = signed'({22'd0, config_max_x_step});
   assign limit_s = signed'({20'd0, config_max_scale_step});
-  assign clamp_x = 15'((step_x > limit_x) ? limit_x : (step_x < -limit_x) ? -limit_x : step_x);
+
+  // In the fine fit step_x and step_s hold the shifts of the two halves, 1/32 pixel
+  logic signed [31:0] fit_x;
+  logic signed [31:0] fit_s;
+
+  assign fit_x = fine_x ? ((step_x + step_s + 32'sd8) >>> 4) : step_x;
+  assign fit_s = ~fine_x ? step_s : (step_y != 32'sd0) ? 32'sd0 : ((step_s - step_x + 32'sd4) & ~32'sd7);
+
+  assign clamp_x = 15'((fit_x > limit_x) ? limit_x : (fit_x < -limit_x) ? -limit_x : fit_x);
   assign clamp_y = 9'((step_y > 32'sd2) ? 32'sd2 : (step_y < -32'sd2) ? -32'sd2 : step_y);
-  assign clamp_s = 19'((step_s > limit_s) ? limit_s : (step_s < -limit_s) ? -limit_s : step_s);
+  assign clamp_s = 19'((fit_s > limit_s) ? limit_s : (fit_s < -limit_s) ? -limit_s : fit_s);
 
   assign sum_x = 15'(signed'(band_x[index_fit])) + limited_x;
   assign sum_s = 19'(signed'({1'b0, band_s[index_fit]})) + limited_s;

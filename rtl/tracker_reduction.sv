@@ -22,7 +22,8 @@ module tracker_reduction #(
   output logic [15:0] record_sad,
   output logic [5:0]  record_horizontal,
   output logic [4:0]  record_vertical,
-  output logic [25:0] record_sum
+  output logic [25:0] record_sum,
+  output logic [4:0][15:0] record_near
 );
 
   localparam int READS = (LANES + 1) / 2;
@@ -186,6 +187,23 @@ module tracker_reduction #(
     winner_last_pass <= pair_last_pass;
   end
 
+  // SADS AROUND (0, 0)
+
+  // Index 0 is (0, 0), then dh -1 and +1, then dv -1 and +1
+  localparam logic [4:0][5:0] NEAR_HORIZONTAL = {6'd16, 6'd16, 6'd17, 6'd15, 6'd16};
+  localparam logic [4:0][4:0] NEAR_VERTICAL = {5'd9, 5'd7, 5'd8, 5'd8, 5'd8};
+
+  logic [4:0]       near_hit;
+  logic [4:0][15:0] near_value;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 5; i++) begin
+      near_hit[i] <= (even_valid & (even_horizontal == NEAR_HORIZONTAL[i]) & (even_vertical == NEAR_VERTICAL[i]))
+                   | (odd_valid & (odd_horizontal == NEAR_HORIZONTAL[i]) & (odd_vertical == NEAR_VERTICAL[i]));
+      near_value[i] <= ((even_horizontal == NEAR_HORIZONTAL[i]) & (even_vertical == NEAR_VERTICAL[i])) ? even_sad : odd_sad;
+    end
+  end
+
   // BLOCK STATE
 
   logic [7:0][15:0] best_sad;
@@ -193,6 +211,7 @@ module tracker_reduction #(
   logic [7:0][5:0]  best_horizontal;
   logic [7:0][4:0]  best_vertical;
   logic [7:0][25:0] sum;
+  logic [7:0][4:0][15:0] near;
 
   logic        start;
   logic        better;
@@ -209,6 +228,14 @@ module tracker_reduction #(
   assign next_vertical = (start | better) ? winner_vertical : best_vertical[winner_block];
   assign next_sum = (start ? 26'd0 : sum[winner_block]) + 26'(winner_sum);
 
+  logic [4:0][15:0] next_near;
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      next_near[i] = near_hit[i] ? near_value[i] : near[winner_block][i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (winner_slot) begin
       best_sad[winner_block] <= next_sad;
@@ -216,6 +243,7 @@ module tracker_reduction #(
       best_horizontal[winner_block] <= next_horizontal;
       best_vertical[winner_block] <= next_vertical;
       sum[winner_block] <= next_sum;
+      near[winner_block] <= next_near;
     end
   end
 
@@ -238,6 +266,7 @@ module tracker_reduction #(
       record_horizontal <= next_horizontal;
       record_vertical <= next_vertical;
       record_sum <= next_sum;
+      record_near <= next_near;
     end
   end
 
