@@ -92,3 +92,21 @@ Second review
      - high
      - The invalid marking lasts until the largest end line of the dropped edges has passed; when only deposits are dropped, every edge is still stepped and carried.
      - ``overrun`` (a dropped edge running into band 2)
+
+Fit rule
+--------
+
+The fit rule was reviewed again by working constant print offsets through the model: 0 to 4 lines up and down and 0 to 2 pixels to either side, on four textured artworks of eight bands (180 labels).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A print at a constant offset made the offsets alternate band by band (``Y_OFFSET`` 0, 0, -2, -2, -3, -2, -3, -2 for a print 2 lines up). The fit read only whole decimated pixels and rows, so a residual of one line or one pixel was invisible, block rows 0 and 3 read rows rendered with the neighbouring bands' values, and the even and odd band chains settled on different values. In 161 of the 180 labels band 7 was still rendered off the print.
+     - high
+     - Within one search step the fit is taken from the SADs at (0, 0) and its four neighbours, summed over the valid blocks of block rows 1 and 2, with an equiangular fit per axis and one per half of the line for X and S. A band rendered at the print's values reads no correction, so both chains end there. ``Y`` reaches the print's value by band 4 in all 180 labels. ``X`` and ``S`` reach it by band 4 in 151, by band 6 in 179 and by band 7 in all, and 28 of the 29 later ones are prints 3 or 4 lines off, whose bands 2 and 3 are still rendered 1 or 2 lines off.
+     - ``drift``, ``slopes`` and ``validity`` (values of every band against the model)
