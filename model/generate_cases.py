@@ -420,16 +420,27 @@ def overrun_tail():
     return case
 
 
-# Lines 20 to 25 each hold 32 eight-deposit edges and then six vertical edges, 262 slots a line
+# Lines 20 to 25 each hold 32 eight-deposit edges and then six vertical edges, 262 slots a line.
+# Lines 40 to 45 mix edges of 56 to 62 pixels a line, so each needs 257 to 259 slots.
 def overrun_lines():
     rng = np.random.default_rng(20)
     edges = eight_deposit_shapes(20, 26, 16, 20.5, 100.0) + vertical_shapes(20, 26, 3, 1700.25)
-    config = Config(band_count=1)
-    case = Case("overrun_lines", config, edges, blobs=scattered_blobs(rng, 1, 3))
     for line in range(20, 26):
         if slots_needed(edges, line) != 262:
             raise ValueError(f"overrun_lines: line {line} needs {slots_needed(edges, line)} slots")
-    return case
+    mixed = np.random.default_rng(5)
+    first = float(mixed.uniform(4.0, 60.0))
+    pitch = float(mixed.uniform(90.0, 105.0))
+    for index in range(16):
+        slope = float(mixed.choice([56.0, 58.0, 60.0, 60.0, 60.0, 62.0]))
+        x = first + pitch * index
+        edges += shape(40, 46, x, x + mixed.uniform(6.0, 20.0), slope, slope)
+    edges += vertical_shapes(40, 46, 3, float(mixed.uniform(1600.0, 1900.0)))
+    for line in range(40, 46):
+        if not 257 <= slots_needed(edges, line) <= 259:
+            raise ValueError(f"overrun_lines: line {line} needs {slots_needed(edges, line)} slots")
+    config = Config(band_count=1)
+    return Case("overrun_lines", config, edges, blobs=scattered_blobs(rng, 1, 3))
 
 
 # Pairs and triples of lines of 30 to 45 shallow edges, 40 to 120 pixels a line, each line
