@@ -1538,7 +1538,7 @@ module image_verifier_tb;
     bit seen_busy;
 
     load_case("small");
-    watchdog_cycles = longint'((64 * band_count + 8) * LINE_WORDS * 2 + 300000);
+    watchdog_cycles = longint'((64 * band_count + 8) * LINE_WORDS * 4 + 400000);
     power_on(0);
 
     // Ports stay closed while the test runs
@@ -1569,6 +1569,84 @@ module image_verifier_tb;
     expect_status(value, STATUS_BUSY, 1, "during the label after the self-test");
     expect_status(value, STATUS_START_IGNORED, 0, "after an accepted start");
     finish_label(0, 0);
+
+    queued_self_test();
+  endtask
+
+  // A self-test request must be refused while records wait in the defect FIFO, and the queue
+  // must then be delivered whole. Every tile gives a record with a count of 0, and the consumer
+  // stalls until the request has been made.
+  task automatic queued_self_test();
+    logic [31:0] value;
+    logic [31:0] overflow;
+    longint unsigned deadline;
+    bit seen_busy;
+    int record_index;
+    int last_count;
+
+    record_index = 0;
+    for (int row = 0; row < 4 * band_count; row++) begin
+      for (int column = 0; column < 128; column++) begin
+        expected_records[record_index] = {8'h0, 8'(row), 7'(column), 9'h0};
+        record_index++;
+      end
+    end
+    expected_count = record_index;
+    subsequence_mode = 0;
+    ready_policy = READY_STALL;
+    write_case_config();
+    ring_write(ADDRESS_PIXEL_THRESHOLD, 32'd255);
+    ring_write(ADDRESS_TILE_THRESHOLD, 32'd0);
+    prepare_streams();
+    start_label(CONTROL_START);
+    deadline = cycle + longint'(camera_count) * 2;
+    while (camera_index < camera_count && cycle < deadline) @(negedge clk);
+    if (camera_index < camera_count) fail("label stalled before the self-test request");
+    wait_idle(100000);
+
+    // Request while the last band's search still runs
+    ring_write(ADDRESS_CONTROL, CONTROL_MBIST);
+    seen_busy = 0;
+    deadline = cycle + 24000;
+    do begin
+      read_status(value);
+      if (value[STATUS_MBIST_BUSY]) seen_busy = 1;
+    end while (cycle < deadline);
+    if (seen_busy) fail("the self-test ran while records waited in the defect FIFO");
+    expect_status(value, STATUS_START_IGNORED, 1, "after a self-test request with records queued");
+
+    // Drain
+    ready_policy = READY_ALWAYS;
+    do begin
+      last_count = received_count;
+      wait_cycles(2000);
+    end while (received_count != last_count);
+    ring_read(ADDRESS_FIFO_OVERFLOW, overflow);
+    $display("mbist: %0d of %0d records delivered after the request, FIFO_OVERFLOW %0d", received_count, expected_count, overflow);
+    if (received_count < 258) begin
+      fail($sformatf("%0d records delivered after the stall, the FIFO and the output buffer hold 258", received_count));
+    end
+    if (overflow !== 32'(expected_count - received_count)) begin
+      fail($sformatf("FIFO_OVERFLOW reads %0d, %0d records were not delivered", overflow, expected_count - received_count));
+    end
+    report_misses();
+    expected_count = received_count;
+
+    // With the queue empty the self-test runs
+    ring_write(ADDRESS_CONTROL, CONTROL_MBIST);
+    seen_busy = 0;
+    deadline = cycle + 80000;
+    do begin
+      read_status(value);
+      if (value[STATUS_MBIST_BUSY]) seen_busy = 1;
+    end while (!(seen_busy && !value[STATUS_MBIST_BUSY]) && cycle < deadline);
+    if (!seen_busy) fail("the self-test did not run once the defect FIFO was empty");
+    expect_status(value, STATUS_MBIST_DONE, 1, "after the self-test with the queue empty");
+    expect_status(value, STATUS_MBIST_PASS, 1, "after the self-test with the queue empty");
+    ring_read(ADDRESS_MBIST_FAIL, value);
+    if (value !== 32'h0) fail($sformatf("MBIST_FAIL reads %h", value));
+    wait_cycles(500);
+    report_misses();
   endtask
 
   // BACK-PRESSURE RUN
