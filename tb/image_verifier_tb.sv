@@ -448,6 +448,7 @@ module image_verifier_tb;
   bit full_rate_reported = 0;
   bit period_check = 0;
   bit stall_reset = 0;
+  bit label_stalled = 0;
   int period_misses = 0;
   int line_cycles_misses = 0;
   localparam int MISSES_SHOWN = 4;
@@ -954,10 +955,8 @@ module image_verifier_tb;
       fail($sformatf("label stalled: %0d of %0d camera words and %0d of %0d display records taken",
                      camera_index, camera_count, display_index, display_count));
       if (!stall_reset) finish_run();
-      // A core reset ends the label, so that the next case of the run still runs
       report_misses();
-      pulse_reset(CORE, 0);
-      recover_from_reset(CORE, case_band_count_value);
+      label_stalled = 1;
       return;
     end
     wait_idle(100000);
@@ -1062,27 +1061,31 @@ module image_verifier_tb;
     finish_label(0, 0);
   endtask
 
-  // A second case follows in the same run
-  task automatic test_case_pair(input string first, input string second);
-    test_case_label(first, 0);
-    follow_case(second, 0);
-  endtask
-
-  // With full_rate set every period must last 512 cycles, and a label that stalls is ended by a
-  // core reset so that the next case still runs.
-  task automatic follow_case(input string name, input bit full_rate);
-    load_case(name);
-    watchdog_cycles = cycle + longint'((64 * band_count + 8) * LINE_WORDS * 2 + 100000);
-    expect_case_records();
-    run_label(CONTROL_START);
-    camera_full_rate_check = full_rate;
-    full_rate_reported = 0;
-    period_check = full_rate;
-    stall_reset = full_rate;
-    finish_label(0, 0);
-    camera_full_rate_check = 0;
-    period_check = 0;
-    stall_reset = 0;
+  // The first case of a run starts from power-on and the others follow it. With full_rate set
+  // every period of a follower must last 512 cycles, and one that stalls is ended by a core reset
+  // so that the next case still runs. Each task has one call, because Verilator inlines tasks.
+  task automatic test_cases(input string names [$], input bit workload, input bit full_rate);
+    test_case_label(names[0], workload);
+    for (int index = 1; index < names.size(); index++) begin
+      load_case(names[index]);
+      watchdog_cycles = cycle + longint'((64 * band_count + 8) * LINE_WORDS * 2 + 100000);
+      expect_case_records();
+      run_label(CONTROL_START);
+      camera_full_rate_check = full_rate;
+      full_rate_reported = 0;
+      period_check = full_rate;
+      stall_reset = full_rate;
+      finish_label(0, 0);
+      camera_full_rate_check = 0;
+      period_check = 0;
+      stall_reset = 0;
+      if (label_stalled) begin
+        label_stalled = 0;
+        pulse_reset(CORE, 0);
+        recover_from_reset(CORE, case_band_count_value);
+      end
+      if (names[index] == "constant_offset") check_settled(4, -32'sd4, -32'sd2);
+    end
   endtask
 
   task automatic test_case_label(input string name, input bit workload);
@@ -1104,11 +1107,6 @@ module image_verifier_tb;
     camera_full_rate_check = 0;
   endtask
 
-  task automatic test_workload();
-    test_case_label("workload", 1);
-    follow_case("turnover", 1);
-  endtask
-
   // The offsets read in mid-band must hold the print's own from band first_band on
   task automatic check_settled(input int first_band, input logic [31:0] x_offset, input logic [31:0] y_offset);
     for (int band = first_band; band < band_count; band++) begin
@@ -1119,20 +1117,6 @@ module image_verifier_tb;
                        $signed(x_offset), $signed(y_offset)));
       end
     end
-  endtask
-
-  task automatic test_drift();
-    test_case_label("drift", 0);
-    follow_case("fit_end", 0);
-    follow_case("constant_offset", 0);
-    check_settled(4, -32'sd4, -32'sd2);
-  endtask
-
-  task automatic test_overrun();
-    test_case_label("overrun", 0);
-    follow_case("overrun_tail", 1);
-    follow_case("overrun_lines", 1);
-    follow_case("overrun_shallow", 1);
   endtask
 
   // RESET RUNS
@@ -1712,6 +1696,9 @@ module image_verifier_tb;
   // MAIN
 
   int seed;
+  string names [$];
+  bit workload;
+  bit full_rate;
 
   initial begin
     error_count = 0;
@@ -1735,13 +1722,28 @@ module image_verifier_tb;
       finish_run();
     end
 
+    workload = 0;
+    full_rate = 0;
+    names.delete();
     case (test_name)
-      "workload":     test_workload();
-      "drift":        test_drift();
-      "overrun":      test_overrun();
-      "slopes":       test_case_pair("slopes", "late_stray");
+      "workload": begin
+        names = '{"workload", "turnover"};
+        workload = 1;
+        full_rate = 1;
+      end
+      "drift":      names = '{"drift", "fit_end", "constant_offset"};
+      "overrun": begin
+        names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow"};
+        full_rate = 1;
+      end
+      "slopes":     names = '{"slopes", "late_stray"};
+      "dense_bank": names = '{"dense_bank", "carry_tail"};
+      default: ;
+    endcase
+
+    case (test_name)
+      "workload", "drift", "overrun", "slopes", "dense_bank": test_cases(names, workload, full_rate);
       "validity":     test_validity();
-      "dense_bank":   test_case_pair("dense_bank", "carry_tail");
       "reset_core":   test_reset(CORE);
       "reset_ring":   test_reset(RING);
       "reset_both":   test_reset(BOTH);
