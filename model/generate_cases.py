@@ -484,8 +484,16 @@ def constant_offset():
     return Case("constant_offset", Config(), edges, placement=(-4, -2, 32768))
 
 
+# The first six bands of the same artwork, with the print 4 lines low
+def constant_offset_low():
+    rng = np.random.default_rng(13)
+    edges = textured_edges(rng, 6)
+    return Case("constant_offset_low", Config(band_count=6), edges, placement=(0, 4, 32768))
+
+
 BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray,
-            turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset]
+            turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset,
+            constant_offset_low]
 
 
 # FILES

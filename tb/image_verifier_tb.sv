@@ -1085,6 +1085,7 @@ module image_verifier_tb;
         recover_from_reset(CORE, case_band_count_value);
       end
       if (names[index] == "constant_offset") check_settled(4, -32'sd4, -32'sd2);
+      if (names[index] == "constant_offset_low") check_settled(4, 32'sd0, 32'sd4);
     end
   endtask
 
@@ -1731,7 +1732,7 @@ module image_verifier_tb;
         workload = 1;
         full_rate = 1;
       end
-      "drift":      names = '{"drift", "fit_end", "constant_offset"};
+      "drift":      names = '{"drift", "fit_end", "constant_offset", "constant_offset_low"};
       "overrun": begin
         names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow"};
         full_rate = 1;
