@@ -11,6 +11,7 @@ module image_verifier_tb;
   localparam int LINE_DEPTH = 4096;
   localparam int BAND_DEPTH = 64;
   localparam int ERROR_LIMIT = 20;
+  localparam int MISSES_SHOWN = 4;
   localparam int FIT_SETTLE_CYCLES = 5000;
 
   localparam int CORE = 1;
@@ -451,7 +452,6 @@ module image_verifier_tb;
   bit label_stalled = 0;
   int period_misses = 0;
   int line_cycles_misses = 0;
-  localparam int MISSES_SHOWN = 4;
   int record_misses = 0;
   bit random_traffic = 0;
 
@@ -804,7 +804,7 @@ module image_verifier_tb;
     end
     if (period_check && camera_index >= 4 * LINE_WORDS && camera_index < camera_count) begin
       ring_read(ADDRESS_LINE_CYCLES, value);
-      if (value != 32'd512 && camera_index < camera_count) begin
+      if (value != 32'd512) begin
         line_cycles_misses++;
         if (line_cycles_misses <= MISSES_SHOWN) begin
           fail($sformatf("LINE_CYCLES reads %0d at camera line %0d, expected 512", value, camera_index / LINE_WORDS));
@@ -1698,8 +1698,8 @@ module image_verifier_tb;
 
   int seed;
   string names [$];
-  bit workload;
-  bit full_rate;
+  bit workload_run;
+  bit full_rate_run;
 
   initial begin
     error_count = 0;
@@ -1723,19 +1723,19 @@ module image_verifier_tb;
       finish_run();
     end
 
-    workload = 0;
-    full_rate = 0;
+    workload_run = 0;
+    full_rate_run = 0;
     names.delete();
     case (test_name)
       "workload": begin
         names = '{"workload", "turnover"};
-        workload = 1;
-        full_rate = 1;
+        workload_run = 1;
+        full_rate_run = 1;
       end
       "drift":      names = '{"drift", "fit_end", "constant_offset", "constant_offset_low"};
       "overrun": begin
         names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow"};
-        full_rate = 1;
+        full_rate_run = 1;
       end
       "slopes":     names = '{"slopes", "late_stray"};
       "dense_bank": names = '{"dense_bank", "carry_tail"};
@@ -1743,7 +1743,7 @@ module image_verifier_tb;
     endcase
 
     case (test_name)
-      "workload", "drift", "overrun", "slopes", "dense_bank": test_cases(names, workload, full_rate);
+      "workload", "drift", "overrun", "slopes", "dense_bank": test_cases(names, workload_run, full_rate_run);
       "validity":     test_validity();
       "reset_core":   test_reset(CORE);
       "reset_ring":   test_reset(RING);
