@@ -11,6 +11,7 @@ module image_verifier_tb;
   localparam int LINE_DEPTH = 4096;
   localparam int BAND_DEPTH = 64;
   localparam int ERROR_LIMIT = 20;
+  localparam int MISSES_SHOWN = 4;
   localparam int FIT_SETTLE_CYCLES = 5000;
 
   localparam int CORE = 1;
@@ -448,9 +449,9 @@ module image_verifier_tb;
   bit full_rate_reported = 0;
   bit period_check = 0;
   bit stall_reset = 0;
+  bit label_stalled = 0;
   int period_misses = 0;
   int line_cycles_misses = 0;
-  localparam int MISSES_SHOWN = 4;
   int record_misses = 0;
   bit random_traffic = 0;
 
@@ -803,7 +804,7 @@ module image_verifier_tb;
     end
     if (period_check && camera_index >= 4 * LINE_WORDS && camera_index < camera_count) begin
       ring_read(ADDRESS_LINE_CYCLES, value);
-      if (value != 32'd512 && camera_index < camera_count) begin
+      if (value != 32'd512) begin
         line_cycles_misses++;
         if (line_cycles_misses <= MISSES_SHOWN) begin
           fail($sformatf("LINE_CYCLES reads %0d at camera line %0d, expected 512", value, camera_index / LINE_WORDS));
@@ -954,10 +955,8 @@ module image_verifier_tb;
       fail($sformatf("label stalled: %0d of %0d camera words and %0d of %0d display records taken",
                      camera_index, camera_count, display_index, display_count));
       if (!stall_reset) finish_run();
-      // A core reset ends the label, so that the next case of the run still runs
       report_misses();
-      pulse_reset(CORE, 0);
-      recover_from_reset(CORE, case_band_count_value);
+      label_stalled = 1;
       return;
     end
     wait_idle(100000);
@@ -1062,27 +1061,32 @@ module image_verifier_tb;
     finish_label(0, 0);
   endtask
 
-  // A second case follows in the same run
-  task automatic test_case_pair(input string first, input string second);
-    test_case_label(first, 0);
-    follow_case(second, 0);
-  endtask
-
-  // With full_rate set every period must last 512 cycles, and a label that stalls is ended by a
-  // core reset so that the next case still runs.
-  task automatic follow_case(input string name, input bit full_rate);
-    load_case(name);
-    watchdog_cycles = cycle + longint'((64 * band_count + 8) * LINE_WORDS * 2 + 100000);
-    expect_case_records();
-    run_label(CONTROL_START);
-    camera_full_rate_check = full_rate;
-    full_rate_reported = 0;
-    period_check = full_rate;
-    stall_reset = full_rate;
-    finish_label(0, 0);
-    camera_full_rate_check = 0;
-    period_check = 0;
-    stall_reset = 0;
+  // The first case of a run starts from power-on and the others follow it. With full_rate set
+  // every period of a follower must last 512 cycles, and one that stalls is ended by a core reset
+  // so that the next case still runs. Each task has one call, because Verilator inlines tasks.
+  task automatic test_cases(input string names [$], input bit workload, input bit full_rate);
+    test_case_label(names[0], workload);
+    for (int index = 1; index < names.size(); index++) begin
+      load_case(names[index]);
+      watchdog_cycles = cycle + longint'((64 * band_count + 8) * LINE_WORDS * 2 + 100000);
+      expect_case_records();
+      run_label(CONTROL_START);
+      camera_full_rate_check = full_rate;
+      full_rate_reported = 0;
+      period_check = full_rate;
+      stall_reset = full_rate;
+      finish_label(0, 0);
+      camera_full_rate_check = 0;
+      period_check = 0;
+      stall_reset = 0;
+      if (label_stalled) begin
+        label_stalled = 0;
+        pulse_reset(CORE, 0);
+        recover_from_reset(CORE, case_band_count_value);
+      end
+      if (names[index] == "constant_offset") check_settled(4, -32'sd4, -32'sd2);
+      if (names[index] == "constant_offset_low") check_settled(4, 32'sd0, 32'sd4);
+    end
   endtask
 
   task automatic test_case_label(input string name, input bit workload);
@@ -1104,11 +1108,6 @@ module image_verifier_tb;
     camera_full_rate_check = 0;
   endtask
 
-  task automatic test_workload();
-    test_case_label("workload", 1);
-    follow_case("turnover", 1);
-  endtask
-
   // The offsets read in mid-band must hold the print's own from band first_band on
   task automatic check_settled(input int first_band, input logic [31:0] x_offset, input logic [31:0] y_offset);
     for (int band = first_band; band < band_count; band++) begin
@@ -1119,20 +1118,6 @@ module image_verifier_tb;
                        $signed(x_offset), $signed(y_offset)));
       end
     end
-  endtask
-
-  task automatic test_drift();
-    test_case_label("drift", 0);
-    follow_case("fit_end", 0);
-    follow_case("constant_offset", 0);
-    check_settled(4, -32'sd4, -32'sd2);
-  endtask
-
-  task automatic test_overrun();
-    test_case_label("overrun", 0);
-    follow_case("overrun_tail", 1);
-    follow_case("overrun_lines", 1);
-    follow_case("overrun_shallow", 1);
   endtask
 
   // RESET RUNS
@@ -1538,7 +1523,7 @@ module image_verifier_tb;
     bit seen_busy;
 
     load_case("small");
-    watchdog_cycles = longint'((64 * band_count + 8) * LINE_WORDS * 2 + 300000);
+    watchdog_cycles = longint'((64 * band_count + 8) * LINE_WORDS * 4 + 400000);
     power_on(0);
 
     // Ports stay closed while the test runs
@@ -1569,6 +1554,84 @@ module image_verifier_tb;
     expect_status(value, STATUS_BUSY, 1, "during the label after the self-test");
     expect_status(value, STATUS_START_IGNORED, 0, "after an accepted start");
     finish_label(0, 0);
+
+    queued_self_test();
+  endtask
+
+  // A self-test request must be refused while records wait in the defect FIFO, and the queue
+  // must then be delivered whole. Every tile gives a record with a count of 0, and the consumer
+  // stalls until the request has been made.
+  task automatic queued_self_test();
+    logic [31:0] value;
+    logic [31:0] overflow;
+    longint unsigned deadline;
+    bit seen_busy;
+    int record_index;
+    int last_count;
+
+    record_index = 0;
+    for (int row = 0; row < 4 * band_count; row++) begin
+      for (int column = 0; column < 128; column++) begin
+        expected_records[record_index] = {8'h0, 8'(row), 7'(column), 9'h0};
+        record_index++;
+      end
+    end
+    expected_count = record_index;
+    subsequence_mode = 0;
+    ready_policy = READY_STALL;
+    write_case_config();
+    ring_write(ADDRESS_PIXEL_THRESHOLD, 32'd255);
+    ring_write(ADDRESS_TILE_THRESHOLD, 32'd0);
+    prepare_streams();
+    start_label(CONTROL_START);
+    deadline = cycle + longint'(camera_count) * 2;
+    while (camera_index < camera_count && cycle < deadline) @(negedge clk);
+    if (camera_index < camera_count) fail("label stalled before the self-test request");
+    wait_idle(100000);
+
+    // Request while the last band's search still runs
+    ring_write(ADDRESS_CONTROL, CONTROL_MBIST);
+    seen_busy = 0;
+    deadline = cycle + 24000;
+    do begin
+      read_status(value);
+      if (value[STATUS_MBIST_BUSY]) seen_busy = 1;
+    end while (cycle < deadline);
+    if (seen_busy) fail("the self-test ran while records waited in the defect FIFO");
+    expect_status(value, STATUS_START_IGNORED, 1, "after a self-test request with records queued");
+
+    // Drain
+    ready_policy = READY_ALWAYS;
+    do begin
+      last_count = received_count;
+      wait_cycles(2000);
+    end while (received_count != last_count);
+    ring_read(ADDRESS_FIFO_OVERFLOW, overflow);
+    $display("mbist: %0d of %0d records delivered after the request, FIFO_OVERFLOW %0d", received_count, expected_count, overflow);
+    if (received_count < 258) begin
+      fail($sformatf("%0d records delivered after the stall, the FIFO and the output buffer hold 258", received_count));
+    end
+    if (overflow !== 32'(expected_count - received_count)) begin
+      fail($sformatf("FIFO_OVERFLOW reads %0d, %0d records were not delivered", overflow, expected_count - received_count));
+    end
+    report_misses();
+    expected_count = received_count;
+
+    // With the queue empty the self-test runs
+    ring_write(ADDRESS_CONTROL, CONTROL_MBIST);
+    seen_busy = 0;
+    deadline = cycle + 80000;
+    do begin
+      read_status(value);
+      if (value[STATUS_MBIST_BUSY]) seen_busy = 1;
+    end while (!(seen_busy && !value[STATUS_MBIST_BUSY]) && cycle < deadline);
+    if (!seen_busy) fail("the self-test did not run once the defect FIFO was empty");
+    expect_status(value, STATUS_MBIST_DONE, 1, "after the self-test with the queue empty");
+    expect_status(value, STATUS_MBIST_PASS, 1, "after the self-test with the queue empty");
+    ring_read(ADDRESS_MBIST_FAIL, value);
+    if (value !== 32'h0) fail($sformatf("MBIST_FAIL reads %h", value));
+    wait_cycles(500);
+    report_misses();
   endtask
 
   // BACK-PRESSURE RUN
@@ -1634,6 +1697,9 @@ module image_verifier_tb;
   // MAIN
 
   int seed;
+  string names [$];
+  bit workload_run;
+  bit full_rate_run;
 
   initial begin
     error_count = 0;
@@ -1657,13 +1723,28 @@ module image_verifier_tb;
       finish_run();
     end
 
+    workload_run = 0;
+    full_rate_run = 0;
+    names.delete();
     case (test_name)
-      "workload":     test_workload();
-      "drift":        test_drift();
-      "overrun":      test_overrun();
-      "slopes":       test_case_pair("slopes", "late_stray");
+      "workload": begin
+        names = '{"workload", "turnover"};
+        workload_run = 1;
+        full_rate_run = 1;
+      end
+      "drift":      names = '{"drift", "fit_end", "constant_offset", "constant_offset_low"};
+      "overrun": begin
+        names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow"};
+        full_rate_run = 1;
+      end
+      "slopes":     names = '{"slopes", "late_stray"};
+      "dense_bank": names = '{"dense_bank", "carry_tail"};
+      default: ;
+    endcase
+
+    case (test_name)
+      "workload", "drift", "overrun", "slopes", "dense_bank": test_cases(names, workload_run, full_rate_run);
       "validity":     test_validity();
-      "dense_bank":   test_case_pair("dense_bank", "carry_tail");
       "reset_core":   test_reset(CORE);
       "reset_ring":   test_reset(RING);
       "reset_both":   test_reset(BOTH);
