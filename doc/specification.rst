@@ -231,7 +231,8 @@ Deposit walk
    Each entry takes ``max(1, deposits)`` slots, in index order, and its deposits in increasing word order.
    Deposits that fall beyond slot 256 are dropped.
    A period whose entries take more than 256 slots is a deposit overrun.
-   Because every entry takes at least one slot, the walk stops reading where its entries in flight fill the free slots, and an entry that starts past slot 256 leaves the walk as soon as it is placed, so an overrun ends its reads within the period.
+   Because every entry takes at least one slot, the walk stops reading where its entries in flight fill the free slots, so an overrun ends its reads within the period.
+   Once the entry that takes the walk's last slot is placed, every later entry of the walk leaves the walk's pipeline at once, so that the next walk's first entry is ready for the first slot of its window.
    The slot window opens in cycle 12 of the period and gives a slot on every other cycle, so slot *s* issues in cycle 12 + 2s at the earliest and the window closes in cycle 522.
    Deposit reads take the cycles that the carry walk and the writes to that side leave, from cycle 4 of the period, and keep seven entries ahead of the slots, so 256 one-slot entries meet the window.
    An entry whose own window has closed, or a later one opened, is dropped at once, and that is also a deposit overrun.

@@ -58,6 +58,14 @@ module deposit_walk (
   logic        unread_past;
   logic [1:0]  overrun_found;
   logic [1:0]  overrun_set;
+  logic        drop_now;           // entries of drop_tag still in flight lie past slot 256
+  logic [1:0]  drop_tag;
+  logic        filler_now;         // stage 3 holds the entry that takes the walk's last slot
+  logic        full_loaded;        // the entry last loaded took its walk's last slot
+  logic        m1_drop;
+  logic        m2_drop;
+  logic        head_drop;
+  logic        arrival_drop;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -124,6 +132,7 @@ module deposit_walk (
 
   logic [45:0] buffer [BUFFER_DEPTH];
   logic [1:0]  buffer_head;
+  logic [2:0]  buffer_drops;
   logic [1:0]  buffer_tail;
   logic [2:0]  buffer_count;
   logic        buffer_push;
@@ -141,11 +150,25 @@ module deposit_walk (
   logic        m3_free;
   logic        m3_move;
 
-  assign stage_valid = (buffer_count != 3'd0) | arrival;
+  // Entries behind the one that takes a walk's last slot leave from every stage at once, so that the next walk's
+  // first entry reaches stage 3 before the window ends
+  // The entries of one walk are contiguous from the head, so those of drop_tag all leave in one cycle
+  always_comb begin
+    buffer_drops = 3'd0;
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      if (drop_now && 3'(i) < buffer_count && buffer[buffer_head + 2'(i)][44:43] == drop_tag) begin
+        buffer_drops = buffer_drops + 3'd1;
+      end
+    end
+  end
+
+  assign head_drop = (buffer_drops != 3'd0);
+  assign arrival_drop = arrival & drop_now & (read_tag[1] == drop_tag);
+  assign stage_valid = (buffer_count != 3'd0) ? ~head_drop : (arrival & ~arrival_drop);
   assign stage_entry = (buffer_count != 3'd0) ? buffer[buffer_head] : {read_first[1], read_tag[1], table_entry};
   assign m1_load = stage_valid & m1_free;
-  assign buffer_pop = (buffer_count != 3'd0) & m1_free;
-  assign buffer_push = arrival & ((buffer_count != 3'd0) | ~m1_free);
+  assign buffer_pop = (buffer_count != 3'd0) & m1_free & ~head_drop;
+  assign buffer_push = arrival & ~arrival_drop & ((buffer_count != 3'd0) | ~m1_free);
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -160,10 +183,8 @@ module deposit_walk (
       if (buffer_push) begin
         buffer_tail <= buffer_tail + 2'd1;
       end
-      if (buffer_pop) begin
-        buffer_head <= buffer_head + 2'd1;
-      end
-      buffer_count <= buffer_count + {2'b0, buffer_push} - {2'b0, buffer_pop};
+      buffer_head <= buffer_head + 2'(buffer_drops) + {1'b0, buffer_pop};
+      buffer_count <= buffer_count + {2'b0, buffer_push} - {2'b0, buffer_pop} - buffer_drops;
     end
   end
 
@@ -393,11 +414,17 @@ module deposit_walk (
   assign current_load = m3_valid & ~m3_past & (~current_valid | consume);
 
   assign m3_move = current_load | m3_past;
+  assign filler_now = m3_valid & ~m3_past & (m3_next[9:8] != 2'b00);
+  assign drop_now = filler_now | full_loaded;
+  assign drop_tag = filler_now ? m3_tag : current_tag;
+  assign m2_drop = m2_valid & drop_now & (m2_tag == drop_tag);
+  assign m1_drop = m1_valid & drop_now & (m1_tag == drop_tag);
+
   assign m3_free = ~m3_valid | m3_move;
-  assign m2_move = m2_valid & m3_free;
-  assign m2_free = ~m2_valid | m2_move;
-  assign m1_move = m1_valid & m2_free;
-  assign m1_free = ~m1_valid | m1_move;
+  assign m2_move = m2_valid & ~m2_drop & m3_free;
+  assign m2_free = ~m2_valid | m2_move | m2_drop;
+  assign m1_move = m1_valid & ~m1_drop & m2_free;
+  assign m1_free = ~m1_valid | m1_move | m1_drop;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -409,6 +436,7 @@ module deposit_walk (
       current_start <= 9'd0;
       current_count <= 9'd0;
       overrun <= 2'b00;
+      full_loaded <= 1'b0;
       reported <= 1'b0;
       walk_placed <= 9'd0;
       walk_slots <= 10'd0;
@@ -421,13 +449,20 @@ module deposit_walk (
       current_start <= 9'd0;
       current_count <= 9'd0;
       overrun <= 2'b00;
+      full_loaded <= 1'b0;
       reported <= 1'b0;
       walk_placed <= 9'd0;
       walk_slots <= 10'd0;
     end else begin
-      m1_valid <= m1_load | (m1_valid & ~m1_move);
-      m2_valid <= m1_move | (m2_valid & ~m2_move);
+      m1_valid <= m1_load | (m1_valid & ~m1_move & ~m1_drop);
+      m2_valid <= m1_move | (m2_valid & ~m2_move & ~m2_drop);
       m3_valid <= m2_move | (m3_valid & ~m3_move);
+      // Tags come round every four walks, so a walk that takes the last loaded entry's tag clears the mark
+      if (current_load) begin
+        full_loaded <= (m3_next[9:8] != 2'b00);
+      end else if (walk_start && walk_tag + 2'd1 == current_tag) begin
+        full_loaded <= 1'b0;
+      end
       current_valid <= current_load | (current_valid & ~consume);
       if (current_load) begin
         current_tag <= m3_tag;
@@ -465,6 +500,7 @@ module deposit_walk (
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       overrun_found[b] = (consume & current_dropped & (current_tag[0] == b[0]))
+                       | ((m1_drop | m2_drop | head_drop | arrival_drop) & (drop_tag[0] == b[0]))
                        | (m3_past & (m3_tag[0] == b[0]))
                        | (unread_past & (walk_tag[0] == b[0]));
       overrun_set[b] = label_active & overrun_found[b] & ~overrun[b]
