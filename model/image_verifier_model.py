@@ -424,22 +424,19 @@ def fit_band(blocks, band, config):
         fit.ds = -div(32768 * sxy, sxx)
         fit.scale_applies = True
 
-    # Fine fit within one search step, from the SADs around (0, 0) of block rows 1 and 2
-    inner = [block for block in valid if block.row in FINE_ROWS]
-    halves = []
-    for columns in (range(0, 4), range(4, 8)):
-        half = [block for block in inner if block.column in columns]
-        halves.append([sum(block.near[i] for block in half) for i in range(3)])
-    centre = sum(block.near[0] for block in inner)
-    above = sum(block.near[3] for block in inner)
-    below = sum(block.near[4] for block in inner)
-    if abs(sum_dh) < count and abs(sum_dv) < count and max(above, below) > centre:
+    # Fine fit within one search step, from the SADs around (0, 0) of the textured blocks of block rows 1 and 2
+    inner = [block for block in blocks if block.row in FINE_ROWS and block.texture >= config.texture_threshold]
+    centre, left, right, above, below = (sum(block.near[i] for block in inner) for i in range(5))
+    whole = all(block.valid for block in inner)
+    near_h = all(abs(block.dh) <= 1 for block in valid)
+    near_v = all(abs(block.dv) <= 1 for block in valid)
+    fine_x = whole and near_h and abs(sum_dv) < count and max(left, right) > centre
+    if fine_x:
+        fit.dx = saturate(div(8 * (right - left), max(left, right) - centre), -16, 16)
+    if fine_x and abs(fit.dx) <= 1 and whole and near_v and max(above, below) > centre:
         fit.dy = div(2 * (below - above), max(above, below) - centre)
-    if abs(sum_dh) < count and all(max(left, right) > middle for middle, left, right in halves):
-        shift = [div(64 * (right - left), max(left, right) - middle) for middle, left, right in halves]
-        fit.dx = (shift[0] + shift[1] + 8) >> 4
-        fit.ds = (shift[1] - shift[0] + 4) & ~7 if fit.dy == 0 else 0
-        fit.scale_applies = True
+    if fit.dy != 0:
+        fit.ds = 0
 
     fit.dx = saturate(fit.dx, -config.max_x_step, config.max_x_step)
     fit.dy = saturate(fit.dy, -2, 2)
