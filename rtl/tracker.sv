@@ -517,7 +517,7 @@ module tracker #(
 
   // TEXTURE
 
-  logic [7:0][15:0] texture;
+  logic [7:0] textured;
 
   tracker_texture u_texture (
     .clk             (clk),
@@ -529,7 +529,8 @@ module tracker #(
     .slot_word       (stage_word[11]),
     .slot_first      (slot_first),
     .slot_last       (slot_last),
-    .texture         (texture)
+    .threshold       (config_texture_threshold),
+    .textured        (textured)
   );
 
   // REDUCTION
@@ -543,7 +544,7 @@ module tracker #(
   logic [5:0]  record_horizontal;
   logic [4:0]  record_vertical;
   logic [25:0] record_sum;
-  logic [4:0][15:0] record_near;
+  logic [4:0][19:0] near_sum;
 
   assign capture = stage_valid[14] & (stage_word[14] == 3'd7) & (stage_row[14] == 2'd3);
 
@@ -563,6 +564,7 @@ module tracker #(
     .capture_last_pass  (stage_last_pass[14]),
     .result_even        (result_even),
     .result_odd         (result_odd),
+    .textured           (textured),
     .record_valid       (record_valid),
     .record_band        (record_band),
     .record_block_row   (record_block_row),
@@ -571,7 +573,7 @@ module tracker #(
     .record_horizontal  (record_horizontal),
     .record_vertical    (record_vertical),
     .record_sum         (record_sum),
-    .record_near        (record_near)
+    .near_sum           (near_sum)
   );
 
   // FIT
@@ -583,7 +585,6 @@ module tracker #(
     .core_reset_n             (core_reset_n),
     .label_start              (label_start),
     .band_count               (band_count),
-    .config_texture_threshold (config_texture_threshold),
     .config_sad_margin        (config_sad_margin),
     .config_min_blocks        (config_min_blocks),
     .config_max_x_step        (config_max_x_step),
@@ -604,8 +605,8 @@ module tracker #(
     .record_horizontal        (record_horizontal),
     .record_vertical          (record_vertical),
     .record_sum               (record_sum),
-    .record_texture           (texture[record_block]),
-    .record_near              (record_near),
+    .record_textured          (textured[record_block]),
+    .near_sum                 (near_sum),
     .next_x_offset            (next_x_offset),
     .next_scale               (next_scale),
     .next_y_step              (next_y_step),

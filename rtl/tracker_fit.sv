@@ -6,7 +6,6 @@ module tracker_fit #(
   input  logic        core_reset_n,
   input  logic        label_start,
   input  logic [6:0]  band_count,
-  input  logic [15:0] config_texture_threshold,
   input  logic [15:0] config_sad_margin,
   input  logic [5:0]  config_min_blocks,
   input  logic [9:0]  config_max_x_step,
@@ -27,8 +26,8 @@ module tracker_fit #(
   input  logic [5:0]  record_horizontal,
   input  logic [4:0]  record_vertical,
   input  logic [25:0] record_sum,
-  input  logic [15:0] record_texture,
-  input  logic [4:0][15:0] record_near,
+  input  logic        record_textured,
+  input  logic [4:0][19:0] near_sum,
   output logic [13:0] next_x_offset,
   output logic [16:0] next_scale,
   output logic [2:0]  next_y_step,
@@ -62,7 +61,7 @@ module tracker_fit #(
     entry_inner <= record_block_row[0] ^ record_block_row[1];
     entry_band <= record_band;
     entry_block <= record_block;
-    entry_texture <= (record_texture >= config_texture_threshold);
+    entry_texture <= record_textured;
     entry_range <= (record_horizontal >= 6'd1) & (record_horizontal <= 6'd31) & (record_vertical >= 5'd1) & (record_vertical <= 5'd15);
     entry_base <= 17'(record_sad) + 17'(config_sad_margin);
     entry_sum <= record_sum;
@@ -163,39 +162,19 @@ module tracker_fit #(
     end
   end
 
-  // FINE SUMS
+  // FINE FIT GATES
 
-  // The reduction holds its record for at least one block pass, so record_near is still this block's here
-  logic               fine_block;
-  logic               half;
-  logic [1:0][18:0]   fine_centre;
-  logic [1:0][18:0]   fine_left;
-  logic [1:0][18:0]   fine_right;
-  logic [19:0]        fine_above;
-  logic [19:0]        fine_below;
-  logic [1:0][18:0]   fine_centre_next;
-  logic [1:0][18:0]   fine_left_next;
-  logic [1:0][18:0]   fine_right_next;
-  logic [19:0]        fine_above_next;
-  logic [19:0]        fine_below_next;
+  // The near sums hold every textured block of rows 1 and 2, so each of them must be valid
+  logic far_h;
+  logic far_v;
+  logic partial;
+  logic far_h_next;
+  logic far_v_next;
+  logic partial_next;
 
-  assign fine_block = block_valid & check_inner;
-  assign half = check_block[2];
-
-  always_comb begin
-    fine_centre_next = fine_centre;
-    fine_left_next = fine_left;
-    fine_right_next = fine_right;
-    fine_above_next = fine_above;
-    fine_below_next = fine_below;
-    if (fine_block) begin
-      fine_centre_next[half] = fine_centre[half] + 19'(record_near[0]);
-      fine_left_next[half] = fine_left[half] + 19'(record_near[1]);
-      fine_right_next[half] = fine_right[half] + 19'(record_near[2]);
-      fine_above_next = fine_above + 20'(record_near[3]);
-      fine_below_next = fine_below + 20'(record_near[4]);
-    end
-  end
+  assign far_h_next = far_h | (block_valid & ((check_dh > 6'sd1) | (check_dh < -6'sd1)));
+  assign far_v_next = far_v | (block_valid & ((check_dv > 5'sd1) | (check_dv < -5'sd1)));
+  assign partial_next = partial | (check_inner & check_texture & ~block_valid);
 
   logic               snapshot_valid;
   logic [5:0]         snapshot_band;
@@ -206,11 +185,9 @@ module tracker_fit #(
   logic signed [9:0]  snapshot_column;
   logic [10:0]        snapshot_column_square;
   logic [7:0]         snapshot_columns;
-  logic [1:0][18:0]   snapshot_centre;
-  logic [1:0][18:0]   snapshot_left;
-  logic [1:0][18:0]   snapshot_right;
-  logic [19:0]        snapshot_above;
-  logic [19:0]        snapshot_below;
+  logic               snapshot_far_h;
+  logic               snapshot_far_v;
+  logic               snapshot_partial;
   logic               snapshot_taken;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
@@ -222,11 +199,9 @@ module tracker_fit #(
       sum_column <= 10'sd0;
       sum_column_square <= 11'd0;
       columns <= 8'd0;
-      fine_centre <= '0;
-      fine_left <= '0;
-      fine_right <= '0;
-      fine_above <= 20'd0;
-      fine_below <= 20'd0;
+      far_h <= 1'b0;
+      far_v <= 1'b0;
+      partial <= 1'b0;
       snapshot_valid <= 1'b0;
       snapshot_band <= 6'd0;
     end else if (label_start) begin
@@ -237,11 +212,9 @@ module tracker_fit #(
       sum_column <= 10'sd0;
       sum_column_square <= 11'd0;
       columns <= 8'd0;
-      fine_centre <= '0;
-      fine_left <= '0;
-      fine_right <= '0;
-      fine_above <= 20'd0;
-      fine_below <= 20'd0;
+      far_h <= 1'b0;
+      far_v <= 1'b0;
+      partial <= 1'b0;
       snapshot_valid <= 1'b0;
     end else begin
       if (snapshot_taken) begin
@@ -255,11 +228,9 @@ module tracker_fit #(
         sum_column <= 10'sd0;
         sum_column_square <= 11'd0;
         columns <= 8'd0;
-        fine_centre <= '0;
-        fine_left <= '0;
-        fine_right <= '0;
-        fine_above <= 20'd0;
-        fine_below <= 20'd0;
+        far_h <= 1'b0;
+        far_v <= 1'b0;
+        partial <= 1'b0;
         snapshot_valid <= 1'b1;
         snapshot_band <= check_band;
       end else if (check_valid) begin
@@ -270,11 +241,9 @@ module tracker_fit #(
         sum_column <= sum_column_next;
         sum_column_square <= sum_column_square_next;
         columns <= columns_next;
-        fine_centre <= fine_centre_next;
-        fine_left <= fine_left_next;
-        fine_right <= fine_right_next;
-        fine_above <= fine_above_next;
-        fine_below <= fine_below_next;
+        far_h <= far_h_next;
+        far_v <= far_v_next;
+        partial <= partial_next;
       end
     end
   end
@@ -288,11 +257,9 @@ module tracker_fit #(
       snapshot_column <= sum_column_next;
       snapshot_column_square <= sum_column_square_next;
       snapshot_columns <= columns_next;
-      snapshot_centre <= fine_centre_next;
-      snapshot_left <= fine_left_next;
-      snapshot_right <= fine_right_next;
-      snapshot_above <= fine_above_next;
-      snapshot_below <= fine_below_next;
+      snapshot_far_h <= far_h_next;
+      snapshot_far_v <= far_v_next;
+      snapshot_partial <= partial_next;
     end
   end
 
@@ -353,40 +320,29 @@ module tracker_fit #(
   logic signed [20:0] difference_xy;
   logic [17:0]        difference_xx;
 
-  // Fine fit terms: the rise from (0, 0) to the higher neighbour, and the difference of the neighbours
-  logic [1:0][18:0]   half_high;
-  logic [19:0]        vertical_high;
-  logic [19:0]        vertical_centre;
-  logic               near_x;
-  logic               near_y;
+  // FINE FIT TERMS
+
+  // Band k + 1 clears the near sums only when its block row 1 starts, long after this fit has read them
+  logic [19:0]        centre;
+  logic [19:0]        left;
+  logic [19:0]        right;
+  logic [19:0]        above;
+  logic [19:0]        below;
+  logic [19:0]        high_x;
+  logic [19:0]        high_y;
+  logic               mean_v;
   logic               fine_x;
   logic               fine_y;
-  logic [1:0][18:0]   rise_x;
-  logic signed [19:0] lean_x [2];
-  logic [19:0]        rise_y;
-  logic signed [20:0] lean_y;
 
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      half_high[h] = (snapshot_left[h] > snapshot_right[h]) ? snapshot_left[h] : snapshot_right[h];
-    end
-  end
-
-  assign vertical_high = (snapshot_above > snapshot_below) ? snapshot_above : snapshot_below;
-  assign vertical_centre = 20'(snapshot_centre[0]) + 20'(snapshot_centre[1]);
-  assign near_x = (snapshot_dh < 11'(signed'({1'b0, snapshot_blocks}))) & (snapshot_dh > -11'(signed'({1'b0, snapshot_blocks})));
-  assign near_y = (snapshot_dv < 10'(signed'({1'b0, snapshot_blocks}))) & (snapshot_dv > -10'(signed'({1'b0, snapshot_blocks})));
+  assign {below, above, right, left, centre} = near_sum;
+  assign high_x = (left > right) ? left : right;
+  assign high_y = (above > below) ? above : below;
+  assign mean_v = (snapshot_dv < 10'(signed'({1'b0, snapshot_blocks}))) & (snapshot_dv > -10'(signed'({1'b0, snapshot_blocks})));
 
   always_ff @(posedge clk) begin
     if (state == PRODUCTS) begin
-      fine_x <= near_x & (half_high[0] > snapshot_centre[0]) & (half_high[1] > snapshot_centre[1]);
-      fine_y <= near_x & near_y & (vertical_high > vertical_centre);
-      for (int h = 0; h < 2; h++) begin
-        rise_x[h] <= half_high[h] - snapshot_centre[h];
-        lean_x[h] <= signed'(20'(snapshot_right[h])) - signed'(20'(snapshot_left[h]));
-      end
-      rise_y <= vertical_high - vertical_centre;
-      lean_y <= signed'(21'(snapshot_below)) - signed'(21'(snapshot_above));
+      fine_x <= ~snapshot_partial & ~snapshot_far_h & mean_v & (high_x > centre);
+      fine_y <= ~snapshot_partial & ~snapshot_far_v & (high_y > centre);
     end
   end
 
@@ -409,6 +365,11 @@ module tracker_fit #(
   logic               apply_offset;
   logic               apply_scale;
 
+  // Fine Y only once the fine X reads within a quarter pixel, since an X residual moves slanted edges up or down
+  logic settled_x;
+
+  assign settled_x = fine_x & (step_x >= -32'sd1) & (step_x <= 32'sd1);
+
   always_comb begin
     column_count = 4'd0;
     for (int j = 0; j < 8; j++) begin
@@ -428,8 +389,8 @@ module tracker_fit #(
       DIVIDE_X: begin
         divider_start = 1'b1;
         if (fine_x) begin
-          divider_numerator = 32'(lean_x[0]) * 32'sd64;
-          divider_denominator = 20'(rise_x[0]);
+          divider_numerator = (32'(right) - 32'(left)) * 32'sd8;
+          divider_denominator = high_x - centre;
         end else begin
           divider_numerator = -(32'(snapshot_dh) * 32'sd16);
           divider_denominator = 20'(snapshot_blocks);
@@ -437,9 +398,9 @@ module tracker_fit #(
       end
       DIVIDE_Y: begin
         divider_start = 1'b1;
-        if (fine_y) begin
-          divider_numerator = 32'(lean_y) * 32'sd2;
-          divider_denominator = rise_y;
+        if (fine_y & settled_x) begin
+          divider_numerator = (32'(below) - 32'(above)) * 32'sd2;
+          divider_denominator = high_y - centre;
         end else begin
           divider_numerator = -(32'(snapshot_dv) * 32'sd4);
           divider_denominator = 20'(snapshot_blocks);
@@ -447,13 +408,8 @@ module tracker_fit #(
       end
       DIVIDE_S: begin
         divider_start = 1'b1;
-        if (fine_x) begin
-          divider_numerator = 32'(lean_x[1]) * 32'sd64;
-          divider_denominator = 20'(rise_x[1]);
-        end else begin
-          divider_numerator = 32'(difference_xy) * 32'sd1024;
-          divider_denominator = 20'(difference_xx);
-        end
+        divider_numerator = 32'(difference_xy) * 32'sd1024;
+        divider_denominator = 20'(difference_xx);
       end
       default: begin
       end
@@ -484,7 +440,7 @@ module tracker_fit #(
       step_y <= divider_quotient;
     end
     if (state == WAIT_S && !divider_busy) begin
-      step_s <= fine_x ? divider_quotient : -divider_quotient;
+      step_s <= -divider_quotient;
     end
     if (state == LIMIT) begin
       limited_x <= clamp_x;
@@ -514,12 +470,12 @@ module tracker_fit #(
   assign limit_x = signed'({22'd0, config_max_x_step});
   assign limit_s = signed'({20'd0, config_max_scale_step});
 
-  // In the fine fit step_x and step_s hold the shifts of the two halves, 1/32 pixel
+  // The fine X is held to one step, and dS waits for dY to read 0
   logic signed [31:0] fit_x;
   logic signed [31:0] fit_s;
 
-  assign fit_x = fine_x ? ((step_x + step_s + 32'sd8) >>> 4) : step_x;
-  assign fit_s = ~fine_x ? step_s : (step_y != 32'sd0) ? 32'sd0 : ((step_s - step_x + 32'sd4) & ~32'sd7);
+  assign fit_x = ~fine_x ? step_x : (step_x > 32'sd16) ? 32'sd16 : (step_x < -32'sd16) ? -32'sd16 : step_x;
+  assign fit_s = (step_y != 32'sd0) ? 32'sd0 : step_s;
 
   assign clamp_x = 15'((fit_x > limit_x) ? limit_x : (fit_x < -limit_x) ? -limit_x : fit_x);
   assign clamp_y = 9'((step_y > 32'sd2) ? 32'sd2 : (step_y < -32'sd2) ? -32'sd2 : step_y);

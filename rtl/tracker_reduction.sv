@@ -1,4 +1,4 @@
-// Reads the lane results of each pass and keeps the best position and the SAD sum of every block.
+// Reads the lane results of each pass, keeps the best position and the SAD sum of every block and sums the SADs around (0, 0).
 module tracker_reduction #(
   parameter int LANES = 48
 ) (
@@ -15,6 +15,7 @@ module tracker_reduction #(
   input  logic        capture_last_pass,
   input  logic [15:0] result_even,
   input  logic [15:0] result_odd,
+  input  logic [7:0]  textured,
   output logic        record_valid,
   output logic [5:0]  record_band,
   output logic [1:0]  record_block_row,
@@ -23,7 +24,7 @@ module tracker_reduction #(
   output logic [5:0]  record_horizontal,
   output logic [4:0]  record_vertical,
   output logic [25:0] record_sum,
-  output logic [4:0][15:0] record_near
+  output logic [4:0][19:0] near_sum
 );
 
   localparam int READS = (LANES + 1) / 2;
@@ -193,14 +194,49 @@ module tracker_reduction #(
   localparam logic [4:0][5:0] NEAR_HORIZONTAL = {6'd16, 6'd16, 6'd17, 6'd15, 6'd16};
   localparam logic [4:0][4:0] NEAR_VERTICAL = {5'd9, 5'd7, 5'd8, 5'd8, 5'd8};
 
-  logic [4:0]       near_hit;
-  logic [4:0][15:0] near_value;
+  // Block rows 1 and 2 only, and only blocks found textured in the row's first pass
+  logic        near_clear;
+  logic        near_take;
+  logic [4:0]  even_near;
+  logic [4:0]  odd_near;
+  logic [15:0] even_near_sad;
+  logic [15:0] odd_near_sad;
+
+  assign near_take = pair_valid & (pair_block_row[0] ^ pair_block_row[1]) & textured[pair_block];
+
+  // Hits are registered ahead of the add to keep the position compare and the add in separate cycles
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      near_clear <= 1'b0;
+      even_near <= 5'd0;
+      odd_near <= 5'd0;
+    end else begin
+      near_clear <= pair_valid & pair_first & pair_first_pass & (pair_block == 3'd0) & (pair_block_row == 2'd1);
+      for (int i = 0; i < 5; i++) begin
+        even_near[i] <= near_take & even_valid & (even_horizontal == NEAR_HORIZONTAL[i]) & (even_vertical == NEAR_VERTICAL[i]);
+        odd_near[i] <= near_take & odd_valid & (odd_horizontal == NEAR_HORIZONTAL[i]) & (odd_vertical == NEAR_VERTICAL[i]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 5; i++) begin
-      near_hit[i] <= (even_valid & (even_horizontal == NEAR_HORIZONTAL[i]) & (even_vertical == NEAR_VERTICAL[i]))
-                   | (odd_valid & (odd_horizontal == NEAR_HORIZONTAL[i]) & (odd_vertical == NEAR_VERTICAL[i]));
-      near_value[i] <= ((even_horizontal == NEAR_HORIZONTAL[i]) & (even_vertical == NEAR_VERTICAL[i])) ? even_sad : odd_sad;
+    even_near_sad <= even_sad;
+    odd_near_sad <= odd_sad;
+  end
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      near_sum <= '0;
+    end else if (near_clear) begin
+      near_sum <= '0;
+    end else begin
+      for (int i = 0; i < 5; i++) begin
+        if (even_near[i]) begin
+          near_sum[i] <= near_sum[i] + 20'(even_near_sad);
+        end else if (odd_near[i]) begin
+          near_sum[i] <= near_sum[i] + 20'(odd_near_sad);
+        end
+      end
     end
   end
 
@@ -211,7 +247,6 @@ module tracker_reduction #(
   logic [7:0][5:0]  best_horizontal;
   logic [7:0][4:0]  best_vertical;
   logic [7:0][25:0] sum;
-  logic [7:0][4:0][15:0] near;
 
   logic        start;
   logic        better;
@@ -228,14 +263,6 @@ module tracker_reduction #(
   assign next_vertical = (start | better) ? winner_vertical : best_vertical[winner_block];
   assign next_sum = (start ? 26'd0 : sum[winner_block]) + 26'(winner_sum);
 
-  logic [4:0][15:0] next_near;
-
-  always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      next_near[i] = near_hit[i] ? near_value[i] : near[winner_block][i];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (winner_slot) begin
       best_sad[winner_block] <= next_sad;
@@ -243,7 +270,6 @@ module tracker_reduction #(
       best_horizontal[winner_block] <= next_horizontal;
       best_vertical[winner_block] <= next_vertical;
       sum[winner_block] <= next_sum;
-      near[winner_block] <= next_near;
     end
   end
 
@@ -266,7 +292,6 @@ module tracker_reduction #(
       record_horizontal <= next_horizontal;
       record_vertical <= next_vertical;
       record_sum <= next_sum;
-      record_near <= next_near;
     end
   end
 

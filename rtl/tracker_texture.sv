@@ -1,4 +1,4 @@
-// Texture of each scan block, taken from the broadcast scan words during the first sweep of a block row.
+// Texture of each scan block against the threshold, taken from the broadcast scan words during the first sweep of a block row.
 module tracker_texture (
   input  logic            clk,
   input  logic            core_reset_n,
@@ -9,7 +9,8 @@ module tracker_texture (
   input  logic [2:0]      slot_word,
   input  logic            slot_first,
   input  logic            slot_last,
-  output logic [7:0][15:0] texture
+  input  logic [15:0]     threshold,
+  output logic [7:0]      textured
 );
 
   // Pixel 7 of the word four slots back is the left neighbour of pixel 0 in the same row.
@@ -76,7 +77,7 @@ module tracker_texture (
     end
   end
 
-  // SUM AND ACCUMULATE
+  // SUM AND COMPARE
 
   logic [10:0] total;
   logic [2:0]  block_total;
@@ -109,7 +110,7 @@ module tracker_texture (
   always_ff @(posedge clk) begin
     sum <= sum_next;
     if (take_total & last_total) begin
-      texture[block_total] <= sum_next;
+      textured[block_total] <= (sum_next >= threshold);
     end
   end
 
