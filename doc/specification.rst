@@ -408,6 +408,8 @@ Validity
    - the sum of its 561 SADs less 561 times the best SAD is at least 561 x ``SAD_MARGIN``;
    - its best position has ``|dh| < 16`` and ``|dv| < 8``.
 
+   The texture is compared with ``TEXTURE_THRESHOLD`` once, at the end of the block's first pass, and that one result serves both this check and the fine fit's sums.
+
 Fit
    With *N* valid blocks of an included band, ``div(a, b) = floor((2a + b) / (2b))`` for *b* > 0, and ``u = 64j - 224`` for each valid block's column, the step fit reads the best positions:
 
@@ -420,23 +422,33 @@ Fit
       dS = -div(32768 * Sxy, Sxx)
 
    A best position moves in whole decimated pixels and rows, so the step fit cannot see a residual of one line or one pixel.
-   Within one step of (0, 0) the fine fit replaces it.
-   It sums SADs over the valid blocks of block rows 1 and 2: ``C``, ``L``, ``R``, ``A`` and ``B`` at (dv, dh) = (0, 0), (0, -1), (0, 1), (-1, 0) and (1, 0), and ``C_h``, ``L_h`` and ``R_h`` over the blocks of half *h* of the line (columns 0 to 3, then 4 to 7):
+   The fine fit reads that residual from the SADs around (0, 0), and replaces the step fit's ``dX`` and ``dY`` where its gates hold.
+   ``C``, ``L``, ``R``, ``A`` and ``B`` are the SADs at (dv, dh) = (0, 0), (0, -1), (0, 1), (-1, 0) and (1, 0), each summed over the blocks of block rows 1 and 2 whose texture is at least ``TEXTURE_THRESHOLD``:
 
    .. code-block:: text
 
-      when |sum(dh)| < N and max(L_h, R_h) > C_h for both halves:
-         q_h = div(64 * (R_h - L_h), max(L_h, R_h) - C_h)              1/32 pixel
-         dX = (q_0 + q_1 + 8) >>> 4
-         dS = (q_1 - q_0 + 4) & ~7, or 0 when dY is not 0
-      when |sum(dh)| < N, |sum(dv)| < N and max(A, B) > C:
-         dY = div(2 * (B - A), max(A, B) - C)
+      when every textured block of rows 1 and 2 is valid, every valid block has |dh| <= 1,
+      |sum(dv)| < N and max(L, R) > C:
+         dX = clamp(div(8 * (R - L), max(L, R) - C), -16, 16)           1/4 pixel
+      when, in addition, every valid block has |dv| <= 1, |dX| <= 1 and max(A, B) > C:
+         dY = div(2 * (B - A), max(A, B) - C)                           lines
+      dS = 0 when dY is not 0
 
    ``dX``, ``dY`` and ``dS`` are then clamped to ``MAX_X_STEP``, 2 and ``MAX_SCALE_STEP``.
-   The SAD of a match rises about linearly on both sides, so the steeper side's rise over one step gives the slope, and this equiangular fit is exact for such a SAD within one step.
-   The halves' centres lie 512 pixels either side of the line's centre, so their difference gives the scale. It is rounded to a whole quarter pixel, so that a fit whose halves agree leaves ``S`` alone.
-   A vertical residual moves slanted edges sideways, which the halves would read as scale, so ``dS`` waits for ``dY`` to reach 0.
+   The SAD of a match rises about linearly on both sides, so the steeper side's rise over one step gives the slope, and this equiangular fit is exact for such a SAD up to one step from (0, 0). Beyond that it reads nothing, hence the clamp to one step (16).
+   The gates exist for these reasons:
+
+   - The sums are taken as the SADs arrive, before validity is known, so they are used only when every block in them turned out valid.
+   - A block beyond one step shows an offset or a scale error that the equiangular fit cannot read, and the step fit reads it instead.
+   - With the mean ``dv`` a row or more off, ``L``, ``R`` and ``C`` compare scan rows with the wrong reference rows.
+   - An X residual moves slanted edges up or down, so ``dY`` waits for ``dX`` to read within a quarter pixel.
+   - A Y residual moves slanted edges sideways, which the step fit reads as scale, so ``dS`` waits for ``dY`` to read 0.
+
    Block rows 1 and 2 are used because within one row of (0, 0) they read only reference rows rendered with the band's own values. Block rows 0 and 3 reach rows 16k and 16k + 16, whose blur spans a band boundary and its y step.
+   The sums of band *k* are cleared when block row 1 of band *k + 1* starts, which is at least one block row's search after the fit of band *k* has started, so they need no copy.
+
+   The sums ``C`` to ``B`` are 20 bits (at most 16 x 65,280 = 1,044,480). ``R - L`` and ``B - A`` are 21 bits signed, ``8(R - L)`` 24 bits and ``2(B - A)`` 22 bits, and the divider takes a 32-bit numerator and a 20-bit denominator.
+   The scale comes from the step fit alone, so ``S`` settles once no block is moved a whole step by the scale error, within about 73/32,768 of the print (half a decimated pixel at 224 decimated pixels from the centre), and the even and odd chains can settle on different values within that.
 
    ``dX`` and ``dY`` apply when *N* >= ``MIN_BLOCKS``; ``dS`` applies when the valid blocks lie in at least two columns and *N* >= ``MIN_BLOCKS``.
    The fit of band *k* is measured against the values with which band *k* was rendered, those applied at period 64k.
