@@ -96,7 +96,8 @@ Second review
 Fit rule
 --------
 
-The fit rule was reviewed again by working constant print offsets through the model: 0 to 4 lines up and down and 0 to 2 pixels to either side, on four textured artworks of eight bands (180 labels).
+The fit rule was reviewed by working cases through the model: constant print offsets of 0 to 4 lines up and down and 0 to 2 pixels to either side on four artworks of eight bands (180 labels: random texture, the drift artwork, the workload's bars and the constant-offset artwork), and the cases of each row below.
+"Texture" is random shapes of 10 to 12 bands, "bars" the workload's 128 full-height bars leaning up to 0.2 pixel a line.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +107,31 @@ The fit rule was reviewed again by working constant print offsets through the mo
      - severity
      - fix
      - covered by
-   * - A print at a constant offset made the offsets alternate band by band (``Y_OFFSET`` 0, 0, -2, -2, -3, -2, -3, -2 for a print 2 lines up). The fit read only whole decimated pixels and rows, so a residual of one line or one pixel was invisible, block rows 0 and 3 read rows rendered with the neighbouring bands' values, and the even and odd band chains settled on different values. In 161 of the 180 labels band 7 was still rendered off the print.
+   * - A print at a constant offset made the offsets alternate band by band (``Y_OFFSET`` 0, 0, -2, -2, -3, -2, -3, -2 for a print 2 lines up). The step fit reads only whole decimated pixels and rows, block rows 0 and 3 read rows rendered with the neighbouring bands' values, and the even and odd chains settled on different values. In 153 of the 180 labels ``X`` or ``Y`` was still off in band 7.
      - high
-     - Within one search step the fit is taken from the SADs at (0, 0) and its four neighbours, summed over the valid blocks of block rows 1 and 2, with an equiangular fit per axis and one per half of the line for X and S. A band rendered at the print's values reads no correction, so both chains end there. ``Y`` reaches the print's value by band 4 in all 180 labels. ``X`` and ``S`` reach it by band 4 in 151, by band 6 in 179 and by band 7 in all, and 28 of the 29 later ones are prints 3 or 4 lines off, whose bands 2 and 3 are still rendered 1 or 2 lines off.
-     - ``drift``, ``slopes`` and ``validity`` (values of every band against the model)
+     - Within one search step ``dX`` and ``dY`` come from an equiangular fit of the SADs at (0, 0) and its four neighbours, summed over the textured blocks of block rows 1 and 2. A band rendered at the print's values reads no correction, so both chains end there. ``X`` and ``Y`` are on the print's values from band 4 in 129 of the 180 labels, from band 6 in 174, and off in band 7 in 4, all prints 3 or 4 lines off: two bars labels one line short in ``Y``, and two with ``X`` a quarter pixel off in one chain.
+     - ``drift`` (``constant_offset``, bands 4 to 7 at the print's values)
+   * - A pure scale error passed the fine fit's gate, which tested only the mean ``dh``. Texture at S = 34,268 (+4.6%), with ``dh`` from +10 to -9 across the line, read SADs ten steps from the match, so ``dS`` was forced to 0 and ``S`` held 32,768 to band 11, 47 pixels off at the line ends.
+     - high
+     - Fine ``dX`` only when every valid block has ``|dh| <= 1``, and fine ``dY`` only when every valid block has ``|dv| <= 1``; otherwise the step fit. ``S`` now reaches 34,259 / 34,253 at band 10, as the step fit alone does. S = 34,068 and 31,268 end at 34,067 / 34,052 and 31,291 / 31,273.
+     - model only
+   * - The fine X did not test the mean ``dv``. With the print at X = 6 and a Y jump of 10 lines at band 4, ``X`` of bands 6 to 11 read 3, 7, 5, 1, 8, 7 on texture and 10, 8, 4, 5, 9, 9 on the drift artwork while ``Y`` climbed two lines a band.
+     - high
+     - Fine ``dX`` also needs ``|sum(dv)| < N``, and ``dS`` waits for ``dY`` to read 0 on the step fit too. ``X`` now holds 6 in every band on both artworks, and on a jump of -10 lines.
+     - model only
+   * - Fine ``dY`` was biased by an X residual on slanted edges. Bars at (8, +4) read ``dY`` = -3 in band 0, so ``Y`` went to -2 and reached +4 only at band 8; the same held at (8, 3), (6, 3), (6, 4), (-6, -3) and (-6, -4).
+     - high
+     - Fine ``dY`` waits for the fine ``dX`` to read within a quarter pixel. ``Y`` no longer moves the wrong way by more than one line. (-6, -3) and (-6, -4) now settle at bands 4 and 5; the other four still settle at band 8, because the bars hold little vertical detail and the step fit brings ``Y`` there.
+     - model only
+   * - The scale's lever arm of 512 pixels held only when the valid blocks filled all four columns of each half. Artwork in pixels 512 to 1,535 at S = 32,968 read ``dS`` 80 for 200, and ``S`` was 32,944 at band 9 and still moving.
+     - medium
+     - The fine scale is removed, and ``S`` comes from the step fit, whose regression uses each block's own column. ``S`` is 33,019 / 32,966 from band 2.
+     - model only
+   * - The fine scale moved ``S`` in steps of 8 from ``INITIAL_SCALE``, so S = 34,068 ended at 34,072.
+     - low
+     - With the step fit alone, the specification states where ``S`` settles: within about 73/32,768 of the print, the two chains possibly on different values.
+     - model only
+   * - The widths were not given. The sums reach 20 bits, the numerators 28 bits, the fine shift was not held to one step, and the divider's denominator had 18 bits.
+     - low
+     - The specification gives the 20-bit sums, the 21 to 24-bit terms, the clamp of the fine ``dX`` to one step (16) and the 32-bit by 20-bit divider.
+     - model only
