@@ -433,6 +433,7 @@ Fit
          dX = clamp(div(8 * (R - L), max(L, R) - C), -16, 16)           1/4 pixel
       when, in addition, every valid block has |dv| <= 1, |dX| <= 1 and max(A, B) > C:
          dY = div(2 * (B - A), max(A, B) - C)                           lines
+      dX = 0 when the fine dX has |dX| <= 1 and |dY| >= 2
       dS = 0 when dY is not 0
 
    ``dX``, ``dY`` and ``dS`` are then clamped to ``MAX_X_STEP``, 2 and ``MAX_SCALE_STEP``.
@@ -443,6 +444,7 @@ Fit
    - A block beyond one step shows an offset or a scale error that the equiangular fit cannot read, and the step fit reads it instead.
    - With the mean ``dv`` a row or more off, ``L``, ``R`` and ``C`` compare scan rows with the wrong reference rows.
    - An X residual moves slanted edges up or down, so ``dY`` waits for ``dX`` to read within a quarter pixel.
+   - Half a decimated row of Y residual moves slanted edges sideways by about a quarter pixel, so a fine ``dX`` that small is not applied while ``dY`` reads two lines.
    - A Y residual moves slanted edges sideways, which the step fit reads as scale, so ``dS`` waits for ``dY`` to read 0.
 
    Block rows 1 and 2 are used because within one row of (0, 0) they read only reference rows rendered with the band's own values. Block rows 0 and 3 reach rows 16k and 16k + 16, whose blur spans a band boundary and its y step.

@@ -435,6 +435,9 @@ def fit_band(blocks, band, config):
         fit.dx = saturate(div(8 * (right - left), max(left, right) - centre), -16, 16)
     if fine_x and abs(fit.dx) <= 1 and whole and near_v and max(above, below) > centre:
         fit.dy = div(2 * (below - above), max(above, below) - centre)
+    # Half a decimated row of y residual moves slanted edges sideways by about a quarter pixel
+    if fine_x and abs(fit.dx) <= 1 and abs(fit.dy) >= 2:
+        fit.dx = 0
     if fit.dy != 0:
         fit.ds = 0
 

@@ -474,7 +474,13 @@ module tracker_fit #(
   logic signed [31:0] fit_x;
   logic signed [31:0] fit_s;
 
-  assign fit_x = ~fine_x ? step_x : (step_x > 32'sd16) ? 32'sd16 : (step_x < -32'sd16) ? -32'sd16 : step_x;
+  // A fine X of a quarter pixel is not applied while dY reads two lines, because half a decimated row of y
+  // residual moves slanted edges sideways by about that much
+  logic far_y;
+
+  assign far_y = (step_y >= 32'sd2) | (step_y <= -32'sd2);
+  assign fit_x = ~fine_x ? step_x : (settled_x & far_y) ? 32'sd0
+               : (step_x > 32'sd16) ? 32'sd16 : (step_x < -32'sd16) ? -32'sd16 : step_x;
   assign fit_s = (step_y != 32'sd0) ? 32'sd0 : step_s;
 
   assign clamp_x = 15'((fit_x > limit_x) ? limit_x : (fit_x < -limit_x) ? -limit_x : fit_x);
