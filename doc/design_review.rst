@@ -93,6 +93,48 @@ Second review
      - The invalid marking lasts until the largest end line of the dropped edges has passed; when only deposits are dropped, every edge is still stepped and carried.
      - ``overrun`` (a dropped edge running into band 2)
 
+Carry and deposit walks
+-----------------------
+
+The walks were changed so that admission runs beside the carry walk and a deposit overrun no longer holds the walk, and the changed plan was reviewed by working cases cycle by cycle: full tables that turn over, y steps of -2 and +2, late records, table and deposit overruns back to back, and slower cameras.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A table of 256 entries that ends 128 and admits 128 records on one line stretched the period to 2E + D + 9 = 649 cycles, because the carry walk read every other cycle and admission waited for it to end.
+     - high
+     - Admission runs beside the carry walk. Each side counts its entries by how far ``y_end`` lies past its line, so the number of carried entries is known from cycle 3, and admitted records take the indices after it.
+     - ``workload`` (``workload`` and ``turnover``)
+   * - With admission reading the store every other cycle while the carry walk ran, and only once the carried count was known, a table that ends 256 entries and admits 256 records took 519 cycles, and one that skips 10 records at a y step of -2 took at least 522.
+     - high
+     - The store is read every cycle. A record waits in the admission stage and one held place until the side's base is known and no carried write takes the port, and a full side drops it at that point; skipped and dropped records need no write.
+     - ``workload`` (``turnover``)
+   * - A line of 32 eight-deposit edges followed by 8 or more others stretched its period to 524 cycles: entries past slot 256 waited behind the one that filled slot 256 until the window ended.
+     - high
+     - The walk stops reading where its entries in flight fill the free slots, since each takes at least one slot, and a period whose entries take more than 256 slots is a deposit overrun.
+     - ``overrun`` (``overrun_tail``)
+   * - Overrun lines back to back dropped in-budget deposits of the next line and then hung the walk: the next window opened while the last walk's entries past slot 256 still passed, and an entry loaded in the cycle that opened its window was neither issued nor late.
+     - high
+     - Once the entry that takes a walk's last slot is placed, the walk's later entries leave every stage at once, so the next walk's first entry meets the first slot. An entry is late once its own window has closed or a later one opened, and the previous walk's overrun flag takes nothing once reported.
+     - ``overrun`` (``overrun_lines``, ``overrun_shallow``)
+   * - A deposit overrun whose entries past slot 256 make no deposit drops nothing, against "every overrun drops work".
+     - low
+     - The Overruns section states the exception; the period is still marked, at no cost but its fit.
+     - model check
+   * - Admission took records for artwork lines past the label, so a late record of the last band counted a table overrun that the model does not count.
+     - medium
+     - Admission stops where ``a(n + 1)`` leaves the label.
+     - ``slopes`` (``late_stray``)
+   * - The plan did not state that a late drop is a deposit overrun, the slot window's budget (slot *s* in cycle 12 + 2s, the window closing in cycle 522), how many deposit reads may fall in the next period, or that a store side is released after admission, not the carry walk, reaches its last record.
+     - low
+     - The Line timing, Display list and Deposit walk sections state them.
+     - documentation
+
 Fit rule
 --------
 
@@ -109,8 +151,12 @@ The fit rule was reviewed by working cases through the model: constant print off
      - covered by
    * - A print at a constant offset made the offsets alternate band by band (``Y_OFFSET`` 0, 0, -2, -2, -3, -2, -3, -2 for a print 2 lines up). The step fit reads only whole decimated pixels and rows, block rows 0 and 3 read rows rendered with the neighbouring bands' values, and the even and odd chains settled on different values. In 153 of the 180 labels ``X`` or ``Y`` was still off in band 7.
      - high
-     - Within one search step ``dX`` and ``dY`` come from an equiangular fit of the SADs at (0, 0) and its four neighbours, summed over the textured blocks of block rows 1 and 2. A band rendered at the print's values reads no correction, so both chains end there. ``X`` and ``Y`` are on the print's values from band 4 in 129 of the 180 labels, from band 6 in 174, and off in band 7 in 4, all prints 3 or 4 lines off: two bars labels one line short in ``Y``, and two with ``X`` a quarter pixel off in one chain.
+     - Within one search step ``dX`` and ``dY`` come from an equiangular fit of the SADs at (0, 0) and its four neighbours, summed over the textured blocks of block rows 1 and 2. A band rendered at the print's values reads no correction, so both chains end there. ``X`` and ``Y`` are on the print's values from band 4 in 124 of the 180 labels, from band 6 in 172, and off in band 7 in 6, all prints 3 or 4 lines off: four bars labels and two constant-offset labels with ``X`` or ``Y`` one step off in one chain.
      - ``drift`` (``constant_offset``, bands 4 to 7 at the print's values)
+   * - A print 4 lines down with ``X`` already right (``constant_offset_low``) had ``X`` moved to 1 in band 5: band 3, rendered two lines off in ``y``, read a fine ``dX`` of 1, because half a decimated row of y residual moves slanted edges sideways by about a quarter pixel.
+     - medium
+     - A fine ``dX`` of at most a quarter pixel is not applied while ``dY`` reads two lines. On the grid this costs 5 labels at band 4 (129 before) and 2 at band 7, all bars or constant-offset prints 3 or 4 lines off.
+     - ``drift`` (``constant_offset_low``, bands 4 and 5 at the print's values)
    * - A pure scale error passed the fine fit's gate, which tested only the mean ``dh``. Texture at S = 34,268 (+4.6%), with ``dh`` from +10 to -9 across the line, read SADs ten steps from the match, so ``dS`` was forced to 0 and ``S`` held 32,768 to band 11, 47 pixels off at the line ends.
      - high
      - Fine ``dX`` only when every valid block has ``|dh| <= 1``, and fine ``dY`` only when every valid block has ``|dv| <= 1``; otherwise the step fit. ``S`` now reaches 34,259 / 34,253 at band 10, as the step fit alone does. S = 34,068 and 31,268 end at 34,067 / 34,052 and 31,291 / 31,273.
