@@ -268,17 +268,24 @@ def validity():
                 blobs=scattered_blobs(rng, 3, 3))
 
 
+# The edges of line 127 reach line 200, so the table is still full past the label, where band 1's
+# last record starts at line 130. A record admitted for a blank line would be dropped and counted.
 def dense_bank():
     rng = np.random.default_rng(6)
     columns = np.sort(rng.choice(np.arange(1, 256), 127, replace=False))
+    beyond = 200
     edges = shape(0, 100, 0.5, 3.5)
     for word_pair in columns:
         x = 8.0 * word_pair
-        edges += shape(0, 128, x + rng.uniform(0.0, 1.0), x + rng.uniform(2.0, 3.9))
+        edges += shape(0, beyond, x + rng.uniform(0.0, 1.0), x + rng.uniform(2.0, 3.9))
     # Admitted last from line 100 on, so the last deposit of the line hits word pair 0.
-    edges += shape(100, 128, 0.75, 3.25)
+    edges += shape(100, beyond, 0.75, 3.25)
+    strays = [(1, edge(1, 130, 140, 1000.5))]
     config = Config(band_count=2)
-    return Case("dense_bank", config, edges, blobs=scattered_blobs(rng, 2, 3))
+    case = Case("dense_bank", config, edges, blobs=scattered_blobs(rng, 2, 3), strays=strays)
+    if sum(item.y_start <= 130 < item.y_end for item in edges) != model.TABLE_ENTRIES:
+        raise ValueError("dense_bank: the table is not full at line 130")
+    return case
 
 
 def small():
@@ -461,6 +468,50 @@ def overrun_shallow():
     return Case("overrun_shallow", config, edges, blobs=scattered_blobs(rng, 1, 3))
 
 
+# Band 0 is textured and the print sits 2 lines high, so Y steps by -2 at band 2. The 256 edges of
+# line 83 all end at line 84, where 256 records start. Those end at lines 128 to 130, and period
+# 127 steps the table from line 127 to line 130: none of its entries is carried, 256 records that
+# start at lines 128 to 130 are open, and ten short ones between them are skipped.
+def turnover_step():
+    rng = np.random.default_rng(22)
+    lines = 3 * BAND_LINES
+    edges = textured_edges(rng, 1)
+    for index in range(128):
+        left = 16.0 * index + 3.25
+        turn = 128 + index % 3
+        edges += shape(64, 84, left + 1.0, left + 5.0)
+        edges += shape(84, turn, left, left + 6.0) + shape(turn, lines, left + 2.0, left + 8.0)
+    for index in range(5):
+        x = 16.0 * (25 * index + 7) + 11.0
+        edges += shape(128 + index % 2, 130, x, x + 3.0)
+    case = Case("turnover_step", Config(band_count=3), edges, placement=(0, -2, 32768))
+    for line in (83, 84, 127):
+        if sum(item.y_start <= line < item.y_end for item in edges) != model.TABLE_ENTRIES:
+            raise ValueError(f"turnover_step: the table of line {line} is not full")
+    if any(item.y_start <= 83 < item.y_end != 84 or item.y_start <= 127 < item.y_end > 130 for item in edges):
+        raise ValueError("turnover_step: an edge is carried into line 84 or line 130")
+
+    words = model.display_words(case_bands(case))
+    result = model.run_label(case.config, words, model.print_image(edges, 3, case.placements()))
+    rendered = [result.artwork_lines[period] for period in (127, 128)]
+    if rendered != [127, 130]:
+        raise ValueError(f"turnover_step: periods 127 and 128 render lines {rendered}, not 127 and 130")
+    return case
+
+
+# Lines 8 to 39 hold a full table of vertical edges, and 256 records that start at line 20 are
+# dropped, one table overrun each.
+def table_drop():
+    rng = np.random.default_rng(23)
+    table = vertical_shapes(8, 40, 128, 3.25, 16.0)
+    dropped = vertical_shapes(20, 40, 128, 11.25, 16.0)
+    config = Config(band_count=1)
+    case = Case("table_drop", config, table + dropped, blobs=scattered_blobs(rng, 1, 3))
+    if slots_needed(table, 20) != model.DEPOSIT_SLOTS:
+        raise ValueError(f"table_drop: line 20 takes {slots_needed(table, 20)} slots")
+    return case
+
+
 def textured_edges(rng, band_count):
     edges = []
     for band in range(band_count):
@@ -493,7 +544,7 @@ def constant_offset_low():
 
 BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray,
             turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset,
-            constant_offset_low]
+            constant_offset_low, turnover_step, table_drop]
 
 
 # FILES
