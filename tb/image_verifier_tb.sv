@@ -1728,13 +1728,13 @@ module image_verifier_tb;
     names.delete();
     case (test_name)
       "workload": begin
-        names = '{"workload", "turnover"};
+        names = '{"workload", "turnover", "turnover_step"};
         workload_run = 1;
         full_rate_run = 1;
       end
       "drift":      names = '{"drift", "fit_end", "constant_offset", "constant_offset_low"};
       "overrun": begin
-        names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow"};
+        names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow", "table_drop"};
         full_rate_run = 1;
       end
       "slopes":     names = '{"slopes", "late_stray"};
