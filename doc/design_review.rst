@@ -113,7 +113,7 @@ The walks were changed so that admission runs beside the carry walk and a deposi
    * - With admission reading the store every other cycle while the carry walk ran, and only once the carried count was known, a table that ends 256 entries and admits 256 records took 519 cycles, and one that skips 10 records at a y step of -2 took at least 522.
      - high
      - The store is read every cycle. A record waits in the admission stage and one held place until the side's base is known and no carried write takes the port, and a full side drops it at that point; skipped and dropped records need no write.
-     - ``workload`` (``turnover``)
+     - ``workload`` (``turnover_step``: 256 ended and 256 admitted on one line, and a y step of -2 with none carried and 10 skipped); ``overrun`` (``table_drop``: 256 records dropped into a full table)
    * - A line of 32 eight-deposit edges followed by 8 or more others stretched its period to 524 cycles: entries past slot 256 waited behind the one that filled slot 256 until the window ended.
      - high
      - The walk stops reading where its entries in flight fill the free slots, since each takes at least one slot, and a period whose entries take more than 256 slots is a deposit overrun.
@@ -129,7 +129,7 @@ The walks were changed so that admission runs beside the carry walk and a deposi
    * - Admission took records for artwork lines past the label, so a late record of the last band counted a table overrun that the model does not count.
      - medium
      - Admission stops where ``a(n + 1)`` leaves the label.
-     - ``slopes`` (``late_stray``)
+     - ``dense_bank`` (a late record at line 130 past the label, under a full table)
    * - The plan did not state that a late drop is a deposit overrun, the slot window's budget (slot *s* in cycle 12 + 2s, the window closing in cycle 522), how many deposit reads may fall in the next period, or that a store side is released after admission, not the carry walk, reaches its last record.
      - low
      - The Line timing, Display list and Deposit walk sections state them.
