@@ -12,6 +12,10 @@ set keepout_side [expr {sqrt(0.08 * $die_width * $die_height)}]
 set keepout [list [expr {$die_width - $keepout_side}] [expr {$die_height - $keepout_side}] $die_width $die_height]
 lassign [lmap value $keepout { expr {round($value * $dbu)} }] x1 y1 x2 y2
 
+# The supply rails stop at the keep-out's edge, so its corner is moved out onto a 10 nm grid
+set x1 [expr {($x1 / 10) * 10}]
+set y1 [expr {($y1 / 10) * 10}]
+
 odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   odb::dbObstruction_create $block [$tech findLayer $name] $x1 $y1 $x2 $y2
