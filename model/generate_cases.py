@@ -542,9 +542,28 @@ def constant_offset_low():
     return Case("constant_offset_low", Config(band_count=6), edges, placement=(0, 4, 32768))
 
 
+# The print is 0.6% wide and sits at X = Y = 0. Texture laid over the whole label, across the band
+# boundaries, makes every block of every band valid, so dS applies from band 2 only if the blocks'
+# columns are counted from the valid ones.
+def constant_scale():
+    rng = np.random.default_rng(32)
+    band_count = 4
+    edges = random_texture(rng, 0, band_count * BAND_LINES, 200 * band_count, 0, LINE_PIXELS, (6, 20), (6, 24))
+    case = Case("constant_scale", Config(band_count=band_count), edges, placement=(0, 0, 32968))
+
+    words = model.display_words(case_bands(case))
+    result = model.run_label(case.config, words, model.print_image(edges, band_count, case.placements()))
+    for trace in result.bands:
+        if not all(block.valid for block in trace.blocks):
+            raise ValueError(f"constant_scale: band {trace.band} has an invalid block")
+    if result.bands[2].scale == case.config.initial_scale:
+        raise ValueError("constant_scale: S does not step at band 2")
+    return case
+
+
 BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray,
             turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset,
-            constant_offset_low, turnover_step, table_drop]
+            constant_offset_low, constant_scale, turnover_step, table_drop]
 
 
 # FILES

@@ -1732,7 +1732,7 @@ module image_verifier_tb;
         workload_run = 1;
         full_rate_run = 1;
       end
-      "drift":      names = '{"drift", "fit_end", "constant_offset", "constant_offset_low"};
+      "drift":      names = '{"drift", "fit_end", "constant_offset", "constant_offset_low", "constant_scale"};
       "overrun": begin
         names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow", "table_drop"};
         full_rate_run = 1;
