@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The image verifier is one flat hard block for the inspection chip, 3,090 x 2,207 um in the layout of release 1.4.
+The image verifier is one flat hard block for the inspection chip, 3,108 x 2,220 um in the layout of release 1.5.
 The chip provides two clocks and two resets, three streaming ports on the core clock, the register ring on its own clock, the scan and test pins, and VDD and VSS through ten TopMetal2 taps.
 The floorplan, the clock plan and the supply grid are given in the specification (Physical plan), and the ports, streams and registers in the interface specification.
 
@@ -9,10 +9,10 @@ Outline and keep-out
 --------------------
 
 Every position below is derived from the outline, which is set in the flow configuration.
-Figures are given at the 3,090 x 2,207 um outline, and the core is inset by 10.08 um on every side.
+Figures are given at the 3,108 x 2,220 um outline, and the core is inset by 10.08 um on every side.
 
 The fuse keep-out is a square of 8% of the outline in the north-east corner.
-At this outline it is 738.63 um on a side (0.546 mm2) and spans x = 2,351.37 to 3,090 um and y = 1,468.37 to 2,207 um.
+At this outline it is 742.96 um on a side (0.552 mm2) and spans x = 2,365.04 to 3,108 um and y = 1,477.04 to 2,220 um, its south-west corner moved out onto a 10 nm grid.
 It carries a placement blockage and obstructions on Metal1 to Metal5 and TopMetal1, so the block has no cells and no metal there below TopMetal2.
 
 Outside the keep-out the block uses every layer up to TopMetal1:
@@ -35,23 +35,23 @@ The pin layers are the kit platform's defaults for the pin placer (Metal2 on the
    * - edge
      - pins
      - span
-     - span at 3,090 x 2,207 um
+     - span at 3,108 x 2,220 um
    * - west
      - ``display_valid``, ``display_ready``, ``display_data[63:0]`` (66)
      - y from 0.55 of the height to 40 um below the north edge
-     - y = 1,213.85 to 2,167.00 um
+     - y = 1,221.00 to 2,180.00 um
    * - south
      - ``camera_valid``, ``camera_ready``, ``camera_data[31:0]`` (34)
      - x from 40 um to 0.22 of the width
-     - x = 40.00 to 679.80 um
+     - x = 40.00 to 683.76 um
    * - east
      - ``defect_valid``, ``defect_ready``, ``defect_data[31:0]`` (34)
      - y from 0.40 of the height to 40 um below the keep-out
-     - y = 882.80 to 1,428.37 um
+     - y = 888.00 to 1,437.05 um
    * - north
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_frame``, ``ring_in``, ``ring_out``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (41)
      - x from 40 um to 40 um west of the keep-out
-     - x = 40.00 to 2,311.37 um
+     - x = 40.00 to 2,325.05 um
 
 The budgets are the delays outside the block that the constraints allow, as a maximum, against the mean clock arrival at the block's port registers.
 The minimum is 0 ns for every port, so an input must not change before that arrival.
