@@ -36,7 +36,7 @@ Abstract
 
 The block is a ``CLASS BLOCK`` macro of the die's size.
 Signal pins lie on the die edges, on Metal2 along the north and south edges and on Metal3 along the east and west edges.
-``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) are the five TopMetal2 taps of each net, 20 um tall and 1,010 to 1,187 um long, the two of a position side by side across the edge (integration notes, Supply taps), and the chip's TopMetal2 must cover each tap along its full length.
+``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) are the five TopMetal2 taps of each net, 20 um tall and 1,014 to 1,171 um long, the two of a position side by side across the edge (integration notes, Supply taps), and the chip's TopMetal2 must cover each tap along its full length.
 
 Metal1 to Metal5 and TopMetal1 are blocked over the whole block, except a notch one track pitch wider than each signal pin.
 The fuse keep-out in the north-east corner is blocked on every routing and cut layer from ``Cont`` to TopMetal1.

@@ -138,26 +138,26 @@ That space lies between the two TopMetal1 straps nearest the midpoint of the two
      - VDD and VSS taps x (um)
    * - south
      - 1/6
-     - 515.0
+     - 518.0
      - 10.08 to 1,024.08
    * - south
      - 1/2
-     - 1,545.0
-     - 1,034.08 to 2,044.08
+     - 1,554.0
+     - 1,034.08 to 2,074.08
    * - south
      - 5/6
-     - 2,575.0
-     - 2,054.08 to 3,079.68
+     - 2,590.0
+     - 2,084.08 to 3,097.92
    * - north
      - 1/4
-     - 772.5
-     - 10.08 to 1,144.08
+     - 777.0
+     - 10.08 to 1,174.08
    * - north
      - 1/2
-     - 1,545.0
-     - 1,154.08 to 2,341.38
+     - 1,554.0
+     - 1,184.08 to 2,355.05
 
-The rows lie on the south edge at y = 6.34 to 26.34 um (VSS) and 30.34 to 50.34 um (VDD), and on the north edge at y = 2,137.18 to 2,157.18 um (VSS) and 2,161.18 to 2,181.18 um (VDD), as the floorplan of the flow draws them; which row a net takes is left to the grid generator, and the LEF gives each tap's rectangle.
+The rows lie on the south edge at y = 6.34 to 26.34 um (VSS) and 30.34 to 50.34 um (VDD), and on the north edge at y = 2,148.52 to 2,168.52 um (VSS) and 2,172.52 to 2,192.52 um (VDD), as the floorplan of the flow draws them; which row a net takes is left to the grid generator, and the LEF gives each tap's rectangle.
 
 The chip's grid must cover each tap with its own TopMetal2 of the same net along its full length, because the block's sign-off feeds each net over the whole area of its taps.
 No other connection to the block's supply exists, and the chip's TopMetal2 of one net must stay clear of the other net's taps.

@@ -1,0 +1,85 @@
+Release 1.5: six function mends at the 6.9 mm2 outline
+=======================================================
+
+Release 1.5 carries six mends of the function and two stricter checks into a new layout, built by a clean ``make signoff`` of ``4ed1599``.
+The layout inputs of later commits are the same; they change documents, records and the pending list.
+
+.. image:: release-1.5.png
+   :width: 600
+
+What changed since release 1.4
+------------------------------
+
+- Carry walk (``rtl/edge_stepper.sv``): admission runs beside the carry walk. Each table side counts its entries by how far ``y_end`` lies past its line, so the number of carried entries is known from cycle 3 of the period and admitted records take the indices after it. The store is read every cycle, and a record waits in the admission stage and one held place for the side's port. A full table that turns records over keeps 512-cycle periods (the release 1.4 bench read 649 and 650 cycles in the new workload).
+- Deposit walk (``rtl/deposit_walk.sv``): the walk stops reading where its entries in flight fill the free slots, the entries of a walk whose last slot is taken leave every stage at once, and an entry is late once its own window has closed or a later one opened. A period whose entries take more than 256 slots is a deposit overrun. Overrun lines no longer stretch their period, drop the next line's in-budget deposits or hang the walk.
+- The label's end is no band boundary, so band ``BAND_COUNT - 2``'s fit is never applied and the offset registers keep the last band's values (RTL and model).
+- A self-test command is refused while a defect record is queued (``rtl/line_sequencer.sv``, ``rtl/defect_fifo.sv``).
+- Fit (``rtl/tracker_fit.sv``, ``rtl/tracker_reduction.sv``): a fine fit within one search step, from five sums of the SADs around (0, 0) over the textured blocks of block rows 1 and 2, so that a constant print offset settles on the print's values in both band chains. Its design review and the constant-offset figures are in the design review (Fit rule).
+- Routed check: a setup miss counts under ``routed-slack`` only down to that row's figure less 0.1 ns, and a hold miss fails. Utilization check: 61% to 63% again.
+- Outline 3,108 x 2,220 um (6.900 mm2, 1.4000:1), from 3,090 x 2,207 um, and the keep-out's corner on a 10 nm grid (below).
+- Synthesis: 116,066 cells, 19,853 registers, 4,251,521 um2 with the macros (release 1.4: 113,161 cells, 4,217,590 um2).
+
+Runs
+----
+
+Each run was a clean ``make signoff SIGNOFF_ARGS="--record -j 8" FLOW_THREADS=8`` in a fresh clone with an empty build folder.
+
+1. ``317dc8d`` at the old outline, stopped in its ECO when the review's bench cases were committed.
+2. ``9c654f8`` at the old outline. The final cells took 2.4187 mm2, 63.50% of the core less macros and keep-out, past the utilization check's 63%. Its sign-off also failed one capacitance item: ``u_tracker.u_array.group[0].lane[1].u_lane.total[7]`` at 302 fF (at most 300) in every mode, a three-sink net that the router had drawn 1.9 mm long and that the ECO left 4% over its limit. Every other check that ended before the run was stopped passed, slack among them.
+3. ``b713f0c`` at 3,108 x 2,220 um. Detailed routing left 384 off-grid markers on Metal1: the supply rails that stop 0.22 um short of the keep-out ended at x = 2,364.826 um, because the keep-out's edge at 2,365.046 um was off the 5 nm grid. It was stopped after the ECO.
+4. ``4ed1599``, with the keep-out's corner moved out onto a 10 nm grid: this release.
+
+The stages of the fourth run took 15 minutes from synthesis to the GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - result
+   * - synthesis
+     - 08:09
+     - 116,066 cells
+   * - floorplan, placement, tree
+     - 08:11
+     - keep-out 742.96 um square at (2,365.04, 1,477.04); taps south 10.1 to 1,024.1, 1,034.1 to 2,074.1 and 2,084.1 to 3,097.9 um, north 10.1 to 1,174.1 and 1,184.1 to 2,355.0 um
+   * - routing
+     - 08:13
+     - no router violation; global routing 12,084 gcell edges over their adjusted capacity by 23,703 tracks, 1,380 short of tracks
+   * - ECO
+     - 08:20
+     - slow setup -0.492 ns before, +0.044 ns after on the ECO's extraction; fast hold +0.046 ns before, +0.150 ns after; two slews over the ECO's 0.70 ns
+   * - advance and touch-up
+     - 08:23
+     - two advance edits; no endpoint missed setup, so no hold buffer was removed
+   * - GDS
+     - 08:24
+     -
+
+``make check-routed`` on the routed database read setup 0.000 ns at the slow corner and hold +0.067 ns at the fast corner on the flow's extraction, with no router violation, which is the figure of the pending row ``routed-slack``.
+
+Utilization
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - outline
+     - final standard cells
+     - utilization
+   * - release 1.4
+     - 3,090 x 2,207 um
+     - 137,855, 2.3629 mm2
+     - 62.03%
+   * - run 2 (``9c654f8``)
+     - 3,090 x 2,207 um
+     - 142,733, 2.4187 mm2
+     - 63.50%
+   * - run 4 (``4ed1599``)
+     - 3,108 x 2,220 um
+     - see the own checks below
+     - 61.87%
+
+At the old outline, run 2's cells were 114,660 synthesized and resized (2.158 mm2), 20,493 repair buffers (0.173 mm2), 4,959 clock tree cells, 2,330 hold buffers and 218 port buffers, ties and scan outputs (``scripts/cell_growth.py``).
+The outline of 6.9 mm2 is the largest that the requirements allow at 1.4:1, and macros, keep-out, pins and taps scale with it.
