@@ -379,3 +379,33 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - 62.0%
      - `release-1.4 <release-1.4.rst>`_
+   * - release-1.5 second attempt (old outline, clean ``make signoff`` of ``9c654f8``)
+     - 2026-12-26
+     - GDS
+     - met (sign-off)
+     -
+     - met (sign-off)
+     - 9,833 gcell edges over by 19,983 tracks
+     - 0
+     - 63.5%
+     - `release-1.5 <release-1.5.rst>`_
+   * - release-1.5 third attempt (3,108 x 2,220 um, clean ``make signoff`` of ``b713f0c``)
+     - 2026-12-26
+     - ECO
+     - -0.884 (routed)
+     -
+     - +0.086 (routed)
+     -
+     - 384 off-grid
+     - 61.0% (routed)
+     - `release-1.5 <release-1.5.rst>`_
+   * - release-1.5 (3,108 x 2,220 um, keep-out on a 10 nm grid, clean ``make signoff`` of ``4ed1599``)
+     - 2026-12-26
+     - GDS
+     - +0.073 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 12,084 gcell edges over by 23,703 tracks
+     - 0
+     - 61.9%
+     - `release-1.5 <release-1.5.rst>`_
