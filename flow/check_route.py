@@ -88,7 +88,7 @@ def main():
     setup_bound = None
     if args.setup_pending:
         reason = rows.get(args.setup_pending)
-        match = re.search(r"\bsetup (-\d+(?:\.\d+)?) ns", reason or "")
+        match = re.search(r"\bsetup ([-+]?\d+(?:\.\d+)?) ns", reason or "")
         if match is None:
             problems.append((f"{args.name}:record",
                              f"signoff/pending has no setup figure in a row {args.setup_pending}"))
