@@ -379,7 +379,7 @@ Scan test
 
 The block has 16 scan chains, stitched by location after a first placement.
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``ring_clk`` registers.
-In the layout of release 1.4 chains 0 to 14 have 1,273 or 1,274 flops each and chain 15 has 548.
+In the layout of release 1.5 chains 0 to 14 have 1,287 flops each and chain 15 has 548.
 The lengths follow each layout, and ``scripts/scan_chains.py`` prints every chain's length and polarity from the final netlist.
 
 Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz.
@@ -414,7 +414,7 @@ A core reset clears the result.
 Power
 -----
 
-Every figure below comes from the sign-off run and the own checks on the layout of release 1.4 (see the README).
+Every figure below comes from the sign-off run and the own checks on the layout of release 1.5 (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -423,26 +423,26 @@ Every figure below comes from the sign-off run and the own checks on the layout 
      - value
      - limit
    * - peak power, ``func``, in a window of 1,000 cycles inside a block-row search
-     - 279.1 mW
+     - 278.8 mW
      -
    * - typical power
      - not measured
      -
    * - static IR drop at peak power, VDD
-     - 0.34% (4.14 mV)
+     - 0.34% (4.12 mV)
      - 1.6% (2% at 1.25 times peak)
    * - static IR drop at peak power, VSS
-     - 0.36% (4.33 mV)
+     - 0.35% (4.18 mV)
      - 1.6% (2% at 1.25 times peak)
    * - supply current density at 1.25 times the IR currents
-     - passes: Metal1 0.587 (VDD) and 0.669 (VSS) of the limit, Metal4 0.183, Metal5 0.271, every via 0.133 at most, the top metals 0.062 at most
+     - passes: Metal1 0.658 (VDD) and 0.641 (VSS) of the limit, Metal4 0.194, Metal5 0.198, every via 0.196 at most, the top metals 0.072 at most
      - 0.35 of the LEF's DC limit
 
 The current density check is the project's own check.
 Every TopMetal1 strap is fed from a tap at the south edge, and those west of the keep-out at the north edge as well; straps that no tap reached drew their current sideways through the rails and kept earlier layouts over the limit (run record supply-taps).
-The worst items are now a VSS rail beside a rail stack (x = 544 um, y = 1,667 um) and a VDD cell's supply-pin finger in the tracker (x = 2,633 um, y = 1,300 um).
+The worst items are now Metal1 pieces, on VDD 0.44 um wide at x = 1,194 um, y = 673 um, and on VSS 0.23 um wide at x = 1,058 um, y = 631 um.
 
-At 1.2 V the peak power is a current of about 233 mA in each rail.
+At 1.2 V the peak power is a current of about 232 mA in each rail.
 The block's drop was analysed with each tap as an ideal source, so the chip's own drop up to the taps adds to it, and the chip's budget must leave room for the block's 2%.
 
 Hand-off views
