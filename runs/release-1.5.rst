@@ -78,8 +78,42 @@ Utilization
      - 63.50%
    * - run 4 (``4ed1599``)
      - 3,108 x 2,220 um
-     - see the own checks below
+     - 140,272, 2.3997 mm2
      - 61.87%
 
 At the old outline, run 2's cells were 114,660 synthesized and resized (2.158 mm2), 20,493 repair buffers (0.173 mm2), 4,959 clock tree cells, 2,330 hold buffers and 218 port buffers, ties and scan outputs (``scripts/cell_growth.py``).
 The outline of 6.9 mm2 is the largest that the requirements allow at 1.4:1, and macros, keep-out, pins and taps scale with it.
+
+Own checks
+----------
+
+``make own-checks`` on the same build, once the sign-off run's IR analysis had ended (09:09 to 09:17), read ``OWN CHECKS PASS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan
+     - 16 chains shift: 15 of 1,287 flops on ``clk`` and one of 548 on ``ring_clk``
+   * - reset state
+     - no control output unknown, on the RTL and on the final netlist
+   * - self-test
+     - ``MBIST_PASS``, and a stuck bit in the FIFO SRAM shows as ``MBIST_FAIL`` 0x00008000
+   * - utilization
+     - 61.87% (140,272 cells, 2.3997 mm2, of 6.7815 mm2 of core less 2.3674 mm2 of macros and 0.5354 mm2 of keep-out)
+   * - clock tree
+     - ``clk`` 2.749 / 1.838 / 1.299 ns insertion, 0.543 / 0.430 / 0.359 ns skew; ``ring_clk`` 1.626 / 1.091 / 0.779 ns, 0.036 / 0.033 / 0.031 ns; SRAM advances 0.206 to 0.297 ns at the slow corner
+   * - clock trunks
+     - 604 of 604 trunk nets under the rule
+   * - supply current density
+     - Metal1 0.658 (VDD) and 0.641 (VSS) of the limit, Metal4 0.194, Metal5 0.198, vias 0.196 at most, TopVia1 0.072, TopMetal1 0.067
+   * - taps
+     - five per net, side by side in pairs: south 10.08 to 1,024.08, 1,034.08 to 2,074.08 and 2,084.08 to 3,097.92 um, north 10.08 to 1,174.08 and 1,184.08 to 2,355.05 um
+
+The slow-corner ``clk`` skew of 0.543 ns is the closest figure to its limit (0.6 ns); release 1.4 read 0.434 ns.
+
+Views
+-----
+
+``make views-only`` on the same build (09:19 to 09:26) read ``VIEWS PASS``: every view read back by the tool that consumes it.
