@@ -2,7 +2,8 @@ Release 1.5: six function mends at the 6.9 mm2 outline
 =======================================================
 
 Release 1.5 carries six mends of the function and two stricter checks into a new layout, built by a clean ``make signoff`` of ``4ed1599``.
-The layout inputs of later commits are the same; they change documents, records and the pending list.
+Its sign-off run reads ``SIGNOFF PASS`` and its own checks all pass.
+The layout inputs of later commits are the same; they change documents, records, the pending list and the routed check's reading of that list.
 
 .. image:: release-1.5.png
    :width: 600
@@ -84,6 +85,51 @@ Utilization
 At the old outline, run 2's cells were 114,660 synthesized and resized (2.158 mm2), 20,493 repair buffers (0.173 mm2), 4,959 clock tree cells, 2,330 hold buffers and 218 port buffers, ties and scan outputs (``scripts/cell_growth.py``).
 The outline of 6.9 mm2 is the largest that the requirements allow at 1.4:1, and macros, keep-out, pins and taps scale with it.
 
+Sign-off
+--------
+
+``signoff run --record -j 8`` of the fourth run started at 08:24 and ended at 10:46, so the run took 2.6 hours from the clean checkout.
+Every check passed; these are the last to end:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 947 s
+   PASS  electrical   28 of 28 items passed, 830 s
+   PASS  macros       19 of 19 items passed, 1515 s
+   PASS  power        4 of 4 items passed, 1904 s
+   PASS  routing      6 of 6 items passed, 1994 s
+   PASS  lvs          13 of 13 items passed, 2318 s
+   PASS  ir           2 of 2 items passed, 2483 s
+   PASS  gatesim      24 of 24 items passed, 3183 s
+   PASS  rtl          7 of 7 items passed, 3534 s
+   PASS  mutants      2 of 2 items passed, 3631 s
+   PASS  drc          3 of 3 items passed, 8509 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS image_verifier: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with lock, design, size, structure, antenna, bench, placement, grid, equiv, coverage, parasitics, corners, exceptions, clocks, constrained, sdc and crossings passed as well.
+The worst slack in sign-off's timing sessions is setup +0.073 ns at slow in func and mbist, +1.537 ns in shift, and hold +0.073 ns at fast in every mode.
+The IR analysis's logs read a worst drop of 4.12 mV (0.34%) on VDD and 4.18 mV (0.35%) on VSS; the power run's instance table sums to 278.8 mW.
+Coverage reads 99.05% of lines and 97.35% of branches, and the mutation check caught 27 of 30 and 16 of 20 in control, keeping the survivors that tb/README.rst lists with their reasons.
+Its bench check noted that the runs took 41 s in all, over the 40 s that keeps gatesim and mutants quick; it passed.
+The RTL against netlist check passed with the note that 659 of 64,827 compare points rest on 20,000 random cycles rather than a proof.
+The DRC check's notes say that the kit's four SRAM cells are black boxes, not checked inside, and that density was not checked.
+Frozen, rebuilt, levels, faults and the record had nothing to judge; the record's 20 figures were written to ``runs/signoff.csv``, not compared.
+``make signoff`` then ran the own checks again on the same build, which ended with ``OWN CHECKS PASS``, and the make printed no error.
+
+Function checks
+---------------
+
+Before the fourth run, ``signoff run --only lock,design,bench,coverage,mutants -j 4`` on ``9c654f8`` (the same RTL, without the ``constant_scale`` case) caught 27 of 30 and 15 of 20 in control.
+Survivor 107 there, the fit's column set with ``block_valid`` inverted, survived because no case stepped the scale in bands whose blocks are all valid once ``dS`` waits for ``dY``; the ``constant_scale`` case, added for it, fails on a copy with the mutant and passes on the RTL.
+Survivor 4, ``m3_past`` stuck at 0 in ``walk_slots``, changes no read, because ``m3_next`` is then 257 or more, which ``walk_slots[9:8]`` already marks.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``87b6185`` with an empty home folder exited 0 in 694 s, at nice 19 beside the sign-off run's DRC.
+The clone of ``0fd5325`` before it failed the routed check and its reference case on "signoff/pending has no setup figure in a row routed-slack", because the routed check read the row's figure only when negative, and ``87b6185`` reads 0.000 ns too.
+
 Own checks
 ----------
 
@@ -117,3 +163,4 @@ Views
 -----
 
 ``make views-only`` on the same build (09:19 to 09:26) read ``VIEWS PASS``: every view read back by the tool that consumes it.
+``make power-reports`` then added the supply figures of this sign-off run to ``build/views/power/`` (current density and clock trunk rule: pass).

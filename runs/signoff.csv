@@ -1,21 +1,21 @@
 name,figure,value
-image_verifier,aspect_ratio,1.40009
+image_verifier,aspect_ratio,1.4
 image_verifier,bench_cycles_per_line,512
 image_verifier,bench_power_window_end_ns,561497
 image_verifier,bench_power_window_start_ns,553685
 image_verifier,bench_search_cycles_band_0,14336
 image_verifier,bench_search_cycles_band_1,14336
 image_verifier,bench_search_cycles_band_2,14336
-image_verifier,cell_area_um2,2.3629e+06
-image_verifier,core_area_um2,6.70658e+06
-image_verifier,die_area_um2,6.81963e+06
-image_verifier,excepted_endpoints,5670
+image_verifier,cell_area_um2,2.39972e+06
+image_verifier,core_area_um2,6.78145e+06
+image_verifier,die_area_um2,6.89976e+06
+image_verifier,excepted_endpoints,6124
 image_verifier,exceptions,11
-image_verifier,hold_slack_ns,0.073461
+image_verifier,hold_slack_ns,0.073014
 image_verifier,max_delays_ns,7.8125
 image_verifier,period_ns,7.8125
-image_verifier,power_mw,279.125
-image_verifier,setup_slack_ns,0.027104
-image_verifier,synth_cells,113139
-image_verifier,timed_endpoints,130952
-image_verifier,wire_length_um,9.54882e+06
+image_verifier,power_mw,278.784
+image_verifier,setup_slack_ns,0.073184
+image_verifier,synth_cells,116044
+image_verifier,timed_endpoints,132887
+image_verifier,wire_length_um,9.28884e+06
