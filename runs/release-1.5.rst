@@ -128,7 +128,7 @@ CI
 --
 
 ``.ci/run`` on a clean clone of ``87b6185`` with an empty home folder exited 0 in 694 s, at nice 19 beside the sign-off run's DRC.
-A clean clone of ``f4bbe3c``, the commit that signs the release off, exited 0 in 709 s on a machine with nothing else running.
+A clean clone of ``f4bbe3c``, the commit that records the sign-off, exited 0 in 709 s on a machine with nothing else running.
 The clone of ``0fd5325`` before them failed the routed check and its reference case on "signoff/pending has no setup figure in a row routed-slack", because the routed check read the row's figure only when negative, and ``87b6185`` reads 0.000 ns too.
 
 Own checks
