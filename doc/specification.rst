@@ -465,7 +465,7 @@ Fit
    With *N* = 0 no correction applies, whatever ``MIN_BLOCKS`` holds.
    A fit counts as made (``FIT`` bit 16, and its count and band) for every searched band that is not invalid, whatever *N* is.
    The fits of the last two bands of a label are reported but never applied.
-   The search of the last band ends up to 37,000 cycles after the label's last period, so ``FIT`` and ``SEARCH_CYCLES`` are final only then; a start or self-test command before that ends the search, and its fit is not reported.
+   The search of the last band ends up to 37,000 cycles after the label's last period, so ``FIT`` and ``SEARCH_CYCLES`` are final only then; a start command, or a self-test command that is taken, before that ends the search, and its fit is not reported.
 
 A label starts with ``X = INITIAL_X_OFFSET``, ``S = INITIAL_SCALE`` and ``Y = 0``.
 
