@@ -430,11 +430,19 @@ def fit_band(blocks, band, config):
     whole = all(block.valid for block in inner)
     near_h = all(abs(block.dh) <= 1 for block in valid)
     near_v = all(abs(block.dv) <= 1 for block in valid)
-    fine_x = whole and near_h and abs(sum_dv) < count and max(left, right) > centre
+    # With the mean dv a row or more off, L, R and C compare the scan with the wrong reference rows, which matters
+    # only where y moves the SAD at least half as much as x
+    y_weak = 2 * (max(above, below) - centre) < max(left, right) - centre
+    fine_x = whole and near_h and (abs(sum_dv) < count or y_weak) and max(left, right) > centre
     if fine_x:
         fit.dx = saturate(div(8 * (right - left), max(left, right) - centre), -16, 16)
-    if fine_x and abs(fit.dx) <= 1 and whole and near_v and max(above, below) > centre:
-        fit.dy = div(2 * (below - above), max(above, below) - centre)
+    # Where y moves the SAD less than half as much as x, slanted edges under an x residual mislead the fine dY, so
+    # dY comes from the step fit until dX reads within a quarter pixel
+    if fine_x and (abs(fit.dx) <= 1 or not y_weak) and whole and near_v and max(above, below) > centre:
+        if min(above, below) > centre and 6 * centre <= min(above, below) - centre:
+            fit.dy = 0
+        else:
+            fit.dy = div(2 * (below - above), max(above, below) - centre)
     # Half a decimated row of y residual moves slanted edges sideways by about a quarter pixel
     if fine_x and abs(fit.dx) <= 1 and abs(fit.dy) >= 2:
         fit.dx = 0
