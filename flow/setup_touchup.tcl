@@ -80,8 +80,10 @@ if {[llength $removals]} {
     odb::dbNet_destroy $out_net
     lappend touched [$in_net getName]
   }
+  # A net drops out where two buffers of one path are removed, since its loads move on to the net before it
   foreach name [lsort -unique $touched] {
     set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   global_route -end_incremental
