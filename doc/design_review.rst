@@ -134,6 +134,10 @@ The walks were changed so that admission runs beside the carry walk and a deposi
      - low
      - The Line timing, Display list and Deposit walk sections state them.
      - documentation
+   * - A y step of -2 over artwork lines that start many records makes every record of the skipped lines due in one period, and admission reads one record a cycle. With 512 records of band 2 at lines 128 to 130, most of them one line long, period 127 lasts 522 cycles, and 537 and 546 cycles with 128 entries carried, so ``camera_ready`` falls.
+     - high
+     - Not fixed. An edge store interleaved over both macros, so that admission reads two records a cycle and skips two, keeps 512-cycle periods in simulation and was reviewed, but its layouts did not route: its wires between the store macros and the table macros need more crossings of the north band than the gaps between the macros carry (run record ``fit-layout``). Listed as open.
+     - simulation outside the bench; listed as open
 
 Fit rule
 --------

@@ -409,3 +409,23 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - 61.9%
      - `release-1.5 <release-1.5.rst>`_
+   * - fit layout (clean ``make signoff`` of ``546813b``, advance again at ``1d705f2``)
+     - 2026-12-26
+     - GDS
+     - -0.205 (sign-off)
+     -
+     - +0.082 (sign-off)
+     - 12,938 gcell edges over by 36,640 tracks
+     - 0
+     - 62.4%
+     - `fit-layout <fit-layout.rst>`_
+   * - two records a read, seven routing trials
+     - 2026-12-26
+     - routing
+     - -1.284 (routed) at best
+     -
+     -
+     - up to 1,231%, or global routing failed
+     -
+     -
+     - `fit-layout <fit-layout.rst>`_
