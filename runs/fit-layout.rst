@@ -48,6 +48,8 @@ With that fixed (``1d705f2``), ``make final`` ran the advance stage again on the
      - 61.87%
      - 62.36% (141,668 cells, 2.4188 mm2)
 
+A trial of the same RTL with the store column's four channels at 110 um, in place of 100, failed global routing (162% of what detailed routing can fill near (504.0, 1,555.2) um), so the channels stay at 100 um.
+
 The worst path runs from ``m2_slope`` through about 35 gates of the deposit walk's placement arithmetic to ``m3_pixel``, 7.2 ns of data, and its capture clock arrives 0.36 ns before its launch clock.
 The ECO keeps off the clock network and could not make up the skew.
 Its three rounds read -0.681, -0.342 and -0.691 ns on its own margin, and the first left 424 router violations that it took back, since the wires near the deposit walk are crowded.
