@@ -91,7 +91,7 @@ These routing trials of the interleaved edge store (admission reads records *p* 
 Left free, the placer put admission, its queue and the display port in the north-west corner, and their table writes crossed the north band through the west gap alone.
 Held in the store column, they crowded its channels instead.
 Either way the two records a read need more wires across the north band than its gaps carry: over the macros only Metal5 is free, and it runs east and west.
-The mend needs either fewer wires from the store (for example the second record's ``y_start`` and ``y_end`` alone, with records to be written read again) or a floorplan that puts the store and the table in one band.
+The mend therefore needs a floorplan that puts the store and the table in one band, or more crossings of the north band. Fewer wires from the store do not serve: reading only the second record's ``y_start`` and ``y_end`` means reading each record to be written again, with a stall of two cycles, and 120 of them among 392 skipped records then take about 120 + 196 + 240 = 556 cycles.
 The trial branches are not part of the repository.
 
 What was not run
