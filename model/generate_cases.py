@@ -542,6 +542,21 @@ def constant_offset_low():
     return Case("constant_offset_low", Config(band_count=6), edges, placement=(0, 4, 32768))
 
 
+# The first six bands of the same artwork, with the print 16 pixels left, so that X takes one
+# step fit and the bands from 4 on are rendered at the print's values
+def constant_offset_left():
+    rng = np.random.default_rng(13)
+    edges = textured_edges(rng, 6)
+    return Case("constant_offset_left", Config(band_count=6), edges, placement=(-64, 0, 32768))
+
+
+# The same artwork, with the print 2 pixels right and 3 lines high
+def constant_offset_right_high():
+    rng = np.random.default_rng(13)
+    edges = textured_edges(rng, 8)
+    return Case("constant_offset_right_high", Config(), edges, placement=(8, -3, 32768))
+
+
 # The print is 0.6% wide and sits at X = Y = 0. Texture laid over the whole label, across the band
 # boundaries, makes every block of every band valid, so dS applies from band 2 only if the blocks'
 # columns are counted from the valid ones.
@@ -561,9 +576,92 @@ def constant_scale():
     return case
 
 
+# A load of one-line shapes at the lines that a y step of -2 skips. Each shape that runs on past
+# them is followed by two one-line shapes until running_on records are placed, so the admitted
+# records come in pairs among the skipped ones. The one-line shapes of the first half of the load
+# start on first_line and the others on the line after it, when one_line_starts is 2.
+def skip_load(first_line, running_on, total, one_line_starts=2):
+    kinds = ["run" if index < 3 * (running_on // 2) and index % 3 == 0 else "one" for index in range(total // 2)]
+    records = []
+    for index, kind in enumerate(kinds):
+        line = first_line + (2 * index >= total // 2 and one_line_starts == 2)
+        x = 8.0 * (index % 256) + (1.25 if index < 256 else 5.25)
+        end = first_line + 4 + index % 7 if kind == "run" else line + 1
+        records += shape(line, end, x, x + 2.0)
+    # For an odd count the last one-line shape loses its right edge to a single edge near the line end
+    if running_on % 2:
+        records[-1] = edge(1, first_line, first_line + 8, 2046.5)
+    return records
+
+
+def crossing_bars(first_line, last_line, count):
+    edges = []
+    for index in range(count):
+        x = 2048.0 * index / count + 6.5
+        edges += shape(first_line, last_line, x, x + 3.0)
+    return edges
+
+
+def check_skip(case, period, lines, running_on, total):
+    words = model.display_words(case_bands(case))
+    edges = artwork_edges(case)
+    result = model.run_label(case.config, words, model.print_image(edges, case.config.bands, case.placements()))
+    rendered = [result.artwork_lines[period], result.artwork_lines[period + 1]]
+    if rendered != lines:
+        raise ValueError(f"{case.name}: periods {period} and {period + 1} render lines {rendered}, not {lines}")
+    read = [item for item in edges if lines[0] < item.y_start <= lines[1]]
+    admitted = [item for item in read if item.y_end > lines[1]]
+    if (len(read), len(admitted)) != (total, running_on):
+        raise ValueError(f"{case.name}: {len(read)} records read and {len(admitted)} admitted at the step")
+    carried = [item for item in edges if item.y_start <= lines[0] < item.y_end and item.y_end > lines[1]]
+    if len(carried) + running_on > model.TABLE_ENTRIES - 32 or result.overrun_events:
+        raise ValueError(f"{case.name}: the table comes near full or overruns")
+    return case
+
+
+# Bands 0 and 1 are textured and the print sits 8 lines high, so the fit of band 0 steps Y by -2
+# at band 2 and period 127 steps the table from line 127 to line 130. Band 2 opens with a load of
+# total records at lines 128 and 129, and 48 bars from line 100 to 150 are carried across the step.
+def step_skip(name, running_on, total=512):
+    rng = np.random.default_rng(40)
+    edges = textured_edges(rng, 2) + crossing_bars(100, 150, 48) + skip_load(128, running_on, total)
+    case = Case(name, Config(band_count=3), edges, placement=(0, -8, 32768))
+    return check_skip(case, 127, [127, 130], running_on, total)
+
+
+def step_skip_3():
+    return step_skip("step_skip_3", 3)
+
+
+def step_skip_72():
+    return step_skip("step_skip_72", 72)
+
+
+def step_skip_120():
+    return step_skip("step_skip_120", 120)
+
+
+def step_skip_480():
+    return step_skip("step_skip_480", 110, 480)
+
+
+# The print sits 1 line low in band 0 and 1 line high from band 1 on, so Y is 1 in band 2 and
+# steps by -2 at band 3. Period 191 then steps the table from line 190 to line 193 and skips
+# lines 191 and 192, the last of band 2 and the first of band 3, which both hold one-line records.
+def step_skip_boundary():
+    rng = np.random.default_rng(44)
+    edges = textured_edges(rng, 2) + crossing_bars(170, 210, 56)
+    edges += skip_load(191, 0, 64, one_line_starts=1) + skip_load(192, 110, 416, one_line_starts=1)
+    case = Case("step_skip_boundary", Config(band_count=4), edges, placement=(0, 1, 32768),
+                later_placement={1: (0, -1, 32768)})
+    return check_skip(case, 191, [190, 193], 110, 480)
+
+
 BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray,
             turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset,
-            constant_offset_low, constant_scale, turnover_step, table_drop]
+            constant_offset_low, constant_scale, turnover_step, table_drop, step_skip_3, step_skip_72,
+            step_skip_120, step_skip_480, step_skip_boundary, constant_offset_left,
+            constant_offset_right_high]
 
 
 # FILES

@@ -453,6 +453,8 @@ module image_verifier_tb;
   int period_misses = 0;
   int line_cycles_misses = 0;
   int record_misses = 0;
+  int settled_tile_row = -1;
+  int settled_records = 0;
   bit random_traffic = 0;
 
   // RESET TRACKING
@@ -611,6 +613,7 @@ module image_verifier_tb;
 
   task automatic receive_record(input logic [31:0] record);
     int search;
+    if (settled_tile_row >= 0 && int'(record[23:16]) >= settled_tile_row) settled_records++;
     if (subsequence_mode) begin
       search = expected_pointer;
       while (search < expected_count && expected_records[search] !== record) search++;
@@ -1070,6 +1073,9 @@ module image_verifier_tb;
       load_case(names[index]);
       watchdog_cycles = cycle + longint'((64 * band_count + 8) * LINE_WORDS * 2 + 100000);
       expect_case_records();
+      settled_tile_row = -1;
+      settled_records = 0;
+      if (names[index] == "constant_offset_left" || names[index] == "constant_offset_right_high") settled_tile_row = 17;
       run_label(CONTROL_START);
       camera_full_rate_check = full_rate;
       full_rate_reported = 0;
@@ -1084,8 +1090,15 @@ module image_verifier_tb;
         pulse_reset(CORE, 0);
         recover_from_reset(CORE, case_band_count_value);
       end
-      if (names[index] == "constant_offset") check_settled(4, -32'sd4, -32'sd2);
-      if (names[index] == "constant_offset_low") check_settled(4, 32'sd0, 32'sd4);
+      if (names[index] == "constant_offset") check_settled(4, -32'sd4, -32'sd2, 0);
+      if (names[index] == "constant_offset_low") check_settled(4, 32'sd0, 32'sd4, 0);
+      if (names[index] == "constant_offset_left") check_settled(4, -32'sd64, 32'sd0, 1);
+      if (names[index] == "constant_offset_right_high") check_settled(4, 32'sd8, -32'sd3, 1);
+      if (settled_tile_row >= 0 && settled_records != 0) begin
+        fail($sformatf("%0d tile records from tile row %0d on, where the print's values must hold",
+                       settled_records, settled_tile_row));
+      end
+      settled_tile_row = -1;
     end
   endtask
 
@@ -1108,11 +1121,14 @@ module image_verifier_tb;
     camera_full_rate_check = 0;
   endtask
 
-  // The offsets read in mid-band must hold the print's own from band first_band on
-  task automatic check_settled(input int first_band, input logic [31:0] x_offset, input logic [31:0] y_offset);
+  // The offsets read in mid-band must hold the print's own from band first_band on, X within x_margin
+  task automatic check_settled(input int first_band, input logic [31:0] x_offset, input logic [31:0] y_offset,
+                               input int x_margin);
+    int x_error;
     for (int band = first_band; band < band_count; band++) begin
       if (!offsets_seen[band]) continue;
-      if (offset_values[band][0] !== x_offset || offset_values[band][1] !== y_offset) begin
+      x_error = int'($signed(offset_values[band][0])) - int'($signed(x_offset));
+      if (x_error > x_margin || x_error < -x_margin || offset_values[band][1] !== y_offset) begin
         fail($sformatf("band %0d is rendered at X_OFFSET %0d and Y_OFFSET %0d, the print sits at %0d and %0d",
                        band, $signed(offset_values[band][0]), $signed(offset_values[band][1]),
                        $signed(x_offset), $signed(y_offset)));
@@ -1728,11 +1744,15 @@ module image_verifier_tb;
     names.delete();
     case (test_name)
       "workload": begin
-        names = '{"workload", "turnover", "turnover_step"};
+        names = '{"workload", "turnover", "turnover_step", "step_skip_3", "step_skip_72", "step_skip_120",
+                  "step_skip_480", "step_skip_boundary"};
         workload_run = 1;
         full_rate_run = 1;
       end
-      "drift":      names = '{"drift", "fit_end", "constant_offset", "constant_offset_low", "constant_scale"};
+      "drift": begin
+        names = '{"drift", "fit_end", "constant_offset", "constant_offset_low", "constant_offset_left",
+                  "constant_offset_right_high", "constant_scale"};
+      end
       "overrun": begin
         names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow", "table_drop"};
         full_rate_run = 1;
