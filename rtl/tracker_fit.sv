@@ -330,19 +330,32 @@ module tracker_fit #(
   logic [19:0]        below;
   logic [19:0]        high_x;
   logic [19:0]        high_y;
-  logic               mean_v;
+  logic [19:0]        low_y;
   logic               fine_x;
   logic               fine_y;
+  logic               weak_y;
+  logic               match_y;
 
   assign {below, above, right, left, centre} = near_sum;
   assign high_x = (left > right) ? left : right;
   assign high_y = (above > below) ? above : below;
-  assign mean_v = (snapshot_dv < 10'(signed'({1'b0, snapshot_blocks}))) & (snapshot_dv > -10'(signed'({1'b0, snapshot_blocks})));
+  assign low_y = (above > below) ? below : above;
+
+  // Where the valid blocks sit one whole step off in x and one row off on average in y, the step fit reads both,
+  // and the row at dv = 0 compares the scan with the wrong reference rows
+  logic signed [10:0] block_count;
+  logic               diagonal;
+
+  assign block_count = 11'(signed'({1'b0, snapshot_blocks}));
+  assign diagonal = ((snapshot_dh == block_count) | (snapshot_dh == -block_count))
+                  & ((11'(snapshot_dv) == block_count) | (11'(snapshot_dv) == -block_count));
 
   always_ff @(posedge clk) begin
     if (state == PRODUCTS) begin
-      fine_x <= ~snapshot_partial & ~snapshot_far_h & mean_v & (high_x > centre);
+      fine_x <= ~snapshot_partial & ~snapshot_far_h & ~diagonal & (high_x > centre);
       fine_y <= ~snapshot_partial & ~snapshot_far_v & (high_y > centre);
+      weak_y <= {1'b0, high_y - centre, 1'b0} < {2'b0, high_x - centre};
+      match_y <= (low_y > centre) & (23'(centre) * 23'd6 <= 23'(low_y - centre));
     end
   end
 
@@ -365,7 +378,8 @@ module tracker_fit #(
   logic               apply_offset;
   logic               apply_scale;
 
-  // Fine Y only once the fine X reads within a quarter pixel, since an X residual moves slanted edges up or down
+  // Where y moves the SAD less than x does, an X residual moves slanted edges up or down by more than the Y
+  // residual, so the fine Y then waits for the fine X to read within a quarter pixel
   logic settled_x;
 
   assign settled_x = fine_x & (step_x >= -32'sd1) & (step_x <= 32'sd1);
@@ -398,8 +412,8 @@ module tracker_fit #(
       end
       DIVIDE_Y: begin
         divider_start = 1'b1;
-        if (fine_y & settled_x) begin
-          divider_numerator = (32'(below) - 32'(above)) * 32'sd2;
+        if (fine_y & fine_x & (settled_x | ~weak_y)) begin
+          divider_numerator = match_y ? 32'sd0 : (32'(below) - 32'(above)) * 32'sd2;
           divider_denominator = high_y - centre;
         end else begin
           divider_numerator = -(32'(snapshot_dv) * 32'sd4);
