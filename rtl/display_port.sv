@@ -18,6 +18,8 @@ module display_port (
   output logic [11:0] side_drop_end0,
   output logic [11:0] side_drop_end1,
   input  logic [1:0]  side_release,
+  input  logic        store_claim,
+  input  logic        store_claim_next,
   output logic        edge_overrun
 );
 
@@ -65,7 +67,7 @@ module display_port (
   assign band_count = (config_band_count == 7'd0) ? 7'd64 : config_band_count;
   assign load_side = load_band[0];
   assign bands_left = (load_band < band_count);
-  assign can_take = label_active & bands_left & ~side_loaded[load_side];
+  assign can_take = label_active & bands_left & ~side_loaded[load_side] & ~store_claim;
   assign take_word = word_valid & can_take;
 
   // STORE WRITE
@@ -124,10 +126,11 @@ module display_port (
       side_loaded <= side_loaded_next;
       load_band <= load_band_next;
 
-      // Ready is registered, so it must fall while the skid register can still hold one more word.
-      // In the last band it is high only every other cycle, so that no word is taken after the last terminator.
+      // Ready is registered, so it must fall while the skid register can still hold one more word, and it is
+      // low in every cycle in which admission holds the store. In the last band it is high only every other
+      // cycle, so that no word is taken after the last terminator.
       display_ready <= label_active & ~skid_valid_next & (load_band_next < band_count)
-                     & ~side_loaded_next[load_band_next[0]]
+                     & ~side_loaded_next[load_band_next[0]] & ~store_claim_next
                      & ~((load_band_next == band_count - 7'd1) & display_ready);
 
       if (take_word) begin

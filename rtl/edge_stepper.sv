@@ -16,7 +16,10 @@ module edge_stepper (
   output logic        store_read,
   output logic        store_read_side,
   output logic [8:0]  store_read_address,
-  input  logic [63:0] store_read_data,
+  input  logic [63:0] store_read_first,
+  input  logic [63:0] store_read_second,
+  output logic        store_claim,
+  output logic        store_claim_next,
   input  logic [1:0]  side_loaded,
   input  logic [9:0]  side_count0,
   input  logic [9:0]  side_count1,
@@ -343,12 +346,14 @@ module edge_stepper (
   } admit_state_t;
 
   admit_state_t admit_state;
+  admit_state_t admit_state_next;
   logic [6:0]  admit_band;
   logic        band_entered;
   logic        band_finished;
   logic [9:0]  admit_pointer;
   logic [9:0]  issue_pointer;
   logic [1:0]  admit_delay;
+  logic [1:0]  pair_delay;           // the read in flight also returns its second record
   logic        admit_stop;
   logic        band_side;
   logic [9:0]  band_records;
@@ -356,15 +361,19 @@ module edge_stepper (
   logic        band_needed;
   logic        band_passed;
   logic        record_arrival;
-  logic        record_in_line;
-  logic        record_open;
-  logic        record_accept;
-  logic        record_take;
+  logic        first_in_line;
+  logic        first_open;
+  logic        second_in_line;
+  logic        second_open;
+  logic        first_accept;
+  logic        second_accept;
+  logic        first_take;
+  logic        second_take;
   logic        record_drop;
   logic        table_full;
   logic        a1_valid;
   logic        held_valid;
-  logic [1:0]  admission_load;       // records waiting for the port after this cycle
+  logic [2:0]  admission_load;       // records waiting for the port after this cycle
   logic        base_ready;           // carried_base of the side being filled is in place
 
   assign band_side = admit_band[0];
@@ -374,26 +383,60 @@ module edge_stepper (
                      & (target_line >= {1'b0, admit_band, 6'b0}) & ~new_line_blank;
   assign band_passed = ~target_line[13] & (target_line >= {1'b0, admit_band + 7'd1, 6'b0});
 
-  // Store reads run at full rate. A record taken waits in the admission stage and one held place until the
-  // side's base is known and the port is free, and the reads stop while those places could fill; carried writes
-  // come at most every other cycle, so one of them leaves within two cycles once the base is known.
+  // Every store read returns two records. Records to be written wait in the queue, the admission stage and one
+  // held place, five in all, and a read is issued only while the two reads in flight cannot overfill them, so
+  // skipped records pass at two a cycle while written ones keep the rate of the table port.
   assign store_read = (admit_state == ADMIT_STREAM) & ~admit_stop & (issue_pointer < band_records)
-                    & (base_ready ? ({2'b0, admit_delay[0]} + {2'b0, admit_delay[1]} + {1'b0, admission_load} <= 3'd2)
-                                  : ({2'b0, admit_delay[0]} + {2'b0, admit_delay[1]} + {2'b0, a1_valid}
-                                     + {2'b0, held_valid} <= 3'd1));
+                    & ({1'b0, admission_load} + {1'b0, admit_delay[0], 1'b0} <= 4'd3);
   assign store_read_side = band_side;
   assign store_read_address = issue_pointer[8:0];
+  assign store_claim = (admit_state == ADMIT_STREAM);
+  assign store_claim_next = (admit_state_next == ADMIT_STREAM);
 
   assign record_arrival = admit_delay[1] & ~admit_stop;
-  assign record_in_line = ($signed({2'b0, store_read_data[62:51]}) <= $signed(target_line));
-  assign record_open = ($signed({2'b0, store_read_data[50:39]}) > $signed(target_line));
-  assign record_accept = record_arrival & record_in_line;
-  assign record_take = record_accept & record_open;
+  assign first_in_line = ($signed({2'b0, store_read_first[62:51]}) <= $signed(target_line));
+  assign first_open = ($signed({2'b0, store_read_first[50:39]}) > $signed(target_line));
+  assign second_in_line = ($signed({2'b0, store_read_second[62:51]}) <= $signed(target_line));
+  assign second_open = ($signed({2'b0, store_read_second[50:39]}) > $signed(target_line));
+  assign first_accept = record_arrival & first_in_line;
+  assign second_accept = first_accept & pair_delay[1] & second_in_line;
+  assign first_take = first_accept & first_open;
+  assign second_take = second_accept & second_open;
+
+  // Admission moves band by band, waiting for a band that is needed but not loaded yet
+  always_comb begin
+    admit_state_next = admit_state;
+    if (!label_active || label_start) begin
+      admit_state_next = ADMIT_DONE;
+    end else if (period_start) begin
+      admit_state_next = ADMIT_CHECK;
+    end else begin
+      case (admit_state)
+        ADMIT_CHECK: begin
+          if (!band_needed) begin
+            admit_state_next = ADMIT_DONE;
+          end else if (band_entered && !band_finished && admit_pointer < band_records) begin
+            admit_state_next = ADMIT_STREAM;
+          end else if (band_entered && band_finished && !band_passed) begin
+            admit_state_next = ADMIT_DONE;
+          end
+        end
+        ADMIT_STREAM: begin
+          if (!store_read && admit_delay == 2'b00 && (admit_stop || issue_pointer >= band_records)) begin
+            admit_state_next = admit_stop ? ADMIT_DONE : ADMIT_CHECK;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       admit_state <= ADMIT_DONE;
       admit_delay <= 2'b00;
+      pair_delay <= 2'b00;
       admit_stop <= 1'b0;
       admit_band <= 7'd0;
       band_entered <= 1'b0;
@@ -405,6 +448,7 @@ module edge_stepper (
     end else if (!label_active) begin
       admit_state <= ADMIT_DONE;
       admit_delay <= 2'b00;
+      pair_delay <= 2'b00;
       admit_stop <= 1'b0;
       side_release <= 2'b00;
     end else if (label_start) begin
@@ -416,7 +460,9 @@ module edge_stepper (
       invalid_until <= 12'd0;
       side_release <= 2'b00;
     end else begin
+      admit_state <= admit_state_next;
       admit_delay <= {admit_delay[0], store_read};
+      pair_delay <= {pair_delay[0], store_read & (issue_pointer + 10'd1 < band_records)};
       side_release <= 2'b00;
 
       if (record_drop && head_data[62:51] > invalid_until) begin
@@ -424,14 +470,10 @@ module edge_stepper (
       end
 
       // Checking starts in the cycle after period_start, once a(n + 1) is in place
-      if (period_start) begin
-        admit_state <= ADMIT_CHECK;
-      end else begin
+      if (!period_start) begin
         case (admit_state)
-          // Admission moves band by band, waiting for a band that is needed but not loaded yet
           ADMIT_CHECK: begin
             if (!band_needed) begin
-              admit_state <= ADMIT_DONE;
             end else if (!band_entered) begin
               if (side_loaded[band_side]) begin
                 band_entered <= 1'b1;
@@ -444,7 +486,6 @@ module edge_stepper (
                 band_finished <= 1'b1;
                 side_release[band_side] <= 1'b1;
               end else begin
-                admit_state <= ADMIT_STREAM;
                 issue_pointer <= admit_pointer;
                 admit_stop <= 1'b0;
               end
@@ -453,22 +494,16 @@ module edge_stepper (
               band_entered <= 1'b0;
               band_finished <= 1'b0;
               admit_pointer <= 10'd0;
-            end else begin
-              admit_state <= ADMIT_DONE;
             end
           end
 
           ADMIT_STREAM: begin
             if (store_read) begin
-              issue_pointer <= issue_pointer + 10'd1;
+              issue_pointer <= issue_pointer + 10'd2;
             end
-            if (record_accept) begin
-              admit_pointer <= admit_pointer + 10'd1;
-            end else if (record_arrival) begin
+            admit_pointer <= admit_pointer + {9'd0, first_accept} + {9'd0, second_accept};
+            if (record_arrival && !(first_accept && (second_accept || !pair_delay[1]))) begin
               admit_stop <= 1'b1;
-            end
-            if (!store_read && admit_delay == 2'b00 && (admit_stop || issue_pointer >= band_records)) begin
-              admit_state <= admit_stop ? ADMIT_DONE : ADMIT_CHECK;
             end
           end
 
@@ -507,7 +542,55 @@ module edge_stepper (
   logic               a1_leaves;
   logic               a1_to_held;
 
-  assign admit_distance = 13'(target_line - {2'b0, store_read_data[62:51]});
+  // TAKE QUEUE
+
+  // Records to be written leave the pair in store order; the first of them goes straight to the admission stage
+  // when it is free, and the others wait here.
+  logic [63:0] queue [3];
+  logic [1:0]  queue_count;
+  logic [1:0]  queue_count_next;
+  logic [1:0]  take_count;
+  logic [63:0] take_first;            // first record to be written from the pair
+  logic [63:0] queue_source [4];      // queue, then the pair's records to be written, in store order
+  logic [63:0] a1_input;
+  logic        a1_free;
+  logic        a1_load;
+
+  assign take_count = {1'b0, first_take} + {1'b0, second_take};
+  assign take_first = first_take ? store_read_first : store_read_second;
+  assign a1_free = ~a1_valid | a1_leaves;
+  assign a1_load = a1_free & ((queue_count != 2'd0) | (take_count != 2'd0));
+  assign a1_input = (queue_count != 2'd0) ? queue[0] : take_first;
+  assign queue_count_next = 2'(queue_count + take_count - {1'b0, a1_load});
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      queue_source[k] = (2'(k) == queue_count) ? take_first : store_read_second;
+    end
+    for (int k = 0; k < 3; k++) begin
+      if (2'(k) < queue_count) begin
+        queue_source[k] = queue[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      queue_count <= 2'd0;
+    end else if (!label_active) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= queue_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      queue[k] <= a1_load ? queue_source[k + 1] : queue_source[k];
+    end
+  end
+
+  assign admit_distance = 13'(target_line - {2'b0, a1_input[62:51]});
 
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -519,18 +602,18 @@ module edge_stepper (
       held_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      a1_valid <= record_take | (a1_valid & ~a1_leaves);
+      a1_valid <= a1_load | (a1_valid & ~a1_leaves);
       held_valid <= a1_to_held | (held_valid & ~head_retire);
       write_valid <= carry_keep | (write_valid & ~write_go);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (record_take) begin
-      a1_low <= 24'($signed({1'b0, admit_distance[6:0]}) * $signed(store_read_data[17:0]));
-      a1_high <= 24'($signed({1'b0, admit_distance[12:7]}) * $signed(store_read_data[17:0]));
-      a1_x_start <= store_read_data[38:18];
-      a1_record <= {store_read_data[63], store_read_data[50:39], store_read_data[17:0]};
+    if (a1_load) begin
+      a1_low <= 24'($signed({1'b0, admit_distance[6:0]}) * $signed(a1_input[17:0]));
+      a1_high <= 24'($signed({1'b0, admit_distance[12:7]}) * $signed(a1_input[17:0]));
+      a1_x_start <= a1_input[38:18];
+      a1_record <= {a1_input[63], a1_input[50:39], a1_input[17:0]};
       a1_side <= fill_side;
     end
     if (a1_to_held) begin
@@ -559,7 +642,8 @@ module edge_stepper (
   assign record_drop = head_retire & table_full;
   assign a1_to_held = a1_valid & ~(a1_head & head_retire) & (~held_valid | head_retire);
   assign a1_leaves = (a1_head & head_retire) | a1_to_held;
-  assign admission_load = {1'b0, a1_valid} + {1'b0, held_valid} - {1'b0, head_retire};
+  assign admission_load = 3'({1'b0, queue_count} + {2'b0, a1_valid} + {2'b0, held_valid} + {1'b0, take_count}
+                               - {2'b0, head_retire});
 
   logic [1:0] carry_pending;
 
@@ -635,7 +719,7 @@ module edge_stepper (
             side_closing[s] <= 1'b1;
           end
           // Closed once the last read of its walk has returned and its last write is done
-          if (side_closing[s] && !carry_pending[s] && !a1_valid && !held_valid
+          if (side_closing[s] && !carry_pending[s] && !a1_valid && !held_valid && queue_count == 2'd0
               && !(write_valid && write_side == s[0])) begin
             side_final[s] <= 1'b1;
           end
@@ -693,7 +777,8 @@ module edge_stepper (
   );
 
   // The next period may start while the last carry entries are still being written
-  assign walks_done = carry_reads_done & (admit_state == ADMIT_DONE) & ~a1_valid & ~held_valid & deposit_reads_done;
+  assign walks_done = carry_reads_done & (admit_state == ADMIT_DONE) & (queue_count == 2'd0) & ~a1_valid & ~held_valid
+                    & deposit_reads_done;
 
   // OVERRUNS
 

@@ -1,4 +1,4 @@
-// Two sides of 512 edge records, written by the display port and read by the carry walk.
+// Two sides of 512 edge records, interleaved over both macros so that admission reads two records a cycle.
 module edge_store (
   input  logic        clk,
   input  logic        scan_en,
@@ -8,8 +8,9 @@ module edge_store (
   input  logic [63:0] write_data,
   input  logic        read,
   input  logic        read_side,
-  input  logic [8:0]  read_address,
-  output logic [63:0] read_data,
+  input  logic [8:0]  read_address,      // record p, returned with record p + 1
+  output logic [63:0] read_first,
+  output logic [63:0] read_second,
   input  logic [1:0]  bist_select,
   input  logic [1:0]  bist_access,
   input  logic        bist_write,
@@ -20,38 +21,44 @@ module edge_store (
   output logic [1:0]  bist_mismatch
 );
 
-  logic [1:0]  side_access;
-  logic [1:0]  side_write;
-  logic [8:0]  side_address [2];
-  logic [63:0] side_read_data [2];
-  logic [1:0]  read_side_delay;
+  logic [1:0]  macro_access;
+  logic [1:0]  macro_write;
+  logic [8:0]  macro_address [2];
+  logic [63:0] macro_read_data [2];
+  logic [1:0]  read_odd_delay;
 
   // PORT SELECTION
 
+  // Record i of side s sits in macro i mod 2 at word 256s + i / 2. A read takes both macros, and the display
+  // port never writes while admission holds the store.
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      side_write[s] = write & (write_side == s[0]);
-      side_access[s] = side_write[s] | (read & (read_side == s[0]));
-      side_address[s] = side_write[s] ? write_address : read_address;
+    for (int m = 0; m < 2; m++) begin
+      macro_write[m] = write & ~read & (write_address[0] == m[0]);
+      macro_access[m] = read | macro_write[m];
+      macro_address[m] = read ? {read_side, read_address[8:1]} : {write_side, write_address[8:1]};
+    end
+    if (read) begin
+      macro_address[0] = {read_side, read_address[8:1] + {7'd0, read_address[0]}};
     end
   end
 
   always_ff @(posedge clk) begin
-    read_side_delay <= {read_side_delay[0], read_side};
+    read_odd_delay <= {read_odd_delay[0], read_address[0]};
   end
 
-  assign read_data = read_side_delay[1] ? side_read_data[1] : side_read_data[0];
+  assign read_first = read_odd_delay[1] ? macro_read_data[1] : macro_read_data[0];
+  assign read_second = read_odd_delay[1] ? macro_read_data[0] : macro_read_data[1];
 
   // MACROS
 
   sram_512x64 u_side0 (
     .clk               (clk),
     .scan_en           (scan_en),
-    .access            (side_access[0]),
-    .write             (side_write[0]),
-    .address           (side_address[0]),
+    .access            (macro_access[0]),
+    .write             (macro_write[0]),
+    .address           (macro_address[0]),
     .write_data        (write_data),
-    .read_data         (side_read_data[0]),
+    .read_data         (macro_read_data[0]),
     .bist_select       (bist_select[0]),
     .bist_access       (bist_access[0]),
     .bist_write        (bist_write),
@@ -65,11 +72,11 @@ module edge_store (
   sram_512x64 u_side1 (
     .clk               (clk),
     .scan_en           (scan_en),
-    .access            (side_access[1]),
-    .write             (side_write[1]),
-    .address           (side_address[1]),
+    .access            (macro_access[1]),
+    .write             (macro_write[1]),
+    .address           (macro_address[1]),
     .write_data        (write_data),
-    .read_data         (side_read_data[1]),
+    .read_data         (macro_read_data[1]),
     .bist_select       (bist_select[1]),
     .bist_access       (bist_access[1]),
     .bist_write        (bist_write),

@@ -78,7 +78,10 @@ module rendering_region (
   logic        store_read;
   logic        store_read_side;
   logic [8:0]  store_read_address;
-  logic [63:0] store_read_data;
+  logic [63:0] store_read_first;
+  logic [63:0] store_read_second;
+  logic        store_claim;
+  logic        store_claim_next;
   logic [1:0]  side_loaded;
   logic [9:0]  side_count0;
   logic [9:0]  side_count1;
@@ -106,6 +109,8 @@ module rendering_region (
     .side_drop_end0    (side_drop_end0),
     .side_drop_end1    (side_drop_end1),
     .side_release      (side_release),
+    .store_claim       (store_claim),
+    .store_claim_next  (store_claim_next),
     .edge_overrun      (edge_overrun)
   );
 
@@ -119,7 +124,8 @@ module rendering_region (
     .read              (store_read),
     .read_side         (store_read_side),
     .read_address      (store_read_address),
-    .read_data         (store_read_data),
+    .read_first        (store_read_first),
+    .read_second       (store_read_second),
     .bist_select       (bist_select[1:0]),
     .bist_access       (bist_access[1:0]),
     .bist_write        (bist_write),
@@ -161,7 +167,10 @@ module rendering_region (
     .store_read              (store_read),
     .store_read_side         (store_read_side),
     .store_read_address      (store_read_address),
-    .store_read_data         (store_read_data),
+    .store_read_first        (store_read_first),
+    .store_read_second       (store_read_second),
+    .store_claim             (store_claim),
+    .store_claim_next        (store_claim_next),
     .side_loaded             (side_loaded),
     .side_count0             (side_count0),
     .side_count1             (side_count1),
