@@ -134,6 +134,18 @@ The walks were changed so that admission runs beside the carry walk and a deposi
      - low
      - The Line timing, Display list and Deposit walk sections state them.
      - documentation
+   * - A y step of -2 over lines that start many records made every record of the skipped lines due in one period. Admission read one record a cycle, so with 512 records of band 2 at lines 128 to 130, most of them one line long, period 127 lasted 522 cycles, and 537 and 546 cycles with half the table carried, and ``camera_ready`` fell.
+     - high
+     - Each store side is interleaved over both macros, so a read returns two records and skipped records pass at two a cycle. Records to be written wait in a queue of three ahead of the admission stage and keep its rate, and reads stop while the queue could overfill. Admission holds the store while it reads, and ``display_ready`` is low in those cycles.
+     - Stimulus outside the bench under the full-rate checks: 3, 72, 98 and 120 of 512 records written, 110 of 440 and of 480, 72 and 120 with 128 entries carried, and 256 written in pairs between skipped pairs, every period 512 cycles. No bench case covers it yet.
+   * - ``display_ready`` now falls in the middle of a band while admission reads the store, which a display list source that cannot hold a word would not expect.
+     - low
+     - The interface and integration notes state it, with the longest hold (about 520 cycles) and the total a band. A band is still loaded long before it is needed.
+     - every bench run (the display list offers a word every cycle and every record matches the model)
+   * - When the skipped lines of a y step of -2 straddle an artwork band boundary (``Y`` 1 before the step), both bands' records can be due, up to 1,024 reads. With 512 records in each band and 100 of them written, period 191 lasted 1,039 cycles.
+     - medium
+     - Not fixed: reads at two a cycle bring that period to 544 cycles, and ``camera_ready`` falls for the difference. Reading more records a cycle would need more store macros than the block has. Listed as open.
+     - Stimulus outside the bench (the same case); listed as open
 
 Fit rule
 --------

@@ -124,6 +124,7 @@ Period *n* starts when all of these hold:
 - for *n* >= 3, camera line *n - 3* has been received completely.
 
 With a camera that sends one word every cycle, periods are exactly 512 cycles and ``camera_ready`` never falls once camera line 2 has been accepted.
+The one exception is a y step of -2 whose skipped lines straddle an artwork band boundary with far more than 512 records due (see Carry walk), which can stretch that one period.
 
 Camera lines are received into the alignment buffers (see below).
 Camera line *c* word *k* is accepted once the comparison of line *c - 2* has read word *k*.
@@ -179,6 +180,11 @@ Pixel *p* spans x from *p* to *p + 1*.
 
 The edge store has two sides of 512 records.
 Band *b* is loaded into side *b* mod 2.
+Both sides are interleaved over the two 512x64 macros: record *i* of side *s* is held in macro *i* mod 2 at word 256s + i / 2, so that admission reads records *p* and *p + 1* in one cycle.
+Admission holds both macros from the cycle in which it starts reading a band until its last read of that run has returned. The display port does not write in those cycles, and ``display_ready`` is low in them.
+A hold lasts at most one band's reads in one period. The reads take at most 256 cycles and the written records at most two cycles each, so a hold lasts at most about 520 cycles (262 in the bench's cases).
+Over a band's 64 periods the holds add up to under 2,000 cycles: 256 cycles of reads, two cycles for each of at most 512 written records and a few cycles a period (the bench's labels of three and four bands hold the store for 550 to 1,835 cycles in all).
+At full rate a band is therefore loaded within about 2,600 cycles of its side's release, and it is needed at least 61 periods after that release.
 The display port takes band *b* once its side has been released by band *b - 2*; a side is released when the carry walk has admitted, skipped or dropped its last record.
 A side is therefore never released before the period in which *a(n + 1)* reaches both 64(b - 2) and the start line of band *b - 2*'s last record in store order, and a band that was loaded in time releases its side in that period, a few cycles after admission reaches that record.
 Records past the 512th of a band are accepted and dropped; that is an edge overrun (see Overruns). The terminator is not a record and does not count.
@@ -220,8 +226,12 @@ Carry walk
    The new side's entries are the carried entries in their old order, then the admitted ones in store order.
    Each side counts, as it is written, its entries with ``y_end`` more than one, two and three lines past its own line, so the number of carried entries is known once the side read in period *n* has its last entry, from cycle 3 of the period, and admitted records take the indices after it while the carry walk still runs.
    The carry walk reads on every other cycle and leaves the others to the deposit walk, so it takes two cycles an entry.
-   Admission reads the store on every cycle. A record to be written waits, in at most two places, until the number of carried entries is known and the side's port has no carried write, which comes at most every other cycle; skipped and dropped records need no write.
-   A table of 256 entries is therefore carried and turned over within the 512 cycles as long as admission reads at most about 500 records in the period, which only a table overrun can exceed.
+   Admission reads two records of the store on every cycle, records *p* and *p + 1* of the band.
+   A skipped record needs no further work. A record to be written or dropped goes to the admission stage, which takes one record a cycle, and waits in at most five places (a queue of three ahead of the admission stage, the stage and one held place) until the number of carried entries is known and the side's port has no carried write, which comes at most every other cycle.
+   A read is issued only while the two reads in flight cannot overfill those places, so skipped records pass at two a cycle and written ones at the rate of the table port.
+   Without a y step every record read is written or dropped, so a period without a table overrun reads at most 256 records.
+   A y step of -2 makes the records of the skipped lines due in one period, and those that have already ended are skipped there, so up to 512 records of one band are read in that period. They take 256 cycles of reads beside at most 256 writes, so a table of 256 entries is still carried and turned over within the 512 cycles.
+   When the skipped lines straddle an artwork band boundary (``Y`` of 1 or 2 before the step), the records of both bands can be due, up to 1,024 reads. Those take at least 512 cycles of reads, so such a period can last longer than 512 cycles, and ``camera_ready`` falls for the difference. With 512 records in each band and 100 of them written it lasts 544 cycles.
    Admission stops at the first record in store order with ``y_start > a(n + 1)`` and goes on from it in a later period.
    It moves from band *b*'s store side to band *b + 1*'s once every record of band *b* has been admitted or skipped and *a(n + 1)* has reached 64(b + 1); it waits there until band *b + 1* is loaded.
    At the start of a label both table sides are empty.
