@@ -369,7 +369,12 @@ module edge_stepper (
   logic        second_accept;
   logic        first_take;
   logic        second_take;
+  logic        first_drop;
+  logic        second_drop;
   logic        record_drop;
+  logic        fill_full;
+  logic        pair_dropped;         // the last pair dropped records at the read
+  logic [11:0] pair_drop_end;        // their larger y_end
   logic        table_full;
   logic        a1_valid;
   logic        held_valid;
@@ -400,8 +405,14 @@ module edge_stepper (
   assign second_open = ($signed({2'b0, store_read_second[50:39]}) > $signed(target_line));
   assign first_accept = record_arrival & first_in_line;
   assign second_accept = first_accept & pair_delay[1] & second_in_line;
-  assign first_take = first_accept & first_open;
-  assign second_take = second_accept & second_open;
+  assign first_take = first_accept & first_open & ~fill_full;
+  assign second_take = second_accept & second_open & ~fill_full;
+
+  // Once the side being filled holds 256 entries every record to be written is dropped, so the pair's records
+  // are dropped at the read and pass two a cycle like skipped ones. Records already waiting are dropped as
+  // they reach the head, which only changes the order of drops.
+  assign first_drop = first_accept & first_open & fill_full;
+  assign second_drop = second_accept & second_open & fill_full;
 
   // Admission moves band by band, waiting for a band that is needed but not loaded yet
   always_comb begin
@@ -432,11 +443,37 @@ module edge_stepper (
     end
   end
 
+  always_ff @(posedge clk) begin
+    pair_drop_end <= (second_drop && !(first_drop && store_read_first[50:39] > store_read_second[50:39]))
+                   ? store_read_second[50:39] : store_read_first[50:39];
+  end
+
+  // Largest y_end of the records dropped so far, and of a band's records past its 512th
+  logic        band_enters;
+  logic [11:0] invalid_next;
+
+  assign band_enters = (admit_state == ADMIT_CHECK) & ~period_start & band_needed & ~band_entered
+                     & side_loaded[band_side];
+
+  always_comb begin
+    invalid_next = invalid_until;
+    if (record_drop && head_data[62:51] > invalid_next) begin
+      invalid_next = head_data[62:51];
+    end
+    if (pair_dropped && pair_drop_end > invalid_next) begin
+      invalid_next = pair_drop_end;
+    end
+    if (band_enters && band_drop_end > invalid_next) begin
+      invalid_next = band_drop_end;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       admit_state <= ADMIT_DONE;
       admit_delay <= 2'b00;
       pair_delay <= 2'b00;
+      pair_dropped <= 1'b0;
       admit_stop <= 1'b0;
       admit_band <= 7'd0;
       band_entered <= 1'b0;
@@ -449,10 +486,12 @@ module edge_stepper (
       admit_state <= ADMIT_DONE;
       admit_delay <= 2'b00;
       pair_delay <= 2'b00;
+      pair_dropped <= 1'b0;
       admit_stop <= 1'b0;
       side_release <= 2'b00;
     end else if (label_start) begin
       admit_state <= ADMIT_DONE;
+      pair_dropped <= 1'b0;
       admit_band <= 7'd0;
       band_entered <= 1'b0;
       band_finished <= 1'b0;
@@ -464,10 +503,8 @@ module edge_stepper (
       admit_delay <= {admit_delay[0], store_read};
       pair_delay <= {pair_delay[0], store_read & (issue_pointer + 10'd1 < band_records)};
       side_release <= 2'b00;
-
-      if (record_drop && head_data[62:51] > invalid_until) begin
-        invalid_until <= head_data[62:51];
-      end
+      pair_dropped <= first_drop | second_drop;
+      invalid_until <= invalid_next;
 
       // Checking starts in the cycle after period_start, once a(n + 1) is in place
       if (!period_start) begin
@@ -477,9 +514,6 @@ module edge_stepper (
             end else if (!band_entered) begin
               if (side_loaded[band_side]) begin
                 band_entered <= 1'b1;
-                if (band_drop_end > invalid_until) begin
-                  invalid_until <= band_drop_end;
-                end
               end
             end else if (!band_finished) begin
               if (admit_pointer >= band_records) begin
@@ -636,6 +670,7 @@ module edge_stepper (
   assign head_data = held_valid ? held_data : entry_data;
   assign head_index = carried_base[head_side] + admitted[head_side];
   assign table_full = (head_index == 9'd256);
+  assign fill_full = base_ready & (9'(carried_base[fill_side] + admitted[fill_side]) == 9'd256);
   assign head_retire = (held_valid | a1_valid) & base_ready
                      & (table_full | (~write_go & ~(carry_read & (head_side == table_side))));
   assign entry_go = head_retire & ~table_full;
@@ -824,7 +859,8 @@ module edge_stepper (
         previous_period_invalid <= ended_invalid | previous_overrun;
       end
 
-      overrun_events <= {2'b0, edge_overrun} + {2'b0, record_drop} + {1'b0, deposit_overrun};
+      overrun_events <= {2'b0, edge_overrun} + {2'b0, record_drop} + {2'b0, first_drop} + {2'b0, second_drop}
+                      + {1'b0, deposit_overrun};
       status_overrun_count <= status_overrun_count + {13'd0, overrun_events};
     end
   end
