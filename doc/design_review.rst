@@ -140,12 +140,20 @@ The walks were changed so that admission runs beside the carry walk and a deposi
      - Stimulus outside the bench under the full-rate checks: 3, 72, 98 and 120 of 512 records written, 110 of 440 and of 480, 72 and 120 with 128 entries carried, and 256 written in pairs between skipped pairs, every period 512 cycles. No bench case covers it yet.
    * - ``display_ready`` now falls in the middle of a band while admission reads the store, which a display list source that cannot hold a word would not expect.
      - low
-     - The interface and integration notes state it, with the longest hold (about 520 cycles) and the total a band. A band is still loaded long before it is needed.
+     - The interface and integration notes state it, with the longest hold (about 460 cycles) and the total a band. A band is still loaded long before it is needed.
      - every bench run (the display list offers a word every cycle and every record matches the model)
-   * - When the skipped lines of a y step of -2 straddle an artwork band boundary (``Y`` 1 before the step), both bands' records can be due, up to 1,024 reads. With 512 records in each band and 100 of them written, period 191 lasted 1,039 cycles.
+   * - With the interleaved store, records to be dropped into a full table side still passed the admission stage one a cycle. 512 records on line 80 that run on, with 128 entries carried, wrote 128 and dropped 384, and period 79 lasted 645 cycles with ``display_ready`` low for 640. With none carried it lasted 518 cycles, and at a y step of -2 with 128 carried and 256 of 512 records running on, 520.
+     - high
+     - Once the new side holds 256 entries, records to be written are dropped at the read, two a cycle like skipped ones. The larger ``y_end`` of a cycle's drops sets the invalid lines, and a cycle can count up to six overrun events. The three cases keep 512-cycle periods, with holds of 452, 388 and 450 cycles.
+     - Stimulus outside the bench under the full-rate checks (the three cases, admitted and written records in the model's order and the dropped ones the model's); ``overrun`` (``table_drop``)
+   * - The longest store hold was given as 256 cycles of reads and two cycles a written record, about 520 cycles, which does not add up (256 + 2 x 256 is 768). Holds of 448 cycles were measured without a table overrun and 640 with one.
+     - low
+     - The Carry walk section derives the admission time from the port rate, *S* / 2 + *W* + min(*W*, *C*) plus about 12 cycles, and the Display list and edge store section states the hold from it once, at most about 460 cycles (452 the longest measured).
+     - documentation
+   * - When the skipped lines of a negative y step cross an artwork band boundary (``Y`` mod 64 of 1 before a step of -1, or 1 or 2 before a step of -2), both bands' records can be due, up to 1,024 reads. With 512 records in each band and 100 of them written, period 191 lasted 1,039 cycles. At a step of -1 from ``Y`` 1, 512 skipped records of line 127 and 256 written at line 128 take 525 cycles.
      - medium
-     - Not fixed: reads at two a cycle bring that period to 544 cycles, and ``camera_ready`` falls for the difference. Reading more records a cycle would need more store macros than the block has. Listed as open.
-     - Stimulus outside the bench (the same case); listed as open
+     - Not fixed: reads at two a cycle bound that period at *S* / 2 + *W* + min(*W*, *C*) plus about 12 cycles, at most about 720 (716 measured with 128 entries carried, 128 records written and 896 skipped), and ``camera_ready`` falls for up to about 210 cycles. Artwork with at most 256 edges on every line still gives 525 cycles. Reading more records a cycle would need more store macros than the block has. Listed as open.
+     - Stimulus outside the bench (these cases); listed as open
 
 Fit rule
 --------

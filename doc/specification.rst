@@ -124,7 +124,7 @@ Period *n* starts when all of these hold:
 - for *n* >= 3, camera line *n - 3* has been received completely.
 
 With a camera that sends one word every cycle, periods are exactly 512 cycles and ``camera_ready`` never falls once camera line 2 has been accepted.
-The one exception is a y step of -2 whose skipped lines straddle an artwork band boundary with far more than 512 records due (see Carry walk), which can stretch that one period.
+The one exception is a negative y step whose skipped lines cross an artwork band boundary, which can stretch that one period to about 720 cycles (see Carry walk).
 
 Camera lines are received into the alignment buffers (see below).
 Camera line *c* word *k* is accepted once the comparison of line *c - 2* has read word *k*.
@@ -182,7 +182,7 @@ The edge store has two sides of 512 records.
 Band *b* is loaded into side *b* mod 2.
 Both sides are interleaved over the two 512x64 macros: record *i* of side *s* is held in macro *i* mod 2 at word 256s + i / 2, so that admission reads records *p* and *p + 1* in one cycle.
 Admission holds both macros from the cycle in which it starts reading a band until its last read of that run has returned. The display port does not write in those cycles, and ``display_ready`` is low in them.
-A hold lasts at most one band's reads in one period. The reads take at most 256 cycles and the written records at most two cycles each, so a hold lasts at most about 520 cycles (262 in the bench's cases).
+A hold covers the reads of one band in one period, so by the admission time given under Carry walk it lasts at most about 460 cycles (452 measured with 128 entries carried and 512 records on one line, 262 in the bench's cases).
 Over a band's 64 periods the holds add up to under 2,000 cycles: 256 cycles of reads, two cycles for each of at most 512 written records and a few cycles a period (the bench's labels of three and four bands hold the store for 550 to 1,835 cycles in all).
 At full rate a band is therefore loaded within about 2,600 cycles of its side's release, and it is needed at least 61 periods after that release.
 The display port takes band *b* once its side has been released by band *b - 2*; a side is released when the carry walk has admitted, skipped or dropped its last record.
@@ -227,11 +227,13 @@ Carry walk
    Each side counts, as it is written, its entries with ``y_end`` more than one, two and three lines past its own line, so the number of carried entries is known once the side read in period *n* has its last entry, from cycle 3 of the period, and admitted records take the indices after it while the carry walk still runs.
    The carry walk reads on every other cycle and leaves the others to the deposit walk, so it takes two cycles an entry.
    Admission reads two records of the store on every cycle, records *p* and *p + 1* of the band.
-   A skipped record needs no further work. A record to be written or dropped goes to the admission stage, which takes one record a cycle, and waits in at most five places (a queue of three ahead of the admission stage, the stage and one held place) until the number of carried entries is known and the side's port has no carried write, which comes at most every other cycle.
-   A read is issued only while the two reads in flight cannot overfill those places, so skipped records pass at two a cycle and written ones at the rate of the table port.
-   Without a y step every record read is written or dropped, so a period without a table overrun reads at most 256 records.
-   A y step of -2 makes the records of the skipped lines due in one period, and those that have already ended are skipped there, so up to 512 records of one band are read in that period. They take 256 cycles of reads beside at most 256 writes, so a table of 256 entries is still carried and turned over within the 512 cycles.
-   When the skipped lines straddle an artwork band boundary (``Y`` of 1 or 2 before the step), the records of both bands can be due, up to 1,024 reads. Those take at least 512 cycles of reads, so such a period can last longer than 512 cycles, and ``camera_ready`` falls for the difference. With 512 records in each band and 100 of them written it lasts 544 cycles.
+   A skipped record needs no further work, and once the new side holds 256 entries a record to be written is dropped at the read in the same way.
+   Any other record to be written goes to the admission stage, which takes one record a cycle, and waits in at most five places (a queue of three ahead of the admission stage, the stage and one held place) until the number of carried entries is known and the side's port has no carried write, which comes at most every other cycle. Records already waiting when the side fills are dropped as they reach the head.
+   A read is issued only while the two reads in flight cannot overfill those places, so skipped and dropped records pass at two a cycle and written ones at the rate of the table port.
+   With *S* records skipped or dropped, *W* written and *C* carried, admission therefore takes about *S* / 2 + *W* + min(*W*, *C*) cycles, because a written record takes one port cycle and at most one carried write goes ahead of it, plus about 12 cycles of pipeline and band changes.
+   The records due in a period are those of line *a(n + 1)* and of the lines that a negative y step skips, and those that have already ended are skipped there.
+   They come from one band, at most 512 records, unless the skipped lines cross an artwork band boundary. With *W* + *C* <= 256 admission then takes at most about 460 cycles (*W* = *C* = 128), with a table overrun as well, so a table of 256 entries is still carried and turned over within the 512 cycles.
+   The skipped lines cross a band boundary when ``Y`` mod 64 is 1 before a step of -1, or 1 or 2 before a step of -2. The records of both bands can then be due, *S* + *W* up to 1,024, and admission takes up to about 720 cycles (*W* = *C* = 128 with 896 records skipped gives 716, and 512 skipped and 256 written with none carried give 525), so that period lasts longer than 512 cycles and ``camera_ready`` falls for the difference, up to about 210 cycles.
    Admission stops at the first record in store order with ``y_start > a(n + 1)`` and goes on from it in a later period.
    It moves from band *b*'s store side to band *b + 1*'s once every record of band *b* has been admitted or skipped and *a(n + 1)* has reached 64(b + 1); it waits there until band *b + 1* is loaded.
    At the start of a label both table sides are empty.
