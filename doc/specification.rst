@@ -441,28 +441,32 @@ Fit
    .. code-block:: text
 
       when every textured block of rows 1 and 2 is valid, every valid block has |dh| <= 1,
-      |sum(dv)| < N and max(L, R) > C:
+      not both |sum(dh)| = N and |sum(dv)| = N, and max(L, R) > C:
          dX = clamp(div(8 * (R - L), max(L, R) - C), -16, 16)           1/4 pixel
-      when, in addition, every valid block has |dv| <= 1, |dX| <= 1 and max(A, B) > C:
-         dY = div(2 * (B - A), max(A, B) - C)                           lines
+      when, in addition, every valid block has |dv| <= 1, max(A, B) > C,
+      and |dX| <= 1 or 2 * (max(A, B) - C) >= max(L, R) - C:
+         dY = 0 when min(A, B) > C and 6 * C <= min(A, B) - C
+         dY = div(2 * (B - A), max(A, B) - C) otherwise                 lines
       dX = 0 when the fine dX has |dX| <= 1 and |dY| >= 2
       dS = 0 when dY is not 0
 
    ``dX``, ``dY`` and ``dS`` are then clamped to ``MAX_X_STEP``, 2 and ``MAX_SCALE_STEP``.
-   The SAD of a match rises about linearly on both sides, so the steeper side's rise over one step gives the slope, and this equiangular fit is exact for such a SAD up to one step from (0, 0). Beyond that it reads nothing, hence the clamp to one step (16).
+   The SAD of a match rises about linearly on both sides, so the steeper side's rise over one step gives the slope, and this equiangular fit is exact for a SAD that rises equally on both sides, up to one step from (0, 0). Beyond that it reads nothing, hence the clamp to one step (16).
+   Artwork often rises unequally, and then the fit reads a perfect match (``C`` = 0) as up to half a row off, which rounds to one or two lines of ``dY``.
    The gates exist for these reasons:
 
    - The sums are taken as the SADs arrive, before validity is known, so they are used only when every block in them turned out valid.
    - A block beyond one step shows an offset or a scale error that the equiangular fit cannot read, and the step fit reads it instead.
-   - With the mean ``dv`` a row or more off, ``L``, ``R`` and ``C`` compare scan rows with the wrong reference rows.
-   - An X residual moves slanted edges up or down, so ``dY`` waits for ``dX`` to read within a quarter pixel.
+   - Where every valid block is one step off in x and the mean ``dv`` is a whole row, the step fit reads both offsets, while ``L``, ``R`` and ``C`` compare scan rows with the wrong reference rows.
+   - An X residual moves slanted edges up or down. Where y moves the SAD less than half as much as x does, that shift can exceed the Y residual, so ``dY`` then waits for ``dX`` to read within a quarter pixel. Where y moves it as much, the two are read in the same band.
+   - A centre SAD of at most a sixth of the lower of ``A`` and ``B`` above it is a match within half a line for an equal rise, so it reads no fine ``dY``, whatever the two rises are.
    - Half a decimated row of Y residual moves slanted edges sideways by about a quarter pixel, so a fine ``dX`` that small is not applied while ``dY`` reads two lines.
    - A Y residual moves slanted edges sideways, which the step fit reads as scale, so ``dS`` waits for ``dY`` to read 0.
 
    Block rows 1 and 2 are used because within one row of (0, 0) they read only reference rows rendered with the band's own values. Block rows 0 and 3 reach rows 16k and 16k + 16, whose blur spans a band boundary and its y step.
    The sums of band *k* are cleared when block row 1 of band *k + 1* starts, which is at least one block row's search after the fit of band *k* has started, so they need no copy.
 
-   The sums ``C`` to ``B`` are 20 bits (at most 16 x 65,280 = 1,044,480). ``R - L`` and ``B - A`` are 21 bits signed, ``8(R - L)`` 24 bits and ``2(B - A)`` 22 bits, and the divider takes a 32-bit numerator and a 20-bit denominator.
+   The sums ``C`` to ``B`` are 20 bits (at most 16 x 65,280 = 1,044,480). ``R - L`` and ``B - A`` are 21 bits signed, ``8(R - L)`` 24 bits, ``2(B - A)`` 22 bits and ``6C`` 23 bits, and the divider takes a 32-bit numerator and a 20-bit denominator.
    The scale comes from the step fit alone, so ``S`` settles once no block is moved a whole step by the scale error, within about 73/32,768 of the print (half a decimated pixel at 224 decimated pixels from the centre), and the even and odd chains can settle on different values within that.
 
    ``dX`` and ``dY`` apply when *N* >= ``MIN_BLOCKS``; ``dS`` applies when the valid blocks lie in at least two columns and *N* >= ``MIN_BLOCKS``.
