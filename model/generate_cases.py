@@ -557,6 +557,20 @@ def constant_offset_right_high():
     return Case("constant_offset_right_high", Config(), edges, placement=(8, -3, 32768))
 
 
+# The same artwork, with the print 1 pixel right and 4 lines high
+def constant_offset_four_high():
+    rng = np.random.default_rng(13)
+    edges = textured_edges(rng, 8)
+    return Case("constant_offset_four_high", Config(), edges, placement=(4, -4, 32768))
+
+
+# The same artwork, with the print 3 pixels left and 3 lines low
+def constant_offset_left_low():
+    rng = np.random.default_rng(13)
+    edges = textured_edges(rng, 8)
+    return Case("constant_offset_left_low", Config(), edges, placement=(-12, 3, 32768))
+
+
 # The print is 0.6% wide and sits at X = Y = 0. Texture laid over the whole label, across the band
 # boundaries, makes every block of every band valid, so dS applies from band 2 only if the blocks'
 # columns are counted from the valid ones.
@@ -661,7 +675,7 @@ BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, thres
             turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset,
             constant_offset_low, constant_scale, turnover_step, table_drop, step_skip_3, step_skip_72,
             step_skip_120, step_skip_480, step_skip_boundary, constant_offset_left,
-            constant_offset_right_high]
+            constant_offset_right_high, constant_offset_four_high, constant_offset_left_low]
 
 
 # FILES

@@ -1075,7 +1075,10 @@ module image_verifier_tb;
       expect_case_records();
       settled_tile_row = -1;
       settled_records = 0;
-      if (names[index] == "constant_offset_left" || names[index] == "constant_offset_right_high") settled_tile_row = 17;
+      if (names[index] == "constant_offset_left" || names[index] == "constant_offset_right_high" ||
+          names[index] == "constant_offset_four_high" || names[index] == "constant_offset_left_low") begin
+        settled_tile_row = 17;
+      end
       run_label(CONTROL_START);
       camera_full_rate_check = full_rate;
       full_rate_reported = 0;
@@ -1094,6 +1097,8 @@ module image_verifier_tb;
       if (names[index] == "constant_offset_low") check_settled(4, 32'sd0, 32'sd4, 0);
       if (names[index] == "constant_offset_left") check_settled(4, -32'sd64, 32'sd0, 1);
       if (names[index] == "constant_offset_right_high") check_settled(4, 32'sd8, -32'sd3, 1);
+      if (names[index] == "constant_offset_four_high") check_settled(4, 32'sd4, -32'sd4, 1);
+      if (names[index] == "constant_offset_left_low") check_settled(4, -32'sd12, 32'sd3, 1);
       if (settled_tile_row >= 0 && settled_records != 0) begin
         fail($sformatf("%0d tile records from tile row %0d on, where the print's values must hold",
                        settled_records, settled_tile_row));
@@ -1751,7 +1756,8 @@ module image_verifier_tb;
       end
       "drift": begin
         names = '{"drift", "fit_end", "constant_offset", "constant_offset_low", "constant_offset_left",
-                  "constant_offset_right_high", "constant_scale"};
+                  "constant_offset_right_high", "constant_offset_four_high", "constant_offset_left_low",
+                  "constant_scale"};
       end
       "overrun": begin
         names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow", "table_drop"};
