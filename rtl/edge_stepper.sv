@@ -396,7 +396,11 @@ module edge_stepper (
   assign store_read_side = band_side;
   assign store_read_address = issue_pointer[8:0];
   assign store_claim = (admit_state == ADMIT_STREAM);
-  assign store_claim_next = (admit_state_next == ADMIT_STREAM);
+
+  // The display port's ready is registered at the pins, so it needs the hold a cycle ahead. This is taken from
+  // the state alone, so that ready hangs on no long path, and it also holds in the cycle that ends a stream.
+  assign store_claim_next = (admit_state == ADMIT_STREAM)
+                          | ((admit_state == ADMIT_CHECK) & band_entered & ~band_finished);
 
   assign record_arrival = admit_delay[1] & ~admit_stop;
   assign first_in_line = ($signed({2'b0, store_read_first[62:51]}) <= $signed(target_line));
