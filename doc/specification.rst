@@ -181,9 +181,9 @@ Pixel *p* spans x from *p* to *p + 1*.
 The edge store has two sides of 512 records.
 Band *b* is loaded into side *b* mod 2.
 Both sides are interleaved over the two 512x64 macros: record *i* of side *s* is held in macro *i* mod 2 at word 256s + i / 2, so that admission reads records *p* and *p + 1* in one cycle.
-Admission holds both macros from the cycle in which it starts reading a band until its last read of that run has returned. The display port does not write in those cycles, and ``display_ready`` is low in them.
+Admission holds both macros from the cycle in which it starts reading a band until its last read of that run has returned. The display port does not write in those cycles, and ``display_ready`` is low in them. Because ready is registered at the pins, it follows admission's state a cycle ahead: it is also low in the cycle in which admission checks a band that it will read and in the cycle after a run's last read.
 A hold covers the reads of one band in one period, so by the admission time given under Carry walk it lasts at most about 460 cycles (452 measured with 128 entries carried and 512 records on one line, 262 in the bench's cases).
-Over a band's 64 periods the holds add up to under 2,000 cycles: 256 cycles of reads, two cycles for each of at most 512 written records and a few cycles a period (the bench's labels of three and four bands hold the store for 550 to 1,835 cycles in all).
+Over a band's 64 periods the holds add up to under 2,000 cycles: 256 cycles of reads, two cycles for each of at most 512 written records and a few cycles a period.
 At full rate a band is therefore loaded within about 2,600 cycles of its side's release, and it is needed at least 61 periods after that release.
 The display port takes band *b* once its side has been released by band *b - 2*; a side is released when the carry walk has admitted, skipped or dropped its last record.
 A side is therefore never released before the period in which *a(n + 1)* reaches both 64(b - 2) and the start line of band *b - 2*'s last record in store order, and a band that was loaded in time releases its side in that period, a few cycles after admission reaches that record.
