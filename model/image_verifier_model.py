@@ -430,14 +430,13 @@ def fit_band(blocks, band, config):
     whole = all(block.valid for block in inner)
     near_h = all(abs(block.dh) <= 1 for block in valid)
     near_v = all(abs(block.dv) <= 1 for block in valid)
-    # Where the valid blocks sit one whole step off in x and one row off on average in y, the step fit reads both,
-    # and the row at dv = 0 compares the scan with the wrong reference rows
-    diagonal = abs(sum_dh) == count and abs(sum_dv) == count
-    fine_x = whole and near_h and not diagonal and max(left, right) > centre
+    # With the mean dv a row or more off, L, R and C compare the scan with the wrong reference rows, which matters
+    # only where y moves the SAD as much as x does
+    y_weak = 2 * (max(above, below) - centre) < max(left, right) - centre
+    fine_x = whole and near_h and (abs(sum_dv) < count or y_weak) and max(left, right) > centre
     if fine_x:
         fit.dx = saturate(div(8 * (right - left), max(left, right) - centre), -16, 16)
     # Where y moves the SAD less than x does, slanted edges under an x residual mislead it, so dY waits for dX
-    y_weak = 2 * (max(above, below) - centre) < max(left, right) - centre
     if fine_x and (abs(fit.dx) <= 1 or not y_weak) and whole and near_v and max(above, below) > centre:
         if min(above, below) > centre and 6 * centre <= min(above, below) - centre:
             fit.dy = 0
