@@ -341,20 +341,19 @@ module tracker_fit #(
   assign high_y = (above > below) ? above : below;
   assign low_y = (above > below) ? below : above;
 
-  // Where the valid blocks sit one whole step off in x and one row off on average in y, the step fit reads both,
-  // and the row at dv = 0 compares the scan with the wrong reference rows
-  logic signed [10:0] block_count;
-  logic               diagonal;
+  // With the mean dv a row or more off, L, R and C compare the scan with the wrong reference rows, which matters
+  // only where y moves the SAD as much as x does
+  logic               mean_v;
+  logic               weak_now;
 
-  assign block_count = 11'(signed'({1'b0, snapshot_blocks}));
-  assign diagonal = ((snapshot_dh == block_count) | (snapshot_dh == -block_count))
-                  & ((11'(snapshot_dv) == block_count) | (11'(snapshot_dv) == -block_count));
+  assign mean_v = (snapshot_dv < 10'(signed'({1'b0, snapshot_blocks}))) & (snapshot_dv > -10'(signed'({1'b0, snapshot_blocks})));
+  assign weak_now = (high_y <= centre) | ({1'b0, high_y - centre, 1'b0} < {2'b0, high_x - centre});
 
   always_ff @(posedge clk) begin
     if (state == PRODUCTS) begin
-      fine_x <= ~snapshot_partial & ~snapshot_far_h & ~diagonal & (high_x > centre);
+      fine_x <= ~snapshot_partial & ~snapshot_far_h & (mean_v | weak_now) & (high_x > centre);
       fine_y <= ~snapshot_partial & ~snapshot_far_v & (high_y > centre);
-      weak_y <= {1'b0, high_y - centre, 1'b0} < {2'b0, high_x - centre};
+      weak_y <= weak_now;
       match_y <= (low_y > centre) & (23'(centre) * 23'd6 <= 23'(low_y - centre));
     end
   end
