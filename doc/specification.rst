@@ -441,7 +441,7 @@ Fit
    .. code-block:: text
 
       when every textured block of rows 1 and 2 is valid, every valid block has |dh| <= 1,
-      not both |sum(dh)| = N and |sum(dv)| = N, and max(L, R) > C:
+      |sum(dv)| < N or 2 * (max(A, B) - C) < max(L, R) - C, and max(L, R) > C:
          dX = clamp(div(8 * (R - L), max(L, R) - C), -16, 16)           1/4 pixel
       when, in addition, every valid block has |dv| <= 1, max(A, B) > C,
       and |dX| <= 1 or 2 * (max(A, B) - C) >= max(L, R) - C:
@@ -457,7 +457,7 @@ Fit
 
    - The sums are taken as the SADs arrive, before validity is known, so they are used only when every block in them turned out valid.
    - A block beyond one step shows an offset or a scale error that the equiangular fit cannot read, and the step fit reads it instead.
-   - Where every valid block is one step off in x and the mean ``dv`` is a whole row, the step fit reads both offsets, while ``L``, ``R`` and ``C`` compare scan rows with the wrong reference rows.
+   - With the mean ``dv`` a row or more off, ``L``, ``R`` and ``C`` compare scan rows with the wrong reference rows. That matters only where y moves the SAD as much as x does, so the fine ``dX`` still serves artwork with little vertical detail.
    - An X residual moves slanted edges up or down. Where y moves the SAD less than half as much as x does, that shift can exceed the Y residual, so ``dY`` then waits for ``dX`` to read within a quarter pixel. Where y moves it as much, the two are read in the same band.
    - A centre SAD of at most a sixth of the lower of ``A`` and ``B`` above it is a match within half a line for an equal rise, so it reads no fine ``dY``, whatever the two rises are.
    - Half a decimated row of Y residual moves slanted edges sideways by about a quarter pixel, so a fine ``dX`` that small is not applied while ``dY`` reads two lines.
