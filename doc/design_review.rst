@@ -137,10 +137,10 @@ The walks were changed so that admission runs beside the carry walk and a deposi
    * - A y step of -2 over lines that start many records made every record of the skipped lines due in one period. Admission read one record a cycle, so with 512 records of band 2 at lines 128 to 130, most of them one line long, period 127 lasted 522 cycles, and 537 and 546 cycles with half the table carried, and ``camera_ready`` fell.
      - high
      - Each store side is interleaved over both macros, so a read returns two records and skipped records pass at two a cycle. Records to be written wait in a queue of three ahead of the admission stage and keep its rate, and reads stop while the queue could overfill. Admission holds the store while it reads, and ``display_ready`` is low in those cycles.
-     - Stimulus outside the bench under the full-rate checks: 3, 72, 98 and 120 of 512 records written, 110 of 440 and of 480, 72 and 120 with 128 entries carried, and 256 written in pairs between skipped pairs, every period 512 cycles. No bench case covers it yet.
+     - ``workload`` (``step_skip_3``, ``step_skip_72``, ``step_skip_120``, ``step_skip_480`` and ``step_skip_boundary`` under the full-rate checks), and stimulus outside the bench: 98 of 512 records written, 110 of 440, 72 and 120 with 128 entries carried, and 256 written in pairs between skipped pairs, every period 512 cycles.
    * - ``display_ready`` now falls in the middle of a band while admission reads the store, which a display list source that cannot hold a word would not expect.
      - low
-     - The interface and integration notes state it, with the longest hold (about 460 cycles) and the total a band. A band is still loaded long before it is needed.
+     - The interface and integration notes state it, with the longest hold (about 460 cycles) and the total a band. A band is still loaded long before it is needed. Ready is registered at the pins and follows admission's state a cycle ahead, so that it hangs on no long path: the first layout with ready taken from admission's next state pulled admission and the display port to the die's west edge.
      - every bench run (the display list offers a word every cycle and every record matches the model)
    * - With the interleaved store, records to be dropped into a full table side still passed the admission stage one a cycle. 512 records on line 80 that run on, with 128 entries carried, wrote 128 and dropped 384, and period 79 lasted 645 cycles with ``display_ready`` low for 640. With none carried it lasted 518 cycles, and at a y step of -2 with 128 carried and 256 of 512 records running on, 520.
      - high
@@ -200,4 +200,24 @@ The fit rule was reviewed by working cases through the model: constant print off
    * - The widths were not given. The sums reach 20 bits, the numerators 28 bits, the fine shift was not held to one step, and the divider's denominator had 18 bits.
      - low
      - The specification gives the 20-bit sums, the 21 to 24-bit terms, the clamp of the fine ``dX`` to one step (16) and the 32-bit by 20-bit divider.
+     - model only
+   * - The equiangular fit is exact only for a SAD that rises equally on both sides. At a perfect match with unequal rises it reads up to half a row: C = 0, A = 34,830, B = 49,782 reads ``dY`` = 1, and C = 6,970, A = 75,588, B = 58,393 reads -1, so a band rendered at the print's values moves one line off.
+     - high
+     - A centre SAD of at most a sixth of ``min(A, B) - C`` reads no fine ``dY``. Both sums above read 0. The grid's two artworks rise nearly equally at a match, so no print of the grid changes.
+     - model only (the bench's constant-offset cases do not reach the dead zone with unequal rises)
+   * - Fine ``dY`` waited for the fine ``dX`` on every artwork, so a one-line residual waited two more bands wherever x was also off. Texture 1 pixel right and 4 lines up read ``Y`` 0, 0, -2, -2, -3, -4, -4, -4 and ``X`` 0, 0, 0, 0, 3, 3, 4, 4.
+     - high
+     - ``dY`` waits for ``dX`` only where y moves the SAD less than half as much as x does, and the fine ``dX`` is kept out by a mean ``dv`` of a row only there too. Relaxing the second gate on every artwork let a Y jump of 10 lines move ``X`` by up to 8 (texture at ``X`` 6), so it is relaxed only where y moves the SAD little. On the grid of constant offsets (``model/offset_grid.py``: -4 to 4 lines by -4 to 4 pixels, eight bands, texture and bars) 19 of 162 prints are off in bands 4 to 7 at 41 lanes and 6 at 16, against 40 and 25 before, and each of them was off before.
+     - ``drift`` (``constant_offset_four_high``, ``constant_offset_left_low``: bands 4 to 7 at the print's values, no tile from tile row 17), and the grid
+   * - On the bars, which hold little vertical detail, ``dY`` still comes from the step fit while ``dX`` is off, and the slanted bars spread the blocks' ``dv`` by the x shift. Bars 1 pixel right and 1 line down read ``dY`` -1 and -2 in bands 0 and 1 (sum(dv) 12 of 32 blocks), and with the y step limited to two lines ``Y`` reads 0, 0, -1, -2, 0, 0, 1, 1. All 18 bars prints still off at 41 lanes and the 6 at 16 start this way.
+     - medium
+     - Not fixed. Holding ``dY`` at 0 while it waits leaves 36 and 32 prints off, and the median ``dv`` 20 and 11. A fit of ``dX`` and ``dY`` together with the SADs at (+-1, +-1) may remove the coupling. Listed as open.
+     - grid (model only); listed as open
+   * - The dead zone needs ``C`` under a sixth of the rise. With camera noise of 4 levels, ``C`` is about 6,200 at the print's values and the zone does not fire on the bars; with that floor, C = 6,200, A = 34,830, B = 49,782 still reads ``dY`` = 1.
+     - medium
+     - Not fixed. A two-slope fit from the SADs at two steps read the grid worse, since the artwork's SAD is not linear out to two steps. The specification states the limit. Listed as open.
+     - model only; listed as open
+   * - Bars 2 pixels left and 1 line down reach band 6 at the print's ``X`` and ``Y`` with ``S`` 32,753, where the fine fit reads -0.486 of a line, 0.014 from reading -1.
+     - low
+     - Not fixed; a little more SAD at the match would move that band one line. Covered by the same open rows.
      - model only

@@ -458,8 +458,8 @@ Fit
    - The sums are taken as the SADs arrive, before validity is known, so they are used only when every block in them turned out valid.
    - A block beyond one step shows an offset or a scale error that the equiangular fit cannot read, and the step fit reads it instead.
    - With the mean ``dv`` a row or more off, ``L``, ``R`` and ``C`` compare scan rows with the wrong reference rows. That matters only where y moves the SAD as much as x does, so the fine ``dX`` still serves artwork with little vertical detail.
-   - An X residual moves slanted edges up or down. Where y moves the SAD less than half as much as x does, that shift can exceed the Y residual, so ``dY`` then waits for ``dX`` to read within a quarter pixel. Where y moves it as much, the two are read in the same band.
-   - A centre SAD of at most a sixth of the lower of ``A`` and ``B`` above it is a match within half a line for an equal rise, so it reads no fine ``dY``, whatever the two rises are.
+   - An X residual moves slanted edges up or down. Where y moves the SAD less than half as much as x does, that shift can exceed the Y residual, so until ``dX`` reads within a quarter pixel ``dY`` comes from the step fit. Where y moves it at least half as much, the two are read in the same band.
+   - A centre SAD of at most a sixth of the lower rise, ``min(A, B) - C``, is a match within half a line for an equal rise, so it reads no fine ``dY``, whatever the two rises are. This holds while the SAD at the match stays that low. Camera noise raises ``C``, and the equiangular fit then reads unequal rises as up to half a row again.
    - Half a decimated row of Y residual moves slanted edges sideways by about a quarter pixel, so a fine ``dX`` that small is not applied while ``dY`` reads two lines.
    - A Y residual moves slanted edges sideways, which the step fit reads as scale, so ``dS`` waits for ``dY`` to read 0.
 

@@ -431,12 +431,13 @@ def fit_band(blocks, band, config):
     near_h = all(abs(block.dh) <= 1 for block in valid)
     near_v = all(abs(block.dv) <= 1 for block in valid)
     # With the mean dv a row or more off, L, R and C compare the scan with the wrong reference rows, which matters
-    # only where y moves the SAD as much as x does
+    # only where y moves the SAD at least half as much as x
     y_weak = 2 * (max(above, below) - centre) < max(left, right) - centre
     fine_x = whole and near_h and (abs(sum_dv) < count or y_weak) and max(left, right) > centre
     if fine_x:
         fit.dx = saturate(div(8 * (right - left), max(left, right) - centre), -16, 16)
-    # Where y moves the SAD less than x does, slanted edges under an x residual mislead it, so dY waits for dX
+    # Where y moves the SAD less than half as much as x, slanted edges under an x residual mislead the fine dY, so
+    # dY comes from the step fit until dX reads within a quarter pixel
     if fine_x and (abs(fit.dx) <= 1 or not y_weak) and whole and near_v and max(above, below) > centre:
         if min(above, below) > centre and 6 * centre <= min(above, below) - centre:
             fit.dy = 0

@@ -342,7 +342,7 @@ module tracker_fit #(
   assign low_y = (above > below) ? below : above;
 
   // With the mean dv a row or more off, L, R and C compare the scan with the wrong reference rows, which matters
-  // only where y moves the SAD as much as x does
+  // only where y moves the SAD at least half as much as x
   logic               mean_v;
   logic               weak_now;
 
@@ -377,8 +377,8 @@ module tracker_fit #(
   logic               apply_offset;
   logic               apply_scale;
 
-  // Where y moves the SAD less than x does, an X residual moves slanted edges up or down by more than the Y
-  // residual, so the fine Y then waits for the fine X to read within a quarter pixel
+  // Where y moves the SAD less than half as much as x, an X residual moves slanted edges up or down by more than
+  // the Y residual, so dY comes from the step fit until the fine X reads within a quarter pixel
   logic settled_x;
 
   assign settled_x = fine_x & (step_x >= -32'sd1) & (step_x <= 32'sd1);
