@@ -18,7 +18,6 @@ module display_port (
   output logic [11:0] side_drop_end0,
   output logic [11:0] side_drop_end1,
   input  logic [1:0]  side_release,
-  input  logic        store_claim,
   input  logic        store_claim_next,
   output logic        edge_overrun
 );
@@ -58,6 +57,19 @@ module display_port (
   logic        bands_left;
   logic        can_take;
   logic        take_word;
+  logic        store_held;           // admission may read the store in this cycle
+
+  // STORE HOLD
+  // Taken from a register here rather than from admission's state, so that the store's write enables and the
+  // load counters hang on no path from admission
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      store_held <= 1'b0;
+    end else begin
+      store_held <= store_claim_next;
+    end
+  end
 
   assign pin_taken = pin_valid & pin_ready;
   assign word_valid = skid_valid | pin_taken;
@@ -67,7 +79,7 @@ module display_port (
   assign band_count = (config_band_count == 7'd0) ? 7'd64 : config_band_count;
   assign load_side = load_band[0];
   assign bands_left = (load_band < band_count);
-  assign can_take = label_active & bands_left & ~side_loaded[load_side] & ~store_claim;
+  assign can_take = label_active & bands_left & ~side_loaded[load_side] & ~store_held;
   assign take_word = word_valid & can_take;
 
   // STORE WRITE

@@ -18,7 +18,6 @@ module edge_stepper (
   output logic [8:0]  store_read_address,
   input  logic [63:0] store_read_first,
   input  logic [63:0] store_read_second,
-  output logic        store_claim,
   output logic        store_claim_next,
   input  logic [1:0]  side_loaded,
   input  logic [9:0]  side_count0,
@@ -395,7 +394,6 @@ module edge_stepper (
                     & ({1'b0, admission_load} + {1'b0, admit_delay[0], 1'b0} <= 4'd3);
   assign store_read_side = band_side;
   assign store_read_address = issue_pointer[8:0];
-  assign store_claim = (admit_state == ADMIT_STREAM);
 
   // The display port's ready is registered at the pins, so it needs the hold a cycle ahead. This is taken from
   // the state alone, so that ready hangs on no long path, and it also holds in the cycle that ends a stream.

@@ -80,7 +80,6 @@ module rendering_region (
   logic [8:0]  store_read_address;
   logic [63:0] store_read_first;
   logic [63:0] store_read_second;
-  logic        store_claim;
   logic        store_claim_next;
   logic [1:0]  side_loaded;
   logic [9:0]  side_count0;
@@ -109,7 +108,6 @@ module rendering_region (
     .side_drop_end0    (side_drop_end0),
     .side_drop_end1    (side_drop_end1),
     .side_release      (side_release),
-    .store_claim       (store_claim),
     .store_claim_next  (store_claim_next),
     .edge_overrun      (edge_overrun)
   );
@@ -169,7 +167,6 @@ module rendering_region (
     .store_read_address      (store_read_address),
     .store_read_first        (store_read_first),
     .store_read_second       (store_read_second),
-    .store_claim             (store_claim),
     .store_claim_next        (store_claim_next),
     .side_loaded             (side_loaded),
     .side_count0             (side_count0),
