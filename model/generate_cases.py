@@ -636,9 +636,45 @@ def check_skip(case, period, lines, running_on, total):
 # Bands 0 and 1 are textured and the print sits 8 lines high, so the fit of band 0 steps Y by -2
 # at band 2 and period 127 steps the table from line 127 to line 130. Band 2 opens with a load of
 # total records at lines 128 and 129, and 48 bars from line 100 to 150 are carried across the step.
+def step_skip(name, running_on, total=512):
+    rng = np.random.default_rng(40)
+    edges = textured_edges(rng, 2) + crossing_bars(100, 150, 48) + skip_load(128, running_on, total)
+    case = Case(name, Config(band_count=3), edges, placement=(0, -8, 32768))
+    return check_skip(case, 127, [127, 130], running_on, total)
+
+
+def step_skip_3():
+    return step_skip("step_skip_3", 3)
+
+
+def step_skip_72():
+    return step_skip("step_skip_72", 72)
+
+
+def step_skip_120():
+    return step_skip("step_skip_120", 120)
+
+
+def step_skip_480():
+    return step_skip("step_skip_480", 110, 480)
+
+
+# The print sits 1 line low in band 0 and 1 line high from band 1 on, so Y is 1 in band 2 and
+# steps by -2 at band 3. Period 191 then steps the table from line 190 to line 193 and skips
+# lines 191 and 192, the last of band 2 and the first of band 3, which both hold one-line records.
+def step_skip_boundary():
+    rng = np.random.default_rng(44)
+    edges = textured_edges(rng, 2) + crossing_bars(170, 210, 56)
+    edges += skip_load(191, 0, 64, one_line_starts=1) + skip_load(192, 110, 416, one_line_starts=1)
+    case = Case("step_skip_boundary", Config(band_count=4), edges, placement=(0, 1, 32768),
+                later_placement={1: (0, -1, 32768)})
+    return check_skip(case, 191, [190, 193], 110, 480)
+
+
 BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray,
             turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset,
-            constant_offset_low, constant_scale, turnover_step, table_drop, constant_offset_left,
+            constant_offset_low, constant_scale, turnover_step, table_drop, step_skip_3, step_skip_72,
+            step_skip_120, step_skip_480, step_skip_boundary, constant_offset_left,
             constant_offset_right_high, constant_offset_four_high, constant_offset_left_low]
 
 

@@ -1749,7 +1749,8 @@ module image_verifier_tb;
     names.delete();
     case (test_name)
       "workload": begin
-        names = '{"workload", "turnover", "turnover_step"};
+        names = '{"workload", "turnover", "turnover_step", "step_skip_3", "step_skip_72", "step_skip_120",
+                  "step_skip_480", "step_skip_boundary"};
         workload_run = 1;
         full_rate_run = 1;
       end
