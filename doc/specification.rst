@@ -606,7 +606,7 @@ Floorplan
      - blur line buffers in a column with pin channels, blur datapath, comparator, tile counters
    * - rendering
      - north band, west of the keep-out
-     - edge store, active edge table and accumulation macros in two columns of four, pins south, logic below each; display port on the west edge near the north
+     - a column of the edge store and active edge table macros, each pair facing one channel (the upper R0, pins south, the lower MX, pins north) and the pairs back to back, so that admission reads both store macros and the walks both table macros within one channel; east of it the accumulation macros in a column of four, pins south, logic below each; display port on the west edge near the north
    * - records
      - east, under the keep-out
      - defect FIFO and the defect port on the east edge below the keep-out

@@ -51,33 +51,58 @@ proc keep_clear {x1 y1 x2 y2} {
 }
 
 # RENDERING
-# Two columns of four in the north band west of the keep-out, pins south, each with its logic below.
-# Each macro's wires run along its pin channel to the column's sides and then south, so both columns get
-# gaps at their sides that are wide enough for about 150 wires per macro above the lowest.
+# Two columns in the north band west of the keep-out. The bank column stacks four macros, pins south, each
+# with its logic below. In the store column the two store macros face one channel (the upper one R0, pins
+# south, the lower one MX, pins north) and the two table macros another, with their backs together between
+# the pairs: admission reads both store macros in one channel, and the walks read both tables in the other.
+# Stacked with a channel under each macro, the walks' logic spread along four channels 100 um deep and into
+# the north-west corner, and its buses ran 600 to 1,000 um along the channels. Each macro's wires run along
+# its pin channel to the column's sides and then south, so both columns get gaps at their sides that are wide
+# enough for about 150 wires per macro above the lowest.
 
-set stores [concat [macros_like u_rendering.u_edge_store.*] [macros_like u_rendering.u_edge_stepper.*]]
+set stores [macros_like u_rendering.u_edge_store.*]
+set tables [macros_like u_rendering.u_edge_stepper.*]
 set banks [macros_like u_rendering.u_accumulation_buffer.*]
 lassign [macro_size [lindex $banks 0]] width height
 set render_channel 100.0
 set side_gap 110.0
 set middle_gap 130.0
+set store_channel 180.0
+# The store column ends this far above the tracker's north row under it, back to back
+set column_clearance 30.0
 set banks_west [expr {$die_width - $keepout_side - $side_gap - $width}]
 set stores_west [expr {$banks_west - $middle_gap - $width}]
 set band_top [expr {$die_height - $edge_margin}]
-set band_bottom $band_top
-foreach column [list $stores $banks] x [list $stores_west $banks_west] {
-  set top $band_top
-  foreach inst $column {
-    lassign [macro_size $inst] width height
-    put_macro $inst $x [expr {$top - $height}] R0
-    set top [expr {$top - $height - $render_channel}]
-  }
-  set band_bottom [expr {min($band_bottom, $top + $render_channel)}]
+
+set top $band_top
+foreach inst $banks {
+  lassign [macro_size $inst] width height
+  put_macro $inst $banks_west [expr {$top - $height}] R0
+  set top [expr {$top - $height - $render_channel}]
 }
+set banks_bottom [expr {$top + $render_channel}]
+
+lassign [macro_size [lindex $stores 0]] store_width store_height
+lassign [macro_size [lindex $tables 0]] table_width table_height
+set column_bottom [expr {$edge_margin + $tracker_height + $column_clearance}]
+set table_channel [expr {$band_top - $column_bottom - 2 * $store_height - 2 * $table_height - $store_channel - $gap}]
+if {$table_channel < $store_channel} {
+  error [format "the table channel of the store column is %.2f um, under the store channel's %.2f um" $table_channel $store_channel]
+}
+set y [expr {$band_top - $store_height}]
+put_macro [lindex $stores 0] $stores_west $y R0
+set y [expr {$y - $store_channel - $store_height}]
+put_macro [lindex $stores 1] $stores_west $y MX
+set y [expr {$y - $gap - $table_height}]
+put_macro [lindex $tables 0] $stores_west $y R0
+set y [expr {$y - $table_channel - $table_height}]
+put_macro [lindex $tables 1] $stores_west $y MX
+set band_bottom [expr {min($y, $banks_bottom)}]
+puts [format "Store column: store channel %.2f um, table channel %.2f um, bottom at %.2f um" $store_channel $table_channel $y]
+
 keep_clear [expr {$stores_west + $width}] $band_bottom $banks_west $band_top
 keep_clear [expr {$banks_west + $width}] $band_bottom [expr {$die_width - $keepout_side}] $band_top
 set stores_east [expr {$stores_west + $width}]
-set banks_bottom [expr {$top + $render_channel}]
 
 # DEFECT FIFO
 # East edge just under the keep-out, pins south towards its output buffer and the east pins.
