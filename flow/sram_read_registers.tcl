@@ -7,10 +7,14 @@
 # (u_control.read_data) that lies behind its macro, that is within the macro's width and more than
 # read_register_behind past the line of its pins, so that its read data would have to cross the macro, is
 # moved with the cells between pin and D (the enable's mux) to just outside the pin edge at the pin's x.
-# Registers elsewhere keep the placer's choice. Legalization and the repairs that follow buffer the
-# registers' fan-out from there.
+# So is each read register that lies more than read_register_aside beyond the macro's west or east side:
+# with the store macros facing one channel, the placer pulled their read registers 170 to 435 um west of
+# the macros towards admission, and a store read then missed sign-off setup by 0.104 ns through 297 fF of
+# wire (trial of the paired store column, store side 1 bit 36). Registers elsewhere keep the placer's
+# choice. Legalization and the repairs that follow buffer the registers' fan-out from there.
 
 set read_register_behind 5.0
+set read_register_aside 20.0
 set read_register_gap 14.0
 
 proc read_register_paths {net prefix depth} {
@@ -43,6 +47,7 @@ set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set moved 0
+set moved_aside 0
 set kept 0
 set worst 0.0
 foreach macro [$block getInsts] {
@@ -61,8 +66,11 @@ foreach macro [$block getInsts] {
       lassign $path register cells
       lassign [$register getLocation] x y
       set past [expr {($pin_y < $mid_y ? $y - $pin_y : $pin_y - $y) / double($dbu)}]
+      set aside [expr {max([$box xMin] - $x, $x - [$box xMax]) / double($dbu)}]
       set worst [expr {max($worst, $past)}]
-      if {$past <= $read_register_behind || $x < [$box xMin] || $x > [$box xMax]} { incr kept; continue }
+      set behind [expr {$past > $read_register_behind && $aside <= 0}]
+      if {!$behind && $aside <= $read_register_aside} { incr kept; continue }
+      if {$behind} { incr moved } else { incr moved_aside }
       if {$pin_y < $mid_y} {
         set target_y [expr {[$box yMin] - round($read_register_gap * $dbu)}]
       } else {
@@ -74,9 +82,8 @@ foreach macro [$block getInsts] {
         if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} { continue }
         $inst setLocation $target_x $target_y
       }
-      incr moved
     }
   }
 }
-puts [format "SRAM read registers: %d moved from behind their macro to its pins, %d kept; farthest past its pin line was %.1f um" \
-  $moved $kept $worst]
+puts [format "SRAM read registers: %d moved from behind their macro and %d from beside it to its pins, %d kept; farthest past its pin line was %.1f um" \
+  $moved $moved_aside $kept $worst]
