@@ -239,6 +239,16 @@ direct = model.render_artwork(generate_cases.artwork_edges(case), 3, 0, 32768)
 check("slopes: the early strays render only from line 70, held behind band 0's late stray",
       all((result.coverage[line + 2] == direct[line]).all() == (line >= 70) for line in (40, 62, 64, 69, 70, 80)))
 
+case, result = results["far_stray"]
+words = model.display_words(generate_cases.case_bands(case))
+starts = [model.decode_record(word).y_start for word in words]
+check("far_stray: line 40 starts one record, and the stray shape follows it",
+      starts.count(40) == 1 and starts[starts.index(40) + 1:starts.index(40) + 3] == [2088, 2088])
+image = model.print_image(generate_cases.artwork_edges(case), 1, case.placements())
+cleared = [word & ~(1 << 62) for word in words]
+check("far_stray: read as line 40, the stray shape changes the records",
+      model.run_label(case.config, cleared, image, lanes).records != result.records)
+
 case, result = results["dense_bank"]
 check("dense_bank: every line of the label takes 256 slots",
       all(result.slot_counts.get(period) == 256 for period in range(0, 128)))

@@ -377,6 +377,19 @@ def late_stray():
     return Case("late_stray", config, edges, blobs=scattered_blobs(rng, 3, 4), strays=strays)
 
 
+# Band 0 ends with a shape that starts at line 2088, past the label, so it is never admitted. Only bit 11
+# of its y_start keeps it out, because without it the shape would start at line 40. The second shape's
+# right edge is the only record of line 40, so admission reads the stray's left edge as the second record
+# of a read at line 40 and as the first at line 41.
+def far_stray():
+    edges = []
+    edges += shape(8, 56, 300.5, 420.5)
+    edges += [edge(1, 20, 60, 1200.5), edge(0, 40, 60, 1320.5)]
+    strays = [(0, edge(1, 2088, 2100, 1600.5)), (0, edge(0, 2088, 2100, 1700.5))]
+    config = Config(band_count=1)
+    return Case("far_stray", config, edges, strays=strays)
+
+
 # Every load steps a table of E entries while the carry walk reads D records: 256 and 128 at
 # line 16, 256 and 64 at line 28, 256 and 1 at line 40, 248 and 8 at line 52. Every table
 # holds one-deposit edges, so no line overruns.
@@ -672,7 +685,7 @@ def step_skip_boundary():
 
 
 BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray,
-            turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset,
+            far_stray, turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset,
             constant_offset_low, constant_scale, turnover_step, table_drop, step_skip_3, step_skip_72,
             step_skip_120, step_skip_480, step_skip_boundary, constant_offset_left,
             constant_offset_right_high, constant_offset_four_high, constant_offset_left_low]
