@@ -1763,7 +1763,7 @@ module image_verifier_tb;
         names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow", "table_drop"};
         full_rate_run = 1;
       end
-      "slopes":     names = '{"slopes", "late_stray"};
+      "slopes":     names = '{"slopes", "late_stray", "far_stray"};
       "dense_bank": names = '{"dense_bank", "carry_tail"};
       default: ;
     endcase
