@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The image verifier is one flat hard block for the inspection chip, 3,108 x 2,220 um in the layout of release 1.5.
+The image verifier is one flat hard block for the inspection chip, 3,108 x 2,220 um in the layout of release 1.6.
 The chip provides two clocks and two resets, three streaming ports on the core clock, the register ring on its own clock, the scan and test pins, and VDD and VSS through ten TopMetal2 taps.
 The floorplan, the clock plan and the supply grid are given in the specification (Physical plan), and the ports, streams and registers in the interface specification.
 
@@ -379,7 +379,7 @@ Scan test
 
 The block has 16 scan chains, stitched by location after a first placement.
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``ring_clk`` registers.
-In the layout of release 1.5 chains 0 to 14 have 1,287 flops each and chain 15 has 548.
+In the layout of release 1.6 chains 0 to 14 have 1,301 or 1,302 flops each (chains 7 and 14 have 1,302) and chain 15 has 548.
 The lengths follow each layout, and ``scripts/scan_chains.py`` prints every chain's length and polarity from the final netlist.
 
 Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz.
@@ -414,7 +414,7 @@ A core reset clears the result.
 Power
 -----
 
-Every figure below comes from the sign-off run and the own checks on the layout of release 1.5 (see the README).
+Every figure below comes from the sign-off run and the own checks on the layout of release 1.6 (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -423,24 +423,24 @@ Every figure below comes from the sign-off run and the own checks on the layout 
      - value
      - limit
    * - peak power, ``func``, in a window of 1,000 cycles inside a block-row search
-     - 278.8 mW
+     - 278.6 mW
      -
    * - typical power
      - not measured
      -
    * - static IR drop at peak power, VDD
-     - 0.34% (4.12 mV)
+     - 0.38% (4.54 mV)
      - 1.6% (2% at 1.25 times peak)
    * - static IR drop at peak power, VSS
-     - 0.35% (4.18 mV)
+     - 0.36% (4.30 mV)
      - 1.6% (2% at 1.25 times peak)
    * - supply current density at 1.25 times the IR currents
-     - passes: Metal1 0.658 (VDD) and 0.641 (VSS) of the limit, Metal4 0.194, Metal5 0.198, every via 0.196 at most, the top metals 0.072 at most
+     - passes: Metal1 0.723 (VDD) and 0.878 (VSS) of the limit, Metal4 0.205, Metal5 0.214, every via 0.153 at most, the top metals 0.073 at most
      - 0.35 of the LEF's DC limit
 
 The current density check is the project's own check.
 Every TopMetal1 strap is fed from a tap at the south edge, and those west of the keep-out at the north edge as well; straps that no tap reached drew their current sideways through the rails and kept earlier layouts over the limit (run record supply-taps).
-The worst items are now Metal1 pieces, on VDD 0.44 um wide at x = 1,194 um, y = 673 um, and on VSS 0.23 um wide at x = 1,058 um, y = 631 um.
+The worst items are now Metal1 pieces, on VDD 0.26 um wide at x = 1,256 um, y = 581 um, and on VSS 0.23 um wide at x = 1,229 um, y = 601 um.
 
 At 1.2 V the peak power is a current of about 232 mA in each rail.
 The block's drop was analysed with each tap as an ideal source, so the chip's own drop up to the taps adds to it, and the chip's budget must leave room for the block's 2%.

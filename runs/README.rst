@@ -429,3 +429,23 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      -
      -
      - `fit-layout <fit-layout.rst>`_
+   * - paired store column trials (repair prices, a region for the deposit walk, the paired column on both RTLs, read registers, ECO settings)
+     - 2026-12-26
+     - GDS
+     - -0.104 to +0.027 (sign-off); -0.999 to -0.307 (routed)
+     -
+     - +0.082 (sign-off)
+     - up to 1,484%, or global routing failed (region); 1.5% to 2.6% of the die over 100% (paired column)
+     - 0
+     - 63.1% to 63.8%
+     - `release-1.6 <release-1.6.rst>`_
+   * - release-1.6 (paired store column, clean ``make signoff`` of ``f84cada``)
+     - 2026-12-26
+     - GDS
+     - +0.027 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 12,098 gcell edges over by 30,014 tracks, all with free tracks
+     - 0
+     - 63.3%
+     - `release-1.6 <release-1.6.rst>`_
