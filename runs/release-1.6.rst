@@ -8,7 +8,7 @@ Release 1.6 carries the two mends that release 1.5 left open into one new layout
 
 The second did not route in the floorplan of release 1.5 (run record ``fit-layout``).
 The store column now pairs its macros: the two store macros face one channel and the two table macros another, with their backs together between the pairs.
-Its sign-off run passed every check that had ended when this record was written, all but the DRC; two own checks miss (below).
+Its sign-off run reads ``SIGNOFF PASS``; two own checks miss (below).
 
 .. image:: release-1.6.png
    :width: 600
@@ -102,7 +102,7 @@ Sign-off
 --------
 
 ``make signoff`` started at 17:12; synthesis ended at 17:13, routing at 17:17, the ECO at 17:27, the advance stage at 17:30 and the GDS at 17:30, and ``signoff run --record -j 8`` then started.
-These are the checks that had ended at 20:20; the DRC, whose extra rules run on one core, was still running:
+It ended at 20:41, 3.5 hours after the clean checkout. Every check passed; these are the last to end:
 
 .. code-block:: text
 
@@ -117,8 +117,14 @@ These are the checks that had ended at 20:20; the DRC, whose extra rules run on 
    PASS  ir           2 of 2 items passed, 4354 s
    PASS  rtl          7 of 7 items passed, 4796 s
    PASS  mutants      2 of 2 items passed, 4944 s
+   PASS  drc          3 of 3 items passed, 11435 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS image_verifier: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 with lock, design, size, placement, structure, equiv, grid, antenna, crossings, coverage, parasitics, corners, exceptions, constrained, clocks and sdc passed as well.
+The DRC's extra rules ran on one core for most of the run; its notes say that the kit's four SRAM cells are black boxes, not checked inside, and that density was not checked.
+Coverage reads 98.99% of lines and 97.44% of branches, and the size check counts 119,139 synthesized cells (114,159 logic cells, buffers and ties aside).
+Frozen, rebuilt, levels, faults and the record had nothing to judge; the record's figures were written to ``runs/signoff.csv``, not compared.
 The worst slack in sign-off's timing sessions is setup +0.027 ns at slow in func and mbist, +4.428 ns in shift, and hold +0.082 ns at fast in every mode.
 The IR analysis's logs read a worst drop of 4.54 mV (0.38%) on VDD and 4.30 mV (0.36%) on VSS; the power run's instance table sums to 278.6 mW.
 The mutation check caught 26 of 30 and 16 of 20 in control; its new survivor, bit 62 of the first record read from the edge store stuck at 0, is caught by the ``far_stray`` case added after this run (tb/README.rst), and CI's run of the mutation check on ``fe28bba`` caught 27 of 30.
@@ -161,3 +167,4 @@ Views
 -----
 
 ``make views-only`` on the same build (19:45 to 19:55) read ``VIEWS PASS``: every view read back by the tool that consumes it.
+``make power-reports`` then added the supply figures of this sign-off run to ``build/views/power/`` (IR drop VDD 0.378% at ``fanout44121``, VSS 0.358%; current density and clock trunk rule: pass).

@@ -6,16 +6,16 @@ image_verifier,bench_power_window_start_ns,553685
 image_verifier,bench_search_cycles_band_0,14336
 image_verifier,bench_search_cycles_band_1,14336
 image_verifier,bench_search_cycles_band_2,14336
-image_verifier,cell_area_um2,2.39972e+06
+image_verifier,cell_area_um2,2.45553e+06
 image_verifier,core_area_um2,6.78145e+06
 image_verifier,die_area_um2,6.89976e+06
-image_verifier,excepted_endpoints,6124
+image_verifier,excepted_endpoints,6136
 image_verifier,exceptions,11
-image_verifier,hold_slack_ns,0.073014
+image_verifier,hold_slack_ns,0.082391
 image_verifier,max_delays_ns,7.8125
 image_verifier,period_ns,7.8125
-image_verifier,power_mw,278.784
-image_verifier,setup_slack_ns,0.073184
-image_verifier,synth_cells,116044
-image_verifier,timed_endpoints,132887
-image_verifier,wire_length_um,9.28884e+06
+image_verifier,power_mw,278.648
+image_verifier,setup_slack_ns,0.027351
+image_verifier,synth_cells,119139
+image_verifier,timed_endpoints,134177
+image_verifier,wire_length_um,9.39925e+06
