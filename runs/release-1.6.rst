@@ -132,6 +132,7 @@ Its bench check noted that the runs took 49 s in all, over the 40 s that keeps g
 The RTL against netlist check passed with the note that 1,023 of 65,463 compare points rest on 20,000 random cycles rather than a proof.
 ``make check-routed`` on the routed database of the trial with the same inputs read setup -0.307 ns at the slow corner and hold +0.093 ns at the fast corner on the flow's extraction, with no router violation, which is the figure of the pending row ``routed-slack``; CI's run on ``fe28bba`` read the same.
 No ECO script or metal patch was used by release 1.5 or by this layout, so none is kept.
+``make signoff`` then ran the own checks again on the same build, which ended with ``OWN CHECKS FAIL: check-utilization check-clock-tree`` and the same figures as below, so the make exited with an error.
 
 Own checks
 ----------
