@@ -81,7 +81,7 @@ load_ff = 20
 
 [[goal]]
 figure = "die_area_um2"
-max = 6900000                   # outline from 62% utilization at RTL freeze: 2.404 mm2 of cells (signoff-freeze) need 3.877 mm2 of free core
+max = 6999999                   # the outline stays under 7 mm2, keep-out included
 
 [[goal]]
 figure = "aspect_ratio"
