@@ -20,6 +20,8 @@ class Case:
     blobs: list = field(default_factory=list)
     later_placement: dict = field(default_factory=dict)
     strays: list = field(default_factory=list)    # (band, edge) listed in a band that its lines miss
+    noise: int = 0                                 # camera noise amplitude in levels
+    noise_seed: int = 0
 
     def placements(self):
         current = self.placement
@@ -81,6 +83,24 @@ def add_blobs(image, blobs):
         disc = (rows - line) ** 2 + (columns - pixel) ** 2 <= radius * radius
         result = np.where(disc, np.where(result > 127, result - 150, result + 150), result)
     return np.clip(result, 0, 255).astype(np.uint8)
+
+
+# Upright rectangles 3 to 31 pixels wide and 4 to 43 lines high, in rows every 6 to 25 lines. Along
+# a row the places are 4 to 63 pixels apart and about a third of them are filled.
+def rectangle_rows(rng, band_count):
+    lines = band_count * BAND_LINES
+    edges = []
+    top = int(rng.integers(0, 6))
+    while top < lines - 4:
+        x = float(rng.uniform(0.0, 32.0))
+        while x < LINE_PIXELS - 3:
+            width = float(rng.uniform(3.0, 31.0))
+            if rng.random() < 1.0 / 3.0 and x + width <= LINE_PIXELS:
+                bottom = min(top + int(rng.integers(4, 44)), lines)
+                edges += shape(top, bottom, x, x + width)
+            x += width + float(rng.uniform(4.0, 63.0))
+        top += int(rng.integers(6, 26))
+    return edges
 
 
 def random_texture(rng, y_start, y_end, count, left, right, height, width):
@@ -161,6 +181,7 @@ def straddle_thresholds(blocks, side):
 def tune_thresholds(case, lanes, bands, side):
     words = model.display_words(case_bands(case))
     image = add_blobs(model.print_image(artwork_edges(case), case.config.bands, case.placements()), case.blobs)
+    image = model.camera_noise(image, case.noise, case.noise_seed)
     result = model.run_label(case.config, words, image, lanes)
     blocks = [block for trace in result.bands[:bands] for block in trace.blocks]
     case.config.texture_threshold, case.config.sad_margin = straddle_thresholds(blocks, side)
@@ -701,7 +722,7 @@ def write_case(case, lanes, folder):
     band_count = case.config.bands
     words = model.display_words(case_bands(case))
     image = model.print_image(artwork_edges(case), band_count, case.placements())
-    image = add_blobs(image, case.blobs)
+    image = model.camera_noise(add_blobs(image, case.blobs), case.noise, case.noise_seed)
     camera = model.camera_words(image)
     result = model.run_label(case.config, words, image, lanes)
 

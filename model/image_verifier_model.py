@@ -306,6 +306,15 @@ def print_image(edges, band_count, placements):
     return image
 
 
+# Uniform camera noise of -amplitude to +amplitude levels on every pixel, from a seeded generator
+def camera_noise(image, amplitude, seed):
+    if amplitude == 0:
+        return image
+    rng = np.random.default_rng(seed)
+    noise = rng.integers(-amplitude, amplitude + 1, image.shape)
+    return np.clip(image.astype(np.int64) + noise, 0, 255).astype(np.uint8)
+
+
 def camera_words(image):
     pixels = np.ascontiguousarray(image, np.uint8).reshape(-1, 4).astype(np.uint32)
     return (pixels[:, 0] | pixels[:, 1] << 8 | pixels[:, 2] << 16 | pixels[:, 3] << 24).tolist()
