@@ -9,6 +9,11 @@ set balance_guard 0.03
 set balance_min_registers 64
 set balance_most_buffers 2
 
+# The latest branch on the routed database can be one that the re-route after these edits mends (release
+# 1.6: the deposit walk's leaves read 3.273 ns before and 2.762 ns after), so the goal stays below the
+# insertion target of 3.0 ns with room for the later clock edits.
+set balance_ceiling 2.85
+
 # Registers of clk by tree net, and the tree nets below each net
 set register_late [dict create]
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -61,7 +66,7 @@ set tree_count [dict create]
 set tree_below [dict create]
 set root [[$block findBTerm clk] getNet]
 lassign [tree_summary $root] tree_max register_count
-set goal [expr {$tree_max - $balance_guard}]
+set goal [expr {min($tree_max - $balance_guard, $balance_ceiling)}]
 puts [format "Register tree of clk: %d registers, latest %.3f ns, goal %.3f ns" $register_count $tree_max $goal]
 
 # Delay of one added buffer, read at the net's driver: the driver's own delay at its present load

@@ -28,10 +28,10 @@ export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_sdfbbp_1
 # FLOORPLAN
 # The outline sets every other position: macros, keep-out, pins and taps scale with it.
 
-# 62% utilization of the final cell area, at 1.4:1 (run records outline-62 and outline-lean); release 1.5's
-# cells need the 6.9 mm2 that the requirements allow (run record release-1.5)
-export DIE_WIDTH = 3108
-export DIE_HEIGHT = 2220
+# 1.4:1 at just under the 7 mm2 that the requirements allow, which the final cells of release 1.6 need for
+# the 62% target (run record release-1.6)
+export DIE_WIDTH = 3130
+export DIE_HEIGHT = 2236
 export CORE_INSET = 10.08
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = $(CORE_INSET) $(CORE_INSET) \
