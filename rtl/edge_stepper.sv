@@ -19,6 +19,10 @@ module edge_stepper (
   input  logic [63:0] store_read_first,
   input  logic [63:0] store_read_second,
   output logic        store_claim_next,
+  output logic        store_move,
+  output logic        store_move_side,
+  output logic [8:0]  store_move_address,
+  output logic [63:0] store_move_data,
   input  logic [1:0]  side_loaded,
   input  logic [9:0]  side_count0,
   input  logic [9:0]  side_count1,
@@ -336,6 +340,48 @@ module edge_stepper (
     end
   end
 
+  // WALK AHEAD OF A NEGATIVE Y STEP
+
+  // Where a step of -1 or -2 skips lines, period n0 - 1 would read the records of every skipped line. The step is
+  // final from period n0 - 3, so the spare store time of periods n0 - 3 and n0 - 2 walks those records first:
+  // records that have ended by a(n0) are taken out, the others are moved up over them in store order, and a gap
+  // marker behind the last one holds the position where the walk stopped. The head of the next band can be walked
+  // from period n0 - 3, since admission enters it only in period n0 - 1; the rest of the current band only after
+  // admission of period n0 - 2.
+  typedef enum logic [1:0] {
+    WALK_IDLE,
+    WALK_ARM,
+    WALK_RUN,
+    WALK_CLOSE
+  } walk_state_t;
+
+  walk_state_t walk_state;
+  logic [1:0]  walk_phase;           // 1 in period n0 - 3, 2 in period n0 - 2
+  logic        walk_deep;            // the step is -2
+  logic        walk_busy;
+  logic        walk_next;            // the segment is the head of the next band
+  logic        walk_side;
+  logic [9:0]  walk_position;        // next record to examine
+  logic [9:0]  walk_write;           // next place of a kept record
+  logic [9:0]  walk_records;
+  logic        next_started;
+  logic        next_done;
+  logic        current_done;
+  logic [2:0]  walk_offset;
+  logic [13:0] walk_line;            // a(n0)
+  logic [13:0] last_line;            // a(n0 - 1)
+  logic        walk_begins;
+  logic        walk_free;
+  logic        next_walkable;
+  logic        current_walkable;
+  logic        walk_read;
+  logic        walk_pop;
+  logic        walk_drained;
+  logic        marker_write;
+  logic        first_in_place;
+  logic        second_in_place;
+  logic [1:0]  kept_in_place;
+
   // ADMISSION CONTROL
 
   typedef enum logic [1:0] {
@@ -354,6 +400,15 @@ module edge_stepper (
   logic [1:0]  admit_delay;
   logic [1:0]  pair_delay;           // the read in flight also returns its second record
   logic        admit_stop;
+  logic        admit_jump;           // admission stopped at a gap marker and goes on past the gap
+  logic        admit_read;
+  logic [9:0]  read_end;             // records of the side being read
+  logic [13:0] compare_line;         // a(n + 1), or a(n0) while the walk ahead runs
+  logic        first_marker;
+  logic        second_marker;
+  logic        jump_seen;
+  logic [9:0]  jump_target;
+  logic        check_go;
   logic        band_side;
   logic [9:0]  band_records;
   logic [11:0] band_drop_end;
@@ -390,31 +445,43 @@ module edge_stepper (
   // Every store read returns two records. Records to be written wait in the queue, the admission stage and one
   // held place, five in all, and a read is issued only while the two reads in flight cannot overfill them, so
   // skipped records pass at two a cycle while written ones keep the rate of the table port.
-  assign store_read = (admit_state == ADMIT_STREAM) & ~admit_stop & (issue_pointer < band_records)
+  assign admit_read = (admit_state == ADMIT_STREAM) & ~admit_stop & (issue_pointer < band_records)
                     & ({1'b0, admission_load} + {1'b0, admit_delay[0], 1'b0} <= 4'd3);
-  assign store_read_side = band_side;
+  assign store_read = admit_read | walk_read;
+  assign store_read_side = walk_busy ? walk_side : band_side;
   assign store_read_address = issue_pointer[8:0];
+  assign read_end = walk_busy ? walk_records : band_records;
+  assign check_go = (admit_state == ADMIT_CHECK) & ~period_start & ~walk_busy;
 
   // The display port's ready is registered at the pins, so it needs the hold a cycle ahead. This is taken from
   // the state alone, so that ready hangs on no long path, and it also holds in the cycle that ends a stream.
   assign store_claim_next = (admit_state == ADMIT_STREAM)
-                          | ((admit_state == ADMIT_CHECK) & band_entered & ~band_finished);
+                          | ((admit_state == ADMIT_CHECK) & band_entered & ~band_finished) | walk_busy;
 
+  assign compare_line = walk_busy ? walk_line : target_line;
   assign record_arrival = admit_delay[1] & ~admit_stop;
-  assign first_in_line = ($signed({2'b0, store_read_first[62:51]}) <= $signed(target_line));
-  assign first_open = ($signed({2'b0, store_read_first[50:39]}) > $signed(target_line));
-  assign second_in_line = ($signed({2'b0, store_read_second[62:51]}) <= $signed(target_line));
-  assign second_open = ($signed({2'b0, store_read_second[50:39]}) > $signed(target_line));
+  assign first_in_line = ($signed({2'b0, store_read_first[62:51]}) <= $signed(compare_line));
+  assign first_open = ($signed({2'b0, store_read_first[50:39]}) > $signed(compare_line));
+  assign second_in_line = ($signed({2'b0, store_read_second[62:51]}) <= $signed(compare_line));
+  assign second_open = ($signed({2'b0, store_read_second[50:39]}) > $signed(compare_line));
   assign first_accept = record_arrival & first_in_line;
   assign second_accept = first_accept & pair_delay[1] & second_in_line;
-  assign first_take = first_accept & first_open & ~fill_full;
-  assign second_take = second_accept & second_open & ~fill_full;
+
+  // The walk ahead keeps a record that is still in its place, and queues the others to be moved
+  assign first_take = first_accept & first_open & (walk_busy ? ~first_in_place : ~fill_full);
+  assign second_take = second_accept & second_open & (walk_busy ? ~second_in_place : ~fill_full);
 
   // Once the side being filled holds 256 entries every record to be written is dropped, so the pair's records
   // are dropped at the read and pass two a cycle like skipped ones. Records already waiting are dropped as
   // they reach the head, which only changes the order of drops.
-  assign first_drop = first_accept & first_open & fill_full;
-  assign second_drop = second_accept & second_open & fill_full;
+  assign first_drop = first_accept & first_open & fill_full & ~walk_busy;
+  assign second_drop = second_accept & second_open & fill_full & ~walk_busy;
+
+  // A gap marker ends the records moved ahead of a negative y step; admission goes on from the position it holds
+  assign first_marker = (store_read_first[50:39] == 12'd0);
+  assign second_marker = (store_read_second[50:39] == 12'd0);
+  assign jump_seen = record_arrival & (first_accept ? (pair_delay[1] & ~second_accept & second_marker) : first_marker);
+  assign jump_target = first_accept ? store_read_second[9:0] : store_read_first[9:0];
 
   // Admission moves band by band, waiting for a band that is needed but not loaded yet
   always_comb begin
@@ -426,7 +493,8 @@ module edge_stepper (
     end else begin
       case (admit_state)
         ADMIT_CHECK: begin
-          if (!band_needed) begin
+          if (walk_busy) begin
+          end else if (!band_needed) begin
             admit_state_next = ADMIT_DONE;
           end else if (band_entered && !band_finished && admit_pointer < band_records) begin
             admit_state_next = ADMIT_STREAM;
@@ -435,8 +503,8 @@ module edge_stepper (
           end
         end
         ADMIT_STREAM: begin
-          if (!store_read && admit_delay == 2'b00 && (admit_stop || issue_pointer >= band_records)) begin
-            admit_state_next = admit_stop ? ADMIT_DONE : ADMIT_CHECK;
+          if (!admit_read && admit_delay == 2'b00 && (admit_stop || issue_pointer >= band_records)) begin
+            admit_state_next = (admit_stop && !admit_jump) ? ADMIT_DONE : ADMIT_CHECK;
           end
         end
         default: begin
@@ -454,8 +522,7 @@ module edge_stepper (
   logic        band_enters;
   logic [11:0] invalid_next;
 
-  assign band_enters = (admit_state == ADMIT_CHECK) & ~period_start & band_needed & ~band_entered
-                     & side_loaded[band_side];
+  assign band_enters = check_go & band_needed & ~band_entered & side_loaded[band_side];
 
   always_comb begin
     invalid_next = invalid_until;
@@ -477,6 +544,7 @@ module edge_stepper (
       pair_delay <= 2'b00;
       pair_dropped <= 1'b0;
       admit_stop <= 1'b0;
+      admit_jump <= 1'b0;
       admit_band <= 7'd0;
       band_entered <= 1'b0;
       band_finished <= 1'b0;
@@ -490,6 +558,7 @@ module edge_stepper (
       pair_delay <= 2'b00;
       pair_dropped <= 1'b0;
       admit_stop <= 1'b0;
+      admit_jump <= 1'b0;
       side_release <= 2'b00;
     end else if (label_start) begin
       admit_state <= ADMIT_DONE;
@@ -503,13 +572,26 @@ module edge_stepper (
     end else begin
       admit_state <= admit_state_next;
       admit_delay <= {admit_delay[0], store_read};
-      pair_delay <= {pair_delay[0], store_read & (issue_pointer + 10'd1 < band_records)};
+      pair_delay <= {pair_delay[0], store_read & (issue_pointer + 10'd1 < read_end)};
       side_release <= 2'b00;
       pair_dropped <= first_drop | second_drop;
       invalid_until <= invalid_next;
 
+      // The walk ahead borrows the read pointer and the stop flag while admission is done or waits for it
+      if (walk_state == WALK_ARM) begin
+        issue_pointer <= walk_position;
+        admit_stop <= 1'b0;
+      end else if (walk_busy) begin
+        if (walk_read) begin
+          issue_pointer <= issue_pointer + 10'd2;
+        end
+        if (record_arrival && !(first_accept && (second_accept || !pair_delay[1]))) begin
+          admit_stop <= 1'b1;
+        end
+      end
+
       // Checking starts in the cycle after period_start, once a(n + 1) is in place
-      if (!period_start) begin
+      if (!period_start && !walk_busy) begin
         case (admit_state)
           ADMIT_CHECK: begin
             if (!band_needed) begin
@@ -524,6 +606,7 @@ module edge_stepper (
               end else begin
                 issue_pointer <= admit_pointer;
                 admit_stop <= 1'b0;
+                admit_jump <= 1'b0;
               end
             end else if (band_passed) begin
               admit_band <= admit_band + 7'd1;
@@ -534,10 +617,15 @@ module edge_stepper (
           end
 
           ADMIT_STREAM: begin
-            if (store_read) begin
+            if (admit_read) begin
               issue_pointer <= issue_pointer + 10'd2;
             end
-            admit_pointer <= admit_pointer + {9'd0, first_accept} + {9'd0, second_accept};
+            if (jump_seen) begin
+              admit_pointer <= jump_target;
+              admit_jump <= 1'b1;
+            end else begin
+              admit_pointer <= admit_pointer + {9'd0, first_accept} + {9'd0, second_accept};
+            end
             if (record_arrival && !(first_accept && (second_accept || !pair_delay[1]))) begin
               admit_stop <= 1'b1;
             end
@@ -595,9 +683,12 @@ module edge_stepper (
   assign take_count = {1'b0, first_take} + {1'b0, second_take};
   assign take_first = first_take ? store_read_first : store_read_second;
   assign a1_free = ~a1_valid | a1_leaves;
-  assign a1_load = a1_free & ((queue_count != 2'd0) | (take_count != 2'd0));
+  logic        queue_pop;
+
+  assign a1_load = a1_free & ((queue_count != 2'd0) | (take_count != 2'd0)) & ~walk_busy;
   assign a1_input = (queue_count != 2'd0) ? queue[0] : take_first;
-  assign queue_count_next = 2'(queue_count + take_count - {1'b0, a1_load});
+  assign queue_pop = a1_load | walk_pop;
+  assign queue_count_next = 2'(queue_count + take_count - {1'b0, queue_pop});
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -622,7 +713,7 @@ module edge_stepper (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 3; k++) begin
-      queue[k] <= a1_load ? queue_source[k + 1] : queue_source[k];
+      queue[k] <= queue_pop ? queue_source[k + 1] : queue_source[k];
     end
   end
 
@@ -756,7 +847,7 @@ module edge_stepper (
             side_closing[s] <= 1'b1;
           end
           // Closed once the last read of its walk has returned and its last write is done
-          if (side_closing[s] && !carry_pending[s] && !a1_valid && !held_valid && queue_count == 2'd0
+          if (side_closing[s] && !carry_pending[s] && !a1_valid && !held_valid && (queue_count == 2'd0 || walk_busy)
               && !(write_valid && write_side == s[0])) begin
             side_final[s] <= 1'b1;
           end
@@ -775,6 +866,142 @@ module edge_stepper (
       end
     end
   end
+
+  // WALK AHEAD
+
+  assign walk_begins = ~period_index[13] & (period_index[5:0] == 6'd61) & (period_index[12:6] + 7'd1 != band_count)
+                     & next_y_step[2];
+  always_comb begin
+    case (walk_phase)
+      2'd1:    walk_offset = walk_deep ? 3'd4 : 3'd3;
+      2'd2:    walk_offset = walk_deep ? 3'd3 : 3'd2;
+      default: walk_offset = 3'd0;
+    endcase
+  end
+
+  assign walk_line = target_line + {11'd0, walk_offset};
+  assign last_line = target_line + {13'd0, walk_phase == 2'd1};
+  assign walk_busy = (walk_state != WALK_IDLE);
+  assign walk_records = walk_side ? side_count1 : side_count0;
+
+  assign walk_free = (walk_state == WALK_IDLE) & label_active & ~period_start & (admit_state == ADMIT_DONE)
+                   & (queue_count == 2'd0) & ~a1_valid & ~held_valid;
+  assign next_walkable = (walk_phase != 2'd0) & ~next_done & ~last_line[13] & (last_line[12:6] == admit_band)
+                       & (walk_line[12:6] != admit_band) & (admit_band + 7'd1 < band_count)
+                       & side_loaded[~admit_band[0]];
+  assign current_walkable = (walk_phase == 2'd2) & ~current_done & band_entered & ~band_finished;
+
+  // Reads wait while any record is still to be moved, so at most four can be in flight for the three places
+  assign walk_read = (walk_state == WALK_RUN) & ~period_start & ~admit_stop & (issue_pointer < walk_records)
+                   & (queue_count == 2'd0) & (take_count == 2'd0);
+  assign walk_pop = walk_busy & ((queue_count != 2'd0) | (take_count != 2'd0));
+  assign walk_drained = (admit_delay == 2'b00) & (queue_count == 2'd0);
+  assign marker_write = (walk_state == WALK_CLOSE) & walk_drained & (walk_write != walk_position);
+
+  // Until a record has been taken out, every record to keep is already in its place
+  assign first_in_place = (walk_write == walk_position);
+  assign second_in_place = first_in_place & first_open;
+  assign kept_in_place = {1'b0, first_accept & first_open & first_in_place}
+                       + {1'b0, second_accept & second_open & second_in_place};
+
+  assign store_move = walk_pop | marker_write;
+  assign store_move_side = walk_side;
+  assign store_move_address = walk_write[8:0];
+  assign store_move_data = {a1_input[63], a1_input[62:51] | {12{marker_write}}, a1_input[50:39] & ~{12{marker_write}},
+                            a1_input[38:10], marker_write ? walk_position : a1_input[9:0]};
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      walk_phase <= 2'd0;
+      walk_deep <= 1'b0;
+    end else if (label_start || !label_active) begin
+      walk_phase <= 2'd0;
+    end else if (period_start) begin
+      walk_phase <= walk_begins ? 2'd1 : (walk_phase == 2'd1) ? 2'd2 : 2'd0;
+      if (walk_begins) begin
+        walk_deep <= ~next_y_step[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      walk_state <= WALK_IDLE;
+      walk_next <= 1'b0;
+      walk_side <= 1'b0;
+      walk_position <= 10'd0;
+      walk_write <= 10'd0;
+      next_started <= 1'b0;
+      next_done <= 1'b0;
+      current_done <= 1'b0;
+    end else if (label_start || !label_active) begin
+      walk_state <= WALK_IDLE;
+      next_started <= 1'b0;
+      next_done <= 1'b0;
+      current_done <= 1'b0;
+    end else begin
+      if (walk_phase == 2'd0 && !walk_busy) begin
+        next_started <= 1'b0;
+        next_done <= 1'b0;
+        current_done <= 1'b0;
+      end
+
+      if (walk_busy) begin
+        walk_position <= walk_position + {9'd0, first_accept} + {9'd0, second_accept};
+        walk_write <= walk_write + {8'd0, kept_in_place} + {9'd0, walk_pop};
+      end
+
+      case (walk_state)
+        WALK_IDLE: begin
+          if (walk_free && (next_walkable || current_walkable)) begin
+            walk_state <= WALK_ARM;
+            walk_next <= next_walkable;
+            walk_side <= next_walkable ? ~admit_band[0] : admit_band[0];
+            if (next_walkable) begin
+              next_started <= 1'b1;
+              if (!next_started) begin
+                walk_position <= 10'd0;
+                walk_write <= 10'd0;
+              end
+            end else begin
+              walk_position <= admit_pointer;
+              walk_write <= admit_pointer;
+            end
+          end
+        end
+        WALK_ARM: begin
+          walk_state <= period_start ? WALK_CLOSE : WALK_RUN;
+        end
+        WALK_RUN: begin
+          if (period_start || admit_stop || issue_pointer >= walk_records) begin
+            walk_state <= WALK_CLOSE;
+          end
+        end
+        default: begin
+          if (walk_drained) begin
+            walk_state <= WALK_IDLE;
+            if (admit_stop || walk_position >= walk_records) begin
+              if (walk_next) begin
+                next_done <= 1'b1;
+              end else begin
+                current_done <= 1'b1;
+              end
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // synthesis translate_off
+  // The walk takes out records that end by a(n0), so the step must not change between period n0 - 3 and n0
+  always @(posedge clk) begin
+    if (core_reset_n && label_active && !label_start && walk_phase != 2'd0
+        && next_y_step != (walk_deep ? 3'b110 : 3'b111)) begin
+      $fatal(1, "edge_stepper: y step changed during the walk ahead of it");
+    end
+  end
+  // synthesis translate_on
 
   // DEPOSIT WALK
 
@@ -814,8 +1041,9 @@ module edge_stepper (
   );
 
   // The next period may start while the last carry entries are still being written
-  assign walks_done = carry_reads_done & (admit_state == ADMIT_DONE) & (queue_count == 2'd0) & ~a1_valid & ~held_valid
-                    & deposit_reads_done;
+  // The walk ahead of a y step holds no period, so its queued records may still be moving at period_start
+  assign walks_done = carry_reads_done & (admit_state == ADMIT_DONE) & ((queue_count == 2'd0) | walk_busy) & ~a1_valid
+                    & ~held_valid & deposit_reads_done;
 
   // OVERRUNS
 

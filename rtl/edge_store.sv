@@ -6,6 +6,10 @@ module edge_store (
   input  logic        write_side,
   input  logic [8:0]  write_address,
   input  logic [63:0] write_data,
+  input  logic        move,              // admission rewrites a record it has read
+  input  logic        move_side,
+  input  logic [8:0]  move_address,
+  input  logic [63:0] move_data,
   input  logic        read,
   input  logic        read_side,
   input  logic [8:0]  read_address,      // record p, returned with record p + 1
@@ -26,16 +30,25 @@ module edge_store (
   logic [8:0]  macro_address [2];
   logic [63:0] macro_read_data [2];
   logic [1:0]  read_odd_delay;
+  logic        port_write;
+  logic        port_side;
+  logic [8:0]  port_address;
+  logic [63:0] port_data;
 
   // PORT SELECTION
 
   // Record i of side s sits in macro i mod 2 at word 256s + i / 2. A read takes both macros, and the display
-  // port never writes while admission holds the store.
+  // port never writes while admission holds the store, which it does for its own moves too.
+  assign port_write = (write & ~read) | move;
+  assign port_side = move ? move_side : write_side;
+  assign port_address = move ? move_address : write_address;
+  assign port_data = move ? move_data : write_data;
+
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      macro_write[m] = write & ~read & (write_address[0] == m[0]);
+      macro_write[m] = port_write & (port_address[0] == m[0]);
       macro_access[m] = read | macro_write[m];
-      macro_address[m] = read ? {read_side, read_address[8:1]} : {write_side, write_address[8:1]};
+      macro_address[m] = read ? {read_side, read_address[8:1]} : {port_side, port_address[8:1]};
     end
     if (read) begin
       macro_address[0] = {read_side, read_address[8:1] + {7'd0, read_address[0]}};
@@ -57,7 +70,7 @@ module edge_store (
     .access            (macro_access[0]),
     .write             (macro_write[0]),
     .address           (macro_address[0]),
-    .write_data        (write_data),
+    .write_data        (port_data),
     .read_data         (macro_read_data[0]),
     .bist_select       (bist_select[0]),
     .bist_access       (bist_access[0]),
@@ -75,7 +88,7 @@ module edge_store (
     .access            (macro_access[1]),
     .write             (macro_write[1]),
     .address           (macro_address[1]),
-    .write_data        (write_data),
+    .write_data        (port_data),
     .read_data         (macro_read_data[1]),
     .bist_select       (bist_select[1]),
     .bist_access       (bist_access[1]),

@@ -81,6 +81,10 @@ module rendering_region (
   logic [63:0] store_read_first;
   logic [63:0] store_read_second;
   logic        store_claim_next;
+  logic        store_move;
+  logic        store_move_side;
+  logic [8:0]  store_move_address;
+  logic [63:0] store_move_data;
   logic [1:0]  side_loaded;
   logic [9:0]  side_count0;
   logic [9:0]  side_count1;
@@ -119,6 +123,10 @@ module rendering_region (
     .write_side        (store_write_side),
     .write_address     (store_write_address),
     .write_data        (store_write_data),
+    .move              (store_move),
+    .move_side         (store_move_side),
+    .move_address      (store_move_address),
+    .move_data         (store_move_data),
     .read              (store_read),
     .read_side         (store_read_side),
     .read_address      (store_read_address),
@@ -168,6 +176,10 @@ module rendering_region (
     .store_read_first        (store_read_first),
     .store_read_second       (store_read_second),
     .store_claim_next        (store_claim_next),
+    .store_move              (store_move),
+    .store_move_side         (store_move_side),
+    .store_move_address      (store_move_address),
+    .store_move_data         (store_move_data),
     .side_loaded             (side_loaded),
     .side_count0             (side_count0),
     .side_count1             (side_count1),
