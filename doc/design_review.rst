@@ -154,6 +154,10 @@ The walks were changed so that admission runs beside the carry walk and a deposi
      - medium
      - Not fixed: reads at two a cycle bound that period at *S* / 2 + *W* + min(*W*, *C*) plus about 12 cycles, at most about 720 (716 measured with 128 entries carried, 128 records written and 896 skipped), and ``camera_ready`` falls for up to about 210 cycles. Artwork with at most 256 edges on every line still gives 525 cycles. Reading more records a cycle would need more store macros than the block has. Listed as open.
      - Stimulus outside the bench (these cases); listed as open
+   * - The straddling y step of the row above. With 128 entries carried, band 2 holding 512 one-line records of line 191 and band 3 384 one-line records of line 192 and 128 that run on, Y 1 in band 2 and a step of -2 at period 192, period 191 read 1,024 records and camera line 191 took 591 cycles, with ``camera_ready`` low for 79. Admission of period *n0 - 1* could not read more than two records a cycle, and the store has no spare macro.
+     - high
+     - The step is final from period *n0 - 3*, so the store time left in periods *n0 - 3* and *n0 - 2* walks the records of the skipped lines ahead: the next band's head from period *n0 - 3*, the current band's rest after admission of period *n0 - 2*. Ended records are taken out, the others are moved up in store order behind a gap marker that admission of period *n0 - 1* jumps over, and admission decides every record there as before. Period *n0 - 1* is bounded at about 452 cycles without a table overrun (specification, Carry walk). The case gives 512 cycles with the records that run on first, last and spread among the one-line ones (589 to 591 before). The walks hold the store for up to about 1,500 cycles at a time before such a step, and the interface and integration notes say so. Synthesis grows by 14,015 um2, more than the 4,000 um2 aimed for.
+     - ``workload`` (the ``step_straddle`` cases under the full-rate checks)
 
 Fit rule
 --------

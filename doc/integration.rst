@@ -221,7 +221,7 @@ The sequence is:
 
 1. Write the configuration registers over the ring (``BAND_COUNT``, thresholds, initial offset and scale).
 2. Write ``CONTROL.START``.
-3. Let the display list source send band 0 and the following bands as ``display_ready`` allows. ``display_ready`` also falls within a band while the renderer reads the edge store, for up to about 460 cycles, so the source must be able to hold a word that long.
+3. Let the display list source send band 0 and the following bands as ``display_ready`` allows. ``display_ready`` also falls within a band while the renderer reads the edge store, for up to about 460 cycles, and for up to about 1,500 cycles before a negative y step, so the source must be able to hold a word that long.
 4. Let the camera source send the label's lines from its first line.
 
 The block accepts the first two camera lines at once and then holds ``camera_ready`` low until its reference has caught up, about three line times after the start.

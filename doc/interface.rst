@@ -149,7 +149,7 @@ Display list
    Records of band 0, its terminator, records of band 1, and so on, ``BAND_COUNT`` bands in all, after each start command.
    The edge record and terminator are given in the specification.
    ``display_ready`` is high while the side of the next band is free, and for one more word after each terminator but the last, which the port holds until that side is free.
-   It is also low, in the middle of a band as well, while the renderer reads the edge store, for at most about 460 cycles at a time and under 2,000 cycles a band (specification, Display list and edge store).
+   It is also low, in the middle of a band as well, while the renderer reads the edge store, for at most about 460 cycles at a time, up to about 1,500 cycles before a negative y step, and under 3,000 cycles a band (specification, Display list and edge store).
    In the last band of a label it is high on every other cycle only.
    It is low before the start command, after the last terminator, in either reset and during the self-test.
 

@@ -124,7 +124,6 @@ Period *n* starts when all of these hold:
 - for *n* >= 3, camera line *n - 3* has been received completely.
 
 With a camera that sends one word every cycle, periods are exactly 512 cycles and ``camera_ready`` never falls once camera line 2 has been accepted.
-The one exception is a negative y step whose skipped lines cross an artwork band boundary, which can stretch that one period to about 720 cycles (see Carry walk).
 
 Camera lines are received into the alignment buffers (see below).
 Camera line *c* word *k* is accepted once the comparison of line *c - 2* has read word *k*.
@@ -181,10 +180,11 @@ Pixel *p* spans x from *p* to *p + 1*.
 The edge store has two sides of 512 records.
 Band *b* is loaded into side *b* mod 2.
 Both sides are interleaved over the two 512x64 macros: record *i* of side *s* is held in macro *i* mod 2 at word 256s + i / 2, so that admission reads records *p* and *p + 1* in one cycle.
-Admission holds both macros from the cycle in which it starts reading a band until its last read of that run has returned. The display port does not write in those cycles, and ``display_ready`` is low in them. Because ready is registered at the pins, it follows admission's state a cycle ahead: it is also low in the cycle in which admission checks a band that it will read and in the cycle after a run's last read.
-A hold covers the reads of one band in one period, so by the admission time given under Carry walk it lasts at most about 460 cycles (452 measured with 128 entries carried and 512 records on one line, 262 in the bench's cases).
-Over a band's 64 periods the holds add up to under 2,000 cycles: 256 cycles of reads, two cycles for each of at most 512 written records and a few cycles a period.
-At full rate a band is therefore loaded within about 2,600 cycles of its side's release, and it is needed at least 61 periods after that release.
+Admission holds both macros from the cycle in which it starts reading a band until its last read of that run has returned, and a walk ahead of a negative y step holds them from the cycle before its first read to its marker. The display port does not write in those cycles, and ``display_ready`` is low in them. Because ready is registered at the pins, it follows admission's state a cycle ahead: it is also low in the cycle in which admission checks a band that it will read and in the cycle after a run's last read.
+Without a negative y step a hold covers the reads of one band in one period, so by the admission time given under Carry walk it lasts at most about 460 cycles (452 measured with 128 entries carried and 512 records on one line, 262 in the bench's cases).
+Before a negative y step the walks fill the rest of periods *n0 - 3* and *n0 - 2*, so with admission of period *n0 - 1* the store can be held for up to about 1,500 cycles at a time. At full rate both sides are loaded then, and ``display_ready`` is low in any case.
+Over a band's 64 periods the holds add up to under 3,000 cycles: 256 cycles of reads, two cycles for each of at most 512 written records, a few cycles a period and up to two periods of walks.
+At full rate a band is therefore loaded within about 3,600 cycles of its side's release, and it is needed at least 61 periods after that release.
 The display port takes band *b* once its side has been released by band *b - 2*; a side is released when the carry walk has admitted, skipped or dropped its last record.
 A side is therefore never released before the period in which *a(n + 1)* reaches both 64(b - 2) and the start line of band *b - 2*'s last record in store order, and a band that was loaded in time releases its side in that period, a few cycles after admission reaches that record.
 Records past the 512th of a band are accepted and dropped; that is an edge overrun (see Overruns). The terminator is not a record and does not count.
@@ -232,11 +232,34 @@ Carry walk
    A read is issued only while the two reads in flight cannot overfill those places, so skipped and dropped records pass at two a cycle and written ones at the rate of the table port.
    With *S* records skipped or dropped, *W* written and *C* carried, admission therefore takes about *S* / 2 + *W* + min(*W*, *C*) cycles, because a written record takes one port cycle and at most one carried write goes ahead of it, plus about 12 cycles of pipeline and band changes.
    The records due in a period are those of line *a(n + 1)* and of the lines that a negative y step skips, and those that have already ended are skipped there.
-   They come from one band, at most 512 records, unless the skipped lines cross an artwork band boundary. With *W* + *C* <= 256 admission then takes at most about 460 cycles (*W* = *C* = 128), with a table overrun as well, so a table of 256 entries is still carried and turned over within the 512 cycles.
-   The skipped lines cross a band boundary when ``Y`` mod 64 is 1 before a step of -1, or 1 or 2 before a step of -2. The records of both bands can then be due, *S* + *W* up to 1,024, and admission takes up to about 720 cycles (*W* = *C* = 128 with 896 records skipped gives 716, and 512 skipped and 256 written with none carried give 525), so that period lasts longer than 512 cycles and ``camera_ready`` falls for the difference, up to about 210 cycles.
+   From one band they are at most 512 records. With *W* + *C* <= 256 admission then takes at most about 460 cycles (*W* = *C* = 128), with a table overrun as well, so a table of 256 entries is still carried and turned over within the 512 cycles.
+   The skipped lines cross a band boundary when ``Y`` mod 64 is 1 before a step of -1, or 1 or 2 before a step of -2, and the records of both bands are then due in period *n0 - 1*, up to 1,024. The walk ahead below reads them in advance.
    Admission stops at the first record in store order with ``y_start > a(n + 1)`` and goes on from it in a later period.
    It moves from band *b*'s store side to band *b + 1*'s once every record of band *b* has been admitted or skipped and *a(n + 1)* has reached 64(b + 1); it waits there until band *b + 1* is loaded.
    At the start of a label both table sides are empty.
+
+Walk ahead of a negative y step
+   For a step *d* < 0 at the boundary *n0* (not the label's end), the store time that admission leaves in periods *n0 - 3* and *n0 - 2* is used to read, in advance, the records that period *n0 - 1* will read.
+   A walk takes the records of one store side in store order with ``y_start <= a(n0)``, where a(n0) = a(n0 - 1) + 1 - d. A record with ``y_end <= a(n0)`` is taken out, since period *n0 - 1* would skip it. Every other record is kept, unchanged, and moved up over those taken out, so that the kept records stay in store order from where the walk began.
+   A record is moved only once one has been taken out before it, and a move takes one cycle in which no read is issued, so a walk over *R* records that moves *M* of them takes at most *R* / 2 + *M* cycles.
+   Behind the last kept record the walk writes a gap marker, a store word with ``y_start`` 4,095, ``y_end`` 0 and, in bits 9:0, the position where the walk stopped. No band can hold such a record, because it is a terminator.
+   Two walks are made, at most one at a time:
+
+   - The head of the next band, band *c* with a(n0 - 1) < 64c <= a(n0), from its first record, once it is loaded. Admission enters it only in period *n0 - 1*, so this walk starts in period *n0 - 3* and, if ``period_start`` stops it, goes on in period *n0 - 2*.
+   - The rest of the current band, from where admission of period *n0 - 2* stopped, in period *n0 - 2* after the first walk.
+
+   A walk stops at ``period_start``, at the first record with ``y_start > a(n0)`` (a host error that stops admission stops it too), or at the band's end. It starts only once admission is done and every admitted record is in the table, and it never delays ``period_start``; admission of the next period waits for its last moves, at most four cycles.
+   In period *n0 - 1*, admission reads the kept records, meets the marker, and goes on from the position that it holds. Every record is therefore decided there as before: it is written with ``x`` from its own ``y_start``, dropped at a full side or skipped, and the side's release, ``invalid_until`` and every overrun are unchanged. A later period with a larger *a(n + 1)* would decide the kept records in the same way.
+   The walk relies on ``next_y_step`` being steady from period *n0 - 3* to the boundary. The fit that sets it is ready before period *n0 - 3* (see Tracker, Fit), and the next fit that changes one of its two values, that of band *k + 1* for *n0* = 64k, cannot start before camera line 64(k + 1) + 44. The RTL also asserts it in simulation.
+
+   Period *n0 - 1* then ends within 512 cycles for every input without a table overrun, with the camera and the display list at full rate:
+
+   - Admission of periods *n0 - 3* and *n0 - 2* takes at most *A* / 2 + 204 cycles each for *A* records read (*W* = *C* = 128), which leaves the walks at least 1,022 - (*A'* + *A*) / 2 - 408 - 20 cycles, with about 10 cycles a period for starting and closing them.
+   - The records due in period *n0 - 1* are at most 1,024 - *A'* - *A*, the rest of the current band and the next band's 512. Of them *W* <= 256 - *C* are kept, so walking them all takes at most (1,024 - *A'* - *A*) / 2 + *W* cycles, and at most *W* - 82 cycles of walking are left over.
+   - The current band's rest can only be walked in period *n0 - 2*, and it can be left *W* - 41 cycles short. With the longest admission in periods *n0 - 3* and *n0 - 2* it then holds at most 384 - *W* ended records, so at most about 115 of those cycles fall on ended records.
+   - An ended record that no walk reached costs period *n0 - 1* no more than its walk would have, and the kept ones cost what they did before, so that period takes at most *L* + *W* + min(*W*, *C*) + 22 cycles with *L* <= max(*W* - 82, 115). That is about 452 cycles for *W* = 256 and *C* = 0, and about 393 for *W* = *C* = 128.
+
+   Where records are dropped into a full side, the walk keeps them, since they have not ended, and period *n0 - 1* can still take up to about 720 cycles (128 entries carried, 128 written and 768 dropped). That is a table overrun, and its periods are marked invalid.
 
 Deposit walk
    Reads every entry in index order and issues its deposits (next section) into the 256 deposit slots of the period.
