@@ -705,11 +705,114 @@ def step_skip_boundary():
     return check_skip(case, 191, [190, 193], 110, 480)
 
 
+
+# Runs the label as the bench sees it, with the defects and the camera noise on the print
+def label_result(case, lanes=None):
+    words = model.display_words(case_bands(case))
+    image = add_blobs(model.print_image(artwork_edges(case), case.config.bands, case.placements()), case.blobs)
+    image = model.camera_noise(image, case.noise, case.noise_seed)
+    return model.run_label(case.config, words, image, lanes)
+
+
+# The period's step must read the records of both bands, carry and write the stated counts into a
+# table that just holds them, and put band 3's written records at the stated places of its store.
+def check_straddle(case, lines, read, written, carried, places):
+    result = label_result(case)
+    rendered = [result.artwork_lines[191], result.artwork_lines[192]]
+    if rendered != lines:
+        raise ValueError(f"{case.name}: periods 191 and 192 render lines {rendered}, not {lines}")
+    edges = artwork_edges(case)
+    due = [item for item in edges if lines[0] < item.y_start <= lines[1]]
+    opened = [item for item in due if item.y_end > lines[1]]
+    kept = [item for item in edges if item.y_start <= lines[0] < item.y_end and item.y_end > lines[1]]
+    if (len(due), len(opened), len(kept)) != (read, written, carried):
+        raise ValueError(f"{case.name}: {len(due)} records read, {len(opened)} written and {len(kept)} carried "
+                         f"at the step, not {read}, {written} and {carried}")
+    if {item.y_start // BAND_LINES for item in due} != {2, 3}:
+        raise ValueError(f"{case.name}: the records read at the step do not come from bands 2 and 3")
+    if len(kept) + len(opened) > model.TABLE_ENTRIES or result.overrun_events:
+        raise ValueError(f"{case.name}: the table overruns ({result.overrun_events[:3]})")
+    store = case_bands(case)[3]
+    found = [index for index, item in enumerate(store) if item.y_start <= lines[1] < item.y_end]
+    if found != places:
+        raise ValueError(f"{case.name}: band 3's written records sit at {found[:4]}..., not {places[:4]}...")
+    return case
+
+
+# Band 1 starts 128 records at lines 120 to 127 that run to lines 212 to 231, and band 2 ends with
+# 512 one-line records of line 191. With the print 1 line low in band 0 and 8 lines high from band 1
+# on, Y is 1 in band 2 and steps by -2 at band 3, so period 191 steps the table from line 190 to 193
+# and reads all 1,024 records of bands 2 and 3. Band 3 holds 384 one-line records of line 192 and
+# 128 that run on to lines 194 to 223, which takes the table to exactly 256 entries. The shapes of
+# band 3 are listed in store order, "run" for one that runs on.
+def straddle_edges(kinds):
+    rng = np.random.default_rng(44)
+    edges = textured_edges(rng, 2)
+    for index in range(64):
+        x = 32.0 * index + 20.5
+        edges += shape(120 + index % 8, 212 + index % 20, x, x + 3.0)
+    for index in range(256):
+        x = 8.0 * index + 1.25
+        edges += shape(191, 192, x, x + 2.0)
+    long_count = 0
+    for index, kind in enumerate(kinds):
+        x = 8.0 * index + 5.25
+        if kind == "run":
+            edges += shape(192, 194 + long_count % 30, x, x + 2.0)
+            long_count += 1
+        else:
+            edges += shape(192, 193, x, x + 2.0)
+    return edges
+
+
+def straddle_case(name, kinds):
+    edges = straddle_edges(kinds)
+    case = Case(name, Config(band_count=4), edges, placement=(0, 1, 32768), later_placement={1: (0, -8, 32768)})
+    places = [2 * index + side for index, kind in enumerate(kinds) if kind == "run" for side in (0, 1)]
+    return check_straddle(case, [190, 193], 1024, 128, 128, places)
+
+
+def step_straddle():
+    return straddle_case("step_straddle", ["one"] * 96 + ["run"] * 64 + ["one"] * 96)
+
+
+def step_straddle_first():
+    return straddle_case("step_straddle_first", ["run"] * 64 + ["one"] * 192)
+
+
+def step_straddle_last():
+    return straddle_case("step_straddle_last", ["one"] * 192 + ["run"] * 64)
+
+
+def step_straddle_spread():
+    return straddle_case("step_straddle_spread", ["one", "one", "run", "one"] * 64)
+
+
+# The print sits 1 line low in band 0 and at the artwork from band 1 on, so Y is 1 in band 2 and steps
+# by -1 at band 3. Period 191 steps the table from line 190 to 192 and skips line 191 alone, whose 512
+# one-line records are read beside band 3's 128 records of line 192, all written.
+def step_straddle_one():
+    rng = np.random.default_rng(44)
+    edges = textured_edges(rng, 2)
+    for index in range(64):
+        x = 32.0 * index + 20.5
+        edges += shape(120 + index % 8, 212 + index % 20, x, x + 3.0)
+    for index in range(256):
+        x = 8.0 * index + 1.25
+        edges += shape(191, 192, x, x + 2.0)
+    for index in range(64):
+        x = 32.0 * index + 9.25
+        edges += shape(192, 194 + index % 30, x, x + 2.0)
+    case = Case("step_straddle_one", Config(band_count=4), edges, placement=(0, 1, 32768),
+                later_placement={1: (0, 0, 32768)})
+    return check_straddle(case, [190, 192], 640, 128, 128, list(range(128)))
+
 BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray,
             far_stray, turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset,
             constant_offset_low, constant_scale, turnover_step, table_drop, step_skip_3, step_skip_72,
             step_skip_120, step_skip_480, step_skip_boundary, constant_offset_left,
-            constant_offset_right_high, constant_offset_four_high, constant_offset_left_low]
+            constant_offset_right_high, constant_offset_four_high, constant_offset_left_low, step_straddle,
+            step_straddle_first, step_straddle_last, step_straddle_spread, step_straddle_one]
 
 
 # FILES

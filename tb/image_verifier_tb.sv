@@ -1750,7 +1750,8 @@ module image_verifier_tb;
     case (test_name)
       "workload": begin
         names = '{"workload", "turnover", "turnover_step", "step_skip_3", "step_skip_72", "step_skip_120",
-                  "step_skip_480", "step_skip_boundary"};
+                  "step_skip_480", "step_skip_boundary", "step_straddle", "step_straddle_first",
+                  "step_straddle_last", "step_straddle_spread", "step_straddle_one"};
         workload_run = 1;
         full_rate_run = 1;
       end
