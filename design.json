@@ -77,6 +77,7 @@
     "plusargs": [
       "+test=workload",
       "+test=drift",
+      "+test=fit",
       "+test=overrun",
       "+test=slopes",
       "+test=validity",

@@ -164,14 +164,13 @@ check("search finds a known shift", (best.dh, best.dv) == (-3, 1), f"dh {best.dh
 
 # CASES
 
+# The fit cases are checked below, so that a model that misses them still runs every other check
 lanes = model.package_lanes()
+generate_cases.FIT_CHECK = False
 results = {}
 for builder in generate_cases.BUILDERS:
     case = builder()
-    words = model.display_words(generate_cases.case_bands(case))
-    image = generate_cases.add_blobs(model.print_image(generate_cases.artwork_edges(case), case.config.bands,
-                                                       case.placements()), case.blobs)
-    results[case.name] = (case, model.run_label(case.config, words, image, lanes))
+    results[case.name] = (case, generate_cases.label_result(case, lanes))
 
 case, result = results["overrun"]
 check("overrun: period 80 has 257 slots", result.slot_counts.get(80) == 257)
@@ -261,6 +260,13 @@ for name, (case, result) in results.items():
     bands = ", ".join(f"band {trace.band} X {trace.x_offset} Y {trace.y_offset} S {trace.scale} "
                       f"valid {sum(block.valid for block in trace.blocks)}" for trace in result.bands)
     print(f"      {name}: {bands}")
+
+for name in ("fit_left_four", "fit_low_three", "fit_right_low_four", "fit_high_four_noise", "fit_noise"):
+    case, result = results[name]
+    off, tiles = generate_cases.settled_bands(result, case.placement[0], case.placement[1])
+    check(f"{name}: bands 4 and later at the print's values, no tile from tile row 16", not off and not tiles,
+          f"bands off {off}, {tiles} tiles, X {[trace.x_offset for trace in result.bands]}, "
+          f"Y {[trace.y_offset for trace in result.bands]}")
 
 case, result = results["workload"]
 final = result.bands[2]

@@ -807,12 +807,67 @@ def step_straddle_one():
                 later_placement={1: (0, 0, 32768)})
     return check_straddle(case, [190, 192], 640, 128, 128, list(range(128)))
 
+
+# FINE FIT
+
+# Cleared only to write the fit cases of a model that misses their property
+FIT_CHECK = True
+
+
+# For a constant print offset, bands 4 and later must be rendered at the print's line and within a
+# quarter pixel of its x, and tile rows 16 and later must report no tile.
+def settled_bands(result, x_offset, y_offset):
+    off = [trace.band for trace in result.bands[4:]
+           if trace.y_offset != y_offset or abs(trace.x_offset - x_offset) > 1]
+    tiles = sum(1 for record in result.records if record >> 16 & 0xFF >= 16)
+    return off, tiles
+
+
+def check_fit(case):
+    if not FIT_CHECK:
+        return case
+    x_offset, y_offset, _ = case.placement
+    result = label_result(case)
+    off, tiles = settled_bands(result, x_offset, y_offset)
+    if off or tiles:
+        raise ValueError(f"{case.name}: bands {off} off the print at X {x_offset} Y {y_offset}, {tiles} tiles "
+                         f"from tile row 16; X by band {[trace.x_offset for trace in result.bands]}, "
+                         f"Y by band {[trace.y_offset for trace in result.bands]}")
+    return case
+
+
+def fit_case(name, seed, band_count, placement, noise=0):
+    edges = rectangle_rows(np.random.default_rng(seed), band_count)
+    case = Case(name, Config(band_count=band_count), edges, placement=placement, noise=noise, noise_seed=1)
+    return check_fit(case)
+
+
+def fit_left_four():
+    return fit_case("fit_left_four", 68, 6, (-16, 0, 32768))
+
+
+def fit_low_three():
+    return fit_case("fit_low_three", 68, 8, (0, 3, 32768))
+
+
+def fit_right_low_four():
+    return fit_case("fit_right_low_four", 22, 8, (4, 4, 32768))
+
+
+def fit_high_four_noise():
+    return fit_case("fit_high_four_noise", 24, 8, (0, -4, 32768), noise=8)
+
+
+def fit_noise():
+    return fit_case("fit_noise", 68, 8, (0, 0, 32768), noise=8)
+
 BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray,
             far_stray, turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset,
             constant_offset_low, constant_scale, turnover_step, table_drop, step_skip_3, step_skip_72,
             step_skip_120, step_skip_480, step_skip_boundary, constant_offset_left,
             constant_offset_right_high, constant_offset_four_high, constant_offset_left_low, step_straddle,
-            step_straddle_first, step_straddle_last, step_straddle_spread, step_straddle_one]
+            step_straddle_first, step_straddle_last, step_straddle_spread, step_straddle_one, fit_left_four,
+            fit_low_three, fit_right_low_four, fit_high_four_noise, fit_noise]
 
 
 # FILES
@@ -877,7 +932,11 @@ def main():
     parser.add_argument("names", nargs="*")
     parser.add_argument("--lanes", type=int, default=None)
     parser.add_argument("--output", type=Path, default=CASES)
+    parser.add_argument("--skip-fit-check", action="store_true",
+                        help="write the fit cases even where bands 4 and later miss the print")
     arguments = parser.parse_args()
+    global FIT_CHECK
+    FIT_CHECK = not arguments.skip_fit_check
     lanes = arguments.lanes or model.package_lanes()
     known = {builder.__name__: builder for builder in BUILDERS}
     names = arguments.names or list(known)

@@ -1068,30 +1068,29 @@ module image_verifier_tb;
   // every period of a follower must last 512 cycles, and one that stalls is ended by a core reset
   // so that the next case still runs. Each task has one call, because Verilator inlines tasks.
   task automatic test_cases(input string names [$], input bit workload, input bit full_rate);
-    test_case_label(names[0], workload);
-    for (int index = 1; index < names.size(); index++) begin
-      load_case(names[index]);
-      watchdog_cycles = cycle + longint'((64 * band_count + 8) * LINE_WORDS * 2 + 100000);
-      expect_case_records();
-      settled_tile_row = -1;
+    for (int index = 0; index < names.size(); index++) begin
+      settled_tile_row = settled_row_of(names[index]);
       settled_records = 0;
-      if (names[index] == "constant_offset_left" || names[index] == "constant_offset_right_high" ||
-          names[index] == "constant_offset_four_high" || names[index] == "constant_offset_left_low") begin
-        settled_tile_row = 17;
-      end
-      run_label(CONTROL_START);
-      camera_full_rate_check = full_rate;
-      full_rate_reported = 0;
-      period_check = full_rate;
-      stall_reset = full_rate;
-      finish_label(0, 0);
-      camera_full_rate_check = 0;
-      period_check = 0;
-      stall_reset = 0;
-      if (label_stalled) begin
-        label_stalled = 0;
-        pulse_reset(CORE, 0);
-        recover_from_reset(CORE, case_band_count_value);
+      if (index == 0) begin
+        test_case_label(names[0], workload);
+      end else begin
+        load_case(names[index]);
+        watchdog_cycles = cycle + longint'((64 * band_count + 8) * LINE_WORDS * 2 + 100000);
+        expect_case_records();
+        run_label(CONTROL_START);
+        camera_full_rate_check = full_rate;
+        full_rate_reported = 0;
+        period_check = full_rate;
+        stall_reset = full_rate;
+        finish_label(0, 0);
+        camera_full_rate_check = 0;
+        period_check = 0;
+        stall_reset = 0;
+        if (label_stalled) begin
+          label_stalled = 0;
+          pulse_reset(CORE, 0);
+          recover_from_reset(CORE, case_band_count_value);
+        end
       end
       if (names[index] == "constant_offset") check_settled(4, -32'sd4, -32'sd2, 0);
       if (names[index] == "constant_offset_low") check_settled(4, 32'sd0, 32'sd4, 0);
@@ -1099,6 +1098,11 @@ module image_verifier_tb;
       if (names[index] == "constant_offset_right_high") check_settled(4, 32'sd8, -32'sd3, 1);
       if (names[index] == "constant_offset_four_high") check_settled(4, 32'sd4, -32'sd4, 1);
       if (names[index] == "constant_offset_left_low") check_settled(4, -32'sd12, 32'sd3, 1);
+      if (names[index] == "fit_left_four") check_settled(4, -32'sd16, 32'sd0, 1);
+      if (names[index] == "fit_low_three") check_settled(4, 32'sd0, 32'sd3, 1);
+      if (names[index] == "fit_right_low_four") check_settled(4, 32'sd4, 32'sd4, 1);
+      if (names[index] == "fit_high_four_noise") check_settled(4, 32'sd0, -32'sd4, 1);
+      if (names[index] == "fit_noise") check_settled(4, 32'sd0, 32'sd0, 1);
       if (settled_tile_row >= 0 && settled_records != 0) begin
         fail($sformatf("%0d tile records from tile row %0d on, where the print's values must hold",
                        settled_records, settled_tile_row));
@@ -1106,6 +1110,16 @@ module image_verifier_tb;
       settled_tile_row = -1;
     end
   endtask
+
+  // First tile row from which a case must report no tile, or -1. Tile row 16 of the older offset
+  // cases still sees band 3 through the blur, and band 3 need not sit at the print there.
+  function automatic int settled_row_of(input string name);
+    if (name == "constant_offset_left" || name == "constant_offset_right_high" ||
+        name == "constant_offset_four_high" || name == "constant_offset_left_low") return 17;
+    if (name == "fit_left_four" || name == "fit_low_three" || name == "fit_right_low_four" ||
+        name == "fit_high_four_noise" || name == "fit_noise") return 16;
+    return -1;
+  endfunction
 
   task automatic test_case_label(input string name, input bit workload);
     load_case(name);
@@ -1764,13 +1778,16 @@ module image_verifier_tb;
         names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow", "table_drop"};
         full_rate_run = 1;
       end
+      "fit": begin
+        names = '{"fit_left_four", "fit_low_three", "fit_right_low_four", "fit_high_four_noise", "fit_noise"};
+      end
       "slopes":     names = '{"slopes", "late_stray", "far_stray"};
       "dense_bank": names = '{"dense_bank", "carry_tail"};
       default: ;
     endcase
 
     case (test_name)
-      "workload", "drift", "overrun", "slopes", "dense_bank": test_cases(names, workload_run, full_rate_run);
+      "workload", "drift", "fit", "overrun", "slopes", "dense_bank": test_cases(names, workload_run, full_rate_run);
       "validity":     test_validity();
       "reset_core":   test_reset(CORE);
       "reset_ring":   test_reset(RING);
