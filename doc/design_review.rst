@@ -175,11 +175,11 @@ The fit rule was reviewed by working cases through the model: constant print off
      - ``drift`` (``constant_offset``, bands 4 to 7 at the print's values)
    * - A print 4 lines down with ``X`` already right (``constant_offset_low``) had ``X`` moved to 1 in band 5: band 3, rendered two lines off in ``y``, read a fine ``dX`` of 1, because half a decimated row of y residual moves slanted edges sideways by about a quarter pixel.
      - medium
-     - A fine ``dX`` of at most a quarter pixel is not applied while ``dY`` reads two lines. On the grid this costs 5 labels at band 4 (129 before) and 2 at band 7, all bars or constant-offset prints 3 or 4 lines off.
+     - A fine ``dX`` that reads under a quarter pixel before rounding (``|8(R - L)| < max(L, R) - C``) is not applied while ``dY`` reads two lines. It first held every fine ``dX`` of one quarter pixel, which on texture 2 pixels right and 4 lines up kept ``X`` at 6 in band 5 (a reading of 1.43 rounded to 1, where the residual was 2); band 3 of ``constant_offset_low`` reads 0.97.
      - ``drift`` (``constant_offset_low``, bands 4 and 5 at the print's values)
    * - A pure scale error passed the fine fit's gate, which tested only the mean ``dh``. Texture at S = 34,268 (+4.6%), with ``dh`` from +10 to -9 across the line, read SADs ten steps from the match, so ``dS`` was forced to 0 and ``S`` held 32,768 to band 11, 47 pixels off at the line ends.
      - high
-     - Fine ``dX`` only when every valid block has ``|dh| <= 1``, and fine ``dY`` only when every valid block has ``|dv| <= 1``; otherwise the step fit. ``S`` now reaches 34,259 / 34,253 at band 10, as the step fit alone does. S = 34,068 and 31,268 end at 34,067 / 34,052 and 31,291 / 31,273.
+     - Fine ``dX`` only when every valid block has ``|dh| <= 1``; otherwise the step fit. Fine ``dY`` needed every valid block within ``|dv| <= 1`` as well, and now needs the mean ``dv`` within a row (see below). ``S`` now reaches 34,259 / 34,253 at band 10, as the step fit alone does. S = 34,068 and 31,268 end at 34,067 / 34,052 and 31,291 / 31,273.
      - model only
    * - The fine X did not test the mean ``dv``. With the print at X = 6 and a Y jump of 10 lines at band 4, ``X`` of bands 6 to 11 read 3, 7, 5, 1, 8, 7 on texture and 10, 8, 4, 5, 9, 9 on the drift artwork while ``Y`` climbed two lines a band.
      - high
@@ -203,21 +203,41 @@ The fit rule was reviewed by working cases through the model: constant print off
      - model only
    * - The equiangular fit is exact only for a SAD that rises equally on both sides. At a perfect match with unequal rises it reads up to half a row: C = 0, A = 34,830, B = 49,782 reads ``dY`` = 1, and C = 6,970, A = 75,588, B = 58,393 reads -1, so a band rendered at the print's values moves one line off.
      - high
-     - A centre SAD of at most a sixth of ``min(A, B) - C`` reads no fine ``dY``. Both sums above read 0. The grid's two artworks rise nearly equally at a match, so no print of the grid changes.
-     - model only (the bench's constant-offset cases do not reach the dead zone with unequal rises)
+     - A dead zone (a centre SAD of at most a sixth of ``min(A, B) - C`` read no fine ``dY``) served while ``C`` stayed low. It is replaced by the trimmed sums of the rows below, which read a perfect match as 0 on any artwork.
+     - model only; the grid
    * - Fine ``dY`` waited for the fine ``dX`` on every artwork, so a one-line residual waited two more bands wherever x was also off. Texture 1 pixel right and 4 lines up read ``Y`` 0, 0, -2, -2, -3, -4, -4, -4 and ``X`` 0, 0, 0, 0, 3, 3, 4, 4.
      - high
-     - ``dY`` waits for ``dX`` only where y moves the SAD less than half as much as x does, and the fine ``dX`` is kept out by a mean ``dv`` of a row only there too. Relaxing the second gate on every artwork let a Y jump of 10 lines move ``X`` by up to 8 (texture at ``X`` 6), so it is relaxed only where y moves the SAD little. On the grid of constant offsets (``model/offset_grid.py``: -4 to 4 lines by -4 to 4 pixels, eight bands, texture and bars) 19 of 162 prints are off in bands 4 to 7 at 41 lanes and 6 at 16, against 40 and 25 before, and each of them was off before.
+     - ``dY`` waits for ``dX`` only where y moves the SAD less than half as much as x does (now a quarter, see below), and the fine ``dX`` is kept out by a mean ``dv`` of a row only there too. Relaxing the second gate on every artwork let a Y jump of 10 lines move ``X`` by up to 8 (texture at ``X`` 6), so it is relaxed only where y moves the SAD little. On the grid of constant offsets (``model/offset_grid.py``: -4 to 4 lines by -4 to 4 pixels, eight bands, texture and bars) 19 of 162 prints are off in bands 4 to 7 at 41 lanes and 6 at 16, against 40 and 25 before, and each of them was off before.
      - ``drift`` (``constant_offset_four_high``, ``constant_offset_left_low``: bands 4 to 7 at the print's values, no tile from tile row 17), and the grid
    * - On the bars, which hold little vertical detail, ``dY`` still comes from the step fit while ``dX`` is off, and the slanted bars spread the blocks' ``dv`` by the x shift. Bars 1 pixel right and 1 line down read ``dY`` -1 and -2 in bands 0 and 1 (sum(dv) 12 of 32 blocks), and with the y step limited to two lines ``Y`` reads 0, 0, -1, -2, 0, 0, 1, 1. All 18 bars prints still off at 41 lanes and the 6 at 16 start this way.
      - medium
-     - Not fixed. Holding ``dY`` at 0 while it waits leaves 36 and 32 prints off, and the median ``dv`` 20 and 11. A fit of ``dX`` and ``dY`` together with the SADs at (+-1, +-1) may remove the coupling. Listed as open.
+     - Not fixed. Holding ``dY`` at 0 while it waits leaves 36 and 32 prints off (40 and 40 with the trimmed sums), and the median ``dv`` 20 and 11. The bars move the SAD 0.01 to 0.15 times as much in y as in x, so a line of ``dY`` is a twentieth of a pixel of ``dX``, and the one-line error costs few tiles. With the mends below the grid still has 18 and 6 bars prints off (17 and 8 with camera noise of 8 levels), but 210 and 32 tiles from tile row 17 against 558 and 100. A fit of ``dX`` and ``dY`` together with the SADs at (+-1, +-1) may remove the coupling. Listed as open.
      - grid (model only); listed as open
    * - The dead zone needs ``C`` under a sixth of the rise. With camera noise of 4 levels, ``C`` is about 6,200 at the print's values and the zone does not fire on the bars; with that floor, C = 6,200, A = 34,830, B = 49,782 still reads ``dY`` = 1.
      - medium
-     - Not fixed. A two-slope fit from the SADs at two steps read the grid worse, since the artwork's SAD is not linear out to two steps. The specification states the limit. Listed as open.
-     - model only; listed as open
+     - Fixed by the trimmed sums of the rows below, which take the same noise floor on both sides. A two-slope fit from the SADs at two steps had read the grid worse, since the artwork's SAD is not linear out to two steps.
+     - ``fit_*`` cases of the bench with camera noise, and the grid with ``--noise 8``
    * - Bars 2 pixels left and 1 line down reach band 6 at the print's ``X`` and ``Y`` with ``S`` 32,753, where the fine fit reads -0.486 of a line, 0.014 from reading -1.
      - low
      - Not fixed; a little more SAD at the match would move that band one line. Covered by the same open rows.
      - model only
+   * - The equiangular fit paired different reference rows on its two sides. Over a block's four scan rows ``A`` pairs reference rows -1 to 2 and ``B`` rows 1 to 4, so at a perfect match ``A - B`` is the vertical difference across the block's top edge less that across its bottom edge. With camera noise of 8 levels ``C`` sits at about 8,500 at the print's values and the dead zone no longer fires: upright rectangles in rows at the print's values read ``Y`` 0, 0, 0, 0, -1, 0, 0, 0 (146 false tiles, 327 at 16 lanes), and 4 lines up on another such artwork 0, 0, -2, -2, -4, -4, -4, -5.
+     - high
+     - ``dY = div(2(B' - A'), max(A', B') - (3C >>> 2))``, where ``A'`` is the SAD at (-1, 0) over scan rows 1 to 3 and ``B'`` at (1, 0) over scan rows 0 to 2. Both cover the same three row pairs, so they are equal at a perfect match and take the same noise floor, and three quarters of ``C`` is the centre of their three rows. Each of the two lanes keeps a second sum without its excluded row's cycles (about 3,000 um2). On the grid's rectangles a band at the print's values reads within 0.03 of a line with and without noise.
+     - ``fit_*`` cases of the bench, and the grid (rectangles, ``--noise 8``)
+   * - With unequal rises a one-line residual read under half a line. Rectangles 3 lines down read 0 in band 3 (one line off), so ``Y`` read 0, 0, 2, 2, 3, 2, 3, 3 and 181 false tiles came in bands 4 to 7.
+     - high
+     - The trimmed sums above. A one-line residual reads 0.64 to 1.47 lines on the grid's rectangles, and ``Y`` reads 0, 0, 2, 2, 3, 3, 3, 3.
+     - ``fit_*`` cases of the bench, and the grid
+   * - Every valid block within ``|dv| <= 1`` gated the fine ``dY``, so one block two rows off left a two-line residual to the step fit, which read it as one line. Rectangles 1 pixel right and 4 lines down read ``Y`` 0, 0, 2, 2, 4, 3, 4, 4 (186 false tiles).
+     - high
+     - Fine ``dY`` needs the mean ``dv`` within a row instead, as the fine ``dX`` does. A two-line residual is half a row, which splits the blocks between two rows, and the equiangular fit reads up to a row. ``Y`` reads 0, 0, 2, 2, 4, 4, 4, 4.
+     - ``fit_*`` cases of the bench, and the grid
+   * - The test that y moves the SAD less than half as much as x held on the rectangles, which move it 0.39 to 0.97 times as much, because an X residual of a pixel raises ``max(L, R)``. ``dY`` then waited for ``dX``, and 7 of 81 rectangle prints stayed off at 41 lanes with the trimmed sums alone, each with ``Y`` one line off in band 5.
+     - medium
+     - The test is a quarter: ``4(max(A, B) - C) < max(L, R) - C``. The bars move it 0.01 to 0.15 times as much, so they keep their rule.
+     - the grid (rectangles and bars)
+   * - With ``X`` off by half a step the blocks split between two ``dh`` by their own detail, which the scale regression read as scale: rectangles 2 pixels right read ``dS`` -16 and +22 in bands 0 and 1, and ``S`` stayed at 32,752 and 32,790, which left 110 tiles at the line ends from tile row 17 with ``X`` and ``Y`` on the print.
+     - medium
+     - ``dS`` is not applied while the fine ``dX`` reads more than a pixel. A gate at more than a quarter pixel took the step of ``constant_scale`` at band 2 away (its fine ``dX`` reads 2 under the scale error), so the case generator refused it.
+     - ``drift`` (``constant_scale``), and the grid (rectangles, 0 tiles from tile row 17)

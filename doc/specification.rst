@@ -436,43 +436,46 @@ Fit
 
    A best position moves in whole decimated pixels and rows, so the step fit cannot see a residual of one line or one pixel.
    The fine fit reads that residual from the SADs around (0, 0), and replaces the step fit's ``dX`` and ``dY`` where its gates hold.
-   ``C``, ``L``, ``R``, ``A`` and ``B`` are the SADs at (dv, dh) = (0, 0), (0, -1), (0, 1), (-1, 0) and (1, 0), each summed over the blocks of block rows 1 and 2 whose texture is at least ``TEXTURE_THRESHOLD``:
+   ``C``, ``L``, ``R``, ``A`` and ``B`` are the SADs at (dv, dh) = (0, 0), (0, -1), (0, 1), (-1, 0) and (1, 0), each summed over the blocks of block rows 1 and 2 whose texture is at least ``TEXTURE_THRESHOLD``.
+   ``A'`` and ``B'`` are the same sums at (-1, 0) over scan rows 1 to 3 only and at (1, 0) over scan rows 0 to 2 only:
 
    .. code-block:: text
 
       when every textured block of rows 1 and 2 is valid, every valid block has |dh| <= 1,
-      |sum(dv)| < N or 2 * (max(A, B) - C) < max(L, R) - C, and max(L, R) > C:
+      |sum(dv)| < N or 4 * (max(A, B) - C) < max(L, R) - C, and max(L, R) > C:
          dX = clamp(div(8 * (R - L), max(L, R) - C), -16, 16)           1/4 pixel
-      when, in addition, every valid block has |dv| <= 1, max(A, B) > C,
-      and |dX| <= 1 or 2 * (max(A, B) - C) >= max(L, R) - C:
-         dY = 0 when min(A, B) > C and 6 * C <= min(A, B) - C
-         dY = div(2 * (B - A), max(A, B) - C) otherwise                 lines
-      dX = 0 when the fine dX has |dX| <= 1 and |dY| >= 2
-      dS = 0 when dY is not 0
+      when, in addition, |sum(dv)| < N, max(A', B') > (3 * C) >>> 2,
+      and |dX| <= 1 or 4 * (max(A, B) - C) >= max(L, R) - C:
+         dY = div(2 * (B' - A'), max(A', B') - ((3 * C) >>> 2))          lines
+      dX = 0 when the fine dX has |8 * (R - L)| < max(L, R) - C and |dY| >= 2
+      dS = 0 when dY is not 0, or the fine dX has |dX| > 4
 
    ``dX``, ``dY`` and ``dS`` are then clamped to ``MAX_X_STEP``, 2 and ``MAX_SCALE_STEP``.
-   The SAD of a match rises about linearly on both sides, so the steeper side's rise over one step gives the slope, and this equiangular fit is exact for a SAD that rises equally on both sides, up to one step from (0, 0). Beyond that it reads nothing, hence the clamp to one step (16).
-   Artwork often rises unequally, and then the fit reads a perfect match (``C`` = 0) as up to half a row off, which rounds to one or two lines of ``dY``.
+   The SAD of a match rises about linearly on both sides, so the steeper side's rise over one step gives the slope, and this equiangular fit reads the residual up to one step from (0, 0). Beyond that it reads nothing, hence the clamp to one step (16).
+   Over its four scan rows ``A`` pairs reference rows -1 to 2 with the scan and ``B`` rows 1 to 4, so at a perfect match ``A - B`` is the artwork's vertical difference across the block's top edge less that across its bottom edge, which reads up to half a row where the two differ.
+   ``A'`` and ``B'`` pair the same three row pairs, so they are equal at a perfect match on any artwork, and camera noise adds the same floor to both.
+   ``C`` covers four rows, so three quarters of it is the centre SAD of their three.
+   The horizontal sums leave out one pixel pair in 64, which moves ``dX`` by well under a quarter pixel, so ``L`` and ``R`` are not trimmed.
    The gates exist for these reasons:
 
    - The sums are taken as the SADs arrive, before validity is known, so they are used only when every block in them turned out valid.
-   - A block beyond one step shows an offset or a scale error that the equiangular fit cannot read, and the step fit reads it instead.
-   - With the mean ``dv`` a row or more off, ``L``, ``R`` and ``C`` compare scan rows with the wrong reference rows. That matters only where y moves the SAD as much as x does, so the fine ``dX`` still serves artwork with little vertical detail.
-   - An X residual moves slanted edges up or down. Where y moves the SAD less than half as much as x does, that shift can exceed the Y residual, so until ``dX`` reads within a quarter pixel ``dY`` comes from the step fit. Where y moves it at least half as much, the two are read in the same band.
-   - A centre SAD of at most a sixth of the lower rise, ``min(A, B) - C``, is a match within half a line for an equal rise, so it reads no fine ``dY``, whatever the two rises are. This holds while the SAD at the match stays that low. Camera noise raises ``C``, and the equiangular fit then reads unequal rises as up to half a row again.
-   - Half a decimated row of Y residual moves slanted edges sideways by about a quarter pixel, so a fine ``dX`` that small is not applied while ``dY`` reads two lines.
-   - A Y residual moves slanted edges sideways, which the step fit reads as scale, so ``dS`` waits for ``dY`` to read 0.
+   - A block beyond one step in x shows an offset or a scale error that the equiangular fit cannot read, and the step fit reads it instead.
+   - With the mean ``dv`` a row or more off, the sums compare scan rows with the wrong reference rows, so neither fine value is read. The fine ``dX`` is still read there on artwork where y moves the SAD less than a quarter as much as x, which has little vertical detail. A single block two rows off does not gate the fine ``dY``, because a residual of two lines is half a row and splits the blocks between two rows.
+   - On artwork where y moves the SAD less than a quarter as much as x, the vertical detail comes from slanted edges, and an X residual moves them up or down by more than the Y residual. There ``dY`` comes from the step fit until ``dX`` reads within a quarter pixel. Elsewhere the two are read in the same band.
+   - Half a decimated row of Y residual moves slanted edges sideways by up to about a quarter pixel, so a fine ``dX`` that reads under a quarter pixel before rounding is not applied while ``dY`` reads two lines.
+   - A Y residual moves slanted edges sideways, and an X residual over a pixel moves blocks a step by their own detail rather than by their column. The step fit reads either as scale, so ``dS`` waits for both.
 
    Block rows 1 and 2 are used because within one row of (0, 0) they read only reference rows rendered with the band's own values. Block rows 0 and 3 reach rows 16k and 16k + 16, whose blur spans a band boundary and its y step.
    The sums of band *k* are cleared when block row 1 of band *k + 1* starts, which is at least one block row's search after the fit of band *k* has started, so they need no copy.
+   The lanes that search (-1, 0) and (1, 0) are lanes 247 mod ``LANES`` and 313 mod ``LANES``, and each keeps a second sum that leaves out the cycles of its excluded scan row and holds it from its capture to the next.
 
-   The sums ``C`` to ``B`` are 20 bits (at most 16 x 65,280 = 1,044,480). ``R - L`` and ``B - A`` are 21 bits signed, ``8(R - L)`` 24 bits, ``2(B - A)`` 22 bits and ``6C`` 23 bits, and the divider takes a 32-bit numerator and a 20-bit denominator.
+   The sums ``C`` to ``B`` are 20 bits (at most 16 x 65,280 = 1,044,480), and ``A'`` and ``B'`` also 20 bits (at most 16 x 48,960 = 783,360, 16 bits a block). ``R - L`` and ``B' - A'`` are 21 bits signed, ``8(R - L)`` 24 bits, ``2(B' - A')`` 22 bits and ``3C`` 22 bits, and the divider takes a 32-bit numerator and a 20-bit denominator.
    The scale comes from the step fit alone, so ``S`` settles once no block is moved a whole step by the scale error, within about 73/32,768 of the print (half a decimated pixel at 224 decimated pixels from the centre), and the even and odd chains can settle on different values within that.
 
    ``dX`` and ``dY`` apply when *N* >= ``MIN_BLOCKS``; ``dS`` applies when the valid blocks lie in at least two columns and *N* >= ``MIN_BLOCKS``.
    The fit of band *k* is measured against the values with which band *k* was rendered, those applied at period 64k.
    Where a correction applies, ``X(k + 2) = X(k) + dX`` and ``S(k + 2) = S(k) + dS``, and the y step at the boundary is limited to two lines, ``Y(k + 2) = Y(k + 1) + clamp(Y(k) + dY - Y(k + 1), -2, 2)``.
-   Even and odd bands form two chains, and a band rendered at the print's values reads no correction, so for a constant print offset both chains end on the print's values.
+   Even and odd bands form two chains. A band rendered at the print's values reads no correction, with or without camera noise below ``PIXEL_THRESHOLD``, and a band one or two lines or one pixel off reads that residual, so for a constant print offset both chains end on the print's values.
    Where it does not apply, the value of band *k + 1* is kept.
    An invalid band, or a band not searched, keeps all three values of band *k + 1*.
    With ``TRACKER_CONTROL.APPLY`` clear, the fit is reported but the values stay at their initial ones.

@@ -356,6 +356,7 @@ class Block:
     texture: int
     valid: bool
     near: tuple = (0, 0, 0, 0, 0)    # SAD at (0, 0), dh -1, dh +1, dv -1, dv +1
+    trimmed: tuple = (0, 0)          # SAD at dv -1 over scan rows 1 to 3, at dv +1 over scan rows 0 to 2
 
 
 def search_block_row(scan, reference, first_row):
@@ -376,6 +377,20 @@ def search_block_row(scan, reference, first_row):
     return sad.reshape(POSITIONS, BLOCK_COLUMNS)
 
 
+# At (dv, dh) = (-1, 0) over scan rows 1 to 3 and at (+1, 0) over scan rows 0 to 2, so that both pair the same
+# reference rows
+def trimmed_sads(scan, reference, first_row):
+    row_count = reference.shape[0]
+
+    def row(index):
+        return reference[index] if 0 <= index < row_count else np.zeros(ROW_PIXELS, np.int64)
+
+    above = sum(np.abs(scan[first_row + r] - row(first_row + r - 1)) for r in range(1, BLOCK_ROWS))
+    below = sum(np.abs(scan[first_row + r] - row(first_row + r + 1)) for r in range(BLOCK_ROWS - 1))
+    return (above.reshape(BLOCK_COLUMNS, BLOCK_WIDTH).sum(axis=1),
+            below.reshape(BLOCK_COLUMNS, BLOCK_WIDTH).sum(axis=1))
+
+
 def block_texture(scan, first_row):
     rows = scan[first_row:first_row + BLOCK_ROWS].reshape(BLOCK_ROWS, BLOCK_COLUMNS, BLOCK_WIDTH)
     return np.abs(np.diff(rows, axis=2)).sum(axis=(0, 2))
@@ -387,6 +402,7 @@ def search_band(scan, reference, band, config):
         first_row = 16 * band + 4 * block_row
         sad = search_block_row(scan, reference, first_row)
         texture = block_texture(scan, first_row)
+        above, below = trimmed_sads(scan, reference, first_row)
         for column in range(BLOCK_COLUMNS):
             values = sad[:, column]
             best = int(values.min())
@@ -399,7 +415,8 @@ def search_band(scan, reference, band, config):
                      and total - POSITIONS * best >= POSITIONS * config.sad_margin
                      and abs(dh) < SEARCH_X and abs(dv) < SEARCH_Y)
             near = tuple(int(values[position]) for position in NEIGHBOURS)
-            blocks.append(Block(block_row, column, dh, dv, best, total, int(texture[column]), valid, near))
+            trimmed = (int(above[column]), int(below[column]))
+            blocks.append(Block(block_row, column, dh, dv, best, total, int(texture[column]), valid, near, trimmed))
     return blocks
 
 
@@ -436,26 +453,29 @@ def fit_band(blocks, band, config):
     # Fine fit within one search step, from the SADs around (0, 0) of the textured blocks of block rows 1 and 2
     inner = [block for block in blocks if block.row in FINE_ROWS and block.texture >= config.texture_threshold]
     centre, left, right, above, below = (sum(block.near[i] for block in inner) for i in range(5))
+    above_trimmed = sum(block.trimmed[0] for block in inner)
+    below_trimmed = sum(block.trimmed[1] for block in inner)
     whole = all(block.valid for block in inner)
     near_h = all(abs(block.dh) <= 1 for block in valid)
-    near_v = all(abs(block.dv) <= 1 for block in valid)
+    near_v = abs(sum_dv) < count
     # With the mean dv a row or more off, L, R and C compare the scan with the wrong reference rows, which matters
-    # only where y moves the SAD at least half as much as x
-    y_weak = 2 * (max(above, below) - centre) < max(left, right) - centre
-    fine_x = whole and near_h and (abs(sum_dv) < count or y_weak) and max(left, right) > centre
+    # only where y moves the SAD at least a quarter as much as x
+    y_weak = 4 * (max(above, below) - centre) < max(left, right) - centre
+    fine_x = whole and near_h and (near_v or y_weak) and max(left, right) > centre
     if fine_x:
         fit.dx = saturate(div(8 * (right - left), max(left, right) - centre), -16, 16)
-    # Where y moves the SAD less than half as much as x, slanted edges under an x residual mislead the fine dY, so
-    # dY comes from the step fit until dX reads within a quarter pixel
-    if fine_x and (abs(fit.dx) <= 1 or not y_weak) and whole and near_v and max(above, below) > centre:
-        if min(above, below) > centre and 6 * centre <= min(above, below) - centre:
-            fit.dy = 0
-        else:
-            fit.dy = div(2 * (below - above), max(above, below) - centre)
-    # Half a decimated row of y residual moves slanted edges sideways by about a quarter pixel
-    if fine_x and abs(fit.dx) <= 1 and abs(fit.dy) >= 2:
+        small_x = abs(8 * (right - left)) < max(left, right) - centre
+    # Where y moves the SAD less than a quarter as much as x, the artwork is mostly slanted edges, whose x residual
+    # misleads the fine dY, so dY comes from the step fit until dX reads within a quarter pixel. The trimmed sums
+    # pair the same reference rows, and C covers four rows against their three.
+    rise = max(above_trimmed, below_trimmed) - ((3 * centre) >> 2)
+    if fine_x and (abs(fit.dx) <= 1 or not y_weak) and near_v and rise > 0:
+        fit.dy = div(2 * (below_trimmed - above_trimmed), rise)
+    # Half a decimated row of y residual moves slanted edges sideways by up to about a quarter pixel
+    if fine_x and small_x and abs(fit.dy) >= 2:
         fit.dx = 0
-    if fit.dy != 0:
+    # An X residual of more than a pixel moves blocks a step by their own detail, not by their column
+    if fit.dy != 0 or (fine_x and abs(fit.dx) > 4):
         fit.ds = 0
 
     fit.dx = saturate(fit.dx, -config.max_x_step, config.max_x_step)
