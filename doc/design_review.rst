@@ -223,7 +223,7 @@ The fit rule was reviewed by working cases through the model: constant print off
      - model only
    * - The equiangular fit paired different reference rows on its two sides. Over a block's four scan rows ``A`` pairs reference rows -1 to 2 and ``B`` rows 1 to 4, so at a perfect match ``A - B`` is the vertical difference across the block's top edge less that across its bottom edge. With camera noise of 8 levels ``C`` sits at about 8,500 at the print's values and the dead zone no longer fires: upright rectangles in rows at the print's values read ``Y`` 0, 0, 0, 0, -1, 0, 0, 0 (146 false tiles, 327 at 16 lanes), and 4 lines up on another such artwork 0, 0, -2, -2, -4, -4, -4, -5.
      - high
-     - ``dY = div(2(B' - A'), max(A', B') - (3C >>> 2))``, where ``A'`` is the SAD at (-1, 0) over scan rows 1 to 3 and ``B'`` at (1, 0) over scan rows 0 to 2. Both cover the same three row pairs, so they are equal at a perfect match and take the same noise floor, and three quarters of ``C`` is the centre of their three rows. Each of the two lanes keeps a second sum without its excluded row's cycles (about 3,000 um2). On the grid's rectangles a band at the print's values reads within 0.03 of a line with and without noise.
+     - ``dY = div(2(B' - A'), max(A', B') - (3C >>> 2))``, where ``A'`` is the SAD at (-1, 0) over scan rows 1 to 3 and ``B'`` at (1, 0) over scan rows 0 to 2. Both cover the same three row pairs, so they are equal at a perfect match and take the same noise floor, and three quarters of ``C`` is the centre of their three rows. Each of the two lanes keeps a second sum without its excluded row's cycles, which the reduction takes in the cycle after the pass. On the grid's rectangles a band at the print's values reads within 0.03 of a line with and without noise.
      - ``fit_*`` cases of the bench, and the grid (rectangles, ``--noise 8``)
    * - With unequal rises a one-line residual read under half a line. Rectangles 3 lines down read 0 in band 3 (one line off), so ``Y`` read 0, 0, 2, 2, 3, 2, 3, 3 and 181 false tiles came in bands 4 to 7.
      - high

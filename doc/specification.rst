@@ -467,7 +467,7 @@ Fit
 
    Block rows 1 and 2 are used because within one row of (0, 0) they read only reference rows rendered with the band's own values. Block rows 0 and 3 reach rows 16k and 16k + 16, whose blur spans a band boundary and its y step.
    The sums of band *k* are cleared when block row 1 of band *k + 1* starts, which is at least one block row's search after the fit of band *k* has started, so they need no copy.
-   The lanes that search (-1, 0) and (1, 0) are lanes 247 mod ``LANES`` and 313 mod ``LANES``, and each keeps a second sum that leaves out the cycles of its excluded scan row and holds it from its capture to the next.
+   Positions 247 and 313, (-1, 0) and (1, 0), always fall in lanes 247 mod ``LANES`` and 313 mod ``LANES``. Each of the two keeps a second sum that leaves out the cycles of its excluded scan row, and the reduction takes it in the cycle after the last cycle of that position's pass, before the next pass clears it.
 
    The sums ``C`` to ``B`` are 20 bits (at most 16 x 65,280 = 1,044,480), and ``A'`` and ``B'`` also 20 bits (at most 16 x 48,960 = 783,360, 16 bits a block). ``R - L`` and ``B' - A'`` are 21 bits signed, ``8(R - L)`` 24 bits, ``2(B' - A')`` 22 bits and ``3C`` 22 bits, and the divider takes a 32-bit numerator and a 20-bit denominator.
    The scale comes from the step fit alone, so ``S`` settles once no block is moved a whole step by the scale error, within about 73/32,768 of the print (half a decimated pixel at 224 decimated pixels from the centre), and the even and odd chains can settle on different values within that.

@@ -12,11 +12,18 @@ module sad_array #(
   input  logic                   slot_first,
   input  logic                   slot_last,
   output logic [15:0]            result_even,
-  output logic [15:0]            result_odd
+  output logic [15:0]            result_odd,
+  output logic [15:0]            above_rows,
+  output logic [15:0]            below_rows
 );
 
   localparam int GROUP_LANES = 16;
   localparam int GROUPS = (LANES + GROUP_LANES - 1) / GROUP_LANES;
+
+  // Positions are handed out LANES at a time in increasing p, so (-1, 0) at p = 247 and (+1, 0) at p = 313
+  // always fall in these lanes
+  localparam int ABOVE_LANE = 247 % LANES;
+  localparam int BELOW_LANE = 313 % LANES;
 
   logic [LANES+1:0][15:0] result;
 
@@ -29,6 +36,8 @@ module sad_array #(
     localparam int FIRST = g * GROUP_LANES;
     localparam int COUNT = (LANES - FIRST < GROUP_LANES) ? LANES - FIRST : GROUP_LANES;
     localparam int WIDTH = (COUNT + 7) * 8;
+    localparam bit TAPPED = (ABOVE_LANE >= FIRST && ABOVE_LANE < FIRST + COUNT)
+                          || (BELOW_LANE >= FIRST && BELOW_LANE < FIRST + COUNT);
 
     // GROUP REGISTERS
 
@@ -55,12 +64,25 @@ module sad_array #(
       end
     end
 
+    // Scan row of the cycle at the accumulate stage, for the trimmed sums; a pass takes its 32 cycles in a row,
+    // so the row counts on from 0 at the pass's first cycle
+    logic [1:0] row;
+
+    if (TAPPED) begin : rows
+      always_ff @(posedge clk) begin
+        row <= first[1] ? 2'd0 : row + 2'd1;
+      end
+    end else begin : no_rows
+      assign row = 2'd0;
+    end
+
     // LANES
 
     for (genvar m = 0; m < COUNT; m++) begin : lane
       localparam int INDEX = FIRST + m;
 
-      logic select_a;
+      logic        select_a;
+      logic [10:0] total;
 
       // Lanes up to 32 choose row chain 0 or 1, lanes from 34 on chain 2 or 1
       if (INDEX <= 32) begin : low
@@ -84,8 +106,37 @@ module sad_array #(
         .clear       (first[2]),
         .capture     (last[2]),
         .shift_in    (result[INDEX+2]),
+        .total       (total),
         .result      (result[INDEX])
       );
+
+      // TRIMMED SUMS
+
+      // Scan rows 1 to 3 at dv = -1 and 0 to 2 at dv = +1 pair the same reference rows. The sum is complete
+      // in the cycle after the pass's last one, where the reduction takes it.
+      if (INDEX == ABOVE_LANE) begin : above_tap
+        logic [15:0] partial;
+        logic [15:0] partial_next;
+
+        assign partial_next = (first[2] ? 16'd0 : partial) + ((row != 2'd0) ? 16'(total) : 16'd0);
+        assign above_rows = partial;
+
+        always_ff @(posedge clk) begin
+          partial <= partial_next;
+        end
+      end
+
+      if (INDEX == BELOW_LANE) begin : below_tap
+        logic [15:0] partial;
+        logic [15:0] partial_next;
+
+        assign partial_next = (first[2] ? 16'd0 : partial) + ((row != 2'd3) ? 16'(total) : 16'd0);
+        assign below_rows = partial;
+
+        always_ff @(posedge clk) begin
+          partial <= partial_next;
+        end
+      end
     end
   end
 

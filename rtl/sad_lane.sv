@@ -8,6 +8,7 @@ module sad_lane (
   input  logic        clear,
   input  logic        capture,
   input  logic [15:0] shift_in,
+  output logic [10:0] total,
   output logic [15:0] result
 );
 
@@ -30,8 +31,6 @@ module sad_lane (
   end
 
   // ADDER TREE
-
-  logic [10:0] total;
 
   always_ff @(posedge clk) begin
     total <= 11'(magnitude[7:0]) + 11'(magnitude[15:8]) + 11'(magnitude[23:16]) + 11'(magnitude[31:24])

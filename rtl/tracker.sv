@@ -495,6 +495,8 @@ module tracker #(
   logic        slot_last;
   logic [15:0] result_even;
   logic [15:0] result_odd;
+  logic [15:0] above_rows;
+  logic [15:0] below_rows;
 
   assign slot_first = (stage_word[11] == 3'd0) & (stage_row[11] == 2'd0);
   assign slot_last = (stage_word[11] == 3'd7) & (stage_row[11] == 2'd3);
@@ -512,7 +514,9 @@ module tracker #(
     .slot_first   (slot_first),
     .slot_last    (slot_last),
     .result_even  (result_even),
-    .result_odd   (result_odd)
+    .result_odd   (result_odd),
+    .above_rows   (above_rows),
+    .below_rows   (below_rows)
   );
 
   // TEXTURE
@@ -544,7 +548,7 @@ module tracker #(
   logic [5:0]  record_horizontal;
   logic [4:0]  record_vertical;
   logic [25:0] record_sum;
-  logic [4:0][19:0] near_sum;
+  logic [6:0][19:0] near_sum;
 
   assign capture = stage_valid[14] & (stage_word[14] == 3'd7) & (stage_row[14] == 2'd3);
 
@@ -564,6 +568,8 @@ module tracker #(
     .capture_last_pass  (stage_last_pass[14]),
     .result_even        (result_even),
     .result_odd         (result_odd),
+    .above_rows         (above_rows),
+    .below_rows         (below_rows),
     .textured           (textured),
     .record_valid       (record_valid),
     .record_band        (record_band),

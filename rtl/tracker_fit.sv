@@ -27,7 +27,7 @@ module tracker_fit #(
   input  logic [4:0]  record_vertical,
   input  logic [25:0] record_sum,
   input  logic        record_textured,
-  input  logic [4:0][19:0] near_sum,
+  input  logic [6:0][19:0] near_sum,
   output logic [13:0] next_x_offset,
   output logic [16:0] next_scale,
   output logic [2:0]  next_y_step,
@@ -166,14 +166,11 @@ module tracker_fit #(
 
   // The near sums hold every textured block of rows 1 and 2, so each of them must be valid
   logic far_h;
-  logic far_v;
   logic partial;
   logic far_h_next;
-  logic far_v_next;
   logic partial_next;
 
   assign far_h_next = far_h | (block_valid & ((check_dh > 6'sd1) | (check_dh < -6'sd1)));
-  assign far_v_next = far_v | (block_valid & ((check_dv > 5'sd1) | (check_dv < -5'sd1)));
   assign partial_next = partial | (check_inner & check_texture & ~block_valid);
 
   logic               snapshot_valid;
@@ -186,7 +183,6 @@ module tracker_fit #(
   logic [10:0]        snapshot_column_square;
   logic [7:0]         snapshot_columns;
   logic               snapshot_far_h;
-  logic               snapshot_far_v;
   logic               snapshot_partial;
   logic               snapshot_taken;
 
@@ -200,7 +196,6 @@ module tracker_fit #(
       sum_column_square <= 11'd0;
       columns <= 8'd0;
       far_h <= 1'b0;
-      far_v <= 1'b0;
       partial <= 1'b0;
       snapshot_valid <= 1'b0;
       snapshot_band <= 6'd0;
@@ -213,7 +208,6 @@ module tracker_fit #(
       sum_column_square <= 11'd0;
       columns <= 8'd0;
       far_h <= 1'b0;
-      far_v <= 1'b0;
       partial <= 1'b0;
       snapshot_valid <= 1'b0;
     end else begin
@@ -229,7 +223,6 @@ module tracker_fit #(
         sum_column_square <= 11'd0;
         columns <= 8'd0;
         far_h <= 1'b0;
-        far_v <= 1'b0;
         partial <= 1'b0;
         snapshot_valid <= 1'b1;
         snapshot_band <= check_band;
@@ -242,7 +235,6 @@ module tracker_fit #(
         sum_column_square <= sum_column_square_next;
         columns <= columns_next;
         far_h <= far_h_next;
-        far_v <= far_v_next;
         partial <= partial_next;
       end
     end
@@ -258,7 +250,6 @@ module tracker_fit #(
       snapshot_column_square <= sum_column_square_next;
       snapshot_columns <= columns_next;
       snapshot_far_h <= far_h_next;
-      snapshot_far_v <= far_v_next;
       snapshot_partial <= partial_next;
     end
   end
@@ -328,33 +319,40 @@ module tracker_fit #(
   logic [19:0]        right;
   logic [19:0]        above;
   logic [19:0]        below;
+  logic [19:0]        above_rows;
+  logic [19:0]        below_rows;
   logic [19:0]        high_x;
+  logic [19:0]        low_x;
   logic [19:0]        high_y;
-  logic [19:0]        low_y;
+  logic [19:0]        high_rows;
+  logic [21:0]        centre_triple;
   logic               fine_x;
   logic               fine_y;
   logic               weak_y;
-  logic               match_y;
+  logic               small_x;
 
-  assign {below, above, right, left, centre} = near_sum;
+  assign {below_rows, above_rows, below, above, right, left, centre} = near_sum;
   assign high_x = (left > right) ? left : right;
+  assign low_x = (left > right) ? right : left;
   assign high_y = (above > below) ? above : below;
-  assign low_y = (above > below) ? below : above;
+  assign high_rows = (above_rows > below_rows) ? above_rows : below_rows;
+  assign centre_triple = {2'b0, centre} + {1'b0, centre, 1'b0};
 
   // With the mean dv a row or more off, L, R and C compare the scan with the wrong reference rows, which matters
-  // only where y moves the SAD at least half as much as x
+  // only where y moves the SAD at least a quarter as much as x
   logic               mean_v;
   logic               weak_now;
 
   assign mean_v = (snapshot_dv < 10'(signed'({1'b0, snapshot_blocks}))) & (snapshot_dv > -10'(signed'({1'b0, snapshot_blocks})));
-  assign weak_now = (high_y <= centre) | ({1'b0, high_y - centre, 1'b0} < {2'b0, high_x - centre});
+  assign weak_now = (high_y <= centre) | ({high_y - centre, 2'b0} < {2'b0, high_x - centre});
 
+  // The trimmed sums cover three rows against the four of C, so the rise of dY is taken above 3C / 4
   always_ff @(posedge clk) begin
     if (state == PRODUCTS) begin
       fine_x <= ~snapshot_partial & ~snapshot_far_h & (mean_v | weak_now) & (high_x > centre);
-      fine_y <= ~snapshot_partial & ~snapshot_far_v & (high_y > centre);
+      fine_y <= ~snapshot_partial & mean_v & (high_rows > centre_triple[21:2]);
       weak_y <= weak_now;
-      match_y <= (low_y > centre) & (23'(centre) * 23'd6 <= 23'(low_y - centre));
+      small_x <= {high_x - low_x, 3'b0} < {3'b0, high_x - centre};
     end
   end
 
@@ -377,8 +375,8 @@ module tracker_fit #(
   logic               apply_offset;
   logic               apply_scale;
 
-  // Where y moves the SAD less than half as much as x, an X residual moves slanted edges up or down by more than
-  // the Y residual, so dY comes from the step fit until the fine X reads within a quarter pixel
+  // Where y moves the SAD less than a quarter as much as x, the artwork is mostly slanted edges, whose X residual
+  // misleads the fine dY, so dY comes from the step fit until the fine X reads within a quarter pixel
   logic settled_x;
 
   assign settled_x = fine_x & (step_x >= -32'sd1) & (step_x <= 32'sd1);
@@ -412,8 +410,8 @@ module tracker_fit #(
       DIVIDE_Y: begin
         divider_start = 1'b1;
         if (fine_y & fine_x & (settled_x | ~weak_y)) begin
-          divider_numerator = match_y ? 32'sd0 : (32'(below) - 32'(above)) * 32'sd2;
-          divider_denominator = high_y - centre;
+          divider_numerator = (32'(below_rows) - 32'(above_rows)) * 32'sd2;
+          divider_denominator = high_rows - centre_triple[21:2];
         end else begin
           divider_numerator = -(32'(snapshot_dv) * 32'sd4);
           divider_denominator = 20'(snapshot_blocks);
@@ -483,18 +481,19 @@ module tracker_fit #(
   assign limit_x = signed'({22'd0, config_max_x_step});
   assign limit_s = signed'({20'd0, config_max_scale_step});
 
-  // The fine X is held to one step, and dS waits for dY to read 0
+  // The fine X is held to one step, and dS waits for dY to read 0 and the fine X to read within a pixel
   logic signed [31:0] fit_x;
   logic signed [31:0] fit_s;
 
-  // A fine X of a quarter pixel is not applied while dY reads two lines, because half a decimated row of y
-  // residual moves slanted edges sideways by about that much
+  // A fine X under a quarter pixel is not applied while dY reads two lines, because half a decimated row of y
+  // residual moves slanted edges sideways by up to about that much
   logic far_y;
 
   assign far_y = (step_y >= 32'sd2) | (step_y <= -32'sd2);
-  assign fit_x = ~fine_x ? step_x : (settled_x & far_y) ? 32'sd0
+  assign fit_x = ~fine_x ? step_x : (small_x & far_y) ? 32'sd0
                : (step_x > 32'sd16) ? 32'sd16 : (step_x < -32'sd16) ? -32'sd16 : step_x;
-  assign fit_s = (step_y != 32'sd0) ? 32'sd0 : step_s;
+  // An X residual of more than a pixel moves blocks a step by their own detail, not by their column
+  assign fit_s = ((step_y != 32'sd0) | (fine_x & ((fit_x > 32'sd4) | (fit_x < -32'sd4)))) ? 32'sd0 : step_s;
 
   assign clamp_x = 15'((fit_x > limit_x) ? limit_x : (fit_x < -limit_x) ? -limit_x : fit_x);
   assign clamp_y = 9'((step_y > 32'sd2) ? 32'sd2 : (step_y < -32'sd2) ? -32'sd2 : step_y);

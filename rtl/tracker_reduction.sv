@@ -15,6 +15,8 @@ module tracker_reduction #(
   input  logic        capture_last_pass,
   input  logic [15:0] result_even,
   input  logic [15:0] result_odd,
+  input  logic [15:0] above_rows,
+  input  logic [15:0] below_rows,
   input  logic [7:0]  textured,
   output logic        record_valid,
   output logic [5:0]  record_band,
@@ -24,7 +26,7 @@ module tracker_reduction #(
   output logic [5:0]  record_horizontal,
   output logic [4:0]  record_vertical,
   output logic [25:0] record_sum,
-  output logic [4:0][19:0] near_sum
+  output logic [6:0][19:0] near_sum
 );
 
   localparam int READS = (LANES + 1) / 2;
@@ -190,7 +192,7 @@ module tracker_reduction #(
 
   // SADS AROUND (0, 0)
 
-  // Index 0 is (0, 0), then dh -1 and +1, then dv -1 and +1
+  // Index 0 is (0, 0), then dh -1 and +1, then dv -1 and +1; 5 and 6 are the trimmed sums at dv -1 and +1
   localparam logic [4:0][5:0] NEAR_HORIZONTAL = {6'd16, 6'd16, 6'd17, 6'd15, 6'd16};
   localparam logic [4:0][4:0] NEAR_VERTICAL = {5'd9, 5'd7, 5'd8, 5'd8, 5'd8};
 
@@ -224,6 +226,27 @@ module tracker_reduction #(
     odd_near_sad <= odd_sad;
   end
 
+  // The trimmed sums are read in the cycle after the capture of the passes that hold (-1, 0) and (+1, 0), whose
+  // first positions are these
+  localparam int ABOVE_BASE = 247 - 247 % LANES;
+  localparam int BELOW_BASE = 313 - 313 % LANES;
+
+  logic take_above;
+  logic take_below;
+  logic take_inner;
+
+  assign take_inner = capture & ~flush & (capture_block_row[0] ^ capture_block_row[1]) & textured[capture_block];
+
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      take_above <= 1'b0;
+      take_below <= 1'b0;
+    end else begin
+      take_above <= take_inner & (capture_vertical == 5'(ABOVE_BASE / 33)) & (capture_shift == 6'(ABOVE_BASE % 33));
+      take_below <= take_inner & (capture_vertical == 5'(BELOW_BASE / 33)) & (capture_shift == 6'(BELOW_BASE % 33));
+    end
+  end
+
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       near_sum <= '0;
@@ -236,6 +259,12 @@ module tracker_reduction #(
         end else if (odd_near[i]) begin
           near_sum[i] <= near_sum[i] + 20'(odd_near_sad);
         end
+      end
+      if (take_above) begin
+        near_sum[5] <= near_sum[5] + 20'(above_rows);
+      end
+      if (take_below) begin
+        near_sum[6] <= near_sum[6] + 20'(below_rows);
       end
     end
   end
