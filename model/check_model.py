@@ -264,7 +264,7 @@ for name, (case, result) in results.items():
 for name in ("fit_left_four", "fit_low_three", "fit_right_low_four", "fit_high_four_noise", "fit_noise"):
     case, result = results[name]
     off, tiles = generate_cases.settled_bands(result, case.placement[0], case.placement[1])
-    check(f"{name}: bands 4 and later at the print's values, no tile from tile row 16", not off and not tiles,
+    check(f"{name}: bands 4 and later at the print's values, no tile from tile row 17", not off and not tiles,
           f"bands off {off}, {tiles} tiles, X {[trace.x_offset for trace in result.bands]}, "
           f"Y {[trace.y_offset for trace in result.bands]}")
 

@@ -815,11 +815,12 @@ FIT_CHECK = True
 
 
 # For a constant print offset, bands 4 and later must be rendered at the print's line and within a
-# quarter pixel of its x, and tile rows 16 and later must report no tile.
+# quarter pixel of its x, and tile rows 17 and later must report no tile. Tile row 16 sees band 3
+# through the blur, and band 3 need not yet sit at the print.
 def settled_bands(result, x_offset, y_offset):
     off = [trace.band for trace in result.bands[4:]
            if trace.y_offset != y_offset or abs(trace.x_offset - x_offset) > 1]
-    tiles = sum(1 for record in result.records if record >> 16 & 0xFF >= 16)
+    tiles = sum(1 for record in result.records if record >> 16 & 0xFF >= 17)
     return off, tiles
 
 
@@ -831,7 +832,7 @@ def check_fit(case):
     off, tiles = settled_bands(result, x_offset, y_offset)
     if off or tiles:
         raise ValueError(f"{case.name}: bands {off} off the print at X {x_offset} Y {y_offset}, {tiles} tiles "
-                         f"from tile row 16; X by band {[trace.x_offset for trace in result.bands]}, "
+                         f"from tile row 17; X by band {[trace.x_offset for trace in result.bands]}, "
                          f"Y by band {[trace.y_offset for trace in result.bands]}")
     return case
 

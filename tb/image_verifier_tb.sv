@@ -1111,13 +1111,13 @@ module image_verifier_tb;
     end
   endtask
 
-  // First tile row from which a case must report no tile, or -1. Tile row 16 of the older offset
-  // cases still sees band 3 through the blur, and band 3 need not sit at the print there.
+  // First tile row from which a case must report no tile, or -1. Tile row 16 still sees band 3
+  // through the blur, and band 3 need not sit at the print there.
   function automatic int settled_row_of(input string name);
     if (name == "constant_offset_left" || name == "constant_offset_right_high" ||
-        name == "constant_offset_four_high" || name == "constant_offset_left_low") return 17;
-    if (name == "fit_left_four" || name == "fit_low_three" || name == "fit_right_low_four" ||
-        name == "fit_high_four_noise" || name == "fit_noise") return 16;
+        name == "constant_offset_four_high" || name == "constant_offset_left_low" ||
+        name == "fit_left_four" || name == "fit_low_three" || name == "fit_right_low_four" ||
+        name == "fit_high_four_noise" || name == "fit_noise") return 17;
     return -1;
   endfunction
 
