@@ -33,8 +33,9 @@ read_signoff_parasitics routed
 # TREE BALANCE
 
 global_route -start_incremental
+source $::env(PROJECT_ROOT)/flow/clock_detours_routed.tcl
 source $::env(PROJECT_ROOT)/flow/clock_balance_routed.tcl
-set balance_nets {}
+set balance_nets [lmap name $::clock_detour_nets { [ord::get_db_block] findNet $name }]
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match clock_balance* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
