@@ -283,51 +283,66 @@ module deposit_walk (
     subrow_step[3] = subrow_step[1] + subrow_step[2];
   end
 
-  always_ff @(posedge clk) begin
-    if (m2_move) begin
-      m3_negative <= m2_negative;
-      m3_tag <= m2_tag;
-      m3_first <= m2_first;
-      for (int j = 0; j < SUBROWS; j++) begin
-        logic signed [29:0] sum;
-        logic signed [18:0] sixteenth;
-        sum = subrow_base + (subrow_step[j >> 2] <<< 2) + subrow_step[j & 3];
-        sixteenth = 19'(sum >>> 11);
-        if (sixteenth < 0) begin
-          m3_pixel[j] <= 12'd0;
-          m3_fraction[j] <= 4'd0;
-        end else begin
-          m3_pixel[j] <= (sixteenth[18:16] != 3'd0) ? 12'd4095 : sixteenth[15:4];
-          m3_fraction[j] <= sixteenth[3:0];
-        end
+  logic [11:0] next_pixel [SUBROWS];
+  logic [3:0]  next_fraction [SUBROWS];
+
+  always_comb begin
+    for (int j = 0; j < SUBROWS; j++) begin
+      logic signed [29:0] sum;
+      logic signed [18:0] sixteenth;
+      sum = subrow_base + (subrow_step[j >> 2] <<< 2) + subrow_step[j & 3];
+      sixteenth = 19'(sum >>> 11);
+      if (sixteenth < 0) begin
+        next_pixel[j] = 12'd0;
+        next_fraction[j] = 4'd0;
+      end else begin
+        next_pixel[j] = (sixteenth[18:16] != 3'd0) ? 12'd4095 : sixteenth[15:4];
+        next_fraction[j] = sixteenth[3:0];
       end
     end
   end
 
   // ENTRY SUMMARY
+  // Taken from the sub-rows as they enter stage 3 and held with them, so that the slot count that steers
+  // the pipeline comes from a register and not from the sub-row positions.
 
   logic        first_lower;
   logic        past_line;            // min(k0, k15) beyond pixel 2047: no deposit
   logic [11:0] pixel_max;
-  logic [8:0]  word_low;
+  logic [8:0]  next_word_low;
   logic [8:0]  word_high;
+  logic [8:0]  next_count;
+  logic [8:0]  word_low;
   logic [8:0]  deposit_count;
   logic [11:0] base_pixel;
 
   // hi >> 2 is taken as (kmax >> 2) plus the carry of kmax + 1 out of its two low bits
   always_comb begin
-    first_lower = (m3_pixel[0] <= m3_pixel[SUBROWS-1]);
-    past_line = first_lower ? m3_pixel[0][11] : m3_pixel[SUBROWS-1][11];
-    word_low = first_lower ? m3_pixel[0][10:2] : m3_pixel[SUBROWS-1][10:2];
-    pixel_max = first_lower ? m3_pixel[SUBROWS-1] : m3_pixel[0];
+    first_lower = (next_pixel[0] <= next_pixel[SUBROWS-1]);
+    past_line = first_lower ? next_pixel[0][11] : next_pixel[SUBROWS-1][11];
+    next_word_low = first_lower ? next_pixel[0][10:2] : next_pixel[SUBROWS-1][10:2];
+    pixel_max = first_lower ? next_pixel[SUBROWS-1] : next_pixel[0];
     if (pixel_max >= 12'd2047) begin
       word_high = 9'd511;
     end else begin
       word_high = pixel_max[10:2] + {8'd0, &pixel_max[1:0]};
     end
-    deposit_count = past_line ? 9'd0 : ((word_high - word_low) >> 1) + 9'd1;
-    base_pixel = {1'b0, word_low, 2'b00};
+    next_count = past_line ? 9'd0 : ((word_high - next_word_low) >> 1) + 9'd1;
   end
+
+  always_ff @(posedge clk) begin
+    if (m2_move) begin
+      m3_negative <= m2_negative;
+      m3_tag <= m2_tag;
+      m3_first <= m2_first;
+      m3_pixel <= next_pixel;
+      m3_fraction <= next_fraction;
+      word_low <= next_word_low;
+      deposit_count <= next_count;
+    end
+  end
+
+  assign base_pixel = {1'b0, word_low, 2'b00};
 
   // SLOT SCHEDULE
 
