@@ -449,3 +449,13 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - 63.3%
      - `release-1.6 <release-1.6.rst>`_
+   * - outline under 7 mm2, routed tree ceiling and detours, deposit walk summary registers (trials o1, x1 to x3, o2)
+     - 2026-12-27
+     - GDS
+     - -0.542 to +0.041 (ECO); +0.109 (sign-off timing of o2)
+     -
+     - +0.092 (sign-off timing of o2)
+     - 12,505 gcell edges over, at most 13 tracks (o2)
+     - 0
+     - 62.1% to 62.8%
+     - `outline-7 <outline-7.rst>`_
