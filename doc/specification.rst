@@ -607,10 +607,9 @@ Sizes
 
 The outline is a 1.4:1 rectangle, long side east-west, under 7 mm2 including the keep-out.
 Utilization is the placed standard-cell area (logic, buffers and clock tree, without filler or decap) over the core area less the macros and the keep-out; the target is 62%, and the outline is set from it at RTL freeze.
-The first outline was 3,130 x 2,236 um (6.999 mm2), at which the routed layout reached 58.3%.
-The outline was then 3,090 x 2,207 um (6.820 mm2, 1.4001:1), where the routed cells reached 62.0% (run records outline-lean and signoff-lean), and the cells of release 1.5 took it to 63.5%, so the layout now sits at 3,108 x 2,220 um (6.900 mm2, 1.4000:1), the largest outline that 6.9 mm2 allows, where the final cells of release 1.5 reached 61.87% (run record release-1.5). The fine fit and the interleaved edge store of release 1.6 take them to 63.31%, over the 63% that the own check allows, and the die-area goal of the sign-off limits holds the outline at 6.9 mm2 (run record release-1.6).
+The first outline was 3,130 x 2,236 um (6.999 mm2), at which the routed layout reached 58.3%. It was later held to 6.9 mm2 (3,108 x 2,220 um), where the cells of release 1.6 reached 63.31% (run record release-1.6), so the layout is back at 3,130 x 2,236 um (6.999 mm2, 1.3998:1), the largest 1.4:1 outline under 7 mm2, where the cells with the straddle walk and the trimmed fine fit reach 62.76% (run record outline-7).
 The supply grid there crosses the SRAMs with 3 um Metal5 straps, because 6 um straps on the edge SRAMs made the lane array's nets detour.
-The fuse keep-out is a square of 8% of the outline at the north-east corner, 742.96 um on a side (0.552 mm2) with its south-west corner on a 10 nm grid, and blocks placement and every layer through TopMetal1.
+The fuse keep-out is a square of 8% of the outline at the north-east corner, 748.26 um on a side (0.560 mm2) with its south-west corner on a 10 nm grid, and blocks placement and every layer through TopMetal1.
 
 Floorplan
 ~~~~~~~~~
