@@ -460,16 +460,17 @@ Fit
    A best position moves in whole decimated pixels and rows, so the step fit cannot see a residual of one line or one pixel.
    The fine fit reads that residual from the SADs around (0, 0), and replaces the step fit's ``dX`` and ``dY`` where its gates hold.
    ``C``, ``L``, ``R``, ``A`` and ``B`` are the SADs at (dv, dh) = (0, 0), (0, -1), (0, 1), (-1, 0) and (1, 0), each summed over the blocks of block rows 1 and 2 whose texture is at least ``TEXTURE_THRESHOLD``.
-   ``A'`` and ``B'`` are the same sums at (-1, 0) over scan rows 1 to 3 only and at (1, 0) over scan rows 0 to 2 only:
+   ``A'`` and ``CA`` are the same sums at (-1, 0) and (0, 0) over scan rows 1 to 3 only, and ``B'`` and ``CB`` at (1, 0) and (0, 0) over scan rows 0 to 2 only:
 
    .. code-block:: text
 
       when every textured block of rows 1 and 2 is valid, every valid block has |dh| <= 1,
       |sum(dv)| < N or 4 * (max(A, B) - C) < max(L, R) - C, and max(L, R) > C:
          dX = clamp(div(8 * (R - L), max(L, R) - C), -16, 16)           1/4 pixel
-      when, in addition, |sum(dv)| < N, max(A', B') > (3 * C) >>> 2,
+      E = A' - CA when A' >= B', otherwise E = B' - CB
+      when, in addition, |sum(dv)| < N, E > 0,
       and |dX| <= 1 or 4 * (max(A, B) - C) >= max(L, R) - C:
-         dY = div(2 * (B' - A'), max(A', B') - ((3 * C) >>> 2))          lines
+         dY = div((35 * (B' - A')) >>> 4, E)                             lines
       dX = 0 when the fine dX has |8 * (R - L)| < max(L, R) - C and |dY| >= 2
       dS = 0 when dY is not 0, or the fine dX has |dX| > 4
 
@@ -477,7 +478,8 @@ Fit
    The SAD of a match rises about linearly on both sides, so the steeper side's rise over one step gives the slope, and this equiangular fit reads the residual up to one step from (0, 0). Beyond that it reads nothing, hence the clamp to one step (16).
    Over its four scan rows ``A`` pairs reference rows -1 to 2 with the scan and ``B`` rows 1 to 4, so at a perfect match ``A - B`` is the artwork's vertical difference across the block's top edge less that across its bottom edge, which reads up to half a row where the two differ.
    ``A'`` and ``B'`` pair the same three row pairs, so they are equal at a perfect match on any artwork, and camera noise adds the same floor to both.
-   ``C`` covers four rows, so three quarters of it is the centre SAD of their three.
+   The higher of the two is compared with the centre SAD over its own three scan rows.
+   Rows are sampled one camera line in four, so the SAD of blurred edges is not linear between two rows, and the equiangular fit reads a two-line residual short. The factor 35/32 brings that reading to 1.5 lines or more while a one-line residual still reads under 1.5.
    The horizontal sums leave out one pixel pair in 64, which moves ``dX`` by well under a quarter pixel, so ``L`` and ``R`` are not trimmed.
    The gates exist for these reasons:
 
@@ -490,9 +492,10 @@ Fit
 
    Block rows 1 and 2 are used because within one row of (0, 0) they read only reference rows rendered with the band's own values. Block rows 0 and 3 reach rows 16k and 16k + 16, whose blur spans a band boundary and its y step.
    The sums of band *k* are cleared when block row 1 of band *k + 1* starts, which is at least one block row's search after the fit of band *k* has started, so they need no copy.
-   Positions 247 and 313, (-1, 0) and (1, 0), always fall in lanes 247 mod ``LANES`` and 313 mod ``LANES``. Each of the two keeps a second sum that leaves out the cycles of its excluded scan row, and the reduction takes it in the cycle after the last cycle of that position's pass, before the next pass clears it.
+   Positions 247, 280 and 313, (-1, 0), (0, 0) and (1, 0), always fall in lanes 247, 280 and 313 mod ``LANES``. The lanes of (-1, 0) and (1, 0) each keep a second sum that leaves out the cycles of the excluded scan row, and the lane of (0, 0) keeps the sums of scan rows 0 and 3 alone. The reduction takes each in the cycle after the last cycle of that position's pass, before the next pass clears it.
+   It adds row 0 to ``A'`` and row 3 to ``B'``, so that ``A' - CA`` is the first sum less ``C`` and ``B' - CB`` the second less ``C``, and it keeps ``B' - A'`` as a third sum.
 
-   The sums ``C`` to ``B`` are 20 bits (at most 16 x 65,280 = 1,044,480), and ``A'`` and ``B'`` also 20 bits (at most 16 x 48,960 = 783,360, 16 bits a block). ``R - L`` and ``B' - A'`` are 21 bits signed, ``8(R - L)`` 24 bits, ``2(B' - A')`` 22 bits and ``3C`` 22 bits, and the divider takes a 32-bit numerator and a 20-bit denominator.
+   The sums ``C`` to ``B`` are 20 bits (at most 16 x 65,280 = 1,044,480), and ``A'``, ``B'``, ``CA`` and ``CB`` also 20 bits (at most 16 x 48,960 = 783,360, 16 bits a block). A single row at (0, 0) is 14 bits a block (at most 16,320), and ``A' + C - CA`` and ``B' + C - CB`` are 20 bits. ``R - L`` and ``B' - A'`` are 21 bits signed, ``8(R - L)`` 24 bits, ``35(B' - A')`` 27 bits and ``E`` 20 bits, and the divider takes a 32-bit numerator and a 20-bit denominator.
    The scale comes from the step fit alone, so ``S`` settles once no block is moved a whole step by the scale error, within about 73/32,768 of the print (half a decimated pixel at 224 decimated pixels from the centre), and the even and odd chains can settle on different values within that.
 
    ``dX`` and ``dY`` apply when *N* >= ``MIN_BLOCKS``; ``dS`` applies when the valid blocks lie in at least two columns and *N* >= ``MIN_BLOCKS``.

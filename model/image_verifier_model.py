@@ -356,7 +356,7 @@ class Block:
     texture: int
     valid: bool
     near: tuple = (0, 0, 0, 0, 0)    # SAD at (0, 0), dh -1, dh +1, dv -1, dv +1
-    trimmed: tuple = (0, 0)          # SAD at dv -1 over scan rows 1 to 3, at dv +1 over scan rows 0 to 2
+    trimmed: tuple = (0, 0, 0, 0)    # scan rows 1 to 3 at dv -1 and 0, rows 0 to 2 at dv +1 and 0
 
 
 def search_block_row(scan, reference, first_row):
@@ -377,18 +377,21 @@ def search_block_row(scan, reference, first_row):
     return sad.reshape(POSITIONS, BLOCK_COLUMNS)
 
 
-# At (dv, dh) = (-1, 0) over scan rows 1 to 3 and at (+1, 0) over scan rows 0 to 2, so that both pair the same
-# reference rows
+# Over scan rows 1 to 3 at (dv, dh) = (-1, 0) and (0, 0), and over rows 0 to 2 at (+1, 0) and (0, 0), so that
+# each side and its centre cover the same rows
 def trimmed_sads(scan, reference, first_row):
     row_count = reference.shape[0]
 
     def row(index):
         return reference[index] if 0 <= index < row_count else np.zeros(ROW_PIXELS, np.int64)
 
-    above = sum(np.abs(scan[first_row + r] - row(first_row + r - 1)) for r in range(1, BLOCK_ROWS))
-    below = sum(np.abs(scan[first_row + r] - row(first_row + r + 1)) for r in range(BLOCK_ROWS - 1))
-    return (above.reshape(BLOCK_COLUMNS, BLOCK_WIDTH).sum(axis=1),
-            below.reshape(BLOCK_COLUMNS, BLOCK_WIDTH).sum(axis=1))
+    def rows_sad(rows, dv):
+        total = sum(np.abs(scan[first_row + r] - row(first_row + r + dv)) for r in rows)
+        return total.reshape(BLOCK_COLUMNS, BLOCK_WIDTH).sum(axis=1)
+
+    upper = range(1, BLOCK_ROWS)
+    lower = range(BLOCK_ROWS - 1)
+    return rows_sad(upper, -1), rows_sad(upper, 0), rows_sad(lower, 1), rows_sad(lower, 0)
 
 
 def block_texture(scan, first_row):
@@ -402,7 +405,7 @@ def search_band(scan, reference, band, config):
         first_row = 16 * band + 4 * block_row
         sad = search_block_row(scan, reference, first_row)
         texture = block_texture(scan, first_row)
-        above, below = trimmed_sads(scan, reference, first_row)
+        trimmed = trimmed_sads(scan, reference, first_row)
         for column in range(BLOCK_COLUMNS):
             values = sad[:, column]
             best = int(values.min())
@@ -415,8 +418,8 @@ def search_band(scan, reference, band, config):
                      and total - POSITIONS * best >= POSITIONS * config.sad_margin
                      and abs(dh) < SEARCH_X and abs(dv) < SEARCH_Y)
             near = tuple(int(values[position]) for position in NEIGHBOURS)
-            trimmed = (int(above[column]), int(below[column]))
-            blocks.append(Block(block_row, column, dh, dv, best, total, int(texture[column]), valid, near, trimmed))
+            rows = tuple(int(sums[column]) for sums in trimmed)
+            blocks.append(Block(block_row, column, dh, dv, best, total, int(texture[column]), valid, near, rows))
     return blocks
 
 
@@ -453,8 +456,7 @@ def fit_band(blocks, band, config):
     # Fine fit within one search step, from the SADs around (0, 0) of the textured blocks of block rows 1 and 2
     inner = [block for block in blocks if block.row in FINE_ROWS and block.texture >= config.texture_threshold]
     centre, left, right, above, below = (sum(block.near[i] for block in inner) for i in range(5))
-    above_trimmed = sum(block.trimmed[0] for block in inner)
-    below_trimmed = sum(block.trimmed[1] for block in inner)
+    above_rows, above_centre, below_rows, below_centre = (sum(block.trimmed[i] for block in inner) for i in range(4))
     whole = all(block.valid for block in inner)
     near_h = all(abs(block.dh) <= 1 for block in valid)
     near_v = abs(sum_dv) < count
@@ -466,11 +468,15 @@ def fit_band(blocks, band, config):
         fit.dx = saturate(div(8 * (right - left), max(left, right) - centre), -16, 16)
         small_x = abs(8 * (right - left)) < max(left, right) - centre
     # Where y moves the SAD less than a quarter as much as x, the artwork is mostly slanted edges, whose x residual
-    # misleads the fine dY, so dY comes from the step fit until dX reads within a quarter pixel. The trimmed sums
-    # pair the same reference rows, and C covers four rows against their three.
-    rise = max(above_trimmed, below_trimmed) - ((3 * centre) >> 2)
+    # misleads the fine dY, so dY comes from the step fit until dX reads within a quarter pixel. The higher side
+    # rises above the centre of its own three scan rows, and the reading is raised by 35/32 because the sampled
+    # rows read a half-row residual low.
+    if above_rows >= below_rows:
+        rise = above_rows - above_centre
+    else:
+        rise = below_rows - below_centre
     if fine_x and (abs(fit.dx) <= 1 or not y_weak) and near_v and rise > 0:
-        fit.dy = div(2 * (below_trimmed - above_trimmed), rise)
+        fit.dy = div((35 * (below_rows - above_rows)) >> 4, rise)
     # Half a decimated row of y residual moves slanted edges sideways by up to about a quarter pixel
     if fine_x and small_x and abs(fit.dy) >= 2:
         fit.dx = 0
