@@ -459,26 +459,26 @@ Fit
 
    A best position moves in whole decimated pixels and rows, so the step fit cannot see a residual of one line or one pixel.
    The fine fit reads that residual from the SADs around (0, 0), and replaces the step fit's ``dX`` and ``dY`` where its gates hold.
-   ``C``, ``L``, ``R``, ``A`` and ``B`` are the SADs at (dv, dh) = (0, 0), (0, -1), (0, 1), (-1, 0) and (1, 0), each summed over the blocks of block rows 1 and 2 whose texture is at least ``TEXTURE_THRESHOLD``.
+   ``C``, ``L`` and ``R`` are the SADs at (dv, dh) = (0, 0), (0, -1) and (0, 1), each summed over the blocks of block rows 1 and 2 whose texture is at least ``TEXTURE_THRESHOLD``.
    ``A'`` and ``CA`` are the same sums at (-1, 0) and (0, 0) over scan rows 1 to 3 only, and ``B'`` and ``CB`` at (1, 0) and (0, 0) over scan rows 0 to 2 only:
 
    .. code-block:: text
 
+      EA = A' - CA, EB = B' - CB, E = EA when A' > B', otherwise E = EB
       when every textured block of rows 1 and 2 is valid, every valid block has |dh| <= 1,
-      |sum(dv)| < N or 4 * (max(A, B) - C) < max(L, R) - C, and max(L, R) > C:
+      |sum(dv)| < N or 16 * max(EA, EB) < 3 * (max(L, R) - C), and max(L, R) > C:
          dX = clamp(div(8 * (R - L), max(L, R) - C), -16, 16)           1/4 pixel
-      E = A' - CA when A' >= B', otherwise E = B' - CB
       when, in addition, |sum(dv)| < N, E > 0,
-      and |dX| <= 1 or 4 * (max(A, B) - C) >= max(L, R) - C:
+      and |dX| <= 1 or 16 * max(EA, EB) >= 3 * (max(L, R) - C):
          dY = div((35 * (B' - A')) >>> 4, E)                             lines
       dX = 0 when the fine dX has |8 * (R - L)| < max(L, R) - C and |dY| >= 2
       dS = 0 when dY is not 0, or the fine dX has |dX| > 4
 
    ``dX``, ``dY`` and ``dS`` are then clamped to ``MAX_X_STEP``, 2 and ``MAX_SCALE_STEP``.
    The SAD of a match rises about linearly on both sides, so the steeper side's rise over one step gives the slope, and this equiangular fit reads the residual up to one step from (0, 0). Beyond that it reads nothing, hence the clamp to one step (16).
-   Over its four scan rows ``A`` pairs reference rows -1 to 2 with the scan and ``B`` rows 1 to 4, so at a perfect match ``A - B`` is the artwork's vertical difference across the block's top edge less that across its bottom edge, which reads up to half a row where the two differ.
+   Over all four scan rows the SAD at (-1, 0) pairs reference rows -1 to 2 with the scan and that at (1, 0) rows 1 to 4, so at a perfect match their difference is the artwork's vertical difference across the block's top edge less that across its bottom edge, which reads up to half a row where the two differ.
    ``A'`` and ``B'`` pair the same three row pairs, so they are equal at a perfect match on any artwork, and camera noise adds the same floor to both.
-   The higher of the two is compared with the centre SAD over its own three scan rows.
+   The higher of the two is compared with the centre SAD over its own three scan rows, ``EA`` or ``EB``.
    Rows are sampled one camera line in four, so the SAD of blurred edges is not linear between two rows, and the equiangular fit reads a two-line residual short. The factor 35/32 brings that reading to 1.5 lines or more while a one-line residual still reads under 1.5.
    The horizontal sums leave out one pixel pair in 64, which moves ``dX`` by well under a quarter pixel, so ``L`` and ``R`` are not trimmed.
    The gates exist for these reasons:
@@ -486,6 +486,7 @@ Fit
    - The sums are taken as the SADs arrive, before validity is known, so they are used only when every block in them turned out valid.
    - A block beyond one step in x shows an offset or a scale error that the equiangular fit cannot read, and the step fit reads it instead.
    - With the mean ``dv`` a row or more off, the sums compare scan rows with the wrong reference rows, so neither fine value is read. The fine ``dX`` is still read there on artwork where y moves the SAD less than a quarter as much as x, which has little vertical detail. A single block two rows off does not gate the fine ``dY``, because a residual of two lines is half a row and splits the blocks between two rows.
+   - The test of how much y moves the SAD against x takes ``EA`` and ``EB`` over three rows against ``max(L, R) - C`` over four, hence 16 against 3 for a quarter.
    - On artwork where y moves the SAD less than a quarter as much as x, the vertical detail comes from slanted edges, and an X residual moves them up or down by more than the Y residual. There ``dY`` comes from the step fit until ``dX`` reads within a quarter pixel. Elsewhere the two are read in the same band.
    - Half a decimated row of Y residual moves slanted edges sideways by up to about a quarter pixel, so a fine ``dX`` that reads under a quarter pixel before rounding is not applied while ``dY`` reads two lines.
    - A Y residual moves slanted edges sideways, and an X residual over a pixel moves blocks a step by their own detail rather than by their column. The step fit reads either as scale, so ``dS`` waits for both.
@@ -495,7 +496,7 @@ Fit
    Positions 247, 280 and 313, (-1, 0), (0, 0) and (1, 0), always fall in lanes 247, 280 and 313 mod ``LANES``. The lanes of (-1, 0) and (1, 0) each keep a second sum that leaves out the cycles of the excluded scan row, and the lane of (0, 0) keeps the sums of scan rows 0 and 3 alone. The reduction takes each in the cycle after the last cycle of that position's pass, before the next pass clears it.
    It adds row 0 to ``A'`` and row 3 to ``B'``, so that ``A' - CA`` is the first sum less ``C`` and ``B' - CB`` the second less ``C``, and it keeps ``B' - A'`` as a third sum.
 
-   The sums ``C`` to ``B`` are 20 bits (at most 16 x 65,280 = 1,044,480), and ``A'``, ``B'``, ``CA`` and ``CB`` also 20 bits (at most 16 x 48,960 = 783,360, 16 bits a block). A single row at (0, 0) is 14 bits a block (at most 16,320), and ``A' + C - CA`` and ``B' + C - CB`` are 20 bits. ``R - L`` and ``B' - A'`` are 21 bits signed, ``8(R - L)`` 24 bits, ``35(B' - A')`` 27 bits and ``E`` 20 bits, and the divider takes a 32-bit numerator and a 20-bit denominator.
+   The sums ``C``, ``L`` and ``R`` are 20 bits (at most 16 x 65,280 = 1,044,480), and ``A'``, ``B'``, ``CA`` and ``CB`` also 20 bits (at most 16 x 48,960 = 783,360, 16 bits a block). A single row at (0, 0) is 14 bits a block (at most 16,320), and ``A' + C - CA`` and ``B' + C - CB`` are 20 bits. ``R - L`` and ``B' - A'`` are 21 bits signed, ``8(R - L)`` 24 bits, ``35(B' - A')`` 27 bits, ``E`` 20 bits, ``16 max(EA, EB)`` 24 bits and ``3(max(L, R) - C)`` 22 bits, and the divider takes a 32-bit numerator and a 20-bit denominator.
    The scale comes from the step fit alone, so ``S`` settles once no block is moved a whole step by the scale error, within about 73/32,768 of the print (half a decimated pixel at 224 decimated pixels from the centre), and the even and odd chains can settle on different values within that.
 
    ``dX`` and ``dY`` apply when *N* >= ``MIN_BLOCKS``; ``dS`` applies when the valid blocks lie in at least two columns and *N* >= ``MIN_BLOCKS``.

@@ -455,14 +455,16 @@ def fit_band(blocks, band, config):
 
     # Fine fit within one search step, from the SADs around (0, 0) of the textured blocks of block rows 1 and 2
     inner = [block for block in blocks if block.row in FINE_ROWS and block.texture >= config.texture_threshold]
-    centre, left, right, above, below = (sum(block.near[i] for block in inner) for i in range(5))
+    centre, left, right = (sum(block.near[i] for block in inner) for i in range(3))
     above_rows, above_centre, below_rows, below_centre = (sum(block.trimmed[i] for block in inner) for i in range(4))
     whole = all(block.valid for block in inner)
     near_h = all(abs(block.dh) <= 1 for block in valid)
     near_v = abs(sum_dv) < count
     # With the mean dv a row or more off, L, R and C compare the scan with the wrong reference rows, which matters
-    # only where y moves the SAD at least a quarter as much as x
-    y_weak = 4 * (max(above, below) - centre) < max(left, right) - centre
+    # only where y moves the SAD at least a quarter as much as x. The rise in y over three rows is scaled to four.
+    rise_above = above_rows - above_centre
+    rise_below = below_rows - below_centre
+    y_weak = 16 * max(rise_above, rise_below) < 3 * (max(left, right) - centre)
     fine_x = whole and near_h and (near_v or y_weak) and max(left, right) > centre
     if fine_x:
         fit.dx = saturate(div(8 * (right - left), max(left, right) - centre), -16, 16)
@@ -471,10 +473,7 @@ def fit_band(blocks, band, config):
     # misleads the fine dY, so dY comes from the step fit until dX reads within a quarter pixel. The higher side
     # rises above the centre of its own three scan rows, and the reading is raised by 35/32 because the sampled
     # rows read a half-row residual low.
-    if above_rows >= below_rows:
-        rise = above_rows - above_centre
-    else:
-        rise = below_rows - below_centre
+    rise = rise_above if above_rows > below_rows else rise_below
     if fine_x and (abs(fit.dx) <= 1 or not y_weak) and near_v and rise > 0:
         fit.dy = div((35 * (below_rows - above_rows)) >> 4, rise)
     # Half a decimated row of y residual moves slanted edges sideways by up to about a quarter pixel
