@@ -14,15 +14,18 @@ module sad_array #(
   output logic [15:0]            result_even,
   output logic [15:0]            result_odd,
   output logic [15:0]            above_rows,
-  output logic [15:0]            below_rows
+  output logic [15:0]            below_rows,
+  output logic [13:0]            centre_first,
+  output logic [13:0]            centre_last
 );
 
   localparam int GROUP_LANES = 16;
   localparam int GROUPS = (LANES + GROUP_LANES - 1) / GROUP_LANES;
 
-  // Positions are handed out LANES at a time in increasing p, so (-1, 0) at p = 247 and (+1, 0) at p = 313
-  // always fall in these lanes
+  // Positions are handed out LANES at a time in increasing p, so (-1, 0) at p = 247, (0, 0) at p = 280 and
+  // (+1, 0) at p = 313 always fall in these lanes
   localparam int ABOVE_LANE = 247 % LANES;
+  localparam int CENTRE_LANE = 280 % LANES;
   localparam int BELOW_LANE = 313 % LANES;
 
   logic [LANES+1:0][15:0] result;
@@ -37,6 +40,7 @@ module sad_array #(
     localparam int COUNT = (LANES - FIRST < GROUP_LANES) ? LANES - FIRST : GROUP_LANES;
     localparam int WIDTH = (COUNT + 7) * 8;
     localparam bit TAPPED = (ABOVE_LANE >= FIRST && ABOVE_LANE < FIRST + COUNT)
+                          || (CENTRE_LANE >= FIRST && CENTRE_LANE < FIRST + COUNT)
                           || (BELOW_LANE >= FIRST && BELOW_LANE < FIRST + COUNT);
 
     // GROUP REGISTERS
@@ -135,6 +139,30 @@ module sad_array #(
 
         always_ff @(posedge clk) begin
           partial <= partial_next;
+        end
+      end
+
+      // Scan rows 0 and 3 alone at (0, 0), which the reduction adds to the trimmed sums so that each side
+      // rises above the centre of its own three rows. A row of 8 cycles reaches at most 16,320. The two rows
+      // never share a cycle, so they share one adder.
+      if (INDEX == CENTRE_LANE) begin : centre_tap
+        logic [13:0] first_partial;
+        logic [13:0] last_partial;
+        logic [13:0] row_next;
+
+        assign row_next = (row[0] ? last_partial : first_partial) + 14'(total);
+        assign centre_first = first_partial;
+        assign centre_last = last_partial;
+
+        always_ff @(posedge clk) begin
+          if (first[2]) begin
+            first_partial <= 14'(total);
+            last_partial <= 14'd0;
+          end else if (row == 2'd0) begin
+            first_partial <= row_next;
+          end else if (row == 2'd3) begin
+            last_partial <= row_next;
+          end
         end
       end
     end

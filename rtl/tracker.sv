@@ -497,6 +497,8 @@ module tracker #(
   logic [15:0] result_odd;
   logic [15:0] above_rows;
   logic [15:0] below_rows;
+  logic [13:0] centre_first;
+  logic [13:0] centre_last;
 
   assign slot_first = (stage_word[11] == 3'd0) & (stage_row[11] == 2'd0);
   assign slot_last = (stage_word[11] == 3'd7) & (stage_row[11] == 2'd3);
@@ -516,7 +518,9 @@ module tracker #(
     .result_even  (result_even),
     .result_odd   (result_odd),
     .above_rows   (above_rows),
-    .below_rows   (below_rows)
+    .below_rows   (below_rows),
+    .centre_first (centre_first),
+    .centre_last  (centre_last)
   );
 
   // TEXTURE
@@ -548,7 +552,8 @@ module tracker #(
   logic [5:0]  record_horizontal;
   logic [4:0]  record_vertical;
   logic [25:0] record_sum;
-  logic [6:0][19:0] near_sum;
+  logic [4:0][19:0] near_sum;
+  logic signed [20:0] trimmed_difference;
 
   assign capture = stage_valid[14] & (stage_word[14] == 3'd7) & (stage_row[14] == 2'd3);
 
@@ -570,6 +575,8 @@ module tracker #(
     .result_odd         (result_odd),
     .above_rows         (above_rows),
     .below_rows         (below_rows),
+    .centre_first       (centre_first),
+    .centre_last        (centre_last),
     .textured           (textured),
     .record_valid       (record_valid),
     .record_band        (record_band),
@@ -579,7 +586,8 @@ module tracker #(
     .record_horizontal  (record_horizontal),
     .record_vertical    (record_vertical),
     .record_sum         (record_sum),
-    .near_sum           (near_sum)
+    .near_sum           (near_sum),
+    .trimmed_difference (trimmed_difference)
   );
 
   // FIT
@@ -613,6 +621,7 @@ module tracker #(
     .record_sum               (record_sum),
     .record_textured          (textured[record_block]),
     .near_sum                 (near_sum),
+    .trimmed_difference       (trimmed_difference),
     .next_x_offset            (next_x_offset),
     .next_scale               (next_scale),
     .next_y_step              (next_y_step),

@@ -27,7 +27,8 @@ module tracker_fit #(
   input  logic [4:0]  record_vertical,
   input  logic [25:0] record_sum,
   input  logic        record_textured,
-  input  logic [6:0][19:0] near_sum,
+  input  logic [4:0][19:0] near_sum,
+  input  logic signed [20:0] trimmed_difference,
   output logic [13:0] next_x_offset,
   output logic [16:0] next_scale,
   output logic [2:0]  next_y_step,
@@ -317,42 +318,52 @@ module tracker_fit #(
   logic [19:0]        centre;
   logic [19:0]        left;
   logic [19:0]        right;
-  logic [19:0]        above;
-  logic [19:0]        below;
-  logic [19:0]        above_rows;
-  logic [19:0]        below_rows;
+  logic [19:0]        above_side;
+  logic [19:0]        below_side;
   logic [19:0]        high_x;
   logic [19:0]        low_x;
   logic [19:0]        high_y;
   logic [19:0]        high_rows;
-  logic [21:0]        centre_triple;
+  logic [20:0]        rise_y;
+  logic signed [26:0] gained_y;
   logic               fine_x;
   logic               fine_y;
   logic               weak_y;
   logic               small_x;
 
-  assign {below_rows, above_rows, below, above, right, left, centre} = near_sum;
+  // Sums 3 and 4 hold each side's trimmed sum plus its excluded row at (0, 0), so less C they give the rise
+  // above the centre of the side's own three rows. dY takes the side of the higher trimmed sum, dv +1 on a tie.
+  assign {below_side, above_side, right, left, centre} = near_sum;
   assign high_x = (left > right) ? left : right;
   assign low_x = (left > right) ? right : left;
-  assign high_y = (above > below) ? above : below;
-  assign high_rows = (above_rows > below_rows) ? above_rows : below_rows;
-  assign centre_triple = {2'b0, centre} + {1'b0, centre, 1'b0};
+  assign high_y = (above_side > below_side) ? above_side : below_side;
+  assign high_rows = trimmed_difference[20] ? above_side : below_side;
+  assign rise_y = {1'b0, high_rows} - {1'b0, centre};
+  assign gained_y = 27'(trimmed_difference) * 27'sd35;
 
   // With the mean dv a row or more off, L, R and C compare the scan with the wrong reference rows, which matters
-  // only where y moves the SAD at least a quarter as much as x
+  // only where y moves the SAD at least a quarter as much as x. The rise in y covers three rows, so it is taken
+  // 16 times against 3 times the rise in x.
   logic               mean_v;
   logic               weak_now;
+  logic [21:0]        triple_x;
+  logic [21:0]        triple_x_held;
 
   assign mean_v = (snapshot_dv < 10'(signed'({1'b0, snapshot_blocks}))) & (snapshot_dv > -10'(signed'({1'b0, snapshot_blocks})));
-  assign weak_now = (high_y <= centre) | ({high_y - centre, 2'b0} < {2'b0, high_x - centre});
+  assign triple_x = {2'b0, high_x - centre} + {1'b0, high_x - centre, 1'b0};
+  assign weak_now = (high_y <= centre) | ({high_y - centre, 4'b0} < {2'b0, triple_x_held});
 
-  // The trimmed sums cover three rows against the four of C, so the rise of dY is taken above 3C / 4
+  // The x rise is tripled in PRODUCTS and compared in DIFFERENCES, to keep the adder and the compare in
+  // separate cycles
   always_ff @(posedge clk) begin
     if (state == PRODUCTS) begin
-      fine_x <= ~snapshot_partial & ~snapshot_far_h & (mean_v | weak_now) & (high_x > centre);
-      fine_y <= ~snapshot_partial & mean_v & (high_rows > centre_triple[21:2]);
-      weak_y <= weak_now;
+      triple_x_held <= triple_x;
+      fine_y <= ~snapshot_partial & mean_v & ~rise_y[20] & (rise_y != 21'd0);
       small_x <= {high_x - low_x, 3'b0} < {3'b0, high_x - centre};
+    end
+    if (state == DIFFERENCES) begin
+      fine_x <= ~snapshot_partial & ~snapshot_far_h & (mean_v | weak_now) & (high_x > centre);
+      weak_y <= weak_now;
     end
   end
 
@@ -410,8 +421,9 @@ module tracker_fit #(
       DIVIDE_Y: begin
         divider_start = 1'b1;
         if (fine_y & fine_x & (settled_x | ~weak_y)) begin
-          divider_numerator = (32'(below_rows) - 32'(above_rows)) * 32'sd2;
-          divider_denominator = high_rows - centre_triple[21:2];
+          // The sampled rows read a half-row residual low, so the reading is raised by 35/32
+          divider_numerator = 32'(gained_y >>> 4);
+          divider_denominator = rise_y[19:0];
         end else begin
           divider_numerator = -(32'(snapshot_dv) * 32'sd4);
           divider_denominator = 20'(snapshot_blocks);

@@ -17,6 +17,8 @@ module tracker_reduction #(
   input  logic [15:0] result_odd,
   input  logic [15:0] above_rows,
   input  logic [15:0] below_rows,
+  input  logic [13:0] centre_first,
+  input  logic [13:0] centre_last,
   input  logic [7:0]  textured,
   output logic        record_valid,
   output logic [5:0]  record_band,
@@ -26,7 +28,8 @@ module tracker_reduction #(
   output logic [5:0]  record_horizontal,
   output logic [4:0]  record_vertical,
   output logic [25:0] record_sum,
-  output logic [6:0][19:0] near_sum
+  output logic [4:0][19:0] near_sum,
+  output logic signed [20:0] trimmed_difference
 );
 
   localparam int READS = (LANES + 1) / 2;
@@ -192,15 +195,15 @@ module tracker_reduction #(
 
   // SADS AROUND (0, 0)
 
-  // Index 0 is (0, 0), then dh -1 and +1, then dv -1 and +1; 5 and 6 are the trimmed sums at dv -1 and +1
-  localparam logic [4:0][5:0] NEAR_HORIZONTAL = {6'd16, 6'd16, 6'd17, 6'd15, 6'd16};
-  localparam logic [4:0][4:0] NEAR_VERTICAL = {5'd9, 5'd7, 5'd8, 5'd8, 5'd8};
+  // Index 0 is (0, 0), then dh -1 and +1. 3 is the trimmed sum at dv -1 plus scan row 0 at (0, 0), and 4 the
+  // trimmed sum at dv +1 plus scan row 3 at (0, 0).
+  localparam logic [2:0][5:0] NEAR_HORIZONTAL = {6'd17, 6'd15, 6'd16};
 
   // Block rows 1 and 2 only, and only blocks found textured in the row's first pass
   logic        near_clear;
   logic        near_take;
-  logic [4:0]  even_near;
-  logic [4:0]  odd_near;
+  logic [2:0]  even_near;
+  logic [2:0]  odd_near;
   logic [15:0] even_near_sad;
   logic [15:0] odd_near_sad;
 
@@ -210,13 +213,13 @@ module tracker_reduction #(
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       near_clear <= 1'b0;
-      even_near <= 5'd0;
-      odd_near <= 5'd0;
+      even_near <= 3'd0;
+      odd_near <= 3'd0;
     end else begin
       near_clear <= pair_valid & pair_first & pair_first_pass & (pair_block == 3'd0) & (pair_block_row == 2'd1);
-      for (int i = 0; i < 5; i++) begin
-        even_near[i] <= near_take & even_valid & (even_horizontal == NEAR_HORIZONTAL[i]) & (even_vertical == NEAR_VERTICAL[i]);
-        odd_near[i] <= near_take & odd_valid & (odd_horizontal == NEAR_HORIZONTAL[i]) & (odd_vertical == NEAR_VERTICAL[i]);
+      for (int i = 0; i < 3; i++) begin
+        even_near[i] <= near_take & even_valid & (even_horizontal == NEAR_HORIZONTAL[i]) & (even_vertical == 5'd8);
+        odd_near[i] <= near_take & odd_valid & (odd_horizontal == NEAR_HORIZONTAL[i]) & (odd_vertical == 5'd8);
       end
     end
   end
@@ -226,12 +229,14 @@ module tracker_reduction #(
     odd_near_sad <= odd_sad;
   end
 
-  // The trimmed sums are read in the cycle after the capture of the passes that hold (-1, 0) and (+1, 0), whose
-  // first positions are these
+  // The trimmed sums are read in the cycle after the capture of the passes that hold (-1, 0), (0, 0) and
+  // (+1, 0), whose first positions are these
   localparam int ABOVE_BASE = 247 - 247 % LANES;
+  localparam int CENTRE_BASE = 280 - 280 % LANES;
   localparam int BELOW_BASE = 313 - 313 % LANES;
 
   logic take_above;
+  logic take_centre;
   logic take_below;
   logic take_inner;
 
@@ -240,31 +245,52 @@ module tracker_reduction #(
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       take_above <= 1'b0;
+      take_centre <= 1'b0;
       take_below <= 1'b0;
     end else begin
       take_above <= take_inner & (capture_vertical == 5'(ABOVE_BASE / 33)) & (capture_shift == 6'(ABOVE_BASE % 33));
+      take_centre <= take_inner & (capture_vertical == 5'(CENTRE_BASE / 33)) & (capture_shift == 6'(CENTRE_BASE % 33));
       take_below <= take_inner & (capture_vertical == 5'(BELOW_BASE / 33)) & (capture_shift == 6'(BELOW_BASE % 33));
     end
   end
 
+  // (0, 0) can share a pass with (-1, 0) or (+1, 0), 41 lanes put it with (-1, 0), so sums 3 and 4 can take
+  // both parts in one cycle. (-1, 0) and (+1, 0) are 66 positions apart and never share a pass below 67 lanes.
+  logic [15:0] above_part;
+  logic [15:0] below_part;
+  logic [13:0] first_part;
+  logic [13:0] last_part;
+  logic [20:0] difference_part;
+
+  assign above_part = take_above ? above_rows : 16'd0;
+  assign below_part = take_below ? below_rows : 16'd0;
+  assign first_part = take_centre ? centre_first : 14'd0;
+  assign last_part = take_centre ? centre_last : 14'd0;
+  assign difference_part = take_below ? 21'(below_rows) : ~21'(above_rows);
+
   always_ff @(posedge clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       near_sum <= '0;
+      trimmed_difference <= '0;
     end else if (near_clear) begin
       near_sum <= '0;
+      trimmed_difference <= '0;
     end else begin
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < 3; i++) begin
         if (even_near[i]) begin
           near_sum[i] <= near_sum[i] + 20'(even_near_sad);
         end else if (odd_near[i]) begin
           near_sum[i] <= near_sum[i] + 20'(odd_near_sad);
         end
       end
-      if (take_above) begin
-        near_sum[5] <= near_sum[5] + 20'(above_rows);
+      if (take_above | take_centre) begin
+        near_sum[3] <= near_sum[3] + 20'(above_part) + 20'(first_part);
       end
-      if (take_below) begin
-        near_sum[6] <= near_sum[6] + 20'(below_rows);
+      if (take_below | take_centre) begin
+        near_sum[4] <= near_sum[4] + 20'(below_part) + 20'(last_part);
+      end
+      if (take_above | take_below) begin
+        trimmed_difference <= trimmed_difference + signed'(difference_part) + signed'(21'(~take_below));
       end
     end
   end
