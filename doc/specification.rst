@@ -479,7 +479,7 @@ Fit
    Over all four scan rows the SAD at (-1, 0) pairs reference rows -1 to 2 with the scan and that at (1, 0) rows 1 to 4, so at a perfect match their difference is the artwork's vertical difference across the block's top edge less that across its bottom edge, which reads up to half a row where the two differ.
    ``A'`` and ``B'`` pair the same three row pairs, so they are equal at a perfect match on any artwork, and camera noise adds the same floor to both.
    The higher of the two is compared with the centre SAD over its own three scan rows, ``EA`` or ``EB``.
-   Rows are sampled one camera line in four, so the SAD of blurred edges is not linear between two rows, and the equiangular fit reads a two-line residual short. The factor 35/32 brings that reading to 1.5 lines or more while a one-line residual still reads under 1.5.
+   Rows are sampled one camera line in four, so the SAD of blurred edges is not linear between two rows, and the equiangular fit reads a two-line residual short. The factor 35/32 lifts that reading to 1.5 lines or more on the offset grid's artworks, while a one-line residual still reads under 1.5 (see the design review, Fit rule).
    The horizontal sums leave out one pixel pair in 64, which moves ``dX`` by well under a quarter pixel, so ``L`` and ``R`` are not trimmed.
    The gates exist for these reasons:
 
