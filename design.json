@@ -77,7 +77,6 @@
     "plusargs": [
       "+test=workload",
       "+test=drift",
-      "+test=fit",
       "+test=overrun",
       "+test=slopes",
       "+test=validity",

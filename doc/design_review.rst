@@ -248,4 +248,4 @@ The fit rule was reviewed by working cases through the model: constant print off
    * - A two-line residual under camera noise read one line. ``fit_high_four_noise`` (rectangles 4 lines up, noise of 8 levels) read ``Y`` 0, 0, -2, -2, -4, -3, -4, -4 with 170 tiles from tile row 17: band 3, two lines off, read A' = 52,547, B' = 27,875 and C = 26,006, so ``dY`` was ``div(-49,344, 33,043)`` = -1 (-1.49). The rise was taken above three quarters of the four-row ``C``, which covers other rows than the trimmed sums. Over the grid's rectangles and texture at 41 and 16 lanes, with and without noise, a two-line residual read 1.39 to 2.37 lines and under 1.5 in 34 of 432 bands, and a one-line residual 0.51 to 1.28.
      - high
      - The higher trimmed sum rises above the centre over its own three scan rows (``CA`` or ``CB``), and the reading is raised by 35/32: ``dY = div((35(B' - A')) >>> 4, E)``. The rows are sampled one line in four, so the SAD of blurred edges is not linear between rows and the equiangular fit reads a half-row residual short, with or without noise. The centre of the same rows alone still read band 3 of the case as -1.43 and left 7 of 292 two-line bands at 41 lanes under 1.5. Taking each side's rise above its own centre on both sides, ``div(2((B' - CB) - (A' - CA)), max(A' - CA, B' - CB))``, left 9 of 81 rectangle prints off at both lane counts (1,005 tiles from tile row 17 at 41 lanes) and ``fit_low_three`` one line off in band 4. On the same grid a two-line residual now reads 1.55 to 2.81 lines, one line 0.56 to 1.38 and a band at the print's values within 0.34. Grid before and after, prints off in bands 4 to 7 (tiles from tile row 17): rectangles and texture 0 (0) at 41 and 16 lanes, with and without noise 8, bars 18 (210) and 6 (32), and 17 (173) and 8 (13) with noise, unchanged. The five ``fit_*`` cases now pass their check. The test of how much y moves the SAD against x now reads the same rises, ``16 max(EA, EB) < 3(max(L, R) - C)``, so the four-row sums at (-1, 0) and (1, 0) are no longer kept, and a tie of ``A'`` and ``B'`` takes ``EB``. Neither changes a figure of the grid or a case file.
-     - ``fit`` run of the bench (``fit_high_four_noise``), and the grid with and without ``--noise 8``
+     - ``drift`` run of the bench (``fit_high_four_noise``), and the grid with and without ``--noise 8``

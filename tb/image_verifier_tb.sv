@@ -1772,14 +1772,12 @@ module image_verifier_tb;
       "drift": begin
         names = '{"drift", "fit_end", "constant_offset", "constant_offset_low", "constant_offset_left",
                   "constant_offset_right_high", "constant_offset_four_high", "constant_offset_left_low",
-                  "constant_scale"};
+                  "constant_scale", "fit_left_four", "fit_low_three", "fit_right_low_four",
+                  "fit_high_four_noise", "fit_noise"};
       end
       "overrun": begin
         names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow", "table_drop"};
         full_rate_run = 1;
-      end
-      "fit": begin
-        names = '{"fit_left_four", "fit_low_three", "fit_right_low_four", "fit_high_four_noise", "fit_noise"};
       end
       "slopes":     names = '{"slopes", "late_stray", "far_stray"};
       "dense_bank": names = '{"dense_bank", "carry_tail"};
@@ -1787,7 +1785,7 @@ module image_verifier_tb;
     endcase
 
     case (test_name)
-      "workload", "drift", "fit", "overrun", "slopes", "dense_bank": test_cases(names, workload_run, full_rate_run);
+      "workload", "drift", "overrun", "slopes", "dense_bank": test_cases(names, workload_run, full_rate_run);
       "validity":     test_validity();
       "reset_core":   test_reset(CORE);
       "reset_ring":   test_reset(RING);
