@@ -546,6 +546,31 @@ def table_drop():
     return case
 
 
+# Band 2 holds 520 records, so its last eight are dropped at the store and mark the periods up to
+# their end invalid once admission enters band 2. Band 0's records all start by line 8, so its side
+# is released early in band 0 and band 2 is loaded there while admission still reads band 0. Bands
+# 0 and 1 have no overrun and must stay valid.
+def overrun_early_load():
+    rng = np.random.default_rng(27)
+    edges = []
+    edges += shape(2, 30, 200.5, 260.25)
+    edges += shape(8, 50, 900.0, 1000.0, 0.5, -0.5)
+    edges += shape(70, 110, 1200.0, 1300.0, 0.5, -0.5)
+    for index in range(260):
+        line = 2 * BAND_LINES + index * BAND_LINES // 260
+        x = 7.5 * index + 3.25
+        edges += shape(line, line + 1, x, x + 2.0)
+    case = Case("overrun_early_load", Config(band_count=3), edges, blobs=scattered_blobs(rng, 2, 6))
+    bands = case_bands(case)
+    if len(bands[2]) != 520 or max(item.y_start for item in bands[0]) > 8:
+        raise ValueError("overrun_early_load: band 2 must hold 520 records and band 0 start by line 8")
+    result = label_result(case)
+    early = [record for record in result.records if (record >> 16) & 0x7FFF < 2 * BAND_LINES // 16 - 1]
+    if not early or any(record >> 31 for record in early) or not result.overrun_events:
+        raise ValueError("overrun_early_load: bands 0 and 1 need valid records and band 2 an overrun")
+    return case
+
+
 def textured_edges(rng, band_count):
     edges = []
     for band in range(band_count):
@@ -808,6 +833,30 @@ def step_straddle_one():
     return check_straddle(case, [190, 192], 640, 128, 128, list(range(128)))
 
 
+# As step_straddle, with 40 more shapes of band 1 at lines 112 to 119 that end at lines 191 to 193.
+# They sit ahead of the 128 carried entries in table order, so the carry walk of period 191 reads
+# 80 entries that it does not keep before it writes any carried one, and its carried writes fall
+# in cycles 160 to 416. Written records that reach the table port in those cycles take two cycles
+# each, which a period whose walks ahead have left band 2 or 3 unread cannot afford.
+def step_straddle_carry():
+    kinds = ["one"] * 96 + ["run"] * 64 + ["one"] * 96
+    edges = straddle_edges(kinds)
+    for index in range(40):
+        x = 32.0 * index + 8.5
+        edges += shape(112 + index % 8, 191 + index % 3, x, x + 3.0)
+    case = Case("step_straddle_carry", Config(band_count=4), edges, placement=(0, 1, 32768),
+                later_placement={1: (0, -8, 32768)})
+    places = [2 * index + side for index, kind in enumerate(kinds) if kind == "run" for side in (0, 1)]
+    check_straddle(case, [190, 193], 1024, 128, 128, places)
+    store = [item for band in case_bands(case) for item in band]
+    table = [item for item in store if item.y_start <= 190 < item.y_end]
+    ending = [index for index, item in enumerate(table) if item.y_end <= 193]
+    if len(table) != 208 or ending != list(range(80)):
+        raise ValueError(f"step_straddle_carry: line 190 holds {len(table)} entries, "
+                         f"{len(ending)} of them ending by line 193 ahead of the carried ones")
+    return case
+
+
 # FINE FIT
 
 # Cleared only to write the fit cases of a model that misses their property
@@ -865,10 +914,10 @@ def fit_noise():
 BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray,
             far_stray, turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset,
             constant_offset_low, constant_scale, turnover_step, table_drop, step_skip_3, step_skip_72,
-            step_skip_120, step_skip_480, step_skip_boundary, constant_offset_left,
-            constant_offset_right_high, constant_offset_four_high, constant_offset_left_low, step_straddle,
-            step_straddle_first, step_straddle_last, step_straddle_spread, step_straddle_one, fit_left_four,
-            fit_low_three, fit_right_low_four, fit_high_four_noise, fit_noise]
+            step_skip_120, step_skip_480, step_skip_boundary, constant_offset_left, constant_offset_right_high,
+            constant_offset_four_high, constant_offset_left_low, step_straddle, step_straddle_first,
+            step_straddle_last, step_straddle_spread, step_straddle_one, step_straddle_carry, overrun_early_load,
+            fit_left_four, fit_low_three, fit_right_low_four, fit_high_four_noise, fit_noise]
 
 
 # FILES

@@ -1765,7 +1765,7 @@ module image_verifier_tb;
       "workload": begin
         names = '{"workload", "turnover", "turnover_step", "step_skip_3", "step_skip_72", "step_skip_120",
                   "step_skip_480", "step_skip_boundary", "step_straddle", "step_straddle_first",
-                  "step_straddle_last", "step_straddle_spread", "step_straddle_one"};
+                  "step_straddle_last", "step_straddle_spread", "step_straddle_one", "step_straddle_carry"};
         workload_run = 1;
         full_rate_run = 1;
       end
@@ -1776,7 +1776,7 @@ module image_verifier_tb;
                   "fit_high_four_noise", "fit_noise"};
       end
       "overrun": begin
-        names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow", "table_drop"};
+        names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow", "table_drop", "overrun_early_load"};
         full_rate_run = 1;
       end
       "slopes":     names = '{"slopes", "late_stray", "far_stray"};
