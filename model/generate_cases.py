@@ -857,6 +857,47 @@ def step_straddle_carry():
     return case
 
 
+# The print sits 2 lines low in band 0 and 1 line low from band 1 on, so Y is 2 in band 2 and steps
+# by -1 at band 3, and period 191 steps the table from line 189 to 191. Band 1 ends with a stray
+# shape of line 189 and band 2 with one of line 192, both host errors. The first releases band 1's
+# store side in period 190, so the last band is loaded from there. The second stops the walk ahead
+# of band 2's 128 records of lines 190 and 191, which end at 192. Band 3 must be in the store by
+# period 192, which writes its 124 records of line 192 beside 124 carried entries. The load takes
+# two cycles a word in the last band, and the case leaves about 36 cycles of it to spare.
+def step_walk_stop():
+    rng = np.random.default_rng(52)
+    edges = textured_edges(rng, 2)
+    for index in range(62):
+        x = 32.0 * index + 20.5
+        edges += shape(100 + index % 8, 230 + index % 8, x, x + 3.0)
+    for index in range(64):
+        x = 16.0 * index + 5.25
+        edges += shape(190 + index % 2, 192, x, x + 2.0)
+    for index in range(62):
+        x = 16.0 * index + 9.25
+        edges += shape(192, 193, x, x + 2.0)
+    for index in range(104):
+        line = 193 + index * 62 // 104
+        x = 8.0 * (index % 250) + 1.25
+        edges += shape(line, line + 1, x, x + 2.0)
+    strays = [(1, item) for item in shape(189, 195, 1800.5, 1804.5)]
+    strays += [(2, item) for item in shape(192, 196, 1900.5, 1904.5)]
+    case = Case("step_walk_stop", Config(band_count=4), edges, placement=(0, 2, 32768),
+                later_placement={1: (0, 1, 32768)}, strays=strays)
+    result = label_result(case)
+    rendered = [result.artwork_lines[period] for period in (190, 191, 192)]
+    if rendered != [188, 189, 191]:
+        raise ValueError(f"step_walk_stop: periods 190 to 192 render lines {rendered}, not 188, 189 and 191")
+    bands = case_bands(case)
+    if bands[1][-1].y_start != 189 or bands[2][-1].y_start != 192 or len(bands[3]) != 332:
+        raise ValueError("step_walk_stop: the strays or the size of band 3 moved")
+    edges = artwork_edges(case)
+    tables = [sum(1 for item in edges if item.y_start <= line < item.y_end) for line in (191, 192)]
+    if tables != [254, 252] or result.overrun_events:
+        raise ValueError(f"step_walk_stop: lines 191 and 192 hold {tables} entries ({result.overrun_events[:3]})")
+    return case
+
+
 # FINE FIT
 
 # Cleared only to write the fit cases of a model that misses their property
@@ -916,8 +957,8 @@ BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, thres
             constant_offset_low, constant_scale, turnover_step, table_drop, step_skip_3, step_skip_72,
             step_skip_120, step_skip_480, step_skip_boundary, constant_offset_left, constant_offset_right_high,
             constant_offset_four_high, constant_offset_left_low, step_straddle, step_straddle_first,
-            step_straddle_last, step_straddle_spread, step_straddle_one, step_straddle_carry, overrun_early_load,
-            fit_left_four, fit_low_three, fit_right_low_four, fit_high_four_noise, fit_noise]
+            step_straddle_last, step_straddle_spread, step_straddle_one, step_straddle_carry, step_walk_stop,
+            overrun_early_load, fit_left_four, fit_low_three, fit_right_low_four, fit_high_four_noise, fit_noise]
 
 
 # FILES

@@ -1765,7 +1765,8 @@ module image_verifier_tb;
       "workload": begin
         names = '{"workload", "turnover", "turnover_step", "step_skip_3", "step_skip_72", "step_skip_120",
                   "step_skip_480", "step_skip_boundary", "step_straddle", "step_straddle_first",
-                  "step_straddle_last", "step_straddle_spread", "step_straddle_one", "step_straddle_carry"};
+                  "step_straddle_last", "step_straddle_spread", "step_straddle_one", "step_straddle_carry",
+                  "step_walk_stop"};
         workload_run = 1;
         full_rate_run = 1;
       end
