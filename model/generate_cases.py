@@ -863,7 +863,7 @@ def step_straddle_carry():
 # store side in period 190, so the last band is loaded from there. The second stops the walk ahead
 # of band 2's 128 records of lines 190 and 191, which end at 192. Band 3 must be in the store by
 # period 192, which writes its 124 records of line 192 beside 124 carried entries. The load takes
-# two cycles a word in the last band, and the case leaves about 36 cycles of it to spare.
+# two cycles a word in the last band, and the case leaves about 20 cycles of it to spare.
 def step_walk_stop():
     rng = np.random.default_rng(52)
     edges = textured_edges(rng, 2)
