@@ -136,6 +136,18 @@ if {[llength $decisions]} {
 
 source $::env(PROJECT_ROOT)/flow/setup_touchup.tcl
 
+# ANTENNAS
+# The ECO's routes see no antenna repair, and sign-off's check counts more of a net's Metal2 than the
+# router's own: a net into an SRAM address pin read 216 there against 167 here (release 1.7 build, limit
+# 200). Nets are therefore repaired down to 70% of the limits as the router reads them.
+global_route -start_incremental
+set antenna_cells [repair_antennas sg13g2_antennanp -ratio_margin 30]
+puts "Antenna repair: [llength $antenna_cells] cells"
+detailed_placement
+global_route -end_incremental
+detailed_route -droute_end_iter 64
+puts "Antenna violations after repair: [check_antennas]"
+
 # RESULT
 
 filler_placement $::env(ECO_FILL_CELLS)
