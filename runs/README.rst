@@ -459,3 +459,13 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - 62.1% to 62.8%
      - `outline-7 <outline-7.rst>`_
+   * - release 1.7 candidate (clean ``make signoff`` of ``b9ba48a``)
+     - 2026-12-27
+     - GDS
+     - +0.096 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     -
+     - 0
+     - 62.0%
+     - `candidate-1.7 <candidate-1.7.rst>`_

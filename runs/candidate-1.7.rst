@@ -1,0 +1,58 @@
+Release 1.7 candidate: the straddle walk, the trimmed fine fit and the 7 mm2 outline
+===================================================================================
+
+A clean ``make signoff SIGNOFF_ARGS="--record -j 8" FLOW_THREADS=8`` of ``b9ba48a``, started on 2026-12-27.
+It carries every RTL mend after release 1.6 and the flow of run record ``outline-7``:
+
+- admission walks ahead of a negative y step in periods *n0 - 3* and *n0 - 2*, so that period *n0 - 1* keeps 512 cycles when the skipped lines cross a band boundary (specification, Carry walk; design review, Carry and deposit walks);
+- the fine fit takes ``dY`` from the SADs at (-1, 0) and (+1, 0) over three scan rows that pair the same reference rows, against the centre of the same rows, scaled by 35/32 (specification, Fit; design review, Fit rule);
+- the deposit walk takes its slot count from registers, the outline is 3,130 x 2,236 um, and the routed clock balance stays under 2.85 ns and moves tree loads routed round an SRAM row.
+
+Sign-off failed one item, antenna, so this layout is not a release.
+
+.. image:: candidate-1.7.png
+   :width: 600
+
+Build
+-----
+
+- Synthesis: 121,421 cells, 20,220 registers, 4,314,856 um2 with the macros (release 1.6: 119,161 cells, 4,284,975 um2).
+- Global routing laid 12,221,226 um of wire, and detailed routing ended with 0 violations.
+- ECO: setup -0.512 ns before and +0.031 ns after on its own extraction, hold +0.062 and +0.150 ns at the fast corner. The tree detour step found no load to move, and the balance made 16 edits with its goal at 2.567 ns.
+- After the advance stage the ``clk`` tree read a mean of 2.409 ns, its latest register 2.598 ns and a skew of 0.521 ns.
+- ``make check-routed`` on the routed database: setup -0.373 ns at slow, hold +0.071 ns at fast (pending row ``routed-slack``).
+- Utilization 62.03% (145,260 cells, 2.4604 mm2; ``scripts/check_utilization.py``). By ``scripts/cell_growth.py`` the cells are 120,427 synthesized and resized (2.2284 mm2), 19,517 repair buffers (0.1566 mm2), 3,283 clock tree cells (0.0530 mm2), 1,804 hold buffers (0.0189 mm2) and 212 port buffers, ties and scan outputs.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - lock, design, size, structure, placement, coverage, crossings, bench, equiv, grid
+     - pass
+   * - antenna
+     - **fail**: ``net32274`` on Metal3 into ``u_image.u_alignment_buffer.u_line0.u_macro/A_ADDR[8]``, cumulative ratio 216.37 against 200
+   * - parasitics, electrical (28 of 28), corners, slack (60 of 60)
+     - pass: setup +0.096 ns at slow (func and mbist), shift +1.933 ns, hold +0.075 ns at fast
+   * - exceptions, constrained, clocks, sdc
+     - pass
+
+The router's own antenna check read the same net at 166.57 on Metal3: sign-off counts 59.55 of Metal2 below it where the router counts 1.83.
+The ECO and the advance stage had no antenna repair after their routes.
+The advance stage now repairs every net to 70% of the limits as the router reads them (``flow/sram_advance.tcl``).
+Run on this build's ECO database (advance and final stages again), it added one diode, and ``signoff run --only antenna,routing`` then passed both (antenna 1 of 1, routing 6 of 6).
+That layout is not the release either: the release is the next clean ``make signoff`` of a commit with the repair.
+
+Views
+-----
+
+``make views-only`` on this build: ``VIEWS PASS``.
+
+Open
+----
+
+- A clean ``make signoff`` of a commit with the antenna repair, and its own checks (utilization, clock tree and supply current density).
+- The bench gained three cases after ``b9ba48a`` for survivors of the mutation draw on it (testbench notes, Surviving mutants).
