@@ -465,7 +465,7 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - +0.096 (sign-off)
      - 0
      - +0.075 (sign-off)
-     -
+     - 26,247 gcell edges over, at most 13 tracks
      - 0
      - 62.0%
      - `candidate-1.7 <candidate-1.7.rst>`_
