@@ -39,6 +39,10 @@ Sign-off
      - pass: setup +0.096 ns at slow (func and mbist), shift +1.933 ns, hold +0.075 ns at fast
    * - exceptions, constrained, clocks, sdc
      - pass
+   * - power, ir
+     - pass: 281 mW peak in the window inside a block-row search; static drop VDD 0.37% (4.46 mV), VSS 0.36% (4.27 mV)
+   * - lvs (13 of 13), macros (19 of 19), gatesim (24 of 24), routing (6 of 6)
+     - pass
 
 The router's own antenna check read the same net at 166.57 on Metal3: sign-off counts 59.55 of Metal2 below it where the router counts 1.83.
 The ECO and the advance stage had no antenna repair after their routes.
