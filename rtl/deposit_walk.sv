@@ -335,8 +335,10 @@ module deposit_walk (
       m3_negative <= m2_negative;
       m3_tag <= m2_tag;
       m3_first <= m2_first;
-      m3_pixel <= next_pixel;
-      m3_fraction <= next_fraction;
+      for (int j = 0; j < SUBROWS; j++) begin
+        m3_pixel[j] <= next_pixel[j];
+        m3_fraction[j] <= next_fraction[j];
+      end
       word_low <= next_word_low;
       deposit_count <= next_count;
     end
