@@ -8,7 +8,7 @@ It carries every RTL mend after release 1.6 and the flow of run record ``outline
 - the fine fit takes ``dY`` from the SADs at (-1, 0) and (+1, 0) over three scan rows that pair the same reference rows, against the centre of the same rows, scaled by 35/32 (specification, Fit; design review, Fit rule);
 - the deposit walk takes its slot count from registers, the outline is 3,130 x 2,236 um, and the routed clock balance stays under 2.85 ns and moves tree loads routed round an SRAM row.
 
-Sign-off failed one item, antenna, so this layout is not a release.
+Sign-off failed two items, antenna and the RTL comparison, so this layout is not a release.
 
 .. image:: candidate-1.7.png
    :width: 600
@@ -43,12 +43,22 @@ Sign-off
      - pass: 281 mW peak in the window inside a block-row search; static drop VDD 0.37% (4.46 mV), VSS 0.36% (4.27 mV)
    * - lvs (13 of 13), macros (19 of 19), gatesim (24 of 24), routing (6 of 6)
      - pass
+   * - mutants
+     - pass: 26 of 30 and 14 of 20 in control
+   * - rtl
+     - **fail**: 954 of 19,648 registers' next states and 461 of 5,210 macro inputs differ from the RTL, and 594 registers on each side have no partner (``m3_pixel``, ``m3_fraction``, ``d3_data``, ``longer``, ``carried`` and others)
 
 The router's own antenna check read the same net at 166.57 on Metal3: sign-off counts 59.55 of Metal2 below it where the router counts 1.83.
 The ECO and the advance stage had no antenna repair after their routes.
 The advance stage now repairs every net to 70% of the limits as the router reads them (``flow/sram_advance.tcl``).
 Run on this build's ECO database (advance and final stages again), it added one diode, and ``signoff run --only antenna,routing`` then passed both (antenna 1 of 1, routing 6 of 6).
 That layout is not the release either: the release is the next clean ``make signoff`` of a commit with the repair.
+
+The RTL comparison reads the RTL with its own synthesis and pairs registers by name.
+Its unpaired registers are 2-D arrays, which the final netlist names ``carried[0][0]`` and that reading ``carried[3]``, the same on both sides as in release 1.6, which passed.
+What changed is the deposit walk's stage 3: its sub-rows were written as a whole array in ``b9ba48a``, and that reading then took ``m3_pixel`` and ``m3_fraction`` as registers instead of arrays of words (a ``memory -nomap`` listing of release 1.6 and of ``b9ba48a`` differs in those two alone).
+The final netlist's equality with the synthesized netlist (sign-off ``equiv``) and the synthesized netlist's with the RTL (``make equivalence-synth`` in CI) were proved on the same RTL.
+The sub-rows are now written element by element as before (``aeedc11``), and that reading again lists the same arrays of words as for release 1.6; the comparison itself has not been run on a layout of that commit yet.
 
 Views
 -----
