@@ -45,6 +45,8 @@ Sign-off
      - pass
    * - mutants
      - pass: 26 of 30 and 14 of 20 in control
+   * - drc
+     - pass: 3 of 3 items after 13,142 s; the kit's SRAM cells are black boxes to it, and density was not checked
    * - rtl
      - **fail**: 954 of 19,648 registers' next states and 461 of 5,210 macro inputs differ from the RTL, and 594 registers on each side have no partner (``m3_pixel``, ``m3_fraction``, ``d3_data``, ``longer``, ``carried`` and others)
 
@@ -60,6 +62,20 @@ What changed is the deposit walk's stage 3: its sub-rows were written as a whole
 The final netlist's equality with the synthesized netlist (sign-off ``equiv``) and the synthesized netlist's with the RTL (``make equivalence-synth`` in CI) were proved on the same RTL.
 The sub-rows are now written element by element as before (``aeedc11``), and that reading again lists the same arrays of words as for release 1.6.
 On a ``make final FLOW_THREADS=8`` of ``aeedc11`` (its ECO reads the same -0.512 and +0.031 ns, and the advance stage's antenna repair adds one diode), ``signoff run --only rtl`` passes 7 of 7 items, with 1,050 of 65,921 compare points resting on 20,000 random cycles, and ``signoff run --only antenna`` passes 1 of 1.
+
+The run ended ``SIGNOFF FAIL image_verifier (not signed off): 27 passed; failed: rtl, antenna``.
+
+Own checks
+----------
+
+``make signoff`` ran the own checks after the sign-off run, and all passed (``OWN CHECKS PASS``):
+
+- scan: 15 chains of 1,311 or 1,312 flops on ``clk`` and one of 548 on ``ring_clk`` shift; reset state on the RTL and the final netlist; self-test, with the stuck FIFO bit found;
+- utilization 62.03%;
+- clock tree: ``clk`` 2.597 / 1.699 / 1.204 ns insertion at slow, typical and fast, skew 0.521 / 0.365 / 0.302 ns; ``ring_clk`` 1.315 / 0.863 / 0.611 ns; SRAM advances 0.206 to 0.333 ns at slow;
+- clock trunks: 701 nets under the doubled rule;
+- supply current density: Metal1 0.572 (VDD) and 0.699 (VSS) of the limit at worst, Metal4 0.197, Metal5 0.195, vias 0.135, the top metals 0.065 at most;
+- taps.
 
 Views
 -----
