@@ -1,8 +1,10 @@
 include = "signoff/image_verifier.limits.toml"
 design = "design.json"
 # The extra-rule DRC deck took up to 147 minutes alone on this layout and passed its 180 minute time-out
-# beside other jobs; twice the time-outs leave room for a shared machine
-patience = 2
+# beside other jobs. The RTL comparison of one build passed alone in 744 s and failed inside the whole run
+# after 6,849 s, having read the RTL a second way; inside whole runs it had passed in 3,398 to 5,394 s.
+# Four times the time-outs leave room for both beside the other jobs.
+patience = 4
 
 # A trial layout can be judged in place of the built one with -D layout=FOLDER
 [vars]
