@@ -61,6 +61,8 @@ Its unpaired registers are 2-D arrays, which the final netlist names ``carried[0
 What changed is the deposit walk's stage 3: its sub-rows were written as a whole array in ``b9ba48a``, and that reading then took ``m3_pixel`` and ``m3_fraction`` as registers instead of arrays of words (a ``memory -nomap`` listing of release 1.6 and of ``b9ba48a`` differs in those two alone).
 The final netlist's equality with the synthesized netlist (sign-off ``equiv``) and the synthesized netlist's with the RTL (``make equivalence-synth`` in CI) were proved on the same RTL.
 The sub-rows are now written element by element as before (``aeedc11``), and that reading again lists the same arrays of words as for release 1.6.
+Later finding: the synthesized netlist of ``aeedc11`` is the same file as that of ``b9ba48a``, and a whole sign-off run of a clean build of ``0ccae2d`` (the same layout inputs as ``aeedc11``) failed the comparison the same way, with 338 registers unpaired, from a second reading of the RTL made about an hour and a half after the first; this run's folder holds such a reading too (run record ``release-1.7``).
+The diagnosis above explains the two unpaired arrays of the deposit walk, not why the comparison went on to that reading.
 On a ``make final FLOW_THREADS=8`` of ``aeedc11`` (its ECO reads the same -0.512 and +0.031 ns, and the advance stage's antenna repair adds one diode), ``signoff run --only rtl`` passes 7 of 7 items, with 1,050 of 65,921 compare points resting on 20,000 random cycles, and ``signoff run --only antenna`` passes 1 of 1.
 
 The run ended ``SIGNOFF FAIL image_verifier (not signed off): 27 passed; failed: rtl, antenna``.
