@@ -465,7 +465,17 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - +0.096 (sign-off)
      - 0
      - +0.075 (sign-off)
-     - 26,247 gcell edges over, at most 13 tracks
+     - 11,007 gcell edges over the adjusted capacity by 26,247 tracks, all with free tracks
      - 0
      - 62.0%
      - `candidate-1.7 <candidate-1.7.rst>`_
+   * - release 1.7 (clean ``make signoff`` of ``0ccae2d``)
+     - 2026-12-27
+     - GDS
+     - +0.096 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - 11,007 gcell edges over the adjusted capacity by 26,247 tracks, all with free tracks
+     - 0
+     - 62.0%
+     - `release-1.7 <release-1.7.rst>`_

@@ -17,7 +17,7 @@ Build
 -----
 
 - Synthesis: 121,421 cells, 20,220 registers, 4,314,856 um2 with the macros (release 1.6: 119,161 cells, 4,284,975 um2).
-- Global routing used 40.0% of its resources, with 26,247 gcell edges over (12 / 13 tracks at most) and 12,221,226 um of wire, and detailed routing ended with 0 violations.
+- Global routing used 40.0% of its resources, with 11,007 gcell edges over the adjusted capacity by 26,247 tracks in all (12 / 13 at most on an edge), every one with free tracks and 12,221,226 um of wire, and detailed routing ended with 0 violations.
 - ECO: setup -0.512 ns before and +0.031 ns after on its own extraction, hold +0.062 and +0.150 ns at the fast corner. The tree detour step found no load to move, and the balance made 16 edits with its goal at 2.567 ns.
 - After the advance stage the ``clk`` tree read a mean of 2.409 ns, its latest register 2.598 ns and a skew of 0.521 ns.
 - ``make check-routed`` on the routed database: setup -0.373 ns at slow, hold +0.071 ns at fast (pending row ``routed-slack``).
