@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The image verifier is one flat hard block for the inspection chip, 3,108 x 2,220 um in the layout of release 1.6.
+The image verifier is one flat hard block for the inspection chip, 3,130 x 2,236 um in the layout of release 1.7.
 The chip provides two clocks and two resets, three streaming ports on the core clock, the register ring on its own clock, the scan and test pins, and VDD and VSS through ten TopMetal2 taps.
 The floorplan, the clock plan and the supply grid are given in the specification (Physical plan), and the ports, streams and registers in the interface specification.
 
@@ -9,10 +9,10 @@ Outline and keep-out
 --------------------
 
 Every position below is derived from the outline, which is set in the flow configuration.
-Figures are given at the 3,108 x 2,220 um outline, and the core is inset by 10.08 um on every side.
+Figures are given at the 3,130 x 2,236 um outline, and the core is inset by 10.08 um on every side.
 
 The fuse keep-out is a square of 8% of the outline in the north-east corner.
-At this outline it is 742.96 um on a side (0.552 mm2) and spans x = 2,365.04 to 3,108 um and y = 1,477.04 to 2,220 um, its south-west corner moved out onto a 10 nm grid.
+At this outline it is 748.26 um on a side (0.560 mm2) and spans x = 2,381.74 to 3,130 um and y = 1,487.74 to 2,236 um, its south-west corner moved out onto a 10 nm grid.
 It carries a placement blockage and obstructions on Metal1 to Metal5 and TopMetal1, so the block has no cells and no metal there below TopMetal2.
 
 Outside the keep-out the block uses every layer up to TopMetal1:
@@ -35,23 +35,23 @@ The pin layers are the kit platform's defaults for the pin placer (Metal2 on the
    * - edge
      - pins
      - span
-     - span at 3,108 x 2,220 um
+     - span at 3,130 x 2,236 um
    * - west
      - ``display_valid``, ``display_ready``, ``display_data[63:0]`` (66)
      - y from 0.55 of the height to 40 um below the north edge
-     - y = 1,221.00 to 2,180.00 um
+     - y = 1,229.80 to 2,196.00 um
    * - south
      - ``camera_valid``, ``camera_ready``, ``camera_data[31:0]`` (34)
      - x from 40 um to 0.22 of the width
-     - x = 40.00 to 683.76 um
+     - x = 40.00 to 688.60 um
    * - east
      - ``defect_valid``, ``defect_ready``, ``defect_data[31:0]`` (34)
      - y from 0.40 of the height to 40 um below the keep-out
-     - y = 888.00 to 1,437.05 um
+     - y = 894.40 to 1,447.74 um
    * - north
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_frame``, ``ring_in``, ``ring_out``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (41)
      - x from 40 um to 40 um west of the keep-out
-     - x = 40.00 to 2,325.05 um
+     - x = 40.00 to 2,341.74 um
 
 The budgets are the delays outside the block that the constraints allow, as a maximum, against the mean clock arrival at the block's port registers.
 The minimum is 0 ns for every port, so an input must not change before that arrival.
@@ -138,26 +138,26 @@ That space lies between the two TopMetal1 straps nearest the midpoint of the two
      - VDD and VSS taps x (um)
    * - south
      - 1/6
-     - 518.0
+     - 521.7
      - 10.08 to 1,024.08
    * - south
      - 1/2
-     - 1,554.0
+     - 1,565.0
      - 1,034.08 to 2,074.08
    * - south
      - 5/6
-     - 2,590.0
-     - 2,084.08 to 3,097.92
+     - 2,608.3
+     - 2,084.08 to 3,119.52
    * - north
      - 1/4
-     - 777.0
+     - 782.5
      - 10.08 to 1,174.08
    * - north
      - 1/2
-     - 1,554.0
-     - 1,184.08 to 2,355.05
+     - 1,565.0
+     - 1,184.08 to 2,371.74
 
-The rows lie on the south edge at y = 6.34 to 26.34 um (VSS) and 30.34 to 50.34 um (VDD), and on the north edge at y = 2,148.52 to 2,168.52 um (VSS) and 2,172.52 to 2,192.52 um (VDD), as the floorplan of the flow draws them; which row a net takes is left to the grid generator, and the LEF gives each tap's rectangle.
+The rows lie on the south edge at y = 6.34 to 26.34 um (VSS) and 30.34 to 50.34 um (VDD), and on the north edge at y = 2,163.64 to 2,183.64 um (VSS) and 2,187.64 to 2,207.64 um (VDD), as the floorplan of the flow draws them; which row a net takes is left to the grid generator, and the LEF gives each tap's rectangle.
 
 The chip's grid must cover each tap with its own TopMetal2 of the same net along its full length, because the block's sign-off feeds each net over the whole area of its taps.
 No other connection to the block's supply exists, and the chip's TopMetal2 of one net must stay clear of the other net's taps.
@@ -379,7 +379,7 @@ Scan test
 
 The block has 16 scan chains, stitched by location after a first placement.
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``ring_clk`` registers.
-In the layout of release 1.6 chains 0 to 14 have 1,301 or 1,302 flops each (chains 7 and 14 have 1,302) and chain 15 has 548.
+In the layout of release 1.7 chains 0 to 14 have 1,311 or 1,312 flops each (chains 2, 4, 6, 8, 10, 12 and 14 have 1,312) and chain 15 has 548.
 The lengths follow each layout, and ``scripts/scan_chains.py`` prints every chain's length and polarity from the final netlist.
 
 Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz.
@@ -414,7 +414,7 @@ A core reset clears the result.
 Power
 -----
 
-Every figure below comes from the sign-off run and the own checks on the layout of release 1.6 (see the README).
+Every figure below comes from the sign-off run and the own checks on the layout of release 1.7 (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -423,26 +423,26 @@ Every figure below comes from the sign-off run and the own checks on the layout 
      - value
      - limit
    * - peak power, ``func``, in a window of 1,000 cycles inside a block-row search
-     - 278.6 mW
+     - 280.5 mW
      -
    * - typical power
      - not measured
      -
    * - static IR drop at peak power, VDD
-     - 0.38% (4.54 mV)
+     - 0.37% (4.46 mV)
      - 1.6% (2% at 1.25 times peak)
    * - static IR drop at peak power, VSS
-     - 0.36% (4.30 mV)
+     - 0.36% (4.27 mV)
      - 1.6% (2% at 1.25 times peak)
    * - supply current density at 1.25 times the IR currents
-     - passes: Metal1 0.723 (VDD) and 0.878 (VSS) of the limit, Metal4 0.205, Metal5 0.214, every via 0.153 at most, the top metals 0.073 at most
+     - passes: Metal1 0.572 (VDD) and 0.699 (VSS) of the limit, Metal4 0.197, Metal5 0.195, every via 0.135 at most, the top metals 0.065 at most
      - 0.35 of the LEF's DC limit
 
 The current density check is the project's own check.
 Every TopMetal1 strap is fed from a tap at the south edge, and those west of the keep-out at the north edge as well; straps that no tap reached drew their current sideways through the rails and kept earlier layouts over the limit (run record supply-taps).
-The worst items are now Metal1 pieces, on VDD 0.26 um wide at x = 1,256 um, y = 581 um, and on VSS 0.23 um wide at x = 1,229 um, y = 601 um.
+The worst items are Metal1 pieces, on VDD 0.44 um wide at x = 1,499 um, y = 726 um, and on VSS 0.16 um wide at x = 1,359 um, y = 426 um.
 
-At 1.2 V the peak power is a current of about 232 mA in each rail.
+At 1.2 V the peak power is a current of about 234 mA in each rail.
 The block's drop was analysed with each tap as an ideal source, so the chip's own drop up to the taps adds to it, and the chip's budget must leave room for the block's 2%.
 
 Hand-off views
