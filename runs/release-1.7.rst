@@ -93,6 +93,7 @@ The mutation check caught 27 of 30 and 16 of 20 in control (survivors 5, 17 and 
 The IR analysis's logs read a worst drop of 4.46 mV (0.37%) on VDD and 4.27 mV (0.36%) on VSS, and the power run's instance table sums to 280.5 mW.
 While its DRC ran, ``signoff run --only rtl -j 8`` on the same build passed 7 of 7 items in 1,107 s, with 695 of 65,928 compare points resting on 20,000 random cycles, and ``signoff run --only rtl,equiv -j 8`` passed both (rtl 7 of 7 in 1,188 s), noting that nothing fails under the two ``tool:`` rows.
 The record's 20 figures were written to ``runs/signoff.csv``.
+After the run, on the same build, ``--only rtl,bench -j 8`` passed both (rtl 7 of 7 in 1,281 s) and ``--only rtl,mutants,gatesim -j 6`` passed rtl 7 of 7 in 3,490 s, from the first reading alone; which part of a whole run sends the comparison to its second reading is not found.
 
 The RTL comparison stands in two ``tool:`` rows, since the same command on the same build gives both verdicts.
 In its place, ``make equivalence-synth`` proves the synthesized netlist equal to the RTL (in CI on every commit; this build's synthesis inputs are those of ``0ccae2d``, where CI passed), and sign-off ``equiv`` proved the final netlist equal to the synthesized one in both runs (6 of 6 items).
