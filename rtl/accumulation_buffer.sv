@@ -108,14 +108,14 @@ module accumulation_buffer (
   logic         d2_side;
   logic [1:0]   d1_enable;
   logic [1:0]   d2_enable;
-  logic [7:0]   d1_address [2];
-  logic [7:0]   d2_address [2];
+  logic [1:0][7:0]  d1_address;
+  logic [1:0][7:0]  d2_address;
   logic         d3_fresh;
   logic [1:0]   forward;
   logic         d3_side;
   logic [1:0]   d3_enable;
-  logic [7:0]   d3_address [2];
-  logic [63:0]  d3_data [2];
+  logic [1:0][7:0]  d3_address;
+  logic [1:0][63:0] d3_data;
   logic [2:0]   last_delay;
   logic         d3_write;
   logic [63:0]  bank_read_data [4];
@@ -150,7 +150,7 @@ module accumulation_buffer (
 
   // Base word of each bank, forwarded when the previous slot's deposit wrote that same word.
   // The address compare is made a cycle early, while the previous deposit is still being written.
-  logic [63:0] deposit_sum [2];
+  logic [1:0][63:0] deposit_sum;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin

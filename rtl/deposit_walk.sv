@@ -595,8 +595,8 @@ module deposit_walk (
   logic [5:0] pair_sum [4][8];
   logic [6:0] quad_sum [4][4];
   logic [7:0] octet_sum [4][2];
-  logic [8:0] pixel_amount [4];
-  logic [8:0] first_amount [4];
+  logic [3:0][8:0] pixel_amount;
+  logic [3:0][8:0] first_amount;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin

@@ -150,11 +150,11 @@ module edge_stepper (
   // Carried entries take the first indices of a side and admitted ones follow from carried_total, which the
   // longer counts give at the start of the period, so admission runs beside the carry walk. Readers follow the
   // written prefix, so the walks of a period can start while the previous walks still write their last entries.
-  logic [8:0]  carried [2];
-  logic [8:0]  admitted [2];
-  logic [8:0]  carried_written [2];
-  logic [8:0]  longer [2][3];        // entries with y_end beyond the side's line by more than 1, 2 and 3
-  logic [8:0]  carried_base [2];     // carried entries of the side, the index of its first admitted entry
+  logic [1:0][8:0] carried;
+  logic [1:0][8:0] admitted;
+  logic [1:0][8:0] carried_written;
+  logic [1:0][2:0][8:0] longer;      // entries with y_end beyond the side's line by more than 1, 2 and 3
+  logic [1:0][8:0] carried_base;   // carried entries of the side, the index of its first admitted entry
   logic [8:0]  carried_total;        // entries of the side read now that the carry walk keeps
   logic [8:0]  written [2];
   logic [1:0]  side_final;
