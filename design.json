@@ -28,7 +28,7 @@
     "rtl/sad_lane.sv",
     "rtl/sad_array.sv",
     "rtl/tracker_decimator.sv",
-    "rtl/tracker_write_buffer.sv",
+    "rtl/tracker_row_writer.sv",
     "rtl/tracker_sequencer.sv",
     "rtl/tracker_window.sv",
     "rtl/tracker_texture.sv",

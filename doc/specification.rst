@@ -34,7 +34,7 @@ Terms and sizes
    * - tile
      - 16 x 16 pixels; a line holds 128 tiles, a band four tile rows
    * - decimated pixel
-     - the mean of four horizontally adjacent pixels, taken on every fourth line
+     - the mean of a square of 4 x 4 pixels, four adjacent pixels on each of four adjacent lines
 
 Coverage is carried with 256 as full cover.
 All arithmetic below is two's complement, ``>>>`` is an arithmetic shift right (a floor division by a power of two), and ``floor`` rounds towards minus infinity.
@@ -409,9 +409,12 @@ Tracker
 -------
 
 Decimation
-   On camera line *4m* the comparator's stream gives reference row *m* and scan row *m*: 512 decimated pixels, ``(p[4x] + p[4x+1] + p[4x+2] + p[4x+3] + 2) >> 2``, packed eight to a 64-bit word (pixel *8w + i* in bits *8i + 7 : 8i*).
+   Camera lines *4m* to *4m + 3* of the comparator's stream give reference row *m* and scan row *m*: 512 decimated pixels, each the mean of a square of 4 x 4 pixels, packed eight to a 64-bit word (pixel *8w + i* in bits *8i + 7 : 8i*).
+   Line *4m + t* takes the mean of four pixels, ``q = (p[4x] + p[4x+1] + p[4x+2] + p[4x+3] + 2) >> 2``, and adds ``(q + t) >> 2`` to the pixel, so four lines of one mean give that mean and a row never exceeds 255.
+   Line *4m* writes its terms, and each later line reads the word back, adds its own and writes the sum, in cycles that the search leaves free.
+   The words wait in a queue of four for the reference and of one for the scan, with one word in flight at a time, and row *m* counts as written when line *4m + 3* has written its last word.
    Four 512x64 macros hold the last 32 reference rows and two hold the last 16 scan rows, as circular buffers.
-   The blur and the optics already remove most detail above the decimated pixel pitch, so the three skipped lines add little aliasing.
+   The square mean filters the rows as the line's four pixels filter the columns. Over a row the sum of the four lines of any edge is the same wherever the edge falls among them, so the SAD of an isolated edge grows in proportion to its offset in lines as in pixels.
 
 Blocks
    Camera band *k* holds scan rows 16k to 16k + 15, and 32 blocks of 64 x 4 decimated pixels: columns *j* = 0 to 7 (pixels 64j to 64j + 63), block rows *i* = 0 to 3 (rows 16k + 4i to 16k + 4i + 3).
@@ -431,8 +434,8 @@ Search
    A block takes ``ceil(561 / LANES)`` passes of 32 cycles.
 
 Schedule
-   Block row *i* of band *k* starts when reference row ``16k + 4i + 11`` has been written (camera line ``64k + 16i + 44`` compared, or the label's last line) and block row *i - 1* is done.
-   Scan row ``16k + 4i + 16`` overwrites row ``16k + 4i`` from camera line ``64k + 16i + 64``, so each block row must be searched within 19 periods (9,728 cycles) of its start.
+   Block row *i* of band *k* starts when reference row ``16k + 4i + 11`` has been written (camera line ``64k + 16i + 47`` compared, or the label's last line) and block row *i - 1* is done.
+   Scan row ``16k + 4i + 16`` overwrites row ``16k + 4i`` from camera line ``64k + 16i + 64``, block *j*'s words 64*j* cycles into that line. Every pass visits the eight blocks in turn, so block *j* reads its scan words for the last time 32(*j* + 1) cycles into the last pass, and each block row must be searched within 16 periods and 224 cycles (8,416 cycles) of its start.
    With ``LANES >= 18`` every band is searched.
    Below 18 only even bands are searched, and the scan rows of each odd band are not written.
    A band's search takes ``32 x ceil(561 / LANES) x 32`` cycles: 12,288 at 48 lanes.
@@ -470,7 +473,7 @@ Fit
          dX = clamp(div(8 * (R - L), max(L, R) - C), -16, 16)           1/4 pixel
       when, in addition, |sum(dv)| < N, E > 0,
       and |dX| <= 1 or 16 * max(EA, EB) >= 3 * (max(L, R) - C):
-         dY = div((35 * (B' - A')) >>> 4, E)                             lines
+         dY = div(2 * (B' - A'), E)                                      lines
       dX = 0 when the fine dX has |8 * (R - L)| < max(L, R) - C and |dY| >= 2
       dS = 0 when dY is not 0, or the fine dX has |dX| > 4
 
@@ -479,7 +482,7 @@ Fit
    Over all four scan rows the SAD at (-1, 0) pairs reference rows -1 to 2 with the scan and that at (1, 0) rows 1 to 4, so at a perfect match their difference is the artwork's vertical difference across the block's top edge less that across its bottom edge, which reads up to half a row where the two differ.
    ``A'`` and ``B'`` pair the same three row pairs, so they are equal at a perfect match on any artwork, and camera noise adds the same floor to both.
    The higher of the two is compared with the centre SAD over its own three scan rows, ``EA`` or ``EB``.
-   Rows are sampled one camera line in four, so the SAD of blurred edges is not linear between two rows, and the equiangular fit reads a two-line residual short. The factor 35/32 lifts that reading to 1.5 lines or more on the offset grid's artworks, while a one-line residual still reads under 1.5 (see the design review, Fit rule).
+   Each row is the mean of four lines, so the SAD of an isolated edge rises in proportion to the residual in lines, and ``2(B' - A') / E`` reads a residual of one or two lines as that many lines wherever the edges fall among the lines of a row. Edges closer together than the reach of one step, about eight lines after the blur, bend the SAD and read a residual short or long (see the design review, Fit rule).
    The horizontal sums leave out one pixel pair in 64, which moves ``dX`` by well under a quarter pixel, so ``L`` and ``R`` are not trimmed.
    The gates exist for these reasons:
 
@@ -496,7 +499,7 @@ Fit
    Positions 247, 280 and 313, (-1, 0), (0, 0) and (1, 0), always fall in lanes 247, 280 and 313 mod ``LANES``. The lanes of (-1, 0) and (1, 0) each keep a second sum that leaves out the cycles of the excluded scan row, and the lane of (0, 0) keeps the sums of scan rows 0 and 3 alone. The reduction takes each in the cycle after the last cycle of that position's pass, before the next pass clears it.
    It adds row 0 to ``A'`` and row 3 to ``B'``, so that ``A' - CA`` is the first sum less ``C`` and ``B' - CB`` the second less ``C``, and it keeps ``B' - A'`` as a third sum.
 
-   The sums ``C``, ``L`` and ``R`` are 20 bits (at most 16 x 65,280 = 1,044,480), and ``A'``, ``B'``, ``CA`` and ``CB`` also 20 bits (at most 16 x 48,960 = 783,360, 16 bits a block). A single row at (0, 0) is 14 bits a block (at most 16,320), and ``A' + C - CA`` and ``B' + C - CB`` are 20 bits. ``R - L`` and ``B' - A'`` are 21 bits signed, ``8(R - L)`` 24 bits, ``35(B' - A')`` 27 bits, ``E`` 20 bits, ``16 max(EA, EB)`` 24 bits and ``3(max(L, R) - C)`` 22 bits, and the divider takes a 32-bit numerator and a 20-bit denominator.
+   The sums ``C``, ``L`` and ``R`` are 20 bits (at most 16 x 65,280 = 1,044,480), and ``A'``, ``B'``, ``CA`` and ``CB`` also 20 bits (at most 16 x 48,960 = 783,360, 16 bits a block). A single row at (0, 0) is 14 bits a block (at most 16,320), and ``A' + C - CA`` and ``B' + C - CB`` are 20 bits. ``R - L`` and ``B' - A'`` are 21 bits signed, ``8(R - L)`` 24 bits, ``2(B' - A')`` 22 bits, ``E`` 20 bits, ``16 max(EA, EB)`` 24 bits and ``3(max(L, R) - C)`` 22 bits, and the divider takes a 32-bit numerator and a 20-bit denominator.
    The scale comes from the step fit alone, so ``S`` settles once no block is moved a whole step by the scale error, within about 73/32,768 of the print (half a decimated pixel at 224 decimated pixels from the centre), and the even and odd chains can settle on different values within that.
 
    ``dX`` and ``dY`` apply when *N* >= ``MIN_BLOCKS``; ``dS`` applies when the valid blocks lie in at least two columns and *N* >= ``MIN_BLOCKS``.
@@ -511,7 +514,7 @@ Fit
    With *N* = 0 no correction applies, whatever ``MIN_BLOCKS`` holds.
    A fit counts as made (``FIT`` bit 16, and its count and band) for every searched band that is not invalid, whatever *N* is.
    The fits of the last two bands of a label are reported but never applied.
-   The search of the last band ends up to 37,000 cycles after the label's last period, so ``FIT`` and ``SEARCH_CYCLES`` are final only then; a start command, or a self-test command that is taken, before that ends the search, and its fit is not reported.
+   The search of the last band ends up to 38,600 cycles after the label's last period, so ``FIT`` and ``SEARCH_CYCLES`` are final only then; a start command, or a self-test command that is taken, before that ends the search, and its fit is not reported.
 
 A label starts with ``X = INITIAL_X_OFFSET``, ``S = INITIAL_SCALE`` and ``Y = 0``.
 

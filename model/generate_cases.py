@@ -277,12 +277,14 @@ def slopes():
                 strays=strays)
 
 
+# Band 0 is blank as far as its search reaches. Its last reference row, 23, averages lines 92 to 95, which the
+# blur of an edge at line 96 would reach, so the texture starts at line 98.
 def validity():
     rng = np.random.default_rng(5)
     edges = []
     column = 5
     left = 256 * column
-    edges += random_texture(rng, 96, 128, 24, left + 8, left + 248, (4, 12), (4, 14))
+    edges += random_texture(rng, 98, 128, 24, left + 8, left + 248, (4, 12), (4, 14))
     edges += random_texture(rng, 128, 192, 100, 0, LINE_PIXELS, (6, 20), (6, 24))
     config = Config(band_count=3, min_blocks=2)
     return Case("validity", config, edges, placement=(32, 0, 32899),
@@ -356,7 +358,7 @@ def ties():
     case = Case("ties", config, edges)
 
     image = model.print_image(artwork_edges(case), band_count, case.placements())
-    rows = model.decimate(image[0::4])
+    rows = model.decimate(image)
     for band in range(band_count):
         for pair in (0, 8):
             first = 16 * band + pair
@@ -902,6 +904,7 @@ def step_walk_stop():
 
 # Cleared only to write the fit cases of a model that misses their property
 FIT_CHECK = True
+CHECK_LANES = None
 
 
 # For a constant print offset, bands 4 and later must be rendered at the print's line and within a
@@ -918,7 +921,7 @@ def check_fit(case):
     if not FIT_CHECK:
         return case
     x_offset, y_offset, _ = case.placement
-    result = label_result(case)
+    result = label_result(case, CHECK_LANES)
     off, tiles = settled_bands(result, x_offset, y_offset)
     if off or tiles:
         raise ValueError(f"{case.name}: bands {off} off the print at X {x_offset} Y {y_offset}, {tiles} tiles "
@@ -952,13 +955,61 @@ def fit_high_four_noise():
 def fit_noise():
     return fit_case("fit_noise", 68, 8, (0, 0, 32768), noise=8)
 
+
+# The C standard's example rand(), from seed 1
+class StandardRand:
+    def __init__(self, seed=1):
+        self.state = seed
+
+    def __call__(self):
+        self.state = (self.state * 1103515245 + 12345) % (1 << 32)
+        return (self.state >> 16) % 32768
+
+
+# Rows of upright rectangles 16 lines high, one row every 24 lines from line 2, so that every top and bottom
+# edge lies on a line 2 mod 4. Along a row x starts at g mod 40, then a rectangle 3 + (g mod 29) pixels wide
+# and a gap of 4 + (g mod 61) pixels follow in turn until x reaches 2,048, each g the next rand() value.
+def line_rows(band_count):
+    rand = StandardRand(1)
+    edges = []
+    top = 2
+    while top < band_count * BAND_LINES:
+        x = rand() % 40
+        while x < LINE_PIXELS:
+            width = 3 + rand() % 29
+            edges += shape(top, top + 16, x, min(x + width, LINE_PIXELS))
+            x += width + 4 + rand() % 61
+        top += 24
+    return edges
+
+
+def line_rows_case(name, placement, noise=0):
+    case = Case(name, Config(band_count=8), line_rows(8), placement=placement, noise=noise, noise_seed=3)
+    return check_fit(case)
+
+
+# A print one line below the artwork: sampled rows of the reference and the scan read the edges at lines
+# 2 and 3 mod 4, where a residual of one line must still read as one line
+def fit_line_below():
+    return line_rows_case("fit_line_below", (0, 1, 32768))
+
+
+def fit_line_below_noise():
+    return line_rows_case("fit_line_below_noise", (-12, 1, 32768), noise=8)
+
+
+# Three lines below: the chains reach Y 2 with the step limit, and the one-line residual left must read as one
+def fit_three_below():
+    return line_rows_case("fit_three_below", (0, 3, 32768))
+
 BUILDERS = [workload, drift, overrun, slopes, validity, dense_bank, small, threshold, ties, carry_tail, late_stray,
             far_stray, turnover, overrun_tail, overrun_lines, overrun_shallow, fit_end, constant_offset,
             constant_offset_low, constant_scale, turnover_step, table_drop, step_skip_3, step_skip_72,
             step_skip_120, step_skip_480, step_skip_boundary, constant_offset_left, constant_offset_right_high,
             constant_offset_four_high, constant_offset_left_low, step_straddle, step_straddle_first,
             step_straddle_last, step_straddle_spread, step_straddle_one, step_straddle_carry, step_walk_stop,
-            overrun_early_load, fit_left_four, fit_low_three, fit_right_low_four, fit_high_four_noise, fit_noise]
+            overrun_early_load, fit_left_four, fit_low_three, fit_right_low_four, fit_high_four_noise, fit_noise,
+            fit_line_below, fit_line_below_noise, fit_three_below]
 
 
 # FILES
@@ -1026,9 +1077,10 @@ def main():
     parser.add_argument("--skip-fit-check", action="store_true",
                         help="write the fit cases even where bands 4 and later miss the print")
     arguments = parser.parse_args()
-    global FIT_CHECK
+    global FIT_CHECK, CHECK_LANES
     FIT_CHECK = not arguments.skip_fit_check
     lanes = arguments.lanes or model.package_lanes()
+    CHECK_LANES = lanes
     known = {builder.__name__: builder for builder in BUILDERS}
     names = arguments.names or list(known)
     unknown = [name for name in names if name not in known]

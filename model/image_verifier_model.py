@@ -331,10 +331,14 @@ def camera_image(words, band_count):
 
 # TRACKER
 
+# Row m is built from lines 4m to 4m + 3: line 4m + t adds (mean + t) >> 2 of each four pixels, so that four
+# lines of one mean give that mean
 def decimate(lines):
     lines = np.asarray(lines, np.int64)
-    groups = lines.reshape(lines.shape[0], ROW_PIXELS, 4).sum(axis=2)
-    return ((groups + 2) >> 2).astype(np.int64)
+    rows = lines.shape[0] // 4
+    means = (lines[:4 * rows].reshape(rows, 4, ROW_PIXELS, 4).sum(axis=3) + 2) >> 2
+    terms = (means + np.arange(4)[None, :, None]) >> 2
+    return terms.sum(axis=1).astype(np.int64)
 
 
 POSITION_DV = np.repeat(np.arange(-SEARCH_Y, SEARCH_Y + 1), 2 * SEARCH_X + 1)
@@ -471,11 +475,10 @@ def fit_band(blocks, band, config):
         small_x = abs(8 * (right - left)) < max(left, right) - centre
     # Where y moves the SAD less than a quarter as much as x, the artwork is mostly slanted edges, whose x residual
     # misleads the fine dY, so dY comes from the step fit until dX reads within a quarter pixel. The higher side
-    # rises above the centre of its own three scan rows, and the reading is raised by 35/32 because the sampled
-    # rows read a half-row residual low.
+    # rises above the centre of its own three scan rows.
     rise = rise_above if above_rows > below_rows else rise_below
     if fine_x and (abs(fit.dx) <= 1 or not y_weak) and near_v and rise > 0:
-        fit.dy = div((35 * (below_rows - above_rows)) >> 4, rise)
+        fit.dy = div(2 * (below_rows - above_rows), rise)
     # Half a decimated row of y residual moves slanted edges sideways by up to about a quarter pixel
     if fine_x and small_x and abs(fit.dy) >= 2:
         fit.dx = 0
@@ -540,7 +543,7 @@ class Label:
         self.coverage = np.zeros((self.last_period - self.first_period + 1, LINE_PIXELS), np.uint8)
         self.reference = np.zeros((self.lines, LINE_PIXELS), np.uint8)
         self.reference_rows = np.zeros((self.lines // 4, ROW_PIXELS), np.int64)
-        self.scan_rows = decimate(self.camera[0::4])
+        self.scan_rows = decimate(self.camera)
         self.artwork_line = {}
         self.invalid = {}
         self.events = []
@@ -635,8 +638,8 @@ class Label:
     # TRACKING
 
     def decimate_reference(self, line):
-        if line % 4 == 0:
-            self.reference_rows[line // 4] = decimate(self.reference[line][None, :])[0]
+        if line % 4 == 3:
+            self.reference_rows[line // 4] = decimate(self.reference[line - 3:line + 1])[0]
 
     def band_invalid(self, band):
         for tile_row in range(4 * band, 4 * band + 4):

@@ -17,7 +17,8 @@ def period_start(period):
 
 def search(lanes, every_band):
     """Block-row timing over a run of bands at one word a cycle, in cycles from period -2."""
-    row_cycles = BLOCKS_PER_ROW * math.ceil(POSITIONS / lanes) * PASS_CYCLES
+    passes = math.ceil(POSITIONS / lanes)
+    row_cycles = BLOCKS_PER_ROW * passes * PASS_CYCLES
     finish = 0
     rows = []
     bands = []
@@ -26,15 +27,21 @@ def search(lanes, every_band):
             continue
         for block_row in range(BLOCK_ROWS):
             base = 64 * band + 16 * block_row
-            ready = period_start(base + 48)
+            # Reference row 16k + 4i + 11 takes camera lines up to 64k + 16i + 47, compared in period + 50
+            ready = period_start(base + 51)
             start = max(ready, finish)
             finish = start + row_cycles
+            # Every pass visits the eight blocks in turn, and block j last reads its scan words in the last
+            # pass. Line 64k + 16i + 64 starts to overwrite block j's words 64j cycles into its compare period.
             # Scan rows of odd bands are not written when only even bands are searched.
             scan_overwrite = period_start(base + (67 if every_band else 131))
             reference_overwrite = period_start(base + 99)
-            deadline = min(scan_overwrite, reference_overwrite)
+            slack = min(min(scan_overwrite + 64 * block, reference_overwrite)
+                        - (start + (passes - 1) * BLOCKS_PER_ROW * PASS_CYCLES + PASS_CYCLES * (block + 1))
+                        for block in range(BLOCKS_PER_ROW))
+            deadline = finish + slack
             rows.append((band, block_row, start - ready, finish - ready, deadline - ready,
-                         finish <= deadline))
+                         slack >= 0))
         fit_deadline = period_start(64 * (band + 2) - 3)
         bands.append((band, finish, fit_deadline, finish <= fit_deadline))
     return row_cycles, rows, bands

@@ -69,12 +69,12 @@ module tracker #(
   logic        word_valid;
   logic [9:0]  word_row;
   logic [5:0]  word_index;
-  logic [63:0] word_reference;
-  logic [63:0] word_scan;
+  logic [1:0]  word_phase;
+  logic [55:0] word_reference;
+  logic [55:0] word_scan;
 
   tracker_decimator u_decimator (
     .clk               (clk),
-    .core_reset_n      (core_reset_n),
     .compare_valid     (compare_valid),
     .compare_line      (compare_line),
     .compare_word      (compare_word),
@@ -83,60 +83,84 @@ module tracker #(
     .word_valid        (word_valid),
     .word_row          (word_row),
     .word_index        (word_index),
+    .word_phase        (word_phase),
     .word_reference    (word_reference),
     .word_scan         (word_scan)
   );
 
-  // WRITE BUFFERS
-
-  logic        scan_wanted;
-  logic        reference_pending;
-  logic [74:0] reference_entry;
-  logic        reference_pop;
-  logic        scan_pending;
-  logic [73:0] scan_entry;
-  logic        scan_pop;
+  // ROW WRITERS
 
   // Below 18 lanes only even bands are searched, and odd bands keep out of the scan rows
+  logic scan_wanted;
+
   assign scan_wanted = (LANES >= 18) | ~word_row[4];
 
-  tracker_write_buffer #(
-    .WIDTH (75)
-  ) u_reference_buffer (
-    .clk          (clk),
-    .core_reset_n (core_reset_n),
-    .flush        (label_start),
-    .push         (word_valid),
-    .push_data    ({word_row[4:0], word_index, word_reference}),
-    .pop          (reference_pop),
-    .head_valid   (reference_pending),
-    .head_data    (reference_entry)
+  // Row m sits in macro m mod 4 at 64 ((m / 4) mod 8) + word, so the three rows of a slot never share a macro.
+  logic [3:0]       macro_read;
+  logic [3:0][63:0] reference_read_data;
+  logic             reference_request;
+  logic             reference_request_write;
+  logic [1:0]       reference_target;
+  logic [8:0]       reference_request_address;
+  logic [63:0]      reference_request_data;
+  logic             reference_row_done;
+
+  tracker_row_writer #(
+    .MACROS   (4),
+    .ROW_BITS (5),
+    .DEPTH    (4)
+  ) u_reference_writer (
+    .clk             (clk),
+    .core_reset_n    (core_reset_n),
+    .flush           (flush),
+    .push            (word_valid),
+    .push_row        (word_row[4:0]),
+    .push_word       (word_index),
+    .push_phase      (word_phase),
+    .push_terms      (word_reference),
+    .busy            (macro_read),
+    .read_data       (reference_read_data),
+    .request         (reference_request),
+    .request_write   (reference_request_write),
+    .request_macro   (reference_target),
+    .request_address (reference_request_address),
+    .request_data    (reference_request_data),
+    .row_done        (reference_row_done)
   );
 
-  tracker_write_buffer #(
-    .WIDTH (74)
-  ) u_scan_buffer (
-    .clk          (clk),
-    .core_reset_n (core_reset_n),
-    .flush        (label_start),
-    .push         (word_valid & scan_wanted),
-    .push_data    ({word_row[3:0], word_index, word_scan}),
-    .pop          (scan_pop),
-    .head_valid   (scan_pending),
-    .head_data    (scan_entry)
+  // Scan row m sits in macro m mod 2 at 64 ((m / 2) mod 8) + word; rows of a block row alternate macros.
+  logic [1:0]       scan_busy;
+  logic [1:0][63:0] scan_read_data;
+  logic             scan_request;
+  logic             scan_request_write;
+  logic             scan_target;
+  logic [8:0]       scan_request_address;
+  logic [63:0]      scan_request_data;
+
+  tracker_row_writer #(
+    .MACROS   (2),
+    .ROW_BITS (4),
+    .DEPTH    (1)
+  ) u_scan_writer (
+    .clk             (clk),
+    .core_reset_n    (core_reset_n),
+    .flush           (flush),
+    .push            (word_valid & scan_wanted),
+    .push_row        (word_row[3:0]),
+    .push_word       (word_index),
+    .push_phase      (word_phase),
+    .push_terms      (word_scan),
+    .busy            (scan_busy),
+    .read_data       (scan_read_data),
+    .request         (scan_request),
+    .request_write   (scan_request_write),
+    .request_macro   (scan_target),
+    .request_address (scan_request_address),
+    .request_data    (scan_request_data),
+    .row_done        ()
   );
 
-  // Queue entries hold the row bits that place the word, the word index and the data
-  logic [4:0]  reference_entry_row;
-  logic [5:0]  reference_entry_word;
-  logic [63:0] reference_entry_data;
-  logic [3:0]  scan_entry_row;
-  logic [5:0]  scan_entry_word;
-  logic [63:0] scan_entry_data;
-
-  assign {reference_entry_row, reference_entry_word, reference_entry_data} = reference_entry;
-  assign {scan_entry_row, scan_entry_word, scan_entry_data} = scan_entry;
-
+  // A row counts as written once the last line of its four has written its last word
   logic [10:0] rows_written;
 
   always_ff @(posedge clk or negedge core_reset_n) begin
@@ -144,7 +168,7 @@ module tracker #(
       rows_written <= 11'd0;
     end else if (label_start) begin
       rows_written <= 11'd0;
-    end else if (reference_pop & (reference_entry_word == 6'd63)) begin
+    end else if (reference_row_done) begin
       rows_written <= rows_written + 11'd1;
     end
   end
@@ -246,10 +270,8 @@ module tracker #(
 
   // REFERENCE REQUESTS
 
-  // Row m sits in macro m mod 4 at 64 ((m / 4) mod 8) + word, so the three rows of a slot never share a macro.
   logic [2:0]         chain_read;
   logic [2:0][11:0]   chain_row;
-  logic [3:0]         macro_read;
   logic [3:0][8:0]    macro_read_address;
 
   always_comb begin
@@ -265,11 +287,6 @@ module tracker #(
     end
   end
 
-  logic [1:0] reference_target;
-
-  assign reference_target = reference_entry_row[1:0];
-  assign reference_pop = reference_pending & ~abort & ~macro_read[reference_target];
-
   logic [3:0]      reference_access;
   logic [3:0]      reference_write;
   logic [3:0][8:0] reference_address;
@@ -281,30 +298,33 @@ module tracker #(
       reference_write <= 4'd0;
     end else begin
       for (int m = 0; m < 4; m++) begin
-        reference_access[m] <= macro_read[m] | (reference_pop & (reference_target == 2'(m)));
-        reference_write[m] <= ~macro_read[m] & reference_pop & (reference_target == 2'(m));
+        reference_access[m] <= macro_read[m] | (reference_request & ~abort & (reference_target == 2'(m)));
+        reference_write[m] <= ~macro_read[m] & reference_request & ~abort & reference_request_write
+                            & (reference_target == 2'(m));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      reference_address[m] <= macro_read[m] ? macro_read_address[m] : {reference_entry_row[4:2], reference_entry_word};
+      reference_address[m] <= macro_read[m] ? macro_read_address[m] : reference_request_address;
     end
-    reference_write_data <= reference_entry_data;
+    reference_write_data <= reference_request_data;
   end
 
   // SCAN REQUESTS
 
-  // Scan row m sits in macro m mod 2 at 64 ((m / 2) mod 8) + word; rows of a block row alternate macros.
   logic       scan_read;
   logic       scan_read_macro;
-  logic       scan_target;
 
   assign scan_read = stage_valid[8];
   assign scan_read_macro = stage_row[8][0];
-  assign scan_target = scan_entry_row[0];
-  assign scan_pop = scan_pending & ~abort & ~(scan_read & (scan_read_macro == scan_target));
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      scan_busy[m] = scan_read & (scan_read_macro == 1'(m));
+    end
+  end
 
   logic [1:0]      scan_access;
   logic [1:0]      scan_write;
@@ -317,27 +337,24 @@ module tracker #(
       scan_write <= 2'd0;
     end else begin
       for (int m = 0; m < 2; m++) begin
-        scan_access[m] <= (scan_read & (scan_read_macro == 1'(m))) | (scan_pop & (scan_target == 1'(m)));
-        scan_write[m] <= scan_pop & (scan_target == 1'(m));
+        scan_access[m] <= scan_busy[m] | (scan_request & ~abort & (scan_target == 1'(m)));
+        scan_write[m] <= ~scan_busy[m] & scan_request & ~abort & scan_request_write & (scan_target == 1'(m));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
-      if (scan_read & (scan_read_macro == 1'(m))) begin
+      if (scan_busy[m]) begin
         scan_address[m] <= {stage_block_row[8], stage_row[8][1], stage_block[8], stage_word[8]};
       end else begin
-        scan_address[m] <= {scan_entry_row[3:1], scan_entry_word};
+        scan_address[m] <= scan_request_address;
       end
     end
-    scan_write_data <= scan_entry_data;
+    scan_write_data <= scan_request_data;
   end
 
   // MACROS
-
-  logic [3:0][63:0] reference_read_data;
-  logic [1:0][63:0] scan_read_data;
 
   sram_512x64 u_reference0 (
     .clk               (clk),

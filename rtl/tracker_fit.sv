@@ -325,7 +325,7 @@ module tracker_fit #(
   logic [19:0]        high_y;
   logic [19:0]        high_rows;
   logic [20:0]        rise_y;
-  logic signed [26:0] gained_y;
+  logic signed [21:0] doubled_y;
   logic               fine_x;
   logic               fine_y;
   logic               weak_y;
@@ -339,7 +339,7 @@ module tracker_fit #(
   assign high_y = (above_side > below_side) ? above_side : below_side;
   assign high_rows = trimmed_difference[20] ? above_side : below_side;
   assign rise_y = {1'b0, high_rows} - {1'b0, centre};
-  assign gained_y = 27'(trimmed_difference) * 27'sd35;
+  assign doubled_y = {trimmed_difference, 1'b0};
 
   // With the mean dv a row or more off, L, R and C compare the scan with the wrong reference rows, which matters
   // only where y moves the SAD at least a quarter as much as x. The rise in y covers three rows, so it is taken
@@ -421,8 +421,8 @@ module tracker_fit #(
       DIVIDE_Y: begin
         divider_start = 1'b1;
         if (fine_y & fine_x & (settled_x | ~weak_y)) begin
-          // The sampled rows read a half-row residual low, so the reading is raised by 35/32
-          divider_numerator = 32'(gained_y >>> 4);
+          // Half the side difference over the rise reads rows, so twice it reads lines
+          divider_numerator = 32'(doubled_y);
           divider_denominator = rise_y[19:0];
         end else begin
           divider_numerator = -(32'(snapshot_dv) * 32'sd4);
