@@ -77,6 +77,7 @@
     "plusargs": [
       "+test=workload",
       "+test=drift",
+      "+test=fit_lines",
       "+test=overrun",
       "+test=slopes",
       "+test=validity",

@@ -1066,13 +1066,15 @@ module image_verifier_tb;
 
   // The first case of a run starts from power-on and the others follow it. With full_rate set
   // every period of a follower must last 512 cycles, and one that stalls is ended by a core reset
-  // so that the next case still runs. Each task has one call, because Verilator inlines tasks.
-  task automatic test_cases(input string names [$], input bit workload, input bit full_rate);
+  // so that the next case still runs. With first_full_rate the first case is under the same checks,
+  // and a stall there ends the run. Each task has one call, because Verilator inlines tasks.
+  task automatic test_cases(input string names [$], input bit workload, input bit full_rate,
+                            input bit first_full_rate);
     for (int index = 0; index < names.size(); index++) begin
       settled_tile_row = settled_row_of(names[index]);
       settled_records = 0;
       if (index == 0) begin
-        test_case_label(names[0], workload);
+        test_case_label(names[0], workload, first_full_rate);
       end else begin
         load_case(names[index]);
         watchdog_cycles = cycle + longint'((64 * band_count + 8) * LINE_WORDS * 2 + 100000);
@@ -1103,6 +1105,9 @@ module image_verifier_tb;
       if (names[index] == "fit_right_low_four") check_settled(4, 32'sd4, 32'sd4, 1);
       if (names[index] == "fit_high_four_noise") check_settled(4, 32'sd0, -32'sd4, 1);
       if (names[index] == "fit_noise") check_settled(4, 32'sd0, 32'sd0, 1);
+      if (names[index] == "fit_line_below") check_settled(4, 32'sd0, 32'sd1, 1);
+      if (names[index] == "fit_line_below_noise") check_settled(4, -32'sd12, 32'sd1, 1);
+      if (names[index] == "fit_three_below") check_settled(4, 32'sd0, 32'sd3, 1);
       if (settled_tile_row >= 0 && settled_records != 0) begin
         fail($sformatf("%0d tile records from tile row %0d on, where the print's values must hold",
                        settled_records, settled_tile_row));
@@ -1117,18 +1122,19 @@ module image_verifier_tb;
     if (name == "constant_offset_left" || name == "constant_offset_right_high" ||
         name == "constant_offset_four_high" || name == "constant_offset_left_low" ||
         name == "fit_left_four" || name == "fit_low_three" || name == "fit_right_low_four" ||
-        name == "fit_high_four_noise" || name == "fit_noise") return 17;
+        name == "fit_high_four_noise" || name == "fit_noise" || name == "fit_line_below" ||
+        name == "fit_line_below_noise" || name == "fit_three_below") return 17;
     return -1;
   endfunction
 
-  task automatic test_case_label(input string name, input bit workload);
+  task automatic test_case_label(input string name, input bit workload, input bit full_rate);
     load_case(name);
     watchdog_cycles = longint'((64 * band_count + 8) * LINE_WORDS * 2 + 200000);
     power_on(0);
     expect_case_records();
     poll_search = workload;
-    camera_full_rate_check = workload;
-    period_check = workload;
+    camera_full_rate_check = workload || full_rate;
+    period_check = workload || full_rate;
     run_label(CONTROL_START);
     finish_label(0, 0);
     period_check = 0;
@@ -1735,6 +1741,7 @@ module image_verifier_tb;
   string names [$];
   bit workload_run;
   bit full_rate_run;
+  bit first_full_rate_run;
 
   initial begin
     error_count = 0;
@@ -1760,6 +1767,7 @@ module image_verifier_tb;
 
     workload_run = 0;
     full_rate_run = 0;
+    first_full_rate_run = 0;
     names.delete();
     case (test_name)
       "workload": begin
@@ -1776,6 +1784,11 @@ module image_verifier_tb;
                   "constant_scale", "fit_left_four", "fit_low_three", "fit_right_low_four",
                   "fit_high_four_noise", "fit_noise"};
       end
+      "fit_lines": begin
+        names = '{"fit_line_below", "fit_line_below_noise", "fit_three_below"};
+        full_rate_run = 1;
+        first_full_rate_run = 1;
+      end
       "overrun": begin
         names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow", "table_drop", "overrun_early_load"};
         full_rate_run = 1;
@@ -1786,7 +1799,9 @@ module image_verifier_tb;
     endcase
 
     case (test_name)
-      "workload", "drift", "overrun", "slopes", "dense_bank": test_cases(names, workload_run, full_rate_run);
+      "workload", "drift", "fit_lines", "overrun", "slopes", "dense_bank": begin
+        test_cases(names, workload_run, full_rate_run, first_full_rate_run);
+      end
       "validity":     test_validity();
       "reset_core":   test_reset(CORE);
       "reset_ring":   test_reset(RING);
