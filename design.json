@@ -77,7 +77,6 @@
     "plusargs": [
       "+test=workload",
       "+test=drift",
-      "+test=fit_lines",
       "+test=overrun",
       "+test=slopes",
       "+test=validity",

@@ -252,4 +252,4 @@ The fit rule was reviewed by working cases through the model: constant print off
    * - The fine ``dY`` read a one-line residual as anything from 0.39 to 1.58 lines, by where the artwork's edges fell among the sampled lines. Rows took camera line 4m only, and between two rows the SAD of edges blurred over about four lines is not linear, in a shape that moves with ``Y``, the print's offset and the edges the blocks hold. Rows of rectangles 16 lines high every 24 lines from line 2 put every edge on a line 2 mod 4 in the reference and 3 mod 4 in a print one line low. That print read ``dY`` 0 in every band at every x offset, with and without noise (2,600 records at x offset 0, 1,310 in bands 4 to 7), and three lines low ``Y`` read 0, 0, 2, 2, 4, 3, 2, 3 (0, 0, 2, 2, 4, 4, 2, 2 at 16 lanes). Of 200 random constant prints of up to 4 lines and 4 pixels, 43 on rows of rectangles (rows every 16 to 40 lines, 4 to 36 lines high) and 9 on random rectangles left a band of bands 4 to 7 off at 41 lanes, 25 and 4 at 16 lanes. No factor or gate on those sums reads both 0.39 and 1.58 as one line.
      - high
      - Each row is the mean of a square of 4 x 4 pixels, camera lines 4m to 4m + 3 (Decimation). The four lines of a row add up an edge the same wherever it falls among them, so the SAD of an isolated edge rises in proportion to the residual in lines and the reading needs no factor: ``dY = div(2(B' - A'), E)``. On the grid's rectangles and texture a residual of one line now reads 0.91 to 1.15 lines and of two lines 1.87 to 2.25. Line 4m writes its terms, and each later line reads the word back, adds its own and writes it in the cycles that the search leaves free, one word in flight behind a queue of four for the reference and one for the scan. Rows are complete three lines later, so a block row starts after camera line 64k + 16i + 47 and has 8,416 cycles before its scan words are overwritten (``model/schedule.py``), which 18 lanes meet with 224 to spare. The three cases read ``Y`` 1 from band 2 and 3 from band 4 at 41 and 16 lanes, and that artwork settles at every x offset from -4 to 4 pixels, one and three lines low, with and without noise. The random prints leave 21 and 1 of 200 off at 41 lanes and 8 and 1 at 16. Those left hold edges closer together than one step's reach, rectangles 4 to 7 lines high or rows 1 to 4 lines apart, where the SAD bends before one step. The grid has one rectangle print off at 41 lanes, 0 before: 2 pixels left and 1 line high, band 1 holds a valid block at ``dh`` -15, so the step fit takes the band and reads ``dX`` 4, and the odd chain reaches the print at band 7. The bars have 17 and 7 off (18 and 6 before), 18 and 9 with noise (17 and 8). The words go to the queues straight from the line's packing and hold seven bits a pixel, so synthesis takes 56 registers and about 18,000 um2 more (121,328 cells before, 122,965 after, ``make synth``).
-     - ``fit_lines`` run of the bench (``fit_line_below``, ``fit_line_below_noise``, ``fit_three_below``), also at 16 and 18 lanes in a copy of the package; the grid
+     - ``overrun`` run of the bench (``fit_line_below``, ``fit_line_below_noise``, ``fit_three_below``), also at 16 and 18 lanes in a copy of the package; the grid

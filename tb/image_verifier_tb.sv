@@ -1066,15 +1066,13 @@ module image_verifier_tb;
 
   // The first case of a run starts from power-on and the others follow it. With full_rate set
   // every period of a follower must last 512 cycles, and one that stalls is ended by a core reset
-  // so that the next case still runs. With first_full_rate the first case is under the same checks,
-  // and a stall there ends the run. Each task has one call, because Verilator inlines tasks.
-  task automatic test_cases(input string names [$], input bit workload, input bit full_rate,
-                            input bit first_full_rate);
+  // so that the next case still runs. Each task has one call, because Verilator inlines tasks.
+  task automatic test_cases(input string names [$], input bit workload, input bit full_rate);
     for (int index = 0; index < names.size(); index++) begin
       settled_tile_row = settled_row_of(names[index]);
       settled_records = 0;
       if (index == 0) begin
-        test_case_label(names[0], workload, first_full_rate);
+        test_case_label(names[0], workload);
       end else begin
         load_case(names[index]);
         watchdog_cycles = cycle + longint'((64 * band_count + 8) * LINE_WORDS * 2 + 100000);
@@ -1127,14 +1125,14 @@ module image_verifier_tb;
     return -1;
   endfunction
 
-  task automatic test_case_label(input string name, input bit workload, input bit full_rate);
+  task automatic test_case_label(input string name, input bit workload);
     load_case(name);
     watchdog_cycles = longint'((64 * band_count + 8) * LINE_WORDS * 2 + 200000);
     power_on(0);
     expect_case_records();
     poll_search = workload;
-    camera_full_rate_check = workload || full_rate;
-    period_check = workload || full_rate;
+    camera_full_rate_check = workload;
+    period_check = workload;
     run_label(CONTROL_START);
     finish_label(0, 0);
     period_check = 0;
@@ -1741,7 +1739,6 @@ module image_verifier_tb;
   string names [$];
   bit workload_run;
   bit full_rate_run;
-  bit first_full_rate_run;
 
   initial begin
     error_count = 0;
@@ -1767,7 +1764,6 @@ module image_verifier_tb;
 
     workload_run = 0;
     full_rate_run = 0;
-    first_full_rate_run = 0;
     names.delete();
     case (test_name)
       "workload": begin
@@ -1784,13 +1780,9 @@ module image_verifier_tb;
                   "constant_scale", "fit_left_four", "fit_low_three", "fit_right_low_four",
                   "fit_high_four_noise", "fit_noise"};
       end
-      "fit_lines": begin
-        names = '{"fit_line_below", "fit_line_below_noise", "fit_three_below"};
-        full_rate_run = 1;
-        first_full_rate_run = 1;
-      end
       "overrun": begin
-        names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow", "table_drop", "overrun_early_load"};
+        names = '{"overrun", "overrun_tail", "overrun_lines", "overrun_shallow", "table_drop", "overrun_early_load",
+                  "fit_line_below", "fit_line_below_noise", "fit_three_below"};
         full_rate_run = 1;
       end
       "slopes":     names = '{"slopes", "late_stray", "far_stray"};
@@ -1799,9 +1791,7 @@ module image_verifier_tb;
     endcase
 
     case (test_name)
-      "workload", "drift", "fit_lines", "overrun", "slopes", "dense_bank": begin
-        test_cases(names, workload_run, full_rate_run, first_full_rate_run);
-      end
+      "workload", "drift", "overrun", "slopes", "dense_bank": test_cases(names, workload_run, full_rate_run);
       "validity":     test_validity();
       "reset_core":   test_reset(CORE);
       "reset_ring":   test_reset(RING);
