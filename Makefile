@@ -105,7 +105,7 @@ ROUTE_INPUTS = $(LAYOUT_DIR)/cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/c
 ECO_INPUTS = $(LAYOUT_DIR)/routed.odb $(FLOW_COMMON) flow/eco.mk tools/eco.tcl scripts/scale_rules.py flow/clock_nets.tcl flow/via_resistance.tcl flow/sram_clock_routed.tcl flow/sram_outputs.tcl flow/sram_clock_report.tcl flow/clock_arrivals.tcl flow/fastroute.tcl flow/corners.tcl flow/clock_parasitics.tcl flow/clock_detours_routed.tcl flow/clock_balance_routed.tcl flow/sram_trim_cleanup.tcl scripts/extract_spef.tcl
 ADVANCE_INPUTS = $(LAYOUT_DIR)/eco.odb $(FLOW_COMMON) flow/eco.mk flow/sram_advance.tcl flow/corners.tcl flow/via_resistance.tcl \
                  flow/fastroute.tcl flow/clock_arrivals.tcl flow/clock_parasitics.tcl flow/sram_trim_cleanup.tcl \
-                 flow/sram_clock_report.tcl flow/setup_touchup.tcl scripts/extract_spef.tcl
+                 flow/sram_clock_report.tcl flow/setup_touchup.tcl flow/clock_detours_routed.tcl scripts/extract_spef.tcl
 FINAL_INPUTS = $(LAYOUT_DIR)/advance.odb $(FLOW_COMMON)
 
 cts: place

@@ -40,6 +40,40 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 }
 puts [format "Register tree of clk before: mean late arrival %.3f ns, latest %.3f ns" $reference $latest]
 
+# TREE DETOURS AFTER THE DATA REPAIR
+# The data repair routes again round the cells that it adds, and a tree net can come out of it round an SRAM
+# row: in the build of 16000b8 clknet_9_280__f_clk grew from 747 to 1,630 um there, and its far leaf's seven
+# registers came at 3.06 ns, which also left no skew for the advances below. The ECO's detour step is made
+# once more on the repaired wires, with the ECO's dont_touch lifted while it moves loads, and the nets that
+# it changes are routed again before the advances are read.
+set kept_objects {}
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[$object isDoNotTouch]} {
+    $object setDoNotTouch 0
+    lappend kept_objects $object
+  }
+}
+global_route -start_incremental
+source $::env(PROJECT_ROOT)/flow/clock_detours_routed.tcl
+foreach object $kept_objects { $object setDoNotTouch 1 }
+if {[llength $::clock_detour_nets]} {
+  foreach name $::clock_detour_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64
+  read_signoff_parasitics advance_detours
+  set reference [register_mean]
+  set latest 0.0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  puts [format "Register tree of clk after the detours: mean late arrival %.3f ns, latest %.3f ns" $reference $latest]
+} else {
+  global_route -end_incremental
+}
+
 # DECISIONS
 # Each entry: macro, gate, kind (ahead or trim), expected advance
 
