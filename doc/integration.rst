@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The image verifier is one flat hard block for the inspection chip, 3,130 x 2,236 um in the layout of release 1.7.
+The image verifier is one flat hard block for the inspection chip, 3,130 x 2,236 um in the layout of release 1.8.
 The chip provides two clocks and two resets, three streaming ports on the core clock, the register ring on its own clock, the scan and test pins, and VDD and VSS through ten TopMetal2 taps.
 The floorplan, the clock plan and the supply grid are given in the specification (Physical plan), and the ports, streams and registers in the interface specification.
 
@@ -379,7 +379,7 @@ Scan test
 
 The block has 16 scan chains, stitched by location after a first placement.
 Chains 0 to 14 hold the ``clk`` registers and chain 15 the ``ring_clk`` registers.
-In the layout of release 1.7 chains 0 to 14 have 1,311 or 1,312 flops each (chains 2, 4, 6, 8, 10, 12 and 14 have 1,312) and chain 15 has 548.
+In the layout of release 1.8 chains 0 to 14 have 1,315 or 1,316 flops each (chains 4, 9 and 14 have 1,316) and chain 15 has 548.
 The lengths follow each layout, and ``scripts/scan_chains.py`` prints every chain's length and polarity from the final netlist.
 
 Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz.
@@ -414,7 +414,7 @@ A core reset clears the result.
 Power
 -----
 
-Every figure below comes from the sign-off run and the own checks on the layout of release 1.7 (see the README).
+Every figure below comes from the sign-off run and the own checks on the layout of release 1.8 (see the README).
 
 .. list-table::
    :header-rows: 1
@@ -423,26 +423,26 @@ Every figure below comes from the sign-off run and the own checks on the layout 
      - value
      - limit
    * - peak power, ``func``, in a window of 1,000 cycles inside a block-row search
-     - 280.5 mW
+     - 263.6 mW
      -
    * - typical power
      - not measured
      -
    * - static IR drop at peak power, VDD
-     - 0.37% (4.46 mV)
+     - 0.33% (3.91 mV)
      - 1.6% (2% at 1.25 times peak)
    * - static IR drop at peak power, VSS
-     - 0.36% (4.27 mV)
+     - 0.32% (3.86 mV)
      - 1.6% (2% at 1.25 times peak)
    * - supply current density at 1.25 times the IR currents
-     - passes: Metal1 0.572 (VDD) and 0.699 (VSS) of the limit, Metal4 0.197, Metal5 0.195, every via 0.135 at most, the top metals 0.065 at most
+     - passes: Metal1 0.689 (VDD) and 0.591 (VSS) of the limit, Metal4 0.176, Metal5 0.175, every via 0.138 at most, the top metals 0.058 at most
      - 0.35 of the LEF's DC limit
 
 The current density check is the project's own check.
 Every TopMetal1 strap is fed from a tap at the south edge, and those west of the keep-out at the north edge as well; straps that no tap reached drew their current sideways through the rails and kept earlier layouts over the limit (run record supply-taps).
-The worst items are Metal1 pieces, on VDD 0.44 um wide at x = 1,499 um, y = 726 um, and on VSS 0.16 um wide at x = 1,359 um, y = 426 um.
+The worst items are Metal1 pieces 0.26 um wide, on VDD at x = 1,008 um, y = 1,966 um, and on VSS at x = 2,109 um, y = 1,621 um.
 
-At 1.2 V the peak power is a current of about 234 mA in each rail.
+At 1.2 V the peak power is a current of about 220 mA in each rail.
 The block's drop was analysed with each tap as an ideal source, so the chip's own drop up to the taps adds to it, and the chip's budget must leave room for the block's 2%.
 
 Hand-off views

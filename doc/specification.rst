@@ -614,7 +614,7 @@ Sizes
 
 The outline is a 1.4:1 rectangle, long side east-west, under 7 mm2 including the keep-out.
 Utilization is the placed standard-cell area (logic, buffers and clock tree, without filler or decap) over the core area less the macros and the keep-out; the target is 62%, and the outline is set from it at RTL freeze.
-The first outline was 3,130 x 2,236 um (6.999 mm2), at which the routed layout reached 58.3%. It was later held to 6.9 mm2 (3,108 x 2,220 um), where the cells of release 1.6 reached 63.31% (run record release-1.6), so the layout is back at 3,130 x 2,236 um (6.999 mm2, 1.3998:1), the largest 1.4:1 outline under 7 mm2, where the cells of release 1.7 take 62.03% (run record release-1.7).
+The first outline was 3,130 x 2,236 um (6.999 mm2), at which the routed layout reached 58.3%. It was later held to 6.9 mm2 (3,108 x 2,220 um), where the cells of release 1.6 reached 63.31% (run record release-1.6), so the layout is back at 3,130 x 2,236 um (6.999 mm2, 1.3998:1), the largest 1.4:1 outline under 7 mm2, where the cells of release 1.7 take 62.03% and those of release 1.8 62.60% (run records release-1.7 and release-1.8).
 The supply grid there crosses the SRAMs with 3 um Metal5 straps, because 6 um straps on the edge SRAMs made the lane array's nets detour.
 The fuse keep-out is a square of 8% of the outline at the north-east corner, 748.26 um on a side (0.560 mm2) with its south-west corner on a 10 nm grid, and blocks placement and every layer through TopMetal1.
 

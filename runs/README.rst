@@ -479,3 +479,13 @@ Overflow is the verdict of global routing, and area is the utilization as the pl
      - 0
      - 62.0%
      - `release-1.7 <release-1.7.rst>`_
+   * - release 1.8 (square-mean tracker rows, detour pass after the data repair; clean ``make signoff`` of ``1ab0554``)
+     - 2026-12-28
+     - GDS
+     - +0.039 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 8,720 gcell edges over the adjusted capacity by 22,067 tracks, all with free tracks
+     - 0
+     - 62.6%
+     - `release-1.8 <release-1.8.rst>`_
